@@ -1,0 +1,325 @@
+OLIVEIRA-DSP interface specification
+====================================
+
+This document gives what is seen at the ports and in the registers of
+OLIVEIRA-DSP: every port, the APB and core address maps, every CSR, the
+order of requests that meet on one address or resource, and the effect of
+each reset. The architecture behind it is in the specification
+(doc/plan.rst).
+
+Ports
+-----
+
+All inputs are sampled, and all outputs driven, on the rising edge of the
+named clock. Every output except the passing bus comes straight from a
+flip-flop.
+
+===================  =====  =====  ========  ===================================
+Port                 Dir    Width  Clock     Function
+===================  =====  =====  ========  ===================================
+core_clk             in     1                core clock, 8.695 ns
+core_rst_n           in     1                core reset, active low, asynchronous
+                                             assertion
+apb_clk              in     1                APB clock, 20 ns
+apb_rst_n            in     1                APB reset, active low, asynchronous
+                                             assertion
+pass_in_data         in     128    core_clk  passing bus data, west edge
+pass_in_ctrl         in     8      core_clk  passing bus control, west edge
+pass_out_data        out    128    core_clk  pass_in_data two cycles later
+pass_out_ctrl        out    8      core_clk  pass_in_ctrl two cycles later
+smp_in_data          in     32     core_clk  sample input word
+smp_in_valid         in     1      core_clk  sample input valid
+smp_in_ready         out    1      core_clk  sample input ready
+smp_out_data         out    32     core_clk  sample output word
+smp_out_valid        out    1      core_clk  sample output valid
+smp_out_ready        in     1      core_clk  sample output ready
+apb_psel             in     1      apb_clk   APB select
+apb_penable          in     1      apb_clk   APB enable
+apb_pwrite           in     1      apb_clk   APB write
+apb_paddr            in     14     apb_clk   APB byte address
+apb_pwdata           in     32     apb_clk   APB write data
+apb_prdata           out    32     apb_clk   APB read data
+apb_pready           out    1      apb_clk   APB ready
+apb_pslverr          out    1      apb_clk   APB error
+err_corrected        out    1      core_clk  one-cycle pulse per cycle with a
+                                             corrected error or a TMR mismatch
+err_uncorrected      out    1      core_clk  set by an uncorrectable error, held
+                                             until cleared over APB
+restart_event        out    1      core_clk  one-cycle pulse when the core
+                                             restarts from word 0
+scan_en              in     1                scan shift enable, 0 in func
+test_mode            in     1                test mode, 0 in func
+scan_in              in     8                scan chain inputs (chain 7 on
+                                             apb_clk, 0 to 6 on core_clk)
+scan_out             out    8                scan chain outputs
+===================  =====  =====  ========  ===================================
+
+Passing bus
+~~~~~~~~~~~
+
+``pass_out_data`` and ``pass_out_ctrl`` equal ``pass_in_data`` and
+``pass_in_ctrl`` of two core_clk edges earlier, in every cycle. The two stages
+have no reset, so the bus keeps flowing through a core reset. After power-up
+the output is unknown until two edges have passed.
+
+Sample streams
+~~~~~~~~~~~~~~
+
+Both streams use valid and ready. A word is transferred at a rising edge of
+core_clk at which both are 1.
+
+* Input: the partition holds one word. ``smp_in_ready`` is 1 while that
+  register is empty. A core load from STREAM_IN takes the word and empties
+  the register. A load from an empty register stalls until a word arrives.
+* Output: ``smp_out_valid`` is 1 while the output register is full. A core
+  store to STREAM_OUT fills it. A store to a full register stalls until the
+  word is taken. ``smp_out_data`` is stable while valid is 1 and ready is 0.
+* While the core domain is in reset, ``smp_in_ready`` and ``smp_out_valid``
+  are 0. They fall without waiting for a core_clk edge when ``core_rst_n`` is
+  asserted, and a word that the neighbour drives in that state is not taken.
+  Both registers are empty after the reset.
+
+Error and restart outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``err_corrected`` is high for one cycle after each cycle in which at least
+one of these occurs: a single-bit error corrected in a word read by the core,
+the scrubber or APB, a register-file correction, or a disagreement between
+the copies of a voted register. ``err_uncorrected`` follows STATUS.ERR_UNCORR.
+``restart_event`` is high for one cycle when a restart begins.
+
+APB
+---
+
+The target follows APB3 (the AMBA 3 APB protocol). Every transfer that reaches
+the core domain holds ``apb_pready`` low until the core has acknowledged it
+over the four-phase handshake, which takes about 2 apb_clk and 3 core_clk
+cycles each way. Reads return the corrected 32-bit word.
+
+APB address map
+~~~~~~~~~~~~~~~
+
+===============  =====================  =========================================
+Address          Target                 Notes
+===============  =====================  =========================================
+0x0000 - 0x07FF  PRAM word paddr[10:2]  read, write
+0x1000 - 0x17FF  XRAM word paddr[10:2]  read, write
+0x2000 - 0x27FF  YRAM word paddr[10:2]  read, write
+0x3000 - 0x3047  CSR index paddr[6:2]   see the CSR map
+all others       none                   PSLVERR, no effect
+===============  =====================  =========================================
+
+An address with paddr[1:0] not 0 ends with PSLVERR and has no effect. A write
+to a read-only CSR or field is ignored without an error.
+
+A transfer ends with PSLVERR and has no effect when:
+
+* the core domain is in reset, or was in reset during the transfer (a
+  transfer that a core reset cuts off may or may not have taken effect);
+* it reads a RAM word with an uncorrectable error;
+* it writes CTRL.CLEAR = 1 while CTRL.RUN is 1.
+
+A write of CTRL.CLEAR = 1 holds ``apb_pready`` low until all 512 words of
+all three RAMs have been cleared, so every later access finds the clear
+finished.
+
+Core address map
+~~~~~~~~~~~~~~~~
+
+Loads and stores use byte addresses. Bits 31:14 must be 0.
+
+===============  ==========================  =====================================
+Address          Target                      Access
+===============  ==========================  =====================================
+0x1000 - 0x17FF  XRAM                        LB, LBU, LH, LHU, LW, SB, SH, SW
+0x2000 - 0x27FF  YRAM                        as XRAM
+0x3800           STREAM_IN                   LW only
+0x3804           STREAM_OUT                  SW only
+0x3808           STREAM_STATUS               LW only: bit 0 input word present,
+                                             bit 1 output register full
+all others       none                        halt, cause 6
+===============  ==========================  =====================================
+
+The program RAM is reached only by fetch and by APB. A halfword access needs
+address bit 0 at 0 and a word access bits 1:0 at 0, else the core halts with
+cause 5. Byte and halfword loads sign- or zero-extend as RV32I gives.
+
+CSR map
+-------
+
+Every CSR is a voted register. The core reaches CSR index i as CSR number
+0x7C0 + i with the Zicsr instructions, and APB reaches it at 0x3000 + 4i.
+CSR number 0xC00 (``cycle``) is a read-only alias of CYCLE. Any other CSR
+number, and a Zicsr write to 0xC00, is an illegal instruction (cause 3).
+Every field resets to 0.
+
+=====  ==========  ===========  ===========  ===================================
+Index  Name        Core         APB          Contents
+=====  ==========  ===========  ===========  ===================================
+0      CTRL        read         read, write  run and scrub enables, clear
+1      STATUS      read         read, W1C    halt cause, error and state bits
+2      ERR_CCOUNT  read, write  read, write  corrected errors, 16 bits
+3      ERR_UCOUNT  read, write  read, write  uncorrectable errors, 16 bits
+4      ERR_ADDR    read         read         last uncorrectable error
+5      CYCLE       read         read, write  core_clk cycle counter, 32 bits
+6      FAULT       read, write  read, write  fault injection control
+7      FAULT_MASK  read, write  read, write  data-bit mask for injection
+8      X_PTR       read, write  read, write  X pointer, bits 8:0
+9      X_STEP      read, write  read, write  X step, bits 9:0, signed
+10     X_BASE      read, write  read, write  X base, bits 8:0
+11     X_LEN       read, write  read, write  X length, bits 9:0 (0 = linear)
+12     Y_PTR       read, write  read, write  Y pointer
+13     Y_STEP      read, write  read, write  Y step
+14     Y_BASE      read, write  read, write  Y base
+15     Y_LEN       read, write  read, write  Y length
+16     SCRUB_PTR   read         read         scrub pointer, bits 8:0
+17     EPC         read         read         word address of the halting
+                                             instruction, bits 8:0
+=====  ==========  ===========  ===========  ===================================
+
+Bits above a register's width read as 0 and are ignored on write.
+
+CTRL
+~~~~
+
+=====  =========  ============================================================
+Bit    Name       Function
+=====  =========  ============================================================
+0      RUN        Writing 1 while it is 0 starts the core from word 0 with the
+                  register file and accumulators cleared, and clears
+                  STATUS.HALT_CAUSE and EPC. Writing 0 stops the core and
+                  discards its pipeline. A halt sets RUN to 0.
+1      SCRUB_EN   1 lets the scrubber run.
+2      CLEAR      Writing 1 while RUN is 0 writes the zero codeword to every
+                  word of the three RAMs and clears ERR_ADDR. Reads 1 while
+                  the clear runs (512 cycles).
+=====  =========  ============================================================
+
+STATUS
+~~~~~~
+
+=====  ============  =========================================================
+Bit    Name          Function
+=====  ============  =========================================================
+3:0    HALT_CAUSE    cause code of the last halt (see the specification)
+4      RUNNING       1 while the core runs (read-only)
+8      ERR_UNCORR    set by an uncorrectable error, drives err_uncorrected;
+                     APB writes 1 to clear
+9      TMR_MISMATCH  set by a disagreement between voted copies; W1C
+10     RESTARTED     set when the core restarts after an error; W1C
+11     CLEAR_BUSY    1 while the clear runs (read-only)
+=====  ============  =========================================================
+
+ERR_CCOUNT and ERR_UCOUNT
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counts events up to 65,535 and then holds. ERR_CCOUNT counts corrected
+single-bit errors (core, scrubber, APB and register file) and TMR mismatches,
+one per cycle at most. ERR_UCOUNT counts uncorrectable errors that restart or
+halt the core. A write sets the counter to the written value.
+
+ERR_ADDR
+~~~~~~~~
+
+======  =======  ============================================================
+Bits    Name     Function
+======  =======  ============================================================
+8:0     WORD     word index, or register number for the register file
+10:9    SOURCE   0 PRAM, 1 XRAM, 2 YRAM, 3 register file
+16      VALID    set with each uncorrectable error; cleared when that RAM word
+                 is next written by any agent, and by CTRL.CLEAR
+======  =======  ============================================================
+
+FAULT and FAULT_MASK
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ==========  ========================================================
+Bits     Name        Function
+=======  ==========  ========================================================
+1:0      COPY        1, 2 or 3: in the next cycle copy A, B or C of every
+                     voted register takes its inverted next value. The field
+                     returns to 0 in all copies after that cycle.
+4:2      TARGET      0 none, 1 PRAM, 2 XRAM, 3 YRAM, 4 register file. The next
+                     codeword written to the target by any agent is XORed
+                     with {CHECK_MASK, FAULT_MASK}, and TARGET returns to 0.
+22:16    CHECK_MASK  check-bit mask for TARGET
+=======  ==========  ========================================================
+
+FAULT_MASK holds the 32 data-bit mask. An injection with COPY never changes
+the voted value, only one copy for one cycle, and is seen as a TMR mismatch.
+
+Requests that meet
+------------------
+
+==============================================  ===============================
+Case                                            Outcome
+==============================================  ===============================
+APB and core access the same RAM in one cycle   APB first; the core's access is
+                                                replayed in the next cycle
+APB write and core store to the same word in    APB's data is written first,
+one cycle                                       then the core's (the core's
+                                                data remains)
+Byte or halfword store and an APB access to     The store's three port cycles
+the same RAM                                    are not interrupted; APB waits,
+                                                and its write lands before or
+                                                after the whole store
+Core read with a single-bit error, then any     The corrected word is written
+write to that word before the write-back        in the stall cycle right after
+                                                the read, so no other write
+                                                can come between
+Scrubber read with a single-bit error, then     The scrubber's write-back is
+another write to that word                      dropped
+Scrubber and any other user of the same RAM     The other user first; the
+                                                scrubber waits for an idle
+                                                cycle (except a forced slot)
+Core and APB write the same CSR in one cycle    APB's value remains
+Core CSR write and an APB write to another      Both take effect
+CSR in one cycle
+Core and APB access the streams                 APB cannot reach the streams
+Clear command and any other access              The core is stopped; APB waits
+                                                until the clear ends (pready)
+A double-bit error in the old word of a          The store is cancelled and the
+byte or halfword store                           core restarts
+Two uncorrectable errors in one cycle           One restart; ERR_ADDR holds the
+                                                core's, else the scrubber's
+==============================================  ===============================
+
+Resets
+------
+
+=========================  ====================================================
+Reset                      Effect
+=========================  ====================================================
+core_rst_n alone           The core domain resets: core stopped (RUN = 0,
+                           SCRUB_EN = 0), every CSR 0, register file and
+                           accumulators zero, streams empty with
+                           smp_in_ready and smp_out_valid at 0, error outputs
+                           0. The RAM contents are kept. The passing bus keeps
+                           flowing. APB transfers end with PSLVERR from the
+                           apb_clk edge after the reset reaches the APB domain
+                           (at most 4 apb_clk cycles after assertion) until
+                           the handshake is idle again after release; a
+                           transfer in flight may or may not take effect.
+apb_rst_n alone            The APB target resets: apb_pready and apb_pslverr
+                           0, prdata 0. A transfer in flight is abandoned and
+                           may or may not take effect in the core. The core
+                           runs on. The first transfer after release waits
+                           (pready low) until the core side has returned the
+                           handshake to idle.
+both                       Both of the above.
+=========================  ====================================================
+
+The minimum length of each reset is 200 ns with both clocks running. An
+access in the first apb_clk cycle after apb_rst_n is released is served
+normally. A core_clk cycle after core_rst_n is released sees the streams
+empty and ready; the first APB transfer that starts after the APB domain sees
+the release is served normally.
+
+Scan
+----
+
+In the mode ``shift`` (``scan_en`` = ``test_mode`` = 1, both clocks at
+40 ns) chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the
+apb_clk flip-flops and chains 0 to 6 the core_clk ones. In ``func``
+``scan_en`` and ``test_mode`` are 0, ``scan_in`` is ignored and ``scan_out``
+carries no meaning.

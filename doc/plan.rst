@@ -1,0 +1,571 @@
+OLIVEIRA-DSP specification
+==========================
+
+OLIVEIRA-DSP is the radiation-hardened DSP core partition of a space payload
+processor. It executes RV32I with Zicsr and four custom-0 dual-MAC operations,
+keeps its program and two data arrays in six single-port SRAM macros, protects
+every stored word and every register-file word with a SEC-DED (39,32) code,
+and keeps every control register in three voted copies. The partition is
+hardened once in IHP SG13G2 and placed twice by the payload processor's top,
+so nothing in the layout depends on which copy it is.
+
+We close it at the slow corner (slow_1p08V_125C) with a core clock period of
+8.695 ns (115.01 MHz), 250 ps setup and 50 ps hold uncertainty and 5% on-chip
+variation. The port-level behaviour, the address maps and the registers are
+given in the interface specification (doc/interface.rst). This document gives
+the architecture, the arithmetic, the protection scheme, the clocking, the
+floorplan and the sizes that follow from them.
+
+Units
+-----
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+Fetch              Voted PC (9-bit word address), program RAM read, word
+                   registered at the macro
+Decode             Instruction SEC-DED, RV32I, Zicsr and custom-0 decode,
+                   register read with the raw rs fields, hazards and stalls
+Register file      31 x 39 flip-flops, two read ports and one write port,
+                   read words registered and checked in EX
+Execute            ALU, shifter, branch resolution, load/store address
+Load/store         X and Y RAM access, byte and halfword alignment, sub-word
+                   store merge, stream ports
+X and Y AGU        Pointer, step, base and length per AGU, post-increment
+                   with circular wrap
+Dual MAC           Two 16 x 16 signed multipliers, ``ACCUMULATORS`` 40-bit
+                   accumulators per MAC, read-out to 16 bits
+RAM wrapper (3)    One 512x32 and one 512x16 macro per 39-bit word, port
+                   arbitration, SEC-DED, corrected-word write-back
+Scrubber           Walks the three RAMs in idle port cycles
+Control and CSRs   Three copies of the PC, core state, CSRs and scrub pointer,
+                   each with its own voters and next-state logic; restart
+                   sequence; fault injection
+APB interface      APB3 target in apb_clk, voted four-phase handshake into
+                   core_clk
+Passing bus        Two pipeline stages on core_clk without reset
+=================  ==========================================================
+
+The sizing parameter ``ACCUMULATORS`` sets the number of accumulators per MAC
+(1 to 4). It is 2 in the delivered design.
+
+Pipeline
+--------
+
+The integer pipeline has seven stages. A dual-MAC operation shares the first
+six and then passes through MUL and ACC.
+
+=====  ==============================================  =========================
+Stage  Integer                                         Dual MAC
+=====  ==============================================  =========================
+IF1    voted PC drives the program RAM address
+IF2    program RAM read, word registered at the macro
+ID     instruction SEC-DED, decode, register read      issue
+EX     register-word SEC-DED, ALU, branch, address     AGU addresses, increment
+M1     RAM read, word registered at the macro          X and Y words read
+M2     SEC-DED correction, load alignment              operand registers loaded
+WB     register write                                  MUL: two products
+                                                       ACC: select, add, saturate
+=====  ==============================================  =========================
+
+The RAM macros sample address, data and enables at the edge that ends EX, and
+the read word is registered at the macro pins at the edge that ends M1. No
+logic lies between A_DOUT and that register, because the macro's clock to
+output takes 6.38 to 6.55 ns at the slow corner.
+
+The register file is read in ID with the raw rs fields of the registered
+instruction word, in parallel with the instruction check. The read words are
+registered, and their syndrome is taken in EX. This keeps the register-file
+stall path out of ID (review finding DR-8).
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+A stall holds every stage from IF1 to the stall's own stage and inserts a
+bubble behind it. The following rules give every stall of the core. The cycle
+counts hold with no APB or scrubber traffic.
+
+===============================================  ===========================
+Case                                             Cost
+===============================================  ===========================
+ALU or CSR result used by the next instruction   none (bypass from M1, M2,
+                                                 WB)
+Load result used by the next instruction         2 cycles
+Load result used by the instruction after next   1 cycle
+Taken branch, JAL, JALR                          3 cycles (IF1, IF2 and ID
+                                                 flushed; resolved in EX)
+CSR instruction that writes                      waits in ID until EX, M1 and
+                                                 M2 are empty
+ACLR, ACOMB, ARD                                 wait in ID until no dual MAC
+                                                 is in EX, M1, M2, MUL or ACC
+Dual MAC behind a byte or halfword store         waits in ID until the store
+                                                 has released its RAM port
+Byte or halfword store to X or Y RAM             2 cycles
+Single-bit error in an instruction word          1 cycle
+Single-bit error in a RAM word read by the core  1 cycle
+Single-bit error in one register-file operand    1 cycle
+Single-bit errors in both operands               2 cycles
+Core access that loses its RAM to APB            1 cycle per lost cycle
+Load from an empty stream input                  until a word arrives
+Store to a full stream output                    until the word is taken
+===============================================  ===========================
+
+A CSR read that does not write (for example ``csrr rd, cycle``) does not wait,
+and reads the counter in EX. Two back-to-back dual-MAC operations never stall
+each other, so an unrolled tap loop issues one dual MAC per cycle.
+
+Error stalls
+~~~~~~~~~~~~
+
+A single-bit error is found from the syndrome of a registered word: the
+instruction word in ID, the RAM words in M2, the register words in EX. The
+syndrome, the any-error reduction and the stall reach every pipeline enable
+in the same cycle. During the stall the corrected word is used and written
+back through the free port cycle (RAM) or the write port (register file).
+
+When a stall freezes a RAM's word register, the access of the instruction
+behind it has already been made. Its word is captured at the next edge in a
+second register at the macro pins (the hold register), so the port is free
+for write-back, APB or the scrubber. After the stall the stage reads the hold
+register, then returns to the word register. SEC-DED runs after this select.
+
+Instruction set
+---------------
+
+The core executes the RV32I base integer instruction set as the reference
+documents give it ("RV32I instruction classes and encoding formats" and "RV32I
+register model, arithmetic, logic, shift and compare"): LUI, AUIPC, JAL, JALR,
+the six branches, LB, LH, LW, LBU, LHU, SB, SH, SW, the nine immediate and ten
+register ALU operations, FENCE (no operation) and ECALL and EBREAK. It adds
+the six Zicsr instructions on the CSRs of the interface specification, and
+the custom-0 operations below.
+
+Every program address is a word address of the program RAM: the PC holds 9
+bits, and a byte address is ``{PC, 2'b00}``. Execution starts at word 0 and
+the PC wraps from 511 to 0.
+
+ECALL, EBREAK, an illegal instruction, a jump or branch target that is not a
+word address below 0x800, a misaligned load or store, and a load or store to
+an unmapped address halt the core. The halting instruction has no effect, the
+older instructions complete and the younger ones are discarded. STATUS then
+holds the cause code, and EPC its word address. Halting is also how a program
+ends.
+
+====  ======================================================
+Code  Halt cause
+====  ======================================================
+0     none (running, stopped, or never started)
+1     ECALL
+2     EBREAK
+3     illegal instruction, including a reserved custom-0 field
+4     jump or branch target not a word address below 0x800
+5     misaligned load or store
+6     load or store to an unmapped address, or of a size the
+      address does not support
+7     second uncorrectable error before the first was cleared
+====  ======================================================
+
+Custom-0 operations
+~~~~~~~~~~~~~~~~~~~
+
+The four operations use opcode 0001011 (custom-0) in R-type layout. The
+accumulator index ``a`` is in bits 21:20 (the low bits of the rs2 field). A
+field shown as 0 must be 0, and an index of ``ACCUMULATORS`` or more is
+illegal.
+
+========  ==========  ========  =======  ======  =====  ==========
+Name      31:25       24:22     21:20    19:15   14:12  11:7
+========  ==========  ========  =======  ======  =====  ==========
+DMAC      00000 S L   000       a        00000   000    00000
+ACLR      000000 A    000       a        00000   001    00000
+ACOMB     0000000     000       a        00000   010    00000
+ARD       00000 P M   000       a        00000   011    rd
+========  ==========  ========  =======  ======  =====  ==========
+
+DMAC
+    Reads the X word at X_PTR and the Y word at Y_PTR, then post-increments
+    both pointers. MAC 0 forms ``X[15:0] * Y[15:0]`` and MAC 1 forms
+    ``X[31:16] * Y[31:16]``, both signed. Each MAC then sets accumulator
+    ``a`` to ``sat40(base + p)``, or ``sat40(base - p)`` if S is 1, where
+    ``base`` is 0 if L is 1 and the accumulator otherwise.
+
+ACLR
+    Clears accumulator ``a`` of both MACs, or every accumulator if A is 1.
+
+ACOMB
+    Sets accumulator ``a`` of MAC 0 to ``sat40(acc0[a] + acc1[a])``. MAC 1
+    is unchanged.
+
+ARD
+    Writes the read-out of accumulator ``a`` to register rd. With P = 0 the
+    read-out of MAC M is sign-extended to 32 bits. With P = 1, rd is
+    ``{ro(acc1[a]), ro(acc0[a])}`` and M must be 0.
+
+ACLR, ACOMB and ARD read or write the accumulators in EX, after every earlier
+dual MAC has left ACC. A dual MAC behind them reaches ACC later, so program
+order holds for every accumulator.
+
+Dual-MAC arithmetic
+-------------------
+
+Operands are Q15 and products Q30, held exactly in 32 bits (the largest,
+-32768 x -32768, is 2\ :sup:`30`). Accumulators are 40-bit two's complement
+(Q9.30).
+
+``sat40(v)`` limits v to [-2\ :sup:`39`, 2\ :sup:`39` - 1]. Each DMAC, and each
+ACOMB, saturates once, after its single add.
+
+The read-out ``ro(acc)`` divides by 2\ :sup:`15`, rounds half to even and
+saturates to 16 bits::
+
+    q = floor(acc / 2^15)        r = acc - q * 2^15   (0 <= r < 2^15)
+    if r > 2^14 or (r == 2^14 and q is odd): q = q + 1
+    ro = min(max(q, -32768), 32767)
+
+The reference model (model/oliveira_model.py) implements these formulas and
+is the bench's source of expected values.
+
+Address generators
+------------------
+
+Each AGU has a pointer, a signed step, a base and a length (X_PTR, X_STEP,
+X_BASE, X_LEN and the Y set). A dual MAC in EX uses the pointer as its word
+address and replaces it with::
+
+    t = PTR + STEP                      (integers)
+    if LEN != 0 and t >= BASE + LEN:  t = t - LEN
+    if LEN != 0 and t <  BASE:        t = t + LEN
+    PTR = t mod 512
+
+With LEN = 0 the pointer moves linearly modulo 512. The wrap is exact when
+|STEP| <= LEN and the pointer lies in [BASE, BASE + LEN). A dual MAC that is
+discarded by a branch before EX leaves the pointers unchanged, and one whose
+RAM access is replayed increments them once.
+
+FIR kernel and throughput
+-------------------------
+
+A dual MAC pairs lanes, so an output that starts at an odd sample needs its
+sample pairs shifted by one (review finding DR-1). We fix the data layout:
+
+* Coefficient buffer in Y RAM, K words for T = 2K taps: word k holds
+  ``{h[T-2-2k], h[T-1-2k]}`` (high half, low half).
+* Aligned sample buffer A in X RAM: word j holds ``{x[2j+1], x[2j]}``, the
+  stream input word as it arrives.
+* Shifted sample buffer B in X RAM: word j holds ``{x[2j], x[2j-1]}``, made
+  from the new word and the previous one by two shifts and an OR.
+
+For output n the oldest sample is s = n - T + 1. For odd n, s is even and the
+K dual MACs read buffer A from word s/2. For even n they read buffer B from
+word (s+1)/2. Both parities use the same coefficient words. Each sample buffer
+is circular (X_BASE, X_LEN), and so is the coefficient buffer (Y_LEN = K), so
+the Y pointer returns to the first coefficient word by itself after K dual
+MACs.
+
+The two sample buffers are interleaved in one circular X region: A[j] is X
+word 2j and B[j] is X word 2j + 1, with X_BASE = 0, X_LEN = 2L (L a power of
+two, at least K), X_STEP = 2, Y_BASE = 0, Y_LEN = K and Y_STEP = 1. Iteration
+j takes the input word ``{x[2j+1], x[2j]}`` and produces y[2j] (from B) and
+then y[2j+1] (from A), both starting at word index j + 1 - K. The stream
+address base is in s0 (0x3800), the X RAM base in s4 (0x1000), j in s1, the
+previous input word in s2, 2L - 1 in s3, L - 1 in s5 and the bracket sum in
+s6::
+
+    loop: lw   t0, 0(s0)             # input word, waits for the stream
+          slli t1, s1, 3
+          add  t1, t1, s4
+          sw   t0, 0(t1)             # A[j]
+          slli t2, t0, 16
+          srli t3, s2, 16
+          or   t2, t2, t3
+          sw   t2, 4(t1)             # B[j]
+          mv   s2, t0
+          addi t4, s1, 1-K
+          slli t4, t4, 1
+          and  t4, t4, s3            # A start word
+          ori  t5, t4, 1             # B start word
+          csrw x_ptr, t5             # then, for t5 and again for t4:
+          csrr a1, cycle
+          dmac.l 0                   # K dual MACs
+          dmac 0                     # ... K - 1 of these
+          csrr a2, cycle
+          acomb 0
+          ard  a0, 0
+          sw   a0, 4(s0)             # output sample
+          sub  a3, a2, a1
+          add  s6, s6, a3
+          csrw x_ptr, t4             # second output, as above
+          ...
+          addi s1, s1, 1
+          and  s1, s1, s5
+          jal  x0, loop
+
+The output word on the stream is the read-out sign-extended to 32 bits. With
+the stall rules above, one iteration takes 2K + 32 instructions and 17 stall
+cycles: 3 for each of the two CSR writes and for the jump, and 4 for each
+ACOMB, which waits for the last dual MAC to leave ACC. The overhead outside
+the K dual MACs is therefore 24.5 cycles per output, and the kernel rate is
+``2K x 1000 / ((K + 24.5) x 8.695)`` M MACs per second. The bench prints this
+prediction beside the measured ``fir_kernel_mmacs``.
+
+The stated throughput is measured on the tap loop alone. The bench brackets
+each unrolled tap loop with two reads of the cycle counter and also times an
+empty bracket (two reads back to back) in the same program. Two reads around
+K dual MACs differ by K + 1 cycles, and an empty bracket by 1, so::
+
+    fir_mmacs = T x outputs x 1000 / ((sum of bracketed cycles
+                                       - outputs x empty bracket) x 8.695)
+
+This is 230.0 for a tap loop with no stall (review finding DR-2).
+
+SEC-DED code
+------------
+
+Every RAM word and register-file word is a 39-bit codeword: 32 data bits and
+seven check bits. The code is a Hsiao code. Each data bit i has a 7-bit column
+of weight 3, taken in increasing numeric order of the weight-3 values (7, 11,
+13, 14, 19, 21, 22, 25, ... , 97, 98 for bits 0 to 31), and check bit j has
+the column with only bit j set. Check bit j is the XOR of the data bits whose
+column has bit j set:
+
+=====  ======================================================
+Check  Data bits
+=====  ======================================================
+c0     0 1 2 4 5 7 10 11 13 16 20 21 23 26 30
+c1     0 1 3 4 6 8 10 12 14 17 20 22 24 27 31
+c2     0 2 3 5 6 9 11 12 15 18 21 22 25 28
+c3     1 2 3 7 8 9 13 14 15 19 23 24 25 29
+c4     4 5 6 7 8 9 16 17 18 19 26 27 28 29
+c5     10 11 12 13 14 15 16 17 18 19 30 31
+c6     20 21 22 23 24 25 26 27 28 29 30 31
+=====  ======================================================
+
+The syndrome is the stored check bits XOR the check bits recomputed from the
+stored data. A zero syndrome is a good word. A syndrome equal to one of the 39
+columns is a single-bit error in that bit, which is inverted. Every other
+syndrome (88 of 128) is uncorrectable. The all-zero word is a codeword, and
+a cleared RAM or register file holds it.
+
+Data bits 31:0 are stored in the 512x32 macro and check bits 6:0 in bits 6:0
+of the 512x16 macro. Bits 15:7 of the 512x16 macro are never written (bit
+mask low) and never used.
+
+Memories and arbitration
+------------------------
+
+Each of the three RAMs (PRAM, XRAM, YRAM) is 512 words of 39 bits behind one
+port. Its users are the core, APB, the scrubber, the corrected-word write-back
+and the clear command. In each cycle the port goes to the first of:
+
+1. the clear command, while it runs (the core is stopped then);
+2. the second and third cycle of a byte or halfword store's reservation;
+3. a corrected-word write-back of the core's own read, in its stall cycle;
+4. an APB access;
+5. the core's access (a core access that loses to APB is replayed in the
+   next cycle, with the pipeline stalled);
+6. the scrubber's forced slot, which waits while a core access is being
+   replayed or a dual MAC is in ID or EX;
+7. the scrubber.
+
+A byte or halfword store to X or Y RAM reads the old word at the edge that
+ends EX, registers and corrects it in the next cycle, and writes the merged,
+encoded word at the edge after that. It holds the port for these three
+consecutive edges, so no APB write can land between its read and its write,
+and stalls the pipeline two cycles. A double-bit error in the old word cancels
+the write and restarts the core. A dual MAC waits in ID until such a store has
+released its port, so one APB access is the most that can delay a dual MAC
+after issue. A dual MAC's operands then reach the operand registers 3 cycles
+after issue, or 4 with one lost cycle. An RTL assertion in the dual-MAC unit
+checks the 4-cycle bound in every bench run.
+
+A corrected word is written back in the stall cycle that follows its read. A
+scrubber write-back uses the next idle cycle, and is dropped if any other
+write reached the same word between the scrubber's read and its write-back.
+
+Protection and restart
+----------------------
+
+* A single-bit error read by the core stalls the pipeline one cycle, writes
+  the corrected word back, counts in ERR_CCOUNT and pulses ``err_corrected``.
+  The register file corrects the same way.
+* A double-bit error read by the core, or by the scrubber, records ERR_ADDR,
+  counts in ERR_UCOUNT, sets ``err_uncorrected`` and restarts the core. A
+  double-bit error in a fetched word acts only if its instruction reaches EX.
+* A restart discards every instruction in the pipeline, clears the register
+  file and every accumulator to zero, and starts fetching at word 0. It
+  pulses ``restart_event`` and sets STATUS.RESTARTED. The CSRs (AGU
+  registers included), the RAM contents and the stream registers are kept.
+* A double-bit error while ``err_uncorrected`` is still set halts the core
+  with cause 7 instead, so a bad word cannot cause a restart loop.
+* A double-bit error found by the scrubber while the core is stopped is
+  recorded in the same way, but does not start the core.
+* The scrubber skips the word in ERR_ADDR until that word is written again.
+  An APB read of a word with a double-bit error ends with PSLVERR and has no
+  other effect.
+
+The RAMs power up with random contents, of which about 69% read as
+uncorrectable (review finding DR-3). The core and the scrubber therefore
+leave reset stopped (CTRL.RUN = 0, CTRL.SCRUB_EN = 0). The start order is:
+clear (CTRL.CLEAR, which writes the zero codeword to all three RAMs in
+parallel in 512 cycles), load the program and data over APB, set SCRUB_EN,
+set RUN.
+
+Scrubber
+~~~~~~~~
+
+The scrubber keeps one voted pointer P (a word index). For each RAM it reads
+word P in a cycle in which that port is idle, checks it, writes back a
+single-bit correction in a later idle cycle, and marks the RAM done. When all
+three RAMs are done, P advances (511 wraps to 0). A 16-bit counter counts the
+cycles since P last advanced. When it reaches 65,535 the scrubber takes a
+forced slot: in one cycle it reads word P in every RAM that is not done,
+taking the port from the core, which replays. The forced slot waits while a
+core access is being replayed and while a dual MAC is in ID or EX, so a tap
+loop never loses a cycle to it (review findings DR-2 and DR-14).
+
+TMR
+~~~
+
+The voted registers are the PC, the core state (run, halt, restart and clear
+sequencing), every CSR and the scrub pointer. Each has three copies (A, B and
+C), and each copy has its own voter and its own next-state logic, which read
+the vote of the three copies and the shared inputs. A flipped copy is
+therefore repaired at the next edge. Voted registers are never clock-gated.
+Consumers outside the control block read copy A's voter.
+
+Any disagreement between the copies of a voted register pulses
+``err_corrected`` and sets STATUS.TMR_MISMATCH. The comparison is masked for
+two cycles after reset release, because the three reset synchronizers may
+release a cycle apart.
+
+``core_rst_n`` enters through three synchronizers, one per copy, each placed
+with its copy and resetting only that copy (review finding DR-7). The rest of
+the core_clk domain resets synchronously from the vote of the three.
+Registers whose contents a valid bit qualifies take no reset.
+
+Synthesis keeps the three copies, their voters and their synchronizers apart.
+On the layout the copies stand in interleaved vertical stripes (A, B and C,
+18 um wide with 12 um gaps), with each copy's voters and next-state logic in
+its own stripe (review finding DR-6). The TMR spacing report counts three
+copies of every voted bit in the routed netlist and measures every pair of
+copies and every pair of voters at 10 um or more.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The FAULT CSR lets the bench reach the voters and the SEC-DED paths. A write
+of a copy number (1 to 3) to FAULT.COPY makes that copy of every voted
+register take its inverted next value in the next cycle. A write of a target
+to FAULT.TARGET XORs FAULT_MASK (data bits) and FAULT.CHECK_MASK (check bits)
+into the next codeword written to that target by any agent, after which the
+target returns to none.
+
+Clocks and resets
+-----------------
+
+========  ========  =========  =========================================
+Clock     Period    Shift      Domain
+========  ========  =========  =========================================
+core_clk  8.695 ns  40 ns      core, RAMs, CSRs, passing bus, streams
+apb_clk   20 ns     40 ns      APB target and its holding registers
+========  ========  =========  =========================================
+
+The clocks are asynchronous to each other. APB accesses cross into core_clk
+with a four-phase request and acknowledge handshake, idle with both low. The
+request flip-flop in apb_clk and the acknowledge flip-flop in core_clk each
+have three copies, each copy has its own two-flop synchronizer in the other
+domain, and the receiver acts on the vote of the three synchronizer outputs.
+One upset therefore neither starts an access nor completes one. Address,
+write data and read data are held stable while they cross.
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. ``core_rst_n`` also reaches the APB domain
+through a synchronizer that asserts asynchronously, followed by two more
+apb_clk flip-flops, and the APB logic uses only the last of these. Its state
+machine therefore never sees the asynchronous edge.
+
+=============  ==============  ==============================================
+Reset          Minimum length  Reason
+=============  ==============  ==============================================
+core_rst_n     200 ns          core synchronizers (3 core_clk), APB view of
+                               the reset (4 apb_clk = 80 ns), handshake return
+apb_rst_n      200 ns          APB synchronizer and holding registers
+                               (3 apb_clk), with margin for 10 apb_clk
+=============  ==============  ==============================================
+
+The effect of each reset alone is given in the interface specification.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+In the mode ``func`` both clocks run at their periods, and ``scan_en`` and
+``test_mode`` are 0. In the mode ``shift`` both clocks run at 40 ns (25 MHz)
+and ``scan_en`` and ``test_mode`` are 1, so the reset synchronizers are
+bypassed and every clock gate is open.
+
+Every flip-flop is scanned, the SRAMs aside. Eight chains run by location,
+seven on core_clk and one on apb_clk (``scan_in[7]`` to ``scan_out[7]``). No
+chain mixes clocks, and none ends on a synchronizer's first stage. Clock gates
+(sg13g2_slgcp_1 behind a wrapper, test enable on ``test_mode`` or
+``scan_en``) gate the register-file words, the dual-MAC operand, product and
+accumulator registers, and the APB holding registers.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side north-south, at 52% starting
+utilization (synthesized cell area plus macro area over the core area). The
+six macros take 3 x (416.64 + 236.8) x 191.34 = 375,087 um2. The SRAMs
+obstruct Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a
+macro north-south. Each RAM's 512x32 macro therefore lines the west edge and
+its 512x16 macro the east edge at the same height, which leaves a central
+column for every north-south net (review finding DR-9).
+
+::
+
+        north pins: clocks, resets, APB, error, restart, test
+   +-------------+---------------+--------+
+   | PRAM 512x32 |  APB, CSRs    | PRAM16 |   pins face south
+   +-------------+---------------+--------+
+   | fetch, decode, register file, execute, TMR control |
+   +-------------+---------------+--------+
+   | XRAM 512x32 |  load/store   | XRAM16 |   pins face south
+   +-------------+---------------+--------+
+   | MAC channel: X and Y word registers, SEC-DED,      |  pass_in (west)
+   | AGUs, dual MAC, passing bus stages                 |  pass_out (east)
+   +-------------+---------------+--------+
+   | YRAM 512x32 |  streams,     | YRAM16 |   mirrored, pins face north
+   |             |  scrubber     |        |
+   +-------------+---------------+--------+
+        south pins: sample streams
+
+* XRAM and YRAM face each other across the MAC channel, so both read words
+  reach the MAC through short wires. PRAM faces the fetch logic.
+* The used bits 6:0 of each 512x16 macro lie at its west end, next to the
+  column.
+* The passing bus enters and leaves at the MAC channel's height, at equal
+  heights on the west and east edges so that two copies placed side by side
+  line up. Its first stage sits near the west edge and its second near the
+  east edge.
+* Macros keep a placement halo and sit on the manufacturing grid.
+
+The outline, the macro positions, the halos and the channel heights are
+derived in doc/floorplan.rst from the first synthesis.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, Metal5 horizontal straps that cross the SRAMs'
+Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS), and TopMetal1
+vertical straps over the whole core, which are the partition's supply pins.
+TopMetal2 is left to the top, so the partition has no ring and no TopMetal2
+shape. The 3% static drop per rail is shared between the levels: the
+partition takes 2.0% and leaves 1.0% to the top's TopMetal2 grid.
+
+Size
+----
+
+The planned size is about 31,000 placed cells. The estimate at synthesis is
+23,000 to 25,000 logic cells, and the clock tree and repair bring it to about
+31,000. The count per unit at the first synthesis, and the value of
+``ACCUMULATORS`` chosen from it, are recorded in runs/.
