@@ -263,15 +263,15 @@ Byte or halfword store and an APB access to     The store's three port cycles
 the same RAM                                    are not interrupted; APB waits,
                                                 and its write lands before or
                                                 after the whole store
-Core read with a single-bit error, then any     The corrected word is written
-write to that word before the write-back        in the stall cycle right after
-                                                the read, so no other write
-                                                can come between
+Core read with a single-bit error, then a       The write-back is dropped and
+write to that word before its write-back        the later writer's data
+                                                remains
 Scrubber read with a single-bit error, then     The scrubber's write-back is
 another write to that word                      dropped
 Scrubber and any other user of the same RAM     The other user first; the
                                                 scrubber waits for an idle
-                                                cycle (except a forced slot)
+                                                cycle. A forced slot goes
+                                                after APB and before the core
 Core and APB write the same CSR in one cycle    APB's value remains
 Core CSR write and an APB write to another      Both take effect
 CSR in one cycle

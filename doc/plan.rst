@@ -148,8 +148,9 @@ ECALL, EBREAK, an illegal instruction, a jump or branch target that is not a
 word address below 0x800, a misaligned load or store, and a load or store to
 an unmapped address halt the core. The halting instruction has no effect, the
 older instructions complete and the younger ones are discarded. STATUS then
-holds the cause code, and EPC its word address. Halting is also how a program
-ends.
+holds the cause code, and EPC its word address. For cause 7, EPC holds the
+word address of the instruction that read the uncorrectable word, and is not
+defined when the scrubber found it. Halting is also how a program ends.
 
 ====  ======================================================
 Code  Halt cause
@@ -238,7 +239,7 @@ address and replaces it with::
     PTR = t mod 512
 
 With LEN = 0 the pointer moves linearly modulo 512. The wrap is exact when
-|STEP| <= LEN and the pointer lies in [BASE, BASE + LEN). A dual MAC that is
+``abs(STEP) <= LEN`` and the pointer lies in [BASE, BASE + LEN). A dual MAC that is
 discarded by a branch before EX leaves the pointers unchanged, and one whose
 RAM access is replayed increments them once.
 
@@ -361,11 +362,12 @@ and the clear command. In each cycle the port goes to the first of:
 2. the second and third cycle of a byte or halfword store's reservation;
 3. a corrected-word write-back of the core's own read, in its stall cycle;
 4. an APB access;
-5. the core's access (a core access that loses to APB is replayed in the
-   next cycle, with the pipeline stalled);
-6. the scrubber's forced slot, which waits while a core access is being
+5. the scrubber's forced slot, which waits while a core access is being
    replayed or a dual MAC is in ID or EX;
-7. the scrubber.
+6. the core's access (a core access that loses to APB or to a forced slot is
+   replayed in the next cycle, with the pipeline stalled);
+7. a queued scrubber or APB write-back, then a scrubber read, in an idle
+   cycle.
 
 A byte or halfword store to X or Y RAM reads the old word at the edge that
 ends EX, registers and corrects it in the next cycle, and writes the merged,
@@ -378,9 +380,14 @@ after issue. A dual MAC's operands then reach the operand registers 3 cycles
 after issue, or 4 with one lost cycle. An RTL assertion in the dual-MAC unit
 checks the 4-cycle bound in every bench run.
 
-A corrected word is written back in the stall cycle that follows its read. A
-scrubber write-back uses the next idle cycle, and is dropped if any other
-write reached the same word between the scrubber's read and its write-back.
+A word that the core reads is registered one edge after its read and checked
+in the next cycle, and its corrected word is written back at the end of that
+stall cycle. Another write can reach the word at the edge in between (a store
+right behind the load). Any write-back, of the core, the scrubber or an APB
+read, is therefore dropped if another write reached the same word between the
+read and the write-back, and the later writer's data remains. Each RAM queues
+at most one deferred write-back. A correction that finds the queue full is
+dropped and repaired on the scrubber's next pass.
 
 Protection and restart
 ----------------------

@@ -1,0 +1,123 @@
+// Routes a core-domain APB request to a RAM or to the CSRs and returns its response.
+module apb_dispatch (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        req_valid,
+    input  logic [13:0] req_addr,
+    input  logic        req_write,
+    input  logic [31:0] req_wdata,
+    output logic        resp_valid,
+    output logic [31:0] resp_rdata,
+    output logic        resp_err,
+
+    // RAM ports, index 0 PRAM, 1 XRAM, 2 YRAM
+    output logic [2:0]  ram_req,           // held until ram_done
+    output logic        ram_write,
+    output logic [8:0]  ram_addr,
+    output logic [31:0] ram_wdata,
+    input  logic [2:0]  ram_done,          // one-cycle pulse
+    input  logic [31:0] ram_rdata [3],     // valid with ram_done
+    input  logic [2:0]  ram_err,           // uncorrectable read, valid with ram_done
+
+    // CSR port
+    output logic        csr_valid,         // one-cycle pulse
+    output logic [4:0]  csr_index,
+    output logic        csr_write,
+    output logic [31:0] csr_wdata,
+    input  logic [31:0] csr_rdata,         // combinational, for csr_index
+    input  logic        csr_err,           // combinational: the write is refused
+    input  logic        clear_busy         // response waits while the clear runs
+);
+
+    // REQUEST REGISTERS
+    // The bridge's holding registers are in apb_clk, so the request is taken into core_clk once, at req_valid.
+    logic [8:0]  word_q;
+    logic        write_q;
+    logic [31:0] wdata_q;
+
+    always_ff @(posedge clk) begin
+        if (req_valid) begin
+            word_q  <= req_addr[10:2];
+            write_q <= req_write;
+            wdata_q <= req_wdata;
+        end
+    end
+
+    // ADDRESS DECODE
+    logic       aligned;
+    logic [2:0] ram_hit;
+    logic       csr_hit;
+
+    assign aligned    = req_addr[1:0] == 2'b00;
+    assign ram_hit[0] = aligned & (req_addr[13:11] == 3'b000);
+    assign ram_hit[1] = aligned & (req_addr[13:11] == 3'b010);
+    assign ram_hit[2] = aligned & (req_addr[13:11] == 3'b100);
+    assign csr_hit    = aligned & (req_addr[13:7] == 7'b1100000) & (req_addr[6:2] < 5'd18);
+
+    // STATE
+    logic ram_finished;
+    logic csr_q;                       // CSR access this cycle
+    logic clear_wait_q;                // CTRL write waits for the clear to end
+    logic error_q;                     // unmapped or misaligned, answered next cycle
+    logic starts_clear;
+
+    assign ram_finished   = |(ram_req & ram_done);
+    assign starts_clear = csr_write & (csr_index == 5'd0) & csr_wdata[2] & ~csr_err;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ram_req      <= 3'b000;
+            csr_q        <= 1'b0;
+            clear_wait_q <= 1'b0;
+            error_q      <= 1'b0;
+        end else begin
+            if (req_valid) begin
+                ram_req <= ram_hit;
+            end else if (ram_finished) begin
+                ram_req <= 3'b000;
+            end
+            csr_q        <= req_valid & csr_hit;
+            clear_wait_q <= (csr_q & starts_clear) | (clear_wait_q & clear_busy);
+            error_q      <= req_valid & ~csr_hit & ~(|ram_hit);
+        end
+    end
+
+    // RAM PORT
+    assign ram_write = write_q;
+    assign ram_addr  = word_q;
+    assign ram_wdata = wdata_q;
+
+    // CSR PORT
+    assign csr_valid = csr_q;
+    assign csr_index = word_q[4:0];
+    assign csr_write = write_q;
+    assign csr_wdata = wdata_q;
+
+    // RESPONSE
+    always_comb begin
+        resp_valid = 1'b0;
+        resp_rdata = 32'd0;
+        resp_err   = 1'b0;
+        for (int r = 0; r < 3; r++) begin
+            if (ram_req[r] && ram_done[r]) begin
+                resp_valid = 1'b1;
+                resp_rdata = ram_rdata[r];
+                resp_err   = ram_err[r];
+            end
+        end
+        if (csr_q && !starts_clear) begin
+            resp_valid = 1'b1;
+            resp_rdata = csr_rdata;
+            resp_err   = csr_err;
+        end
+        if (clear_wait_q && !clear_busy) begin
+            resp_valid = 1'b1;
+        end
+        if (error_q) begin
+            resp_valid = 1'b1;
+            resp_err   = 1'b1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,960 @@
+// Seven-stage RV32I pipeline with the custom-0 dual-MAC operations and the stream ports.
+module core #(
+    parameter int ACCUMULATORS = 2
+) (
+    input  logic        clk,
+    input  logic        rst_n,            // voted core reset, synchronous
+    input  logic        test_enable,
+
+    // control block
+    input  logic        running,
+    input  logic        start,
+    output logic        pc_hold,
+    output logic        pc_redirect,
+    output logic [8:0]  pc_target,
+    output logic        halt_valid,
+    output logic [3:0]  halt_cause,
+    output logic [8:0]  halt_pc,          // also the failing instruction while ded_valid is high
+    input  logic        scrub_ded_valid,
+    input  logic [10:0] scrub_ded_addr,
+    output logic        ded_valid,        // registered, the core's error before the scrubber's
+    output logic [10:0] ded_addr,
+    output logic        corr_valid,       // register-file correction this cycle
+    output logic        csr_valid,
+    output logic [4:0]  csr_index,
+    output logic        csr_write,
+    output logic [31:0] csr_wdata,
+    input  logic [31:0] csr_rdata,
+    output logic        agu_advance,
+    input  logic [8:0]  x_ptr,
+    input  logic [8:0]  y_ptr,
+    input  logic        fault_arm,        // the register file is the fault target
+    input  logic [38:0] fault_mask,
+    output logic        fault_taken,
+
+    // program RAM, addressed by the PC
+    output logic        fetch_req,
+    input  logic        fetch_grant,
+    output logic        fetch_advance,
+    output logic        fetch_flush,
+    input  logic        fetch_valid,
+    input  logic [31:0] fetch_rdata,
+    input  logic        fetch_single,
+    input  logic        fetch_double,
+    input  logic [8:0]  fetch_word_addr,
+
+    // X and Y RAM
+    output logic        data_write,
+    output logic [31:0] data_wdata,
+    output logic [3:0]  data_wmask,
+    output logic        data_advance,
+    output logic        data_flush,
+    output logic        x_req,
+    output logic [8:0]  x_addr,
+    input  logic        x_grant,
+    input  logic        x_busy,
+    input  logic        x_valid,
+    input  logic [31:0] x_rdata,
+    input  logic        x_single,
+    input  logic        x_double,
+    input  logic [8:0]  x_word_addr,
+    output logic        y_req,
+    output logic [8:0]  y_addr,
+    input  logic        y_grant,
+    input  logic        y_busy,
+    input  logic        y_valid,
+    input  logic [31:0] y_rdata,
+    input  logic        y_single,
+    input  logic        y_double,
+    input  logic [8:0]  y_word_addr,
+
+    // dual MAC
+    output logic        mac_issue,
+    output logic [1:0]  mac_issue_acc,
+    output logic        mac_issue_load,
+    output logic        mac_issue_sub,
+    input  logic        mac_busy,
+    output logic [1:0]  mac_acc,
+    output logic        mac_clear,
+    output logic        mac_clear_all,
+    output logic        mac_combine,
+    output logic        mac_read_mac,
+    output logic        mac_read_pack,
+    input  logic [31:0] mac_read_data,
+
+    // sample streams
+    input  logic [31:0] smp_in_data,
+    input  logic        smp_in_valid,
+    output logic        smp_in_ready,
+    output logic [31:0] smp_out_data,
+    output logic        smp_out_valid,
+    input  logic        smp_out_ready,
+
+    // scrubber
+    output logic        replay_pending,
+    output logic        dmac_in_id_ex
+);
+
+    localparam logic [1:0] RESULT_LINK = 2'd1;
+    localparam logic [1:0] RESULT_CSR  = 2'd2;
+    localparam logic [1:0] RESULT_ACC  = 2'd3;
+
+    // STAGE CONTROL
+    logic        live;                    // running and not starting
+    logic        if2_valid;
+    logic        id_valid;
+    logic        ex_valid;
+    logic        m1_valid;
+    logic        m2_valid;
+    logic        wb_valid;
+    logic        id_wait;
+    logic        ex_free;
+    logic        en_front;
+    logic        en_id;
+    logic        en_ex;
+    logic        en_m;
+    logic        en_wb;
+    logic        hold_all;
+    logic        hold_m2;
+    logic        hold_ex;
+    logic        ex_lost;
+    logic        kill_front;              // IF1 to ID
+    logic        kill_ex;
+    logic        kill_m;                  // M1 and M2
+
+    assign live = running & ~start;
+
+    // ID decode
+    logic [4:0]  id_rs1;
+    logic [4:0]  id_rs2;
+    logic [4:0]  id_rd;
+    logic        id_uses_rs1;
+    logic        id_uses_rs2;
+    logic        id_writes_rd;
+    logic [31:0] id_immediate;
+    logic [3:0]  id_alu_op;
+    logic        id_alu_a_pc;
+    logic        id_alu_a_zero;
+    logic        id_alu_b_immediate;
+    logic [1:0]  id_result_select;
+    logic [2:0]  id_funct3;
+    logic        id_branch;
+    logic        id_jal;
+    logic        id_jalr;
+    logic        id_load;
+    logic        id_store;
+    logic        id_csr;
+    logic        id_csr_writes;
+    logic [4:0]  id_csr_index;
+    logic        id_dmac;
+    logic        id_aclr;
+    logic        id_acomb;
+    logic        id_ard;
+    logic [1:0]  id_acc;
+    logic        id_mode_high;
+    logic        id_mode_low;
+    logic [1:0]  id_halt_code;
+    logic        id_sound;                // no uncorrectable error in the instruction word
+    logic [38:0] read_word_1;
+    logic [38:0] read_word_2;
+
+    // EX registers
+    logic        ex_clk;
+    logic [8:0]  ex_pc;
+    logic [4:0]  ex_rs1;
+    logic [4:0]  ex_rs2;
+    logic [4:0]  ex_rd;
+    logic        ex_uses_rs1;
+    logic        ex_uses_rs2;
+    logic        ex_writes_rd;
+    logic [31:0] ex_immediate;
+    logic [3:0]  ex_alu_op;
+    logic        ex_alu_a_pc;
+    logic        ex_alu_a_zero;
+    logic        ex_alu_b_immediate;
+    logic [1:0]  ex_result_select;
+    logic [2:0]  ex_funct3;
+    logic        ex_branch;
+    logic        ex_jal;
+    logic        ex_jalr;
+    logic        ex_load;
+    logic        ex_store;
+    logic        ex_csr;
+    logic        ex_csr_writes;
+    logic [4:0]  ex_csr_index;
+    logic        ex_dmac;
+    logic        ex_aclr;
+    logic        ex_acomb;
+    logic [1:0]  ex_acc;
+    logic        ex_mode_high;
+    logic        ex_mode_low;
+    logic [1:0]  ex_halt_code;
+    logic        ex_bad;                  // the instruction word was uncorrectable
+    logic [38:0] ex_word_1;
+    logic [38:0] ex_word_2;
+    logic        ex_plain_1;
+    logic        ex_plain_2;
+    logic        ex_first;                // first cycle in EX
+    logic [2:0]  ex_bypass_1;             // {WB, M2, M1}
+    logic [2:0]  ex_bypass_2;
+    logic [2:0]  id_bypass_1;
+    logic [2:0]  id_bypass_2;
+
+    // EX logic
+    logic        ex_live;
+    logic        ex_blocked;              // held by a stall that any instruction in EX obeys
+    logic [31:0] op1_value;
+    logic [31:0] op2_value;
+    logic [31:0] op1_checked;
+    logic [31:0] op2_checked;
+    logic        op1_error;
+    logic        op2_error;
+    logic        op1_uncorrectable;
+    logic        op2_uncorrectable;
+    logic [31:0] alu_a;
+    logic [31:0] alu_b;
+    logic [31:0] alu_result;
+    logic        alu_equal;
+    logic        alu_less;
+    logic        alu_less_unsigned;
+    logic        condition;
+    logic        taken;
+    logic [31:0] branch_target;
+    logic [31:0] jump_target;
+    logic        target_ok;
+    logic        mem_x_access;
+    logic        mem_y_access;
+    logic        mem_stream_in;
+    logic        mem_stream_out;
+    logic        mem_status;
+    logic        mem_misaligned;
+    logic        mem_unmapped;
+    logic [8:0]  mem_word_address;
+    logic [3:0]  ex_halt_cause;
+    logic        halt_now;
+    logic        redirect;
+    logic        x_wanted;
+    logic        y_wanted;
+    logic        stream_wait;
+    logic        halt_wait;
+    logic        ports_free;              // both X and Y grants, or no RAM access in EX
+    logic [31:0] csr_operand;
+    logic [31:0] ex_result;
+
+    // register-file check
+    logic        reg_error;
+    logic        reg_double;
+    logic        fix_1;
+    logic        fix_2;
+    logic        correction_pending;      // second operand still to write back
+    logic        ded_m2;
+    logic        ded_ex;
+    logic        ded_core;
+    logic [10:0] ded_core_addr;
+    logic [8:0]  ded_core_pc;
+    logic        ded_from_core;
+    logic [8:0]  ded_pc;
+
+    // streams
+    logic        stream_pop;
+    logic        stream_push;
+    logic [31:0] stream_word;
+    logic        stream_in_full;
+    logic        stream_out_full;
+
+    // M1, M2 and WB registers
+    logic        m1_clk;
+    logic [8:0]  m1_pc;
+    logic [4:0]  m1_rd;
+    logic        m1_writes_rd;
+    logic [31:0] m1_result;
+    logic        m1_load;
+    logic        m1_load_x;
+    logic        m1_load_y;
+    logic [2:0]  m1_funct3;
+    logic [1:0]  m1_offset;
+    logic        m1_dmac;
+    logic [1:0]  m1_acc;
+    logic        m1_mac_sub;
+    logic        m1_mac_load;
+    logic        m2_clk;
+    logic [8:0]  m2_pc;
+    logic [4:0]  m2_rd;
+    logic        m2_writes_rd;
+    logic [31:0] m2_result;
+    logic        m2_load_x;
+    logic        m2_load_y;
+    logic [2:0]  m2_funct3;
+    logic [1:0]  m2_offset;
+    logic        m2_dmac;
+    logic [1:0]  m2_acc;
+    logic        m2_mac_sub;
+    logic        m2_mac_load;
+    logic [31:0] m2_loaded;
+    logic        wb_clk;
+    logic [4:0]  wb_rd;
+    logic        wb_writes_rd;
+    logic [31:0] wb_result;
+
+    // register-file write port
+    logic        rf_write;
+    logic [4:0]  rf_write_addr;
+    logic [31:0] rf_write_data;
+
+    // FETCH
+    // IF1 is the voted PC itself. Its request stands for the edge at which IF1 moves on.
+    assign fetch_req     = live & en_front;
+    assign pc_hold       = ~(fetch_req & fetch_grant);
+    assign fetch_advance = en_front;
+    assign fetch_flush   = kill_front;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || kill_front) begin
+            if2_valid <= 1'b0;
+            id_valid  <= 1'b0;
+        end else if (en_front) begin
+            if2_valid <= fetch_req & fetch_grant;
+            id_valid  <= if2_valid;
+        end
+    end
+
+    // DECODE
+    decode #(
+        .ACCUMULATORS (ACCUMULATORS)
+    ) u_decode (
+        .instruction     (fetch_rdata),
+        .rs1             (id_rs1),
+        .rs2             (id_rs2),
+        .rd              (id_rd),
+        .uses_rs1        (id_uses_rs1),
+        .uses_rs2        (id_uses_rs2),
+        .writes_rd       (id_writes_rd),
+        .immediate       (id_immediate),
+        .alu_op          (id_alu_op),
+        .alu_a_pc        (id_alu_a_pc),
+        .alu_a_zero      (id_alu_a_zero),
+        .alu_b_immediate (id_alu_b_immediate),
+        .result_select   (id_result_select),
+        .funct3          (id_funct3),
+        .is_branch       (id_branch),
+        .is_jal          (id_jal),
+        .is_jalr         (id_jalr),
+        .is_load         (id_load),
+        .is_store        (id_store),
+        .is_csr          (id_csr),
+        .csr_writes      (id_csr_writes),
+        .csr_index       (id_csr_index),
+        .is_dmac         (id_dmac),
+        .is_aclr         (id_aclr),
+        .is_acomb        (id_acomb),
+        .is_ard          (id_ard),
+        .acc_index       (id_acc),
+        .mode_high       (id_mode_high),
+        .mode_low        (id_mode_low),
+        .halt_code       (id_halt_code)
+    );
+
+    regfile u_regfile (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_enable  (test_enable),
+        .clear        (start),
+        .read_addr_1  (id_rs1),
+        .read_addr_2  (id_rs2),
+        .read_word_1  (read_word_1),
+        .read_word_2  (read_word_2),
+        .write_enable (rf_write),
+        .write_addr   (rf_write_addr),
+        .write_data   (rf_write_data),
+        .fault_arm    (fault_arm),
+        .fault_mask   (fault_mask),
+        .fault_taken  (fault_taken)
+    );
+
+    hazard_control u_hazard (
+        .id_valid         (id_valid),
+        .id_fetch_single  (fetch_single),
+        .id_rs1           (id_rs1),
+        .id_rs2           (id_rs2),
+        .id_uses_rs1      (id_uses_rs1),
+        .id_uses_rs2      (id_uses_rs2),
+        .id_csr_write     (id_csr & id_csr_writes),
+        .id_acc_op        (id_aclr | id_acomb | id_ard),
+        .id_dmac          (id_dmac),
+        .ex_valid         (ex_valid),
+        .ex_load          (ex_load),
+        .ex_writes_rd     (ex_writes_rd),
+        .ex_rd            (ex_rd),
+        .ex_dmac          (ex_dmac),
+        .ex_subword_store (ex_store & (ex_funct3[1:0] != 2'b10)),
+        .m1_valid         (m1_valid),
+        .m1_load          (m1_load),
+        .m1_writes_rd     (m1_writes_rd),
+        .m1_rd            (m1_rd),
+        .m1_dmac          (m1_dmac),
+        .m2_valid         (m2_valid),
+        .m2_dmac          (m2_dmac),
+        .mac_busy         (mac_busy),
+        .ram_busy         (x_busy | y_busy),
+        .hold_all         (hold_all),
+        .hold_m2          (hold_m2),
+        .hold_ex          (hold_ex),
+        .ex_lost          (ex_lost),
+        .halt_wait        (halt_wait),
+        .id_wait          (id_wait),
+        .ex_free          (ex_free),
+        .en_front         (en_front),
+        .en_id            (en_id),
+        .en_ex            (en_ex),
+        .en_m             (en_m),
+        .en_wb            (en_wb)
+    );
+
+    // An uncorrectable instruction word travels to EX as a no-op and raises its error there.
+    assign id_sound = ~fetch_double;
+
+    // Bypass selects for the next cycle, youngest producer first. An EX instruction that does not
+    // reach M1 halts or restarts the core, and the instruction behind it never acts.
+    always_comb begin
+        id_bypass_1[0] = ex_valid & ex_writes_rd & (ex_rd == id_rs1);
+        id_bypass_1[1] = ~id_bypass_1[0] & m1_valid & m1_writes_rd & (m1_rd == id_rs1);
+        id_bypass_1[2] = ~id_bypass_1[0] & ~id_bypass_1[1] & m2_valid & m2_writes_rd & (m2_rd == id_rs1);
+        id_bypass_2[0] = ex_valid & ex_writes_rd & (ex_rd == id_rs2);
+        id_bypass_2[1] = ~id_bypass_2[0] & m1_valid & m1_writes_rd & (m1_rd == id_rs2);
+        id_bypass_2[2] = ~id_bypass_2[0] & ~id_bypass_2[1] & m2_valid & m2_writes_rd & (m2_rd == id_rs2);
+    end
+
+    // ID TO EX
+    always_ff @(posedge clk) begin
+        if (!rst_n || kill_ex) begin
+            ex_valid <= 1'b0;
+        end else if (en_ex) begin
+            ex_valid <= id_valid & ~id_wait & ~kill_front;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ex_first <= en_id;
+    end
+
+    clock_gate u_ex_gate (
+        .clk         (clk),
+        .enable      (id_valid | ex_valid),
+        .test_enable (test_enable),
+        .gclk        (ex_clk)
+    );
+
+    // A held EX keeps the values it has checked or bypassed, because the producers in WB
+    // retire while it waits.
+    always_ff @(posedge ex_clk) begin
+        if (en_id) begin
+            ex_pc              <= fetch_word_addr;
+            ex_rs1             <= id_rs1;
+            ex_rs2             <= id_rs2;
+            ex_rd              <= id_rd;
+            ex_uses_rs1        <= id_uses_rs1 & id_sound;
+            ex_uses_rs2        <= id_uses_rs2 & id_sound;
+            ex_writes_rd       <= id_writes_rd & id_sound;
+            ex_immediate       <= id_immediate;
+            ex_alu_op          <= id_alu_op;
+            ex_alu_a_pc        <= id_alu_a_pc;
+            ex_alu_a_zero      <= id_alu_a_zero;
+            ex_alu_b_immediate <= id_alu_b_immediate;
+            ex_result_select   <= id_result_select;
+            ex_funct3          <= id_funct3;
+            ex_branch          <= id_branch & id_sound;
+            ex_jal             <= id_jal & id_sound;
+            ex_jalr            <= id_jalr & id_sound;
+            ex_load            <= id_load & id_sound;
+            ex_store           <= id_store & id_sound;
+            ex_csr             <= id_csr & id_sound;
+            ex_csr_writes      <= id_csr_writes;
+            ex_csr_index       <= id_csr_index;
+            ex_dmac            <= id_dmac & id_sound;
+            ex_aclr            <= id_aclr & id_sound;
+            ex_acomb           <= id_acomb & id_sound;
+            ex_acc             <= id_acc;
+            ex_mode_high       <= id_mode_high;
+            ex_mode_low        <= id_mode_low;
+            ex_halt_code       <= id_sound ? id_halt_code : 2'd0;
+            ex_bad             <= fetch_double;
+            ex_word_1          <= read_word_1;
+            ex_word_2          <= read_word_2;
+            ex_plain_1         <= 1'b0;
+            ex_plain_2         <= 1'b0;
+            ex_bypass_1        <= id_bypass_1;
+            ex_bypass_2        <= id_bypass_2;
+        end else if (!en_ex) begin
+            ex_word_1[31:0]    <= op1_checked;
+            ex_word_2[31:0]    <= op2_checked;
+            ex_plain_1         <= 1'b1;
+            ex_plain_2         <= 1'b1;
+            if (en_m) begin
+                ex_bypass_1    <= {ex_bypass_1[1:0], 1'b0};
+                ex_bypass_2    <= {ex_bypass_2[1:0], 1'b0};
+            end
+        end
+    end
+
+    // EXECUTE
+    assign ex_live = ex_valid & live;
+
+    // Operands
+    operand_select u_operand_1 (
+        .word          (ex_word_1),
+        .plain         (ex_plain_1),
+        .from_m1       (ex_bypass_1[0]),
+        .from_m2       (ex_bypass_1[1]),
+        .from_wb       (ex_bypass_1[2]),
+        .m1_result     (m1_result),
+        .m2_result     (m2_result),
+        .wb_result     (wb_result),
+        .value         (op1_value),
+        .checked       (op1_checked),
+        .error         (op1_error),
+        .uncorrectable (op1_uncorrectable)
+    );
+
+    operand_select u_operand_2 (
+        .word          (ex_word_2),
+        .plain         (ex_plain_2),
+        .from_m1       (ex_bypass_2[0]),
+        .from_m2       (ex_bypass_2[1]),
+        .from_wb       (ex_bypass_2[2]),
+        .m1_result     (m1_result),
+        .m2_result     (m2_result),
+        .wb_result     (wb_result),
+        .value         (op2_value),
+        .checked       (op2_checked),
+        .error         (op2_error),
+        .uncorrectable (op2_uncorrectable)
+    );
+
+    // ALU and branch
+    always_comb begin
+        if (ex_alu_a_zero) begin
+            alu_a = 32'd0;
+        end else if (ex_alu_a_pc) begin
+            alu_a = {21'd0, ex_pc, 2'b00};
+        end else begin
+            alu_a = op1_value;
+        end
+    end
+
+    assign alu_b = ex_alu_b_immediate ? ex_immediate : op2_value;
+
+    alu u_alu (
+        .a             (alu_a),
+        .b             (alu_b),
+        .op            (ex_alu_op),
+        .result        (alu_result),
+        .equal         (alu_equal),
+        .less          (alu_less),
+        .less_unsigned (alu_less_unsigned)
+    );
+
+    always_comb begin
+        case (ex_funct3)
+            3'b000:  condition = alu_equal;
+            3'b001:  condition = ~alu_equal;
+            3'b100:  condition = alu_less;
+            3'b101:  condition = ~alu_less;
+            3'b110:  condition = alu_less_unsigned;
+            default: condition = ~alu_less_unsigned;
+        endcase
+    end
+
+    assign taken         = ex_jal | ex_jalr | (ex_branch & condition);
+    assign branch_target = {21'd0, ex_pc, 2'b00} + ex_immediate;
+    assign jump_target   = ex_jalr ? {alu_result[31:1], 1'b0} : branch_target;
+    assign target_ok     = (jump_target[31:11] == 21'd0) & (jump_target[1:0] == 2'b00);
+
+    // Loads and stores
+    load_store u_load_store (
+        .base             (op1_value),
+        .offset           (ex_immediate),
+        .address          (alu_result),
+        .is_load          (ex_load),
+        .is_store         (ex_store),
+        .funct3           (ex_funct3),
+        .store_value      (op2_value),
+        .x_access         (mem_x_access),
+        .y_access         (mem_y_access),
+        .stream_in_read   (mem_stream_in),
+        .stream_out_write (mem_stream_out),
+        .status_read      (mem_status),
+        .misaligned       (mem_misaligned),
+        .unmapped         (mem_unmapped),
+        .word_address     (mem_word_address),
+        .write_data       (data_wdata),
+        .write_mask       (data_wmask)
+    );
+
+    // Halts
+    always_comb begin
+        if (ex_halt_code != 2'd0) begin
+            ex_halt_cause = {2'd0, ex_halt_code};
+        end else if (taken && !target_ok) begin
+            ex_halt_cause = 4'd4;
+        end else if (mem_misaligned) begin
+            ex_halt_cause = 4'd5;
+        end else if (mem_unmapped) begin
+            ex_halt_cause = 4'd6;
+        end else begin
+            ex_halt_cause = 4'd0;
+        end
+    end
+
+    // The enables of EX side effects leave out the stalls that cannot hold their instruction,
+    // which keeps the ALU and the address decode off these paths.
+    assign ex_blocked = hold_all | hold_m2 | x_busy | y_busy;
+
+    // ECALL, EBREAK and illegal instructions wait until M1 and M2 are empty, so that an
+    // uncorrectable error of an older load still restarts the core before the halt stops it.
+    // Address and target halts do not wait, which keeps the adder out of the EX enable.
+    assign halt_wait  = ex_live & (ex_halt_code != 2'd0) & (m1_valid | m2_valid);
+    assign halt_now   = ex_live & (ex_halt_cause != 4'd0);
+    assign halt_valid = halt_now & ~ex_blocked & ~halt_wait & ports_free;
+    assign halt_cause = ex_halt_cause;
+    assign halt_pc    = ded_from_core ? ded_pc : ex_pc;
+
+    assign redirect    = ex_live & taken & target_ok & ~ex_blocked;
+    assign pc_redirect = redirect;
+    assign pc_target   = jump_target[10:2];
+
+    // RAM requests
+    // A dual MAC needs both ports at the same edge. Every load, store and dual MAC therefore
+    // waits for both grants, which also keeps the address decode out of the replay stall.
+    assign ports_free = (~ex_load & ~ex_store & ~ex_dmac) | (x_grant & y_grant);
+    assign x_wanted   = ex_live & (mem_x_access | ex_dmac);
+    assign y_wanted   = ex_live & (mem_y_access | ex_dmac);
+    assign x_req      = x_wanted & ex_free & x_grant & y_grant;
+    assign y_req      = y_wanted & ex_free & x_grant & y_grant;
+    assign ex_lost    = ex_live & ex_free & ~ports_free;
+    assign x_addr     = ex_dmac ? x_ptr : mem_word_address;
+    assign y_addr     = ex_dmac ? y_ptr : mem_word_address;
+
+    assign data_write   = ex_store;
+    assign data_advance = en_m;
+    assign data_flush   = kill_m;
+    assign agu_advance  = ex_live & ex_dmac & ~ex_blocked & ports_free;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            replay_pending <= 1'b0;
+        end else begin
+            replay_pending <= ex_lost | (fetch_req & ~fetch_grant);
+        end
+    end
+
+    assign dmac_in_id_ex = (id_valid & id_dmac) | (ex_valid & ex_dmac);
+
+    // Streams
+    assign stream_wait = ex_live & ((mem_stream_in & ~stream_in_full) | (mem_stream_out & stream_out_full));
+    assign hold_ex     = stream_wait | x_busy | y_busy;
+    assign stream_pop  = ex_live & mem_stream_in & stream_in_full & ~ex_blocked & ports_free;
+    assign stream_push = ex_live & mem_stream_out & ~stream_out_full & ~ex_blocked & ports_free;
+
+    stream_port u_stream (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_enable   (test_enable),
+        .smp_in_data   (smp_in_data),
+        .smp_in_valid  (smp_in_valid),
+        .smp_in_ready  (smp_in_ready),
+        .smp_out_data  (smp_out_data),
+        .smp_out_valid (smp_out_valid),
+        .smp_out_ready (smp_out_ready),
+        .pop           (stream_pop),
+        .push          (stream_push),
+        .push_data     (op2_value),
+        .in_word       (stream_word),
+        .in_full       (stream_in_full),
+        .out_full      (stream_out_full)
+    );
+
+    // CSRs
+    assign csr_valid   = ex_live & ex_csr & ~ex_blocked;
+    assign csr_index   = ex_csr_index;
+    assign csr_write   = ex_csr_writes;
+    assign csr_operand = ex_funct3[2] ? ex_immediate : op1_value;
+
+    always_comb begin
+        case (ex_funct3[1:0])
+            2'b01:   csr_wdata = csr_operand;
+            2'b10:   csr_wdata = csr_rdata | csr_operand;
+            default: csr_wdata = csr_rdata & ~csr_operand;
+        endcase
+    end
+
+    // Accumulator operations
+    // ACLR and ACOMB act in their first EX cycle. No older instruction can still touch an
+    // accumulator then, and a later hold only delays their leaving. The enable needs no stall.
+    assign mac_acc       = ex_acc;
+    assign mac_clear     = ex_live & ex_aclr & ex_first;
+    assign mac_clear_all = ex_live & ex_aclr & ex_mode_low & ex_first;
+    assign mac_combine   = ex_live & ex_acomb & ex_first;
+    assign mac_read_mac  = ex_mode_low;
+    assign mac_read_pack = ex_mode_high;
+
+    // Result
+    always_comb begin
+        case (ex_result_select)
+            RESULT_LINK: ex_result = {21'd0, ex_pc + 9'd1, 2'b00};
+            RESULT_CSR:  ex_result = csr_rdata;
+            RESULT_ACC:  ex_result = mac_read_data;
+            default: begin
+                if (ex_load) begin
+                    ex_result = mem_status ? {30'd0, stream_out_full, stream_in_full} : stream_word;
+                end else begin
+                    ex_result = alu_result;
+                end
+            end
+        endcase
+    end
+
+    // REGISTER-FILE CHECK
+    // Any error holds every stage, WB included, because the write-back needs the write port.
+    // Two corrected operands take a second cycle for the second write.
+    assign reg_error  = ex_live & ((ex_uses_rs1 & op1_error) | (ex_uses_rs2 & op2_error));
+    assign reg_double = ex_live & ((ex_uses_rs1 & op1_uncorrectable) | (ex_uses_rs2 & op2_uncorrectable));
+    assign hold_all   = reg_error | correction_pending;
+
+    assign fix_1 = ex_live & ex_uses_rs1 & op1_error & ~reg_double;
+    assign fix_2 = ex_live & ex_uses_rs2 & op2_error & ~reg_double;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            correction_pending <= 1'b0;
+        end else begin
+            correction_pending <= fix_1 & fix_2 & (ex_rs1 != ex_rs2);
+        end
+    end
+
+    always_comb begin
+        if (correction_pending) begin
+            rf_write      = 1'b1;
+            rf_write_addr = ex_rs2;
+            rf_write_data = ex_word_2[31:0];
+        end else if (fix_1) begin
+            rf_write      = 1'b1;
+            rf_write_addr = ex_rs1;
+            rf_write_data = op1_checked;
+        end else if (fix_2) begin
+            rf_write      = 1'b1;
+            rf_write_addr = ex_rs2;
+            rf_write_data = op2_checked;
+        end else begin
+            rf_write      = wb_valid & wb_writes_rd & en_wb & ~start;
+            rf_write_addr = wb_rd;
+            rf_write_data = wb_result;
+        end
+    end
+
+    assign corr_valid = correction_pending | fix_1 | fix_2;
+
+    // UNCORRECTABLE ERRORS AND FLUSHES
+    assign ded_m2   = (x_double | y_double) & ~start;
+    assign ded_ex   = ex_live & (ex_bad | reg_double);
+    assign ded_core = ded_m2 | ded_ex;
+
+    always_comb begin
+        if (x_double) begin
+            ded_core_addr = {2'd1, x_word_addr};
+        end else if (y_double) begin
+            ded_core_addr = {2'd2, y_word_addr};
+        end else if (ex_bad) begin
+            ded_core_addr = {2'd0, ex_pc};
+        end else if (ex_uses_rs1 && op1_uncorrectable) begin
+            ded_core_addr = {2'd3, 4'd0, ex_rs1};
+        end else begin
+            ded_core_addr = {2'd3, 4'd0, ex_rs2};
+        end
+    end
+
+    assign ded_core_pc = (x_double | y_double) ? m2_pc : ex_pc;
+
+    // The pipeline drops the failing instruction at once. The control block takes the error one
+    // cycle later from a register, which ends the syndrome path here. The scrubber's error passes
+    // the same register, and two in one cycle stay one event with the core's address.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ded_valid     <= 1'b0;
+            ded_from_core <= 1'b0;
+        end else begin
+            ded_valid     <= ded_core | scrub_ded_valid;
+            ded_from_core <= ded_core;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ded_core) begin
+            ded_addr <= ded_core_addr;
+            ded_pc   <= ded_core_pc;
+        end else if (scrub_ded_valid) begin
+            ded_addr <= scrub_ded_addr;
+        end
+    end
+
+    // A halt needs no flush of its own. The control block stops or restarts the core at the next
+    // edge, and that drops the younger instructions before any of them reaches a side effect.
+    assign kill_front = ~live | redirect | ded_core;
+    assign kill_ex    = ~live | ded_core;
+    assign kill_m     = start | ded_m2;
+
+    // EX TO M1
+    always_ff @(posedge clk) begin
+        if (!rst_n || kill_m) begin
+            m1_valid <= 1'b0;
+        end else if (en_ex) begin
+            m1_valid <= ex_live & ~halt_now & ~ex_bad;
+        end else if (en_m) begin
+            m1_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_m1_gate (
+        .clk         (clk),
+        .enable      (ex_valid),
+        .test_enable (test_enable),
+        .gclk        (m1_clk)
+    );
+
+    always_ff @(posedge m1_clk) begin
+        if (en_ex) begin
+            m1_pc        <= ex_pc;
+            m1_rd        <= ex_rd;
+            m1_writes_rd <= ex_writes_rd;
+            m1_result    <= ex_result;
+            m1_load      <= ex_load;
+            m1_load_x    <= ex_load & mem_x_access;
+            m1_load_y    <= ex_load & mem_y_access;
+            m1_funct3    <= ex_funct3;
+            m1_offset    <= alu_result[1:0];
+            m1_dmac      <= ex_dmac;
+            m1_acc       <= ex_acc;
+            m1_mac_sub   <= ex_mode_high;
+            m1_mac_load  <= ex_mode_low;
+        end
+    end
+
+    // M1 TO M2
+    always_ff @(posedge clk) begin
+        if (!rst_n || kill_m) begin
+            m2_valid <= 1'b0;
+        end else if (en_m) begin
+            m2_valid <= m1_valid;
+        end
+    end
+
+    clock_gate u_m2_gate (
+        .clk         (clk),
+        .enable      (m1_valid),
+        .test_enable (test_enable),
+        .gclk        (m2_clk)
+    );
+
+    always_ff @(posedge m2_clk) begin
+        if (en_m) begin
+            m2_pc        <= m1_pc;
+            m2_rd        <= m1_rd;
+            m2_writes_rd <= m1_writes_rd;
+            m2_result    <= m1_result;
+            m2_load_x    <= m1_load_x;
+            m2_load_y    <= m1_load_y;
+            m2_funct3    <= m1_funct3;
+            m2_offset    <= m1_offset;
+            m2_dmac      <= m1_dmac;
+            m2_acc       <= m1_acc;
+            m2_mac_sub   <= m1_mac_sub;
+            m2_mac_load  <= m1_mac_load;
+        end
+    end
+
+    // M2: RAM WORD CHECK, LOAD ALIGNMENT AND DUAL-MAC ISSUE
+    assign hold_m2 = x_single | x_double | y_single | y_double;
+
+    load_align u_load_align (
+        .word   (m2_load_y ? y_rdata : x_rdata),
+        .offset (m2_offset),
+        .funct3 (m2_funct3),
+        .value  (m2_loaded)
+    );
+
+    assign mac_issue      = m2_valid & m2_dmac & en_m & ~start;
+    assign mac_issue_acc  = m2_acc;
+    assign mac_issue_load = m2_mac_load;
+    assign mac_issue_sub  = m2_mac_sub;
+
+    // M2 TO WB
+    always_ff @(posedge clk) begin
+        if (!rst_n || start) begin
+            wb_valid <= 1'b0;
+        end else if (en_m) begin
+            wb_valid <= m2_valid;
+        end else if (en_wb) begin
+            wb_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_wb_gate (
+        .clk         (clk),
+        .enable      (m2_valid),
+        .test_enable (test_enable),
+        .gclk        (wb_clk)
+    );
+
+    always_ff @(posedge wb_clk) begin
+        if (en_m) begin
+            wb_rd        <= m2_rd;
+            wb_writes_rd <= m2_writes_rd;
+            wb_result    <= (m2_load_x | m2_load_y) ? m2_loaded : m2_result;
+        end
+    end
+
+    // ASSERTIONS
+    // Cycles since each dual MAC left ID, and whether an error stall held it on the way.
+    logic       error_stall;
+    logic [2:0] ex_age;
+    logic [2:0] m1_age;
+    logic [2:0] m2_age;
+    logic       ex_delayed;
+    logic       m1_delayed;
+    logic       m2_delayed;
+
+    assign error_stall = hold_all | hold_m2;
+
+    always_ff @(posedge clk) begin
+        if (en_id) begin
+            ex_age     <= 3'd1;
+            ex_delayed <= 1'b0;
+        end else begin
+            ex_age     <= ex_age + {2'd0, ex_age != 3'd7};
+            ex_delayed <= ex_delayed | error_stall;
+        end
+        if (en_ex) begin
+            m1_age     <= ex_age + {2'd0, ex_age != 3'd7};
+            m1_delayed <= ex_delayed | error_stall;
+        end else begin
+            m1_age     <= m1_age + {2'd0, m1_age != 3'd7};
+            m1_delayed <= m1_delayed | error_stall;
+        end
+        if (en_m) begin
+            m2_age     <= m1_age + {2'd0, m1_age != 3'd7};
+            m2_delayed <= m1_delayed | error_stall;
+        end else begin
+            m2_age     <= m2_age + {2'd0, m2_age != 3'd7};
+            m2_delayed <= m2_delayed | error_stall;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (fetch_valid == id_valid);
+            assert (x_valid == (m2_valid & (m2_load_x | m2_dmac)));
+            assert (y_valid == (m2_valid & (m2_load_y | m2_dmac)));
+            assert (!mac_issue || m2_delayed || m2_age <= 3'd4);
+        end
+    end
+
+endmodule

@@ -1,0 +1,296 @@
+// Voted control: three copies of the PC, core state, CSRs, clear counter and scrub pointer.
+module ctrl_tmr (
+    input  logic        clk,
+    input  logic        core_rst_n,       // raw port
+    input  logic        test_mode,
+    output logic        rst_sync_n,       // vote of the three reset synchronizers, for the rest of the domain
+
+    // PC
+    input  logic        pc_hold,          // fetch stalled this cycle
+    input  logic        pc_redirect,      // taken branch or jump in EX
+    input  logic [8:0]  pc_target,
+    output logic [8:0]  pc,
+
+    // core state
+    output logic        running,          // CTRL.RUN
+    output logic        start,            // one-cycle pulse: flush, clear register file and accumulators, PC to 0
+    input  logic        halt_valid,       // a halting instruction leaves EX
+    input  logic [3:0]  halt_cause,
+    input  logic [8:0]  halt_pc,
+    input  logic        ded_valid,        // an uncorrectable error this cycle (core or scrubber)
+    input  logic [10:0] ded_addr,         // {SOURCE, WORD}
+    input  logic        corr_valid,       // a corrected error this cycle
+    output logic        err_corrected,    // port, registered
+    output logic        err_uncorrected,  // port, registered
+    output logic        restart_event,    // port, registered
+
+    // core CSR access at the edge that ends EX
+    input  logic        csr_valid,
+    input  logic [4:0]  csr_index,
+    input  logic        csr_write,
+    input  logic [31:0] csr_wdata,        // whole new value
+    output logic [31:0] csr_rdata,        // combinational, for csr_index
+
+    // APB CSR access
+    input  logic        apb_csr_valid,
+    input  logic [4:0]  apb_csr_index,
+    input  logic        apb_csr_write,
+    input  logic [31:0] apb_csr_wdata,
+    output logic [31:0] apb_csr_rdata,    // combinational, for apb_csr_index
+    output logic        apb_csr_err,      // combinational: CLEAR while RUN
+
+    // AGUs
+    input  logic        agu_advance,      // a dual MAC leaves EX
+    output logic [8:0]  x_ptr,
+    output logic [8:0]  y_ptr,
+
+    // clear command
+    output logic        clear_active,
+    output logic [8:0]  clear_addr,
+    output logic        clear_busy,
+
+    // scrubber
+    output logic        scrub_enable,
+    input  logic        scrub_advance,
+    output logic [8:0]  scrub_ptr,
+    output logic        err_addr_valid,
+    output logic [10:0] err_addr,
+
+    // RAM writes, for ERR_ADDR.VALID
+    input  logic [2:0]  ram_wr_valid,
+    input  logic [8:0]  ram_wr_addr [3],
+
+    // fault injection
+    output logic [2:0]  fault_target,
+    output logic [38:0] fault_mask,       // {CHECK_MASK, FAULT_MASK}
+    input  logic        fault_taken
+);
+
+    // CSR WRITE DECODE
+    // The decode reads shared inputs only, so one instance serves all three copies.
+    localparam logic [17:0] APB_WRITABLE  = 18'b00_1111_1111_1110_1111;
+    localparam logic [17:0] CORE_WRITABLE = 18'b00_1111_1111_1100_1100;
+
+    // bits that a write can change
+    function automatic logic [31:0] writable_bits(input int index);
+        case (index)
+            0:       return 32'h0000_0007;         // CTRL
+            1:       return 32'h0000_0700;         // STATUS, write one to clear
+            2:       return 32'h0000_ffff;
+            3:       return 32'h0000_ffff;
+            5:       return 32'hffff_ffff;
+            6:       return 32'h007f_001f;         // FAULT
+            7:       return 32'hffff_ffff;
+            8:       return 32'h0000_01ff;
+            9:       return 32'h0000_03ff;
+            10:      return 32'h0000_01ff;
+            11:      return 32'h0000_03ff;
+            12:      return 32'h0000_01ff;
+            13:      return 32'h0000_03ff;
+            14:      return 32'h0000_01ff;
+            15:      return 32'h0000_03ff;
+            default: return 32'h0000_0000;
+        endcase
+    endfunction
+
+    logic [17:0] apb_hit;
+    logic [17:0] core_hit;
+    logic [17:0] write_enable;
+    logic [31:0] write_data [18];
+
+    always_comb begin
+        for (int i = 0; i < 18; i++) begin
+            apb_hit[i]      = apb_csr_valid & apb_csr_write & (apb_csr_index == 5'(i)) & APB_WRITABLE[i];
+            core_hit[i]     = csr_valid & csr_write & (csr_index == 5'(i)) & CORE_WRITABLE[i];
+            write_enable[i] = apb_hit[i] | core_hit[i];
+            write_data[i]   = (apb_hit[i] ? apb_csr_wdata : csr_wdata) & writable_bits(i);
+        end
+    end
+
+    // COPIES
+    logic [242:0] state_a;
+    logic [242:0] state_b;
+    logic [242:0] state_c;
+    logic         rst_n_a;
+    logic         rst_n_b;
+    logic         rst_n_c;
+    logic [31:0]  csr_view [18];
+    logic         restart;
+    logic         err_uncorr;
+    logic         mismatch;
+    logic         count_event;
+
+    ctrl_copy u_copy_a (
+        .clk             (clk),
+        .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
+        .copy_id         (2'd1),
+        .rst_n_out       (rst_n_a),
+        .own_state       (state_a),
+        .peer_state_0    (state_b),
+        .peer_state_1    (state_c),
+        .pc_hold         (pc_hold),
+        .pc_redirect     (pc_redirect),
+        .pc_target       (pc_target),
+        .halt_valid      (halt_valid),
+        .halt_cause      (halt_cause),
+        .halt_pc         (halt_pc),
+        .ded_valid       (ded_valid),
+        .ded_addr        (ded_addr),
+        .count_event     (count_event),
+        .mismatch        (mismatch),
+        .agu_advance     (agu_advance),
+        .scrub_advance   (scrub_advance),
+        .ram_wr_valid    (ram_wr_valid),
+        .ram_wr_addr     (ram_wr_addr),
+        .fault_taken     (fault_taken),
+        .write_enable    (write_enable),
+        .write_data      (write_data),
+        .csr_view        (csr_view),
+        .pc              (pc),
+        .running         (running),
+        .start           (start),
+        .restart         (restart),
+        .scrub_enable    (scrub_enable),
+        .clear_busy      (clear_busy),
+        .clear_addr      (clear_addr),
+        .x_ptr           (x_ptr),
+        .y_ptr           (y_ptr),
+        .scrub_ptr       (scrub_ptr),
+        .err_addr_valid  (err_addr_valid),
+        .err_addr        (err_addr),
+        .err_uncorr      (err_uncorr),
+        .fault_target    (fault_target),
+        .fault_mask      (fault_mask)
+    );
+
+    // Copies B and C vote for themselves only, so their voted view stays open.
+    // verilator lint_off PINCONNECTEMPTY
+    ctrl_copy u_copy_b (
+        .clk             (clk),
+        .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
+        .copy_id         (2'd2),
+        .rst_n_out       (rst_n_b),
+        .own_state       (state_b),
+        .peer_state_0    (state_a),
+        .peer_state_1    (state_c),
+        .pc_hold         (pc_hold),
+        .pc_redirect     (pc_redirect),
+        .pc_target       (pc_target),
+        .halt_valid      (halt_valid),
+        .halt_cause      (halt_cause),
+        .halt_pc         (halt_pc),
+        .ded_valid       (ded_valid),
+        .ded_addr        (ded_addr),
+        .count_event     (count_event),
+        .mismatch        (mismatch),
+        .agu_advance     (agu_advance),
+        .scrub_advance   (scrub_advance),
+        .ram_wr_valid    (ram_wr_valid),
+        .ram_wr_addr     (ram_wr_addr),
+        .fault_taken     (fault_taken),
+        .write_enable    (write_enable),
+        .write_data      (write_data),
+        .csr_view        (),
+        .pc              (),
+        .running         (),
+        .start           (),
+        .restart         (),
+        .scrub_enable    (),
+        .clear_busy      (),
+        .clear_addr      (),
+        .x_ptr           (),
+        .y_ptr           (),
+        .scrub_ptr       (),
+        .err_addr_valid  (),
+        .err_addr        (),
+        .err_uncorr      (),
+        .fault_target    (),
+        .fault_mask      ()
+    );
+
+    ctrl_copy u_copy_c (
+        .clk             (clk),
+        .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
+        .copy_id         (2'd3),
+        .rst_n_out       (rst_n_c),
+        .own_state       (state_c),
+        .peer_state_0    (state_a),
+        .peer_state_1    (state_b),
+        .pc_hold         (pc_hold),
+        .pc_redirect     (pc_redirect),
+        .pc_target       (pc_target),
+        .halt_valid      (halt_valid),
+        .halt_cause      (halt_cause),
+        .halt_pc         (halt_pc),
+        .ded_valid       (ded_valid),
+        .ded_addr        (ded_addr),
+        .count_event     (count_event),
+        .mismatch        (mismatch),
+        .agu_advance     (agu_advance),
+        .scrub_advance   (scrub_advance),
+        .ram_wr_valid    (ram_wr_valid),
+        .ram_wr_addr     (ram_wr_addr),
+        .fault_taken     (fault_taken),
+        .write_enable    (write_enable),
+        .write_data      (write_data),
+        .csr_view        (),
+        .pc              (),
+        .running         (),
+        .start           (),
+        .restart         (),
+        .scrub_enable    (),
+        .clear_busy      (),
+        .clear_addr      (),
+        .x_ptr           (),
+        .y_ptr           (),
+        .scrub_ptr       (),
+        .err_addr_valid  (),
+        .err_addr        (),
+        .err_uncorr      (),
+        .fault_target    (),
+        .fault_mask      ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    // VOTED RESET
+    assign rst_sync_n = (rst_n_a & rst_n_b) | (rst_n_a & rst_n_c) | (rst_n_b & rst_n_c);
+
+    // COPY COMPARISON
+    // Compare only from the third cycle after release, because the three synchronizers may release a cycle apart.
+    logic [1:0] settle;
+
+    always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+            settle <= 2'b00;
+        end else begin
+            settle <= {settle[0], 1'b1};
+        end
+    end
+
+    assign mismatch    = settle[1] & (|((state_a ^ state_b) | (state_a ^ state_c)));
+    assign count_event = corr_valid | mismatch;
+
+    // CSR READS
+    assign csr_rdata     = (csr_index < 5'd18) ? csr_view[csr_index] : 32'd0;
+    assign apb_csr_rdata = (apb_csr_index < 5'd18) ? csr_view[apb_csr_index] : 32'd0;
+    assign apb_csr_err   = apb_csr_valid & apb_csr_write & (apb_csr_index == 5'd0) & apb_csr_wdata[2] & running;
+
+    assign clear_active = clear_busy;
+
+    // ERROR AND RESTART PORTS
+    always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+            err_corrected   <= 1'b0;
+            err_uncorrected <= 1'b0;
+            restart_event   <= 1'b0;
+        end else begin
+            err_corrected   <= count_event;
+            err_uncorrected <= err_uncorr;
+            restart_event   <= restart;
+        end
+    end
+
+endmodule

@@ -1,0 +1,463 @@
+// OLIVEIRA-DSP partition: RV32I core with dual MAC, protected RAMs, voted control and APB port.
+module oliveira_dsp #(
+    parameter int ACCUMULATORS = 2
+) (
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         apb_clk,
+    input  logic         apb_rst_n,
+
+    // passing bus
+    input  logic [127:0] pass_in_data,
+    input  logic [7:0]   pass_in_ctrl,
+    output logic [127:0] pass_out_data,
+    output logic [7:0]   pass_out_ctrl,
+
+    // sample streams
+    input  logic [31:0]  smp_in_data,
+    input  logic         smp_in_valid,
+    output logic         smp_in_ready,
+    output logic [31:0]  smp_out_data,
+    output logic         smp_out_valid,
+    input  logic         smp_out_ready,
+
+    // APB
+    input  logic         apb_psel,
+    input  logic         apb_penable,
+    input  logic         apb_pwrite,
+    input  logic [13:0]  apb_paddr,
+    input  logic [31:0]  apb_pwdata,
+    output logic [31:0]  apb_prdata,
+    output logic         apb_pready,
+    output logic         apb_pslverr,
+
+    // error and restart
+    output logic         err_corrected,
+    output logic         err_uncorrected,
+    output logic         restart_event,
+
+    // test
+    input  logic         scan_en,
+    input  logic         test_mode,
+    input  logic [7:0]   scan_in,
+    output logic [7:0]   scan_out
+);
+
+    localparam int PRAM = 0;
+    localparam int XRAM = 1;
+    localparam int YRAM = 2;
+
+    logic        rst_sync_n;
+    logic        test_enable;
+
+    // control block
+    logic [8:0]  pc;
+    logic        pc_hold;
+    logic        pc_redirect;
+    logic [8:0]  pc_target;
+    logic        running;
+    logic        start;
+    logic        halt_valid;
+    logic [3:0]  halt_cause;
+    logic [8:0]  halt_pc;
+    logic        ded_valid;
+    logic [10:0] ded_addr;
+    logic        corr_valid;
+    logic        csr_valid;
+    logic [4:0]  csr_index;
+    logic        csr_write;
+    logic [31:0] csr_wdata;
+    logic [31:0] csr_rdata;
+    logic        agu_advance;
+    logic [8:0]  x_ptr;
+    logic [8:0]  y_ptr;
+    logic        clear_active;
+    logic [8:0]  clear_addr;
+    logic        clear_busy;
+    logic        scrub_enable;
+    logic        scrub_advance;
+    logic [8:0]  scrub_ptr;
+    logic        err_addr_valid;
+    logic [10:0] err_addr;
+    logic [2:0]  fault_target;
+    logic [38:0] fault_mask;
+    logic        fault_taken;
+
+    // core events
+    logic        core_corr_valid;
+    logic        core_fault_taken;
+    logic        replay_pending;
+    logic        dmac_in_id_ex;
+
+    // APB request in the core domain
+    logic        apb_req_valid;
+    logic [13:0] apb_req_addr;
+    logic        apb_req_write;
+    logic [31:0] apb_req_wdata;
+    logic        apb_resp_valid;
+    logic [31:0] apb_resp_rdata;
+    logic        apb_resp_err;
+    logic [2:0]  apb_ram_req;
+    logic        apb_ram_write;
+    logic [8:0]  apb_ram_addr;
+    logic [31:0] apb_ram_wdata;
+    logic [2:0]  apb_ram_done;
+    logic [31:0] apb_ram_rdata [3];
+    logic [2:0]  apb_ram_err;
+    logic        apb_csr_valid;
+    logic [4:0]  apb_csr_index;
+    logic        apb_csr_write;
+    logic [31:0] apb_csr_wdata;
+    logic [31:0] apb_csr_rdata;
+    logic        apb_csr_err;
+
+    // RAM core ports, index as above
+    logic [2:0]  ram_req;
+    logic [8:0]  ram_addr [3];
+    logic [2:0]  ram_grant;
+    logic [2:0]  ram_busy;
+    logic [2:0]  ram_valid;
+    logic [31:0] ram_rdata [3];
+    logic [2:0]  ram_single;
+    logic [2:0]  ram_double;
+    logic [8:0]  ram_word_addr [3];
+    logic [2:0]  ram_advance;
+    logic [2:0]  ram_flush;
+    logic [2:0]  ram_write;
+    logic [31:0] ram_wdata [3];
+    logic [3:0]  ram_wmask [3];
+    logic        data_write;
+    logic [31:0] data_wdata;
+    logic [3:0]  data_wmask;
+    logic        data_advance;
+    logic        data_flush;
+
+    // RAM side ports and events
+    logic [2:0]  scrub_req;
+    logic        scrub_force;
+    logic [2:0]  scrub_done;
+    logic [2:0]  scrub_double;
+    logic        scrub_ded_valid;
+    logic [10:0] scrub_ded_addr;
+    logic [2:0]  ram_fault_arm;
+    logic [2:0]  ram_fault_taken;
+    logic [2:0]  ram_corr_event;
+    logic [2:0]  ram_wr_valid;
+    logic [8:0]  ram_wr_addr [3];
+
+    // dual MAC
+    logic        mac_issue;
+    logic [1:0]  mac_issue_acc;
+    logic        mac_issue_load;
+    logic        mac_issue_sub;
+    logic        mac_busy;
+    logic [1:0]  mac_acc;
+    logic        mac_clear;
+    logic        mac_clear_all;
+    logic        mac_combine;
+    logic        mac_read_mac;
+    logic        mac_read_pack;
+    logic [31:0] mac_read_data;
+
+    assign test_enable = test_mode | scan_en;
+
+    // The flow stitches the scan chains after synthesis.
+    assign scan_out = 8'd0;
+
+    // CONTROL
+    ctrl_tmr u_ctrl (
+        .clk             (core_clk),
+        .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
+        .rst_sync_n      (rst_sync_n),
+        .pc_hold         (pc_hold),
+        .pc_redirect     (pc_redirect),
+        .pc_target       (pc_target),
+        .pc              (pc),
+        .running         (running),
+        .start           (start),
+        .halt_valid      (halt_valid),
+        .halt_cause      (halt_cause),
+        .halt_pc         (halt_pc),
+        .ded_valid       (ded_valid),
+        .ded_addr        (ded_addr),
+        .corr_valid      (corr_valid),
+        .err_corrected   (err_corrected),
+        .err_uncorrected (err_uncorrected),
+        .restart_event   (restart_event),
+        .csr_valid       (csr_valid),
+        .csr_index       (csr_index),
+        .csr_write       (csr_write),
+        .csr_wdata       (csr_wdata),
+        .csr_rdata       (csr_rdata),
+        .apb_csr_valid   (apb_csr_valid),
+        .apb_csr_index   (apb_csr_index),
+        .apb_csr_write   (apb_csr_write),
+        .apb_csr_wdata   (apb_csr_wdata),
+        .apb_csr_rdata   (apb_csr_rdata),
+        .apb_csr_err     (apb_csr_err),
+        .agu_advance     (agu_advance),
+        .x_ptr           (x_ptr),
+        .y_ptr           (y_ptr),
+        .clear_active    (clear_active),
+        .clear_addr      (clear_addr),
+        .clear_busy      (clear_busy),
+        .scrub_enable    (scrub_enable),
+        .scrub_advance   (scrub_advance),
+        .scrub_ptr       (scrub_ptr),
+        .err_addr_valid  (err_addr_valid),
+        .err_addr        (err_addr),
+        .ram_wr_valid    (ram_wr_valid),
+        .ram_wr_addr     (ram_wr_addr),
+        .fault_target    (fault_target),
+        .fault_mask      (fault_mask),
+        .fault_taken     (fault_taken)
+    );
+
+    assign corr_valid  = core_corr_valid | (|ram_corr_event);
+    assign fault_taken = core_fault_taken | (|ram_fault_taken);
+
+    // APB
+    apb_bridge u_apb_bridge (
+        .apb_clk         (apb_clk),
+        .apb_rst_n       (apb_rst_n),
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .core_rst_sync_n (rst_sync_n),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
+        .psel            (apb_psel),
+        .penable         (apb_penable),
+        .pwrite          (apb_pwrite),
+        .paddr           (apb_paddr),
+        .pwdata          (apb_pwdata),
+        .prdata          (apb_prdata),
+        .pready          (apb_pready),
+        .pslverr         (apb_pslverr),
+        .req_valid       (apb_req_valid),
+        .req_addr        (apb_req_addr),
+        .req_write       (apb_req_write),
+        .req_wdata       (apb_req_wdata),
+        .resp_valid      (apb_resp_valid),
+        .resp_rdata      (apb_resp_rdata),
+        .resp_err        (apb_resp_err)
+    );
+
+    apb_dispatch u_apb_dispatch (
+        .clk        (core_clk),
+        .rst_n      (rst_sync_n),
+        .req_valid  (apb_req_valid),
+        .req_addr   (apb_req_addr),
+        .req_write  (apb_req_write),
+        .req_wdata  (apb_req_wdata),
+        .resp_valid (apb_resp_valid),
+        .resp_rdata (apb_resp_rdata),
+        .resp_err   (apb_resp_err),
+        .ram_req    (apb_ram_req),
+        .ram_write  (apb_ram_write),
+        .ram_addr   (apb_ram_addr),
+        .ram_wdata  (apb_ram_wdata),
+        .ram_done   (apb_ram_done),
+        .ram_rdata  (apb_ram_rdata),
+        .ram_err    (apb_ram_err),
+        .csr_valid  (apb_csr_valid),
+        .csr_index  (apb_csr_index),
+        .csr_write  (apb_csr_write),
+        .csr_wdata  (apb_csr_wdata),
+        .csr_rdata  (apb_csr_rdata),
+        .csr_err    (apb_csr_err),
+        .clear_busy (clear_busy)
+    );
+
+    // CORE PIPELINE
+    core #(
+        .ACCUMULATORS (ACCUMULATORS)
+    ) u_core (
+        .clk             (core_clk),
+        .rst_n           (rst_sync_n),
+        .test_enable     (test_enable),
+        .running         (running),
+        .start           (start),
+        .pc_hold         (pc_hold),
+        .pc_redirect     (pc_redirect),
+        .pc_target       (pc_target),
+        .halt_valid      (halt_valid),
+        .halt_cause      (halt_cause),
+        .halt_pc         (halt_pc),
+        .scrub_ded_valid (scrub_ded_valid),
+        .scrub_ded_addr  (scrub_ded_addr),
+        .ded_valid       (ded_valid),
+        .ded_addr        (ded_addr),
+        .corr_valid      (core_corr_valid),
+        .csr_valid       (csr_valid),
+        .csr_index       (csr_index),
+        .csr_write       (csr_write),
+        .csr_wdata       (csr_wdata),
+        .csr_rdata       (csr_rdata),
+        .agu_advance     (agu_advance),
+        .x_ptr           (x_ptr),
+        .y_ptr           (y_ptr),
+        .fault_arm       (fault_target == 3'd4),
+        .fault_mask      (fault_mask),
+        .fault_taken     (core_fault_taken),
+        .fetch_req       (ram_req[PRAM]),
+        .fetch_grant     (ram_grant[PRAM]),
+        .fetch_advance   (ram_advance[PRAM]),
+        .fetch_flush     (ram_flush[PRAM]),
+        .fetch_valid     (ram_valid[PRAM]),
+        .fetch_rdata     (ram_rdata[PRAM]),
+        .fetch_single    (ram_single[PRAM]),
+        .fetch_double    (ram_double[PRAM]),
+        .fetch_word_addr (ram_word_addr[PRAM]),
+        .data_write      (data_write),
+        .data_wdata      (data_wdata),
+        .data_wmask      (data_wmask),
+        .data_advance    (data_advance),
+        .data_flush      (data_flush),
+        .x_req           (ram_req[XRAM]),
+        .x_addr          (ram_addr[XRAM]),
+        .x_grant         (ram_grant[XRAM]),
+        .x_busy          (ram_busy[XRAM]),
+        .x_valid         (ram_valid[XRAM]),
+        .x_rdata         (ram_rdata[XRAM]),
+        .x_single        (ram_single[XRAM]),
+        .x_double        (ram_double[XRAM]),
+        .x_word_addr     (ram_word_addr[XRAM]),
+        .y_req           (ram_req[YRAM]),
+        .y_addr          (ram_addr[YRAM]),
+        .y_grant         (ram_grant[YRAM]),
+        .y_busy          (ram_busy[YRAM]),
+        .y_valid         (ram_valid[YRAM]),
+        .y_rdata         (ram_rdata[YRAM]),
+        .y_single        (ram_single[YRAM]),
+        .y_double        (ram_double[YRAM]),
+        .y_word_addr     (ram_word_addr[YRAM]),
+        .mac_issue       (mac_issue),
+        .mac_issue_acc   (mac_issue_acc),
+        .mac_issue_load  (mac_issue_load),
+        .mac_issue_sub   (mac_issue_sub),
+        .mac_busy        (mac_busy),
+        .mac_acc         (mac_acc),
+        .mac_clear       (mac_clear),
+        .mac_clear_all   (mac_clear_all),
+        .mac_combine     (mac_combine),
+        .mac_read_mac    (mac_read_mac),
+        .mac_read_pack   (mac_read_pack),
+        .mac_read_data   (mac_read_data),
+        .smp_in_data     (smp_in_data),
+        .smp_in_valid    (smp_in_valid),
+        .smp_in_ready    (smp_in_ready),
+        .smp_out_data    (smp_out_data),
+        .smp_out_valid   (smp_out_valid),
+        .smp_out_ready   (smp_out_ready),
+        .replay_pending  (replay_pending),
+        .dmac_in_id_ex   (dmac_in_id_ex)
+    );
+
+    dual_mac #(
+        .ACCUMULATORS (ACCUMULATORS)
+    ) u_dual_mac (
+        .clk          (core_clk),
+        .rst_n        (rst_sync_n),
+        .test_enable  (test_enable),
+        .clear_all    (start),
+        .issue        (mac_issue),
+        .issue_acc    (mac_issue_acc),
+        .issue_load   (mac_issue_load),
+        .issue_sub    (mac_issue_sub),
+        .x_word       (ram_rdata[XRAM]),
+        .y_word       (ram_rdata[YRAM]),
+        .busy         (mac_busy),
+        .ex_acc       (mac_acc),
+        .ex_clear     (mac_clear),
+        .ex_clear_all (mac_clear_all),
+        .ex_combine   (mac_combine),
+        .ex_read_mac  (mac_read_mac),
+        .ex_read_pack (mac_read_pack),
+        .ex_read_data (mac_read_data)
+    );
+
+    // MEMORIES
+    // The program RAM is read-only to the core and is addressed by the voted PC.
+    assign ram_addr[PRAM]  = pc;
+    assign ram_write       = {data_write, data_write, 1'b0};
+    assign ram_wdata[PRAM] = 32'd0;
+    assign ram_wdata[XRAM] = data_wdata;
+    assign ram_wdata[YRAM] = data_wdata;
+    assign ram_wmask[PRAM] = 4'b1111;
+    assign ram_wmask[XRAM] = data_wmask;
+    assign ram_wmask[YRAM] = data_wmask;
+    assign ram_advance[XRAM] = data_advance;
+    assign ram_advance[YRAM] = data_advance;
+    assign ram_flush[XRAM]   = data_flush;
+    assign ram_flush[YRAM]   = data_flush;
+
+    for (genvar r = 0; r < 3; r++) begin : g_ram
+        assign ram_fault_arm[r] = fault_target == 3'(r + 1);
+
+        ram_unit u_ram (
+            .clk            (core_clk),
+            .rst_n          (rst_sync_n),
+            .core_req       (ram_req[r]),
+            .core_write     (ram_write[r]),
+            .core_addr      (ram_addr[r]),
+            .core_wdata     (ram_wdata[r]),
+            .core_wmask     (ram_wmask[r]),
+            .core_grant     (ram_grant[r]),
+            .core_busy      (ram_busy[r]),
+            .advance        (ram_advance[r]),
+            .flush          (ram_flush[r]),
+            .core_valid     (ram_valid[r]),
+            .core_rdata     (ram_rdata[r]),
+            .core_single    (ram_single[r]),
+            .core_double    (ram_double[r]),
+            .core_word_addr (ram_word_addr[r]),
+            .apb_req        (apb_ram_req[r]),
+            .apb_write      (apb_ram_write),
+            .apb_addr       (apb_ram_addr),
+            .apb_wdata      (apb_ram_wdata),
+            .apb_done       (apb_ram_done[r]),
+            .apb_rdata      (apb_ram_rdata[r]),
+            .apb_err        (apb_ram_err[r]),
+            .scrub_req      (scrub_req[r]),
+            .scrub_force    (scrub_force),
+            .scrub_addr     (scrub_ptr),
+            .scrub_done     (scrub_done[r]),
+            .scrub_double   (scrub_double[r]),
+            .clear_active   (clear_active),
+            .clear_addr     (clear_addr),
+            .fault_arm      (ram_fault_arm[r]),
+            .fault_mask     (fault_mask),
+            .fault_taken    (ram_fault_taken[r]),
+            .corr_event     (ram_corr_event[r]),
+            .wr_valid       (ram_wr_valid[r]),
+            .wr_addr        (ram_wr_addr[r])
+        );
+    end
+
+    scrubber u_scrubber (
+        .clk            (core_clk),
+        .rst_n          (rst_sync_n),
+        .enable         (scrub_enable),
+        .pointer        (scrub_ptr),
+        .advance        (scrub_advance),
+        .skip_valid     (err_addr_valid),
+        .skip_addr      (err_addr),
+        .replay_pending (replay_pending),
+        .dmac_in_id_ex  (dmac_in_id_ex),
+        .scrub_req      (scrub_req),
+        .scrub_force    (scrub_force),
+        .scrub_done     (scrub_done),
+        .scrub_double   (scrub_double),
+        .ded_valid      (scrub_ded_valid),
+        .ded_addr       (scrub_ded_addr)
+    );
+
+    // PASSING BUS
+    passing_bus u_passing_bus (
+        .clk     (core_clk),
+        .bus_in  ({pass_in_ctrl, pass_in_data}),
+        .bus_out ({pass_out_ctrl, pass_out_data})
+    );
+
+endmodule

@@ -1,0 +1,388 @@
+// One 512 x 39 protected RAM: macro pair, port arbitration, registered word, SEC-DED and write-back.
+module ram_unit (
+    input  logic        clk,
+    input  logic        rst_n,            // voted core reset, synchronous
+
+    // core port: a request is for the edge that ends the requesting stage (IF1, or EX)
+    input  logic        core_req,
+    input  logic        core_write,
+    input  logic [8:0]  core_addr,
+    input  logic [31:0] core_wdata,
+    input  logic [3:0]  core_wmask,       // byte enables; not all ones: read, merge, write
+    output logic        core_grant,       // the access is made at this edge, else replay
+    output logic        core_busy,        // the two cycles after a granted sub-word store
+    input  logic        advance,          // the word's checking stage (ID, or M2) takes a new word at this edge
+    input  logic        flush,            // discard the core's words in flight
+    output logic        core_valid,       // the checking stage holds a word of this RAM
+    output logic [31:0] core_rdata,       // corrected data of that word
+    output logic        core_single,      // single-bit error: stall one cycle, written back then
+    output logic        core_double,      // uncorrectable: load word, or old word of a sub-word store
+    output logic [8:0]  core_word_addr,   // word address of the checked word
+
+    // APB port
+    input  logic        apb_req,          // held until apb_done
+    input  logic        apb_write,
+    input  logic [8:0]  apb_addr,
+    input  logic [31:0] apb_wdata,
+    output logic        apb_done,         // one-cycle pulse
+    output logic [31:0] apb_rdata,
+    output logic        apb_err,          // uncorrectable read
+
+    // scrubber port
+    input  logic        scrub_req,        // read scrub_addr in an idle cycle
+    input  logic        scrub_force,      // take the port this cycle (forced slot)
+    input  logic [8:0]  scrub_addr,
+    output logic        scrub_done,       // one-cycle pulse: word checked, any write-back queued
+    output logic        scrub_double,     // valid with scrub_done
+
+    // clear command
+    input  logic        clear_active,
+    input  logic [8:0]  clear_addr,
+
+    // fault injection
+    input  logic        fault_arm,
+    input  logic [38:0] fault_mask,
+    output logic        fault_taken,      // the masked write was made at this edge
+
+    // events
+    output logic        corr_event,       // a single-bit error was corrected this cycle
+    output logic        wr_valid,         // a write of any agent at this edge
+    output logic [8:0]  wr_addr
+);
+
+    // MACRO PORT
+    logic        ram_enable;
+    logic        ram_write;
+    logic        ram_read;
+    logic [8:0]  ram_addr;
+    logic [31:0] ram_data;
+    logic [6:0]  ram_check;
+    logic [38:0] ram_wdata;
+    logic [38:0] ram_rdata;
+
+    // core word in M1 (IF2) and in the checking stage
+    logic        pending_on_pins;         // read at the last edge, word on the macro outputs
+    logic        pending_held;            // captured during a stall
+    logic        pending_in_hold;         // captured in the hold register, else the word register
+    logic [8:0]  pending_addr;
+    logic        pending_stale;           // the word was written after the read
+    logic        check_valid;
+    logic        check_in_hold;
+    logic [8:0]  check_addr;
+    logic        check_stale;
+    logic        check_fixed;             // write-back made or dropped
+    logic [38:0] word_reg;
+    logic [38:0] hold_reg;
+    logic [38:0] check_word;
+    logic [31:0] check_data;
+    logic        check_single;
+    logic        check_double;
+
+    // APB reads, scrubber reads and sub-word store old words
+    logic        side_apb_on_pins;
+    logic        side_scrub_on_pins;
+    logic        side_store_on_pins;
+    logic        side_on_pins;
+    logic        side_apb;
+    logic        side_scrub;
+    logic        side_store;
+    logic [8:0]  side_flight_addr;
+    logic [8:0]  side_addr;
+    logic        side_stale;
+    logic [38:0] side_reg;
+    logic [31:0] side_data;
+    logic        side_single;
+    logic        side_double;
+
+    // sub-word store
+    logic [31:0] store_data;
+    logic [3:0]  store_mask;
+    logic        store_report;            // cleared by a flush before the check
+    logic [31:0] merged_data;
+
+    // corrections waiting for an idle cycle
+    logic        deferred_valid;
+    logic [8:0]  deferred_addr;
+    logic [31:0] deferred_data;
+    logic        deferred_queue;
+
+    // ARBITRATION
+    logic        full_word;
+    logic        reserved;
+    logic        fix_needed;
+    logic        fix_blocked;
+    logic        clear_go;
+    logic        merge_go;
+    logic        fix_go;
+    logic        apb_busy;
+    logic        apb_go;
+    logic        scrub_busy;
+    logic        force_go;
+    logic        core_go;
+    logic        idle;
+    logic        deferred_go;
+    logic        scrub_go;
+    logic        apb_write_done;
+
+    // write hits on tracked words
+    logic        hit_pending;
+    logic        hit_check;
+    logic        hit_side;
+    logic        hit_deferred;
+
+    assign full_word = &core_wmask;
+    assign reserved  = side_store_on_pins | side_store;
+
+    // The write-back may use the second edge of a reservation. That edge only registers the
+    // store's old word, which was read after the checked word and therefore holds the same data.
+    assign fix_needed  = core_single & ~check_stale;
+    assign fix_blocked = clear_active | side_store;
+
+    assign clear_go    = clear_active;
+    assign merge_go    = ~clear_active & side_store & ~side_double;
+    assign fix_go      = fix_needed & ~fix_blocked;
+    assign apb_busy    = apb_write_done | side_apb_on_pins | side_apb;
+    assign apb_go      = apb_req & ~apb_busy & ~clear_active & ~reserved & ~fix_go;
+    assign scrub_busy  = side_scrub_on_pins | side_scrub;
+    assign force_go    = scrub_force & scrub_req & ~scrub_busy & ~clear_active & ~reserved & ~fix_go & ~apb_go;
+    assign core_grant  = ~clear_active & ~reserved & ~fix_go & ~apb_go & ~force_go;
+    assign core_go     = core_req & core_grant;
+    assign idle        = core_grant & ~core_req;
+    assign deferred_go = idle & deferred_valid;
+    assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy;
+
+    assign ram_write = clear_go
+                     | merge_go
+                     | fix_go
+                     | (apb_go & apb_write)
+                     | (core_go & core_write & full_word)
+                     | deferred_go;
+    assign ram_read  = (apb_go & ~apb_write)
+                     | force_go
+                     | (core_go & ~(core_write & full_word))
+                     | scrub_go;
+    assign ram_enable = ram_write | ram_read;
+
+    // Address and data by priority
+    always_comb begin
+        if (clear_active) begin
+            ram_addr = clear_addr;
+            ram_data = 32'd0;
+        end else if (side_store) begin
+            ram_addr = side_addr;
+            ram_data = merged_data;
+        end else if (fix_go) begin
+            ram_addr = check_addr;
+            ram_data = check_data;
+        end else if (apb_go) begin
+            ram_addr = apb_addr;
+            ram_data = apb_wdata;
+        end else if (force_go) begin
+            ram_addr = scrub_addr;
+            ram_data = core_wdata;
+        end else if (core_req) begin
+            ram_addr = core_addr;
+            ram_data = core_wdata;
+        end else if (deferred_valid) begin
+            ram_addr = deferred_addr;
+            ram_data = deferred_data;
+        end else begin
+            ram_addr = scrub_addr;
+            ram_data = deferred_data;
+        end
+    end
+
+    secded_encode u_encode (
+        .data  (ram_data),
+        .check (ram_check)
+    );
+
+    // Fault injection
+    assign ram_wdata   = {ram_check, ram_data} ^ (fault_arm ? fault_mask : 39'd0);
+    assign fault_taken = fault_arm & ram_write;
+
+    assign wr_valid = ram_write;
+    assign wr_addr  = ram_addr;
+
+    ram_macros u_ram (
+        .clk    (clk),
+        .enable (ram_enable),
+        .write  (ram_write),
+        .addr   (ram_addr),
+        .wdata  (ram_wdata),
+        .rdata  (ram_rdata)
+    );
+
+    assign hit_pending  = ram_write & (ram_addr == pending_addr);
+    assign hit_check    = ram_write & (ram_addr == check_addr);
+    assign hit_side     = ram_write & (ram_addr == side_addr);
+    assign hit_deferred = ram_write & (ram_addr == deferred_addr);
+
+    // CORE WORD REGISTERS
+    // Nothing may sit between A_DOUT and these registers, so the word and hold registers are
+    // selected after them. A word read before a stall goes to whichever register the checking
+    // stage is not reading.
+    always_ff @(posedge clk) begin
+        if (pending_on_pins & (advance | ~check_valid | check_in_hold)) begin
+            word_reg <= ram_rdata;
+        end
+        if (pending_on_pins & ~advance & check_valid & ~check_in_hold) begin
+            hold_reg <= ram_rdata;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pending_on_pins <= 1'b0;
+            pending_held    <= 1'b0;
+            check_valid     <= 1'b0;
+        end else begin
+            pending_on_pins <= core_go & ~core_write & ~flush;
+            if (flush) begin
+                pending_held <= 1'b0;
+                check_valid  <= 1'b0;
+            end else if (advance) begin
+                pending_held <= 1'b0;
+                check_valid  <= pending_on_pins | pending_held;
+            end else if (pending_on_pins) begin
+                pending_held <= 1'b1;
+            end
+        end
+    end
+
+    // Word tracking
+    always_ff @(posedge clk) begin
+        if (core_go) begin
+            pending_addr <= ram_addr;
+        end
+        if (pending_on_pins) begin
+            pending_in_hold <= ~advance & check_valid & ~check_in_hold;
+            pending_stale   <= hit_pending;
+        end else begin
+            pending_stale   <= pending_stale | hit_pending;
+        end
+        if (advance) begin
+            check_in_hold <= ~pending_on_pins & pending_in_hold;
+            check_addr    <= pending_addr;
+            check_stale   <= hit_pending | (~pending_on_pins & pending_stale);
+            check_fixed   <= 1'b0;
+        end else begin
+            check_stale   <= check_stale | hit_check;
+            check_fixed   <= check_fixed | (core_single & ~(fix_needed & fix_blocked));
+        end
+    end
+
+    // CHECKING STAGE
+    assign check_word = check_in_hold ? hold_reg : word_reg;
+
+    secded_decode u_check (
+        .word   (check_word),
+        .data   (check_data),
+        .single (check_single),
+        .double (check_double)
+    );
+
+    assign core_valid  = check_valid;
+    assign core_rdata  = check_data;
+    assign core_single = check_valid & check_single & ~check_fixed;
+
+    // SIDE WORD
+    assign side_on_pins = side_apb_on_pins | side_scrub_on_pins | side_store_on_pins;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            side_apb_on_pins   <= 1'b0;
+            side_scrub_on_pins <= 1'b0;
+            side_store_on_pins <= 1'b0;
+            side_apb           <= 1'b0;
+            side_scrub         <= 1'b0;
+            side_store         <= 1'b0;
+            apb_write_done     <= 1'b0;
+            deferred_valid     <= 1'b0;
+        end else begin
+            side_apb_on_pins   <= apb_go & ~apb_write;
+            side_scrub_on_pins <= force_go | scrub_go;
+            side_store_on_pins <= core_go & core_write & ~full_word;
+            side_apb           <= side_apb_on_pins;
+            side_scrub         <= side_scrub_on_pins;
+            side_store         <= side_store_on_pins;
+            apb_write_done     <= apb_go & apb_write;
+            deferred_valid     <= deferred_queue | (deferred_valid & ~hit_deferred);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (side_on_pins) begin
+            side_reg   <= ram_rdata;
+            side_addr  <= side_flight_addr;
+            side_stale <= ram_write & (ram_addr == side_flight_addr);
+        end
+        if (ram_read & ~(core_go & ~core_write)) begin
+            side_flight_addr <= ram_addr;
+        end
+    end
+
+    secded_decode u_side_check (
+        .word   (side_reg),
+        .data   (side_data),
+        .single (side_single),
+        .double (side_double)
+    );
+
+    // APB response
+    assign apb_done  = apb_write_done | side_apb;
+    assign apb_rdata = side_data;
+    assign apb_err   = side_apb & side_double;
+
+    // Scrubber response
+    assign scrub_done   = side_scrub;
+    assign scrub_double = side_scrub & side_double;
+
+    // SUB-WORD STORE
+    always_ff @(posedge clk) begin
+        if (core_go & core_write & ~full_word) begin
+            store_data   <= core_wdata;
+            store_mask   <= core_wmask;
+            store_report <= ~flush;
+        end else begin
+            store_report <= store_report & ~flush;
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            merged_data[8*b +: 8] = store_mask[b] ? store_data[8*b +: 8] : side_data[8*b +: 8];
+        end
+    end
+
+    assign core_busy = reserved;
+
+    // ERRORS
+    assign core_double    = (check_valid & check_double) | (side_store & side_double & store_report);
+    assign core_word_addr = side_store ? side_addr : check_addr;
+    assign corr_event     = core_single | ((side_apb | side_scrub | side_store) & side_single);
+
+    // DEFERRED WRITE-BACK
+    // One correction waits at a time. A correction that finds the slot taken is dropped, and
+    // the scrubber's next pass repairs that word.
+    assign deferred_queue = (side_apb | side_scrub)
+                          & side_single
+                          & ~side_stale
+                          & ~hit_side
+                          & (~deferred_valid | hit_deferred);
+
+    always_ff @(posedge clk) begin
+        if (deferred_queue) begin
+            deferred_addr <= side_addr;
+            deferred_data <= side_data;
+        end
+    end
+
+    // ASSERTIONS
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(core_go && !advance && !flush));
+        end
+    end
+
+endmodule
