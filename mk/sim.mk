@@ -1,0 +1,41 @@
+# BENCH CASES AND QUICK SIMULATION
+
+SIM_DIR := build/tb
+SIM_BIN := $(SIM_DIR)/obj/Voliveira_dsp_tb
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_LIBRARY := \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tb/models/sg13g2_slgcp_1.v
+BENCH_SOURCES := tb/oliveira_dsp_tb.sv
+RTL_SOURCES = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
+SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "@") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_PERIOD_NS := 8.695
+
+.PHONY: cases sim
+
+cases:
+	python3 model/make_cases.py tests/cases
+
+$(SIM_BIN): $(BENCH_SOURCES) design.json $(RTL_SOURCES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		--timescale 1ns/1ps -DFUNCTIONAL --top-module oliveira_dsp_tb \
+		-Mdir $(SIM_DIR)/obj -o Voliveira_dsp_tb \
+		$(BENCH_SOURCES) $(RTL_SOURCES) $(SIM_LIBRARY) > $(SIM_DIR)/build.log 2>&1 \
+		|| { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_BIN)
+	@status=0; \
+	for run in $(SIM_RUNS); do \
+		args=$$(echo $$run | tr '@' ' '); \
+		name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s.%N); \
+		$(SIM_BIN) $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+		last=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1); \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		printf '%-28s %6.1f s  %s\n' "$$name" "$$seconds" "$$last"; \
+		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(SIM_DIR)/$$name.log; then status=1; fi; \
+	done; \
+	exit $$status
