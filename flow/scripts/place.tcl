@@ -1,0 +1,256 @@
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(FLOW_DIR)/3_pdn.odb
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set site_width 480
+set row_height 3780
+
+# The platform's excluded cells, and the scan twin of sg13g2_dfrbp_2, which is wider than a TMR stripe.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# TMR STRIPES
+# Each copy, with its voters, next-state logic and reset synchronizer, keeps to its own stripes.
+set copies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ctrl/u_copy_([abc])/|/u_hs_([abc])/} [$inst getName] -> control handshake]} {
+    dict lappend copies $control$handshake $inst
+  }
+}
+set stripe_width [expr {18 * $dbu}]
+set copy_area 0.0
+dict for {copy insts} $copies {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getWidth] > $stripe_width / $site_width * $site_width} {
+      error "[$inst getName] ([$master getName]) is wider than a stripe"
+    }
+  }
+  set copy_area [expr {max($copy_area, $area)}]
+}
+
+# The stripes fill a zone about as wide as high in the middle of the fetch band, with the cells at 60% of
+# the stripe area. A stripe pitch of 63 sites keeps the gaps at 12 um or more on the site grid.
+set stripe_pitch [expr {63 * $site_width}]
+set stripe_area [expr {$copy_area / 0.6}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^g_ram\\?\[([01])\\?\]} [$inst getName] -> index]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set edge($index) [expr {$index == 1 ? [$box yMax] + [$halo yMax] : [$box yMin] - [$halo yMin]}]
+  }
+}
+set band_bottom [expr {[$core yMin] + int(ceil(double($edge(1) - [$core yMin]) / $row_height)) * $row_height}]
+set band_rows [expr {($edge(0) - $band_bottom) / $row_height}]
+set stripes [expr {max(1, int(round(sqrt(5.0 * $stripe_area) / (3 * $stripe_pitch))))}]
+set zone_rows [expr {min($band_rows, int(ceil($stripe_area / ($stripes * $stripe_width * $row_height))))}]
+set stripes [expr {int(ceil($stripe_area / ($zone_rows * $row_height * double($stripe_width))))}]
+set zone_width [expr {(3 * $stripes - 1) * $stripe_pitch + $stripe_width}]
+set zone_height [expr {$zone_rows * $row_height}]
+set zone_left [expr {(([$core xMin] + [$core xMax] - $zone_width) / 2) / $site_width * $site_width}]
+set zone_bottom [expr {$band_bottom + ($band_rows - $zone_rows) / 2 * $row_height}]
+set zone_top [expr {$zone_bottom + $zone_height}]
+puts [format "TMR zone %.2f x %.2f um at (%.2f, %.2f), %d stripes a copy for %.0f um2 of cells" \
+  [expr {$zone_width / double($dbu)}] [expr {$zone_height / double($dbu)}] [expr {$zone_left / double($dbu)}] \
+  [expr {$zone_bottom / double($dbu)}] $stripes [expr {$copy_area / $dbu / $dbu}]]
+set boxes {}
+for {set stripe 0} {$stripe < 3 * $stripes} {incr stripe} {
+  set left [expr {$zone_left + $stripe * $stripe_pitch}]
+  dict lappend boxes [lindex {a b c} [expr {$stripe % 3}]] [list $left $zone_bottom [expr {$left + $stripe_width}] $zone_top]
+}
+
+# GLOBAL PLACEMENT
+# The placer reads a region of several boxes as its bounding box, so the copies are first placed freely.
+# They are then drawn into their stripes in the same order and fixed there, and the rest is placed again.
+set density 0.60
+global_placement -density $density
+
+proc pack {insts boxes rows row_height} {
+  set total 0.0
+  set cells {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set total [expr {$total + [$box getDX]}]
+    lappend cells [list [$box xMin] [$box yMin] $inst]
+  }
+  set stripe_share [expr {$total / [llength $boxes]}]
+  set row_share [expr {$stripe_share / $rows}]
+  set done 0.0
+  set columns {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    dict lappend columns [expr {min(int($done / $stripe_share), [llength $boxes] - 1)}] $cell
+    set done [expr {$done + [[[lindex $cell 2] getBBox] getDX]}]
+  }
+  dict for {stripe column} $columns {
+    lassign [lindex $boxes $stripe] left bottom right top
+    set row 0
+    set used 0
+    foreach cell [lsort -integer -index 1 $column] {
+      set inst [lindex $cell 2]
+      set width [[$inst getBBox] getDX]
+      if {$used >= $row_share || $left + $used + $width > $right} {
+        incr row
+        set used 0
+      }
+      if {$row >= $rows} {
+        error "the stripes of [$inst getName] are full"
+      }
+      $inst setLocation [expr {$left + $used}] [expr {$bottom + $row * $row_height}]
+      $inst setPlacementStatus FIRM
+      incr used $width
+    }
+  }
+}
+
+dict for {copy insts} $copies {
+  pack $insts [dict get $boxes $copy] $zone_rows $row_height
+}
+global_placement -density $density -skip_initial_place
+
+dict for {copy insts} $copies {
+  set region [odb::dbRegion_create $block tmr_$copy]
+  $region setRegionType EXCLUSIVE
+  foreach box [dict get $boxes $copy] {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region tmr_$copy]
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+  }
+}
+
+# SCAN CHAINS
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set source [driver $net]
+    set input [$source findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$source findITerm A]
+    }
+    if {$input eq "NULL"} {
+      error "the clock of [$inst getName] comes from [$source getName]"
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# A synchronizer stage takes its D from a flop, a port or a tie cell. Only a flop fed by logic may end a chain.
+proc may_end_chain {inst} {
+  set net [[$inst findITerm D] getNet]
+  set source [driver $net]
+  if {[llength [$net getBTerms]] > 0 || $source eq "NULL"} {
+    return 0
+  }
+  return [expr {[$source findITerm CLK] eq "NULL" && [$source findITerm L_HI] eq "NULL" && [$source findITerm L_LO] eq "NULL"}]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    dict lappend domains [clock_port $inst] $inst
+  }
+}
+set chains {}
+foreach {clock first count} {core_clk 0 7 apb_clk 7 1} {
+  if {![dict exists $domains $clock]} {
+    error "no scan flops on $clock"
+  }
+
+  # Serpentine order in bands of four rows from north to south, cut into equal chains.
+  set band [expr {4 * $row_height}]
+  set ordered {}
+  foreach inst [dict get $domains $clock] {
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    set row [expr {([$core yMax] - $y) / $band}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $ordered]] {lindex $item 2}]
+  set length [expr {int(ceil([llength $ordered] / double($count)))}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set flops [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0 && ![may_end_chain [lindex $flops $last]]} {incr last -1} {}
+    if {$last < 0} {
+      error "chain [expr {$first + $chain}] has no flop that may end it"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    dict set chains [expr {$first + $chain}] $flops
+  }
+  dict unset domains $clock
+}
+if {[dict size $domains] > 0} {
+  error "scan flops on other clocks: [dict keys $domains]"
+}
+
+dict for {chain flops} $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    set output [$inst findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+
+  # The netlist ties scan_out to 0 until the chain takes it over.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$scan_out getNet]
+  if {[llength [$tie getITerms]] != 1 || [[driver $tie] findITerm L_LO] eq "NULL"} {
+    error "scan_out\[$chain\] is not tied low"
+  }
+  odb::dbInst_destroy [driver $tie]
+  $scan_out disconnect
+  odb::dbNet_destroy $tie
+  $scan_out connect $previous
+  puts [format "chain %d  %-8s %5d flops" $chain [clock_port [lindex $flops 0]] [llength $flops]]
+}
+
+# REPAIR AND LEGALIZATION
+# The repair sees scan_en and test_mode free, so that their nets are buffered and shift paths are repaired too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+buffer_ports
+# Gain-based buffering sizes the fanout trees by their load; the default builds them from sg13g2_buf_1.
+repair_design -buffer_gain 4.0 -match_cell_footprint
+
+# New buffers inside a copy join its stripes.
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && [regexp {^u_ctrl/u_copy_([abc])/|/u_hs_([abc])/} [$inst getName] -> control handshake]} {
+    [$block findGroup tmr_$control$handshake] addInst $inst
+  }
+}
+global_connect
+detailed_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(FLOW_DIR)/4_place.odb
