@@ -5,7 +5,7 @@ from oliveira_model import (
     EPC, ModelError, Partition,
 )
 
-ACCUMULATORS = 2
+ACCUMULATORS = 1
 
 OPS = {
     "END": 0, "WRITE": 1, "READ": 2, "READ2": 3, "POLL": 4, "WAIT": 5, "SIN": 6,

@@ -1,6 +1,6 @@
 // OLIVEIRA-DSP partition: RV32I core with dual MAC, protected RAMs, voted control and APB port.
 module oliveira_dsp #(
-    parameter int ACCUMULATORS = 2
+    parameter int ACCUMULATORS = 1
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
