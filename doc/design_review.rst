@@ -132,7 +132,10 @@ until that run passes.
        against 2,500 planned.
      - minor
      - The estimate is raised, and the count at first synthesis sets
-       ``ACCUMULATORS``.
+       ``ACCUMULATORS``. The first synthesis confirms the finding and goes
+       further: the voted control block alone takes about 9,000 cells, and
+       the design 42,603 against the planned 31,000, so ``ACCUMULATORS`` is
+       1.
      - cell count per unit at first synthesis, in runs/
    * - DR-16
      - An error stall freezes the word register while the next dual MAC's

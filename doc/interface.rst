@@ -54,6 +54,27 @@ scan_in              in     8                scan chain inputs (chain 7 on
 scan_out             out    8                scan chain outputs
 ===================  =====  =====  ========  ===================================
 
+Port timing
+~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the partition's registers.
+Every minimum delay is 0 ns, every input is driven by sg13g2_buf_4 and every
+output is loaded with 15 fF.
+
+=========================================  ========  ==========  ==========
+Ports                                      Clock     Input       Output
+=========================================  ========  ==========  ==========
+pass_in_*, pass_out_*                      core_clk  4.3 ns      4.3 ns
+smp_*                                      core_clk  3.5 ns      3.5 ns
+err_corrected, err_uncorrected,            core_clk              4.8 ns
+restart_event
+apb_p*                                     apb_clk   9.0 ns      9.0 ns
+scan_in[6:0], scan_out[6:0] (func)         core_clk  2.2 ns      2.2 ns
+scan_in[7], scan_out[7] (func)             apb_clk   5.0 ns      5.0 ns
+every port (shift, 40 ns clocks)           either    10.0 ns     10.0 ns
+core_rst_n, apb_rst_n                      none      asynchronous
+=========================================  ========  ==========  ==========
+
 Passing bus
 ~~~~~~~~~~~
 
@@ -187,12 +208,14 @@ Bit    Name       Function
 =====  =========  ============================================================
 0      RUN        Writing 1 while it is 0 starts the core from word 0 with the
                   register file and accumulators cleared, and clears
-                  STATUS.HALT_CAUSE and EPC. Writing 0 stops the core and
-                  discards its pipeline. A halt sets RUN to 0.
+                  STATUS.HALT_CAUSE and EPC. Writing 0 stops the core: the
+                  instructions in IF1 to EX are discarded and those past EX
+                  complete. A halt sets RUN to 0.
 1      SCRUB_EN   1 lets the scrubber run.
 2      CLEAR      Writing 1 while RUN is 0 writes the zero codeword to every
-                  word of the three RAMs and clears ERR_ADDR. Reads 1 while
-                  the clear runs (512 cycles).
+                  word of the three RAMs and clears ERR_ADDR.VALID. Reads 1
+                  while the clear runs (512 cycles). A write of CLEAR = 1
+                  ignores the RUN bit of the same write.
 =====  =========  ============================================================
 
 STATUS
@@ -213,10 +236,14 @@ Bit    Name          Function
 ERR_CCOUNT and ERR_UCOUNT
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counts events up to 65,535 and then holds. ERR_CCOUNT counts corrected
-single-bit errors (core, scrubber, APB and register file) and TMR mismatches,
-one per cycle at most. ERR_UCOUNT counts uncorrectable errors that restart or
-halt the core. A write sets the counter to the written value.
+Each counts events up to 65,535 and then holds. ERR_CCOUNT counts the
+cycles with a corrected single-bit error (core, scrubber, APB and register
+file) or a TMR mismatch, one per cycle at most, so it equals the number of
+``err_corrected`` pulses. ERR_UCOUNT counts every uncorrectable error found by
+the core or the scrubber, also while the core is stopped. A write sets the
+counter to the written value, and wins over an increment in the same
+cycle. In STATUS, a bit that is set in the same cycle as its write-one-to-clear
+stays set.
 
 ERR_ADDR
 ~~~~~~~~
@@ -227,7 +254,8 @@ Bits    Name     Function
 8:0     WORD     word index, or register number for the register file
 10:9    SOURCE   0 PRAM, 1 XRAM, 2 YRAM, 3 register file
 16      VALID    set with each uncorrectable error; cleared when that RAM word
-                 is next written by any agent, and by CTRL.CLEAR
+                 is next written by any agent, and by CTRL.CLEAR. WORD and
+                 SOURCE keep their values when VALID clears
 ======  =======  ============================================================
 
 FAULT and FAULT_MASK

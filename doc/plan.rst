@@ -101,17 +101,28 @@ ACLR, ACOMB, ARD                                 wait in ID until no dual MAC
 Dual MAC behind a byte or halfword store         waits in ID until the store
                                                  has released its RAM port
 Byte or halfword store to X or Y RAM             2 cycles
+Dual MAC right behind such a store               3 cycles
 Single-bit error in an instruction word          1 cycle
 Single-bit error in a RAM word read by the core  1 cycle
 Single-bit error in one register-file operand    1 cycle
 Single-bit errors in both operands               2 cycles
-Core access that loses its RAM to APB            1 cycle per lost cycle
-Load from an empty stream input                  until a word arrives
-Store to a full stream output                    until the word is taken
+Core access that loses a RAM to APB              1 cycle per lost cycle; a
+                                                 forced scrub slot counts
+                                                 alike, and a load, store
+                                                 or dual MAC waits for both
+                                                 X and Y grants
+Load from an empty stream input                  until a word arrives, plus
+                                                 1 cycle
+Store to a full stream output                    until the word is taken,
+                                                 plus 1 cycle
 ===============================================  ===========================
 
 A CSR read that does not write (for example ``csrr rd, cycle``) does not wait,
-and reads the counter in EX. Two back-to-back dual-MAC operations never stall
+and reads the counter in EX. ECALL, EBREAK and an illegal instruction wait in
+EX until M1 and M2 are empty, so that an older load's uncorrectable word
+restarts the core first. A restart and a halt in the same cycle give the
+restart. A register-file word is checked only when the instruction uses it
+and no bypass supplies the value. Two back-to-back dual-MAC operations never stall
 each other, so an unrolled tap loop issues one dual MAC per cycle.
 
 Error stalls
@@ -138,7 +149,8 @@ register model, arithmetic, logic, shift and compare"): LUI, AUIPC, JAL, JALR,
 the six branches, LB, LH, LW, LBU, LHU, SB, SH, SW, the nine immediate and ten
 register ALU operations, FENCE (no operation) and ECALL and EBREAK. It adds
 the six Zicsr instructions on the CSRs of the interface specification, and
-the custom-0 operations below.
+the custom-0 operations below. FENCE.I (Zifencei) is not implemented and is
+an illegal instruction.
 
 Every program address is a word address of the program RAM: the PC holds 9
 bits, and a byte address is ``{PC, 2'b00}``. Execution starts at word 0 and
@@ -146,7 +158,8 @@ the PC wraps from 511 to 0.
 
 ECALL, EBREAK, an illegal instruction, a jump or branch target that is not a
 word address below 0x800, a misaligned load or store, and a load or store to
-an unmapped address halt the core. The halting instruction has no effect, the
+an unmapped address halt the core. A misaligned address gives cause 5 even
+where it is also unmapped. The halting instruction has no effect, the
 older instructions complete and the younger ones are discarded. STATUS then
 holds the cause code, and EPC its word address. For cause 7, EPC holds the
 word address of the instruction that read the uncorrectable word, and is not
@@ -398,6 +411,7 @@ Protection and restart
 * A double-bit error read by the core, or by the scrubber, records ERR_ADDR,
   counts in ERR_UCOUNT, sets ``err_uncorrected`` and restarts the core. A
   double-bit error in a fetched word acts only if its instruction reaches EX.
+* A store that has reached its RAM port when a restart begins completes.
 * A restart discards every instruction in the pipeline, clears the register
   file and every accumulator to zero, and starts fetching at word 0. It
   pulses ``restart_event`` and sets STATUS.RESTARTED. The CSRs (AGU
@@ -428,7 +442,10 @@ cycles since P last advanced. When it reaches 65,535 the scrubber takes a
 forced slot: in one cycle it reads word P in every RAM that is not done,
 taking the port from the core, which replays. The forced slot waits while a
 core access is being replayed and while a dual MAC is in ID or EX, so a tap
-loop never loses a cycle to it (review findings DR-2 and DR-14).
+loop never loses a cycle to it (review findings DR-2 and DR-14). Note that the
+core fetches in every cycle while it runs, so the program RAM is scrubbed
+mostly in forced slots, one word each 65,536 cycles. Two RAMs that fail in one
+scrubber cycle report the lower source.
 
 TMR
 ~~~
