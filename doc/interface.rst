@@ -72,7 +72,7 @@ apb_p*                                     apb_clk   9.0 ns      9.0 ns
 scan_in[6:0], scan_out[6:0] (func)         core_clk  2.2 ns      2.2 ns
 scan_in[7], scan_out[7] (func)             apb_clk   5.0 ns      5.0 ns
 every port (shift, 40 ns clocks)           either    10.0 ns     10.0 ns
-core_rst_n, apb_rst_n                      none      asynchronous
+core_rst_n, apb_rst_n                      none      async
 =========================================  ========  ==========  ==========
 
 Passing bus
