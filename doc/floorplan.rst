@@ -1,0 +1,101 @@
+Floorplan and power grid
+========================
+
+The floorplan follows the data flow of the specification: the program RAM
+faces the fetch logic, X and Y RAM face each other across the MAC channel,
+and the passing bus crosses that channel from west to east. The stage
+flow/scripts/floorplan.tcl derives every size below from the synthesized
+netlist, so the figures here are those of run r01 and move with each
+synthesis until RTL freeze.
+
+Outline
+-------
+
+The core area is the synthesized cell area plus the macro area, divided by the
+52% starting utilization. The core is a 3:2 rectangle with its long side
+north-south, rounded to the site width (0.48 um) and the row height
+(3.78 um)::
+
+    A_core = (A_cells + A_macros) / 0.52
+    W = sqrt(A_core / 1.5),   H = 1.5 W
+
+In r01, A_cells = 533,635 um2 (after the ABC buffers were removed and ties
+added) and A_macros = 375,088 um2, so A_core = 1,747,544 um2 and the core is
+1079.52 x 1617.84 um at 52.03%. The die adds 3.84 um at the sides and 3.78 um
+at the top and bottom, about one row, so that the outer follow-pin rails and
+their vias stay inside the die. The plan's estimate of 985 x 1,475 um assumed
+380,000 um2 of cells.
+
+Macros
+------
+
+=====  ====================  ===========  ============================
+RAM    512x32 macro          512x16       Orientation, pins
+=====  ====================  ===========  ============================
+PRAM   west edge, top row    east edge    R0, pins face south
+XRAM   west edge, middle     east edge    R0, pins face south
+YRAM   west edge, bottom     east edge    MX, pins face north
+=====  ====================  ===========  ============================
+
+* Each macro's bottom edge sits on a row boundary, so the rows above and
+  below stay whole. PRAM therefore sits 1.44 um below the core's top edge.
+* The 512x16 macro's used bits 6:0 (A_DOUT[0] at x = 10.6 um to A_DOUT[6] at
+  x = 78.3 um from its west edge) face the central column in R0 and in MX.
+* The central column is W - 416.64 - 236.8 = 426.1 um wide in r01, less a
+  15 um halo on each side. Every north-south net uses it, because the SRAMs
+  obstruct Metal1 to Metal4 and Metal5 runs east-west.
+* Each macro has a 15 um halo, with a hard placement blockage and cut rows
+  in it.
+
+Bands
+-----
+
+The rows left after the three macro rows are shared between the fetch band
+(PRAM to XRAM) and the MAC channel (XRAM to YRAM) in proportion to the cell
+area of the units that each holds: fetch, decode, the register file,
+execute, the voted control block and the PRAM wrapper in the fetch band; the
+dual MAC, the passing bus and the X and Y wrappers in the channel. The voted
+copies count at their stripe area (cells over 0.6). In r01 this gave a
+604.8 um fetch band and a 434.7 um MAC channel.
+
+TMR stripes
+-----------
+
+The three copies of the voted control block, with their voters, next-state
+logic and reset synchronizers, and the three request and acknowledge copies
+of the APB handshake, stand in interleaved vertical stripes: copy A, B and C,
+each stripe about 18 um wide with a 12.24 um gap (a pitch of 63 sites, or
+30.24 um), seven stripes per copy, in a zone of about 623 x 556 um in the
+middle of the fetch band. The stripes are placed first
+and fixed, and the other cells are then placed around them. Exclusive regions
+keep every other cell out of the stripes. Any two cells of different copies
+are then at least the gap apart (12.96 um in r01, against the 10 um target).
+
+Pins
+----
+
+============  =======  ========================================================
+Edge          Layer    Pins
+============  =======  ========================================================
+north         Metal4   clocks, resets, APB, error, restart, scan, in the
+                       central column, at most four tracks apart
+south         Metal4   sample streams, in the central column
+west          Metal3   pass_in_data[127:0], pass_in_ctrl[7:0], bit 0 lowest,
+                       0.84 um pitch, centred on the MAC channel
+east          Metal3   pass_out_* at exactly the heights of the west pins
+============  =======  ========================================================
+
+Power grid
+----------
+
+* Metal1 follow-pin rails, 0.44 um wide.
+* TopMetal1 vertical straps over the whole core, 2.2 um wide at a 75.6 um
+  pitch, which are the partition's supply pins. The top level joins them from
+  its TopMetal2 grid.
+* Metal5 horizontal straps, 2.0 um wide at a 15 um pitch, over each SRAM,
+  crossing its Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS)
+  and joined to the TopMetal1 straps.
+* No ring and no TopMetal2 shape.
+
+Of the 3% static drop per rail, the partition takes 2.0% and the top's
+TopMetal2 grid 1.0%, because the drops of the two levels add.
