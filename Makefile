@@ -18,7 +18,21 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 	$(MAKE) check-floorplan check-floorplan-bad check-tmr check-tmr-bad
 
-# Full rebuild to GDS and every check
+# Hand-off views: LEF, Liberty and SPEF per corner, netlist and SDC, beside the GDS
+HANDOFF_CORNERS := slow typ fast
+export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+.PHONY: handoff
+handoff: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FLOW_DIR)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/handoff.tcl \
+	    > $(FLOW_DIR)/handoff/$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/handoff/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/handoff/oliveira_dsp.gds
+
+# Full rebuild to GDS, the hand-off views, every sign-off check and the own checks
 signoff:
-	$(MAKE) final
+	$(MAKE) final handoff
+	$(MAKE) checks checks-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -2,10 +2,14 @@ include = "signoff/oliveira_dsp.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+odb = "6_final.odb"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -30,6 +34,35 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_hs_a.ack_q", "u_apb_bridge.u_hs_a.req_q", "u_apb_bridge.u_hs_b.ack_q",
+        "u_apb_bridge.u_hs_b.req_q", "u_apb_bridge.u_hs_c.ack_q", "u_apb_bridge.u_hs_c.req_q"]
+reason = "the three copies of the four-phase request and acknowledge, each through its own two-flop synchronizer, voted after it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+reason = "asynchronous assertion, release through the APB domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "asynchronous assertion, release through one synchronizer per voted copy and one in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_addr"]
+reason = "APB holding registers, stable from before the request rises until the acknowledge returns; the core side loads them on the voted synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.resp_err_q", "u_apb_bridge.resp_data_q"]
+reason = "response held in core_clk from before the acknowledge rises until the request falls; the APB side loads it on the voted synchronized acknowledge"
 
 # MACROS
 [[macro]]
