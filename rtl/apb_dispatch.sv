@@ -16,6 +16,7 @@ module apb_dispatch (
     output logic        ram_write,
     output logic [8:0]  ram_addr,
     output logic [31:0] ram_wdata,
+    output logic [6:0]  ram_wcheck,
     input  logic [2:0]  ram_done,          // one-cycle pulse
     input  logic [31:0] ram_rdata [3],     // valid with ram_done
     input  logic [2:0]  ram_err,           // uncorrectable read, valid with ram_done
@@ -87,6 +88,11 @@ module apb_dispatch (
     assign ram_write = write_q;
     assign ram_addr  = word_q;
     assign ram_wdata = wdata_q;
+
+    secded_encode u_encode (
+        .data  (wdata_q),
+        .check (ram_wcheck)
+    );
 
     // CSR PORT
     assign csr_valid = csr_q;

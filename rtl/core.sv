@@ -38,7 +38,7 @@ module core #(
     output logic        fetch_advance,
     output logic        fetch_flush,
     input  logic        fetch_valid,
-    input  logic [31:0] fetch_rdata,
+    input  logic [31:0] fetch_rdata,      // as read; corrected at the end of a single-bit stall
     input  logic        fetch_single,
     input  logic        fetch_double,
     input  logic [8:0]  fetch_word_addr,
@@ -46,6 +46,7 @@ module core #(
     // X and Y RAM
     output logic        data_write,
     output logic [31:0] data_wdata,
+    output logic [6:0]  data_wcheck,
     output logic [3:0]  data_wmask,
     output logic        data_advance,
     output logic        data_flush,
@@ -57,6 +58,7 @@ module core #(
     input  logic [31:0] x_rdata,
     input  logic        x_single,
     input  logic        x_double,
+    input  logic        x_store_double,   // old word of a sub-word store, while its port is reserved
     input  logic [8:0]  x_word_addr,
     output logic        y_req,
     output logic [8:0]  y_addr,
@@ -66,6 +68,7 @@ module core #(
     input  logic [31:0] y_rdata,
     input  logic        y_single,
     input  logic        y_double,
+    input  logic        y_store_double,
     input  logic [8:0]  y_word_addr,
 
     // dual MAC
@@ -116,6 +119,7 @@ module core #(
     logic        en_wb;
     logic        hold_all;
     logic        hold_m2;
+    logic        store_failed;            // the old word of a sub-word store is uncorrectable
     logic        hold_ex;
     logic        ex_lost;
     logic        kill_front;              // IF1 to ID
@@ -155,11 +159,16 @@ module core #(
     logic        id_mode_low;
     logic [1:0]  id_halt_code;
     logic        id_sound;                // no uncorrectable error in the instruction word
-    logic [38:0] read_word_1;
-    logic [38:0] read_word_2;
+    logic [31:0] read_data_1;
+    logic [31:0] read_data_2;
+    logic        read_error_1;
+    logic        read_error_2;
+    logic        read_double_1;
+    logic        read_double_2;
 
     // EX registers
     logic        ex_clk;
+    logic        ex_load_clk;
     logic [8:0]  ex_pc;
     logic [4:0]  ex_rs1;
     logic [4:0]  ex_rs2;
@@ -190,13 +199,17 @@ module core #(
     logic        ex_mode_low;
     logic [1:0]  ex_halt_code;
     logic        ex_bad;                  // the instruction word was uncorrectable
-    logic [38:0] ex_word_1;
-    logic [38:0] ex_word_2;
-    logic        ex_plain_1;
-    logic        ex_plain_2;
+    logic [31:0] ex_data_1;               // corrected register words, or values captured during a hold
+    logic [31:0] ex_data_2;
+    logic        ex_error_1;              // the register word read in ID was not a codeword
+    logic        ex_error_2;
+    logic        ex_double_1;
+    logic        ex_double_2;
     logic        ex_first;                // first cycle in EX
     logic [2:0]  ex_bypass_1;             // {WB, M2, M1}
     logic [2:0]  ex_bypass_2;
+    logic        ex_direct_1;             // no bypass, the register word is used
+    logic        ex_direct_2;
     logic [2:0]  id_bypass_1;
     logic [2:0]  id_bypass_2;
 
@@ -205,8 +218,6 @@ module core #(
     logic        ex_blocked;              // held by a stall that any instruction in EX obeys
     logic [31:0] op1_value;
     logic [31:0] op2_value;
-    logic [31:0] op1_checked;
-    logic [31:0] op2_checked;
     logic        op1_error;
     logic        op2_error;
     logic        op1_uncorrectable;
@@ -219,9 +230,11 @@ module core #(
     logic        alu_less_unsigned;
     logic        condition;
     logic        taken;
-    logic [31:0] branch_target;
-    logic [31:0] jump_target;
+    logic [9:0]  branch_sum;              // PC plus immediate bits 10:2, with the carry out of bit 10
+    logic        branch_in_program;
     logic        target_ok;
+    logic [10:0] mem_address;
+    logic        mem_in_program;
     logic        mem_x_access;
     logic        mem_y_access;
     logic        mem_stream_in;
@@ -302,8 +315,9 @@ module core #(
     logic [31:0] rf_write_data;
 
     // FETCH
-    // IF1 is the voted PC itself. Its request stands for the edge at which IF1 moves on.
-    assign fetch_req     = live & en_front;
+    // IF1 is the voted PC itself. Its request stands for the edge at which IF1 moves on. It is
+    // formed here from the parts of en_front, so it does not share that net's large load.
+    assign fetch_req     = live & ex_free & ~ex_lost & ~id_wait;
     assign pc_hold       = ~(fetch_req & fetch_grant);
     assign fetch_advance = en_front;
     assign fetch_flush   = kill_front;
@@ -355,20 +369,24 @@ module core #(
     );
 
     regfile u_regfile (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_enable  (test_enable),
-        .clear        (start),
-        .read_addr_1  (id_rs1),
-        .read_addr_2  (id_rs2),
-        .read_word_1  (read_word_1),
-        .read_word_2  (read_word_2),
-        .write_enable (rf_write),
-        .write_addr   (rf_write_addr),
-        .write_data   (rf_write_data),
-        .fault_arm    (fault_arm),
-        .fault_mask   (fault_mask),
-        .fault_taken  (fault_taken)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_enable   (test_enable),
+        .clear         (start),
+        .read_addr_1   (id_rs1),
+        .read_addr_2   (id_rs2),
+        .read_data_1   (read_data_1),
+        .read_data_2   (read_data_2),
+        .read_error_1  (read_error_1),
+        .read_error_2  (read_error_2),
+        .read_double_1 (read_double_1),
+        .read_double_2 (read_double_2),
+        .write_enable  (rf_write),
+        .write_addr    (rf_write_addr),
+        .write_data    (rf_write_data),
+        .fault_arm     (fault_arm),
+        .fault_mask    (fault_mask),
+        .fault_taken   (fault_taken)
     );
 
     hazard_control u_hazard (
@@ -398,6 +416,7 @@ module core #(
         .ram_busy         (x_busy | y_busy),
         .hold_all         (hold_all),
         .hold_m2          (hold_m2),
+        .store_failed     (store_failed),
         .hold_ex          (hold_ex),
         .ex_lost          (ex_lost),
         .halt_wait        (halt_wait),
@@ -444,54 +463,73 @@ module core #(
         .gclk        (ex_clk)
     );
 
-    // A held EX keeps the values it has checked or bypassed, because the producers in WB
-    // retire while it waits.
+    // The decoded fields load only when ID moves on, so that enable drives the gate alone.
+    clock_gate u_ex_load_gate (
+        .clk         (clk),
+        .enable      (id_valid & en_id),
+        .test_enable (test_enable),
+        .gclk        (ex_load_clk)
+    );
+
+    always_ff @(posedge ex_load_clk) begin
+        ex_pc              <= fetch_word_addr;
+        ex_rs1             <= id_rs1;
+        ex_rs2             <= id_rs2;
+        ex_rd              <= id_rd;
+        ex_uses_rs1        <= id_uses_rs1 & id_sound;
+        ex_uses_rs2        <= id_uses_rs2 & id_sound;
+        ex_writes_rd       <= id_writes_rd & id_sound;
+        ex_immediate       <= id_immediate;
+        ex_alu_op          <= id_alu_op;
+        ex_alu_a_pc        <= id_alu_a_pc;
+        ex_alu_a_zero      <= id_alu_a_zero;
+        ex_alu_b_immediate <= id_alu_b_immediate;
+        ex_result_select   <= id_result_select;
+        ex_funct3          <= id_funct3;
+        ex_branch          <= id_branch & id_sound;
+        ex_jal             <= id_jal & id_sound;
+        ex_jalr            <= id_jalr & id_sound;
+        ex_load            <= id_load & id_sound;
+        ex_store           <= id_store & id_sound;
+        ex_csr             <= id_csr & id_sound;
+        ex_csr_writes      <= id_csr_writes;
+        ex_csr_index       <= id_csr_index;
+        ex_dmac            <= id_dmac & id_sound;
+        ex_aclr            <= id_aclr & id_sound;
+        ex_acomb           <= id_acomb & id_sound;
+        ex_acc             <= id_acc;
+        ex_mode_high       <= id_mode_high;
+        ex_mode_low        <= id_mode_low;
+        ex_halt_code       <= id_sound ? id_halt_code : 2'd0;
+        ex_bad             <= fetch_double;
+    end
+
+    // A held EX keeps the values it has bypassed, because the producers in WB retire while it
+    // waits. The error flags are cleared then, as the captured values are correct.
     always_ff @(posedge ex_clk) begin
         if (en_id) begin
-            ex_pc              <= fetch_word_addr;
-            ex_rs1             <= id_rs1;
-            ex_rs2             <= id_rs2;
-            ex_rd              <= id_rd;
-            ex_uses_rs1        <= id_uses_rs1 & id_sound;
-            ex_uses_rs2        <= id_uses_rs2 & id_sound;
-            ex_writes_rd       <= id_writes_rd & id_sound;
-            ex_immediate       <= id_immediate;
-            ex_alu_op          <= id_alu_op;
-            ex_alu_a_pc        <= id_alu_a_pc;
-            ex_alu_a_zero      <= id_alu_a_zero;
-            ex_alu_b_immediate <= id_alu_b_immediate;
-            ex_result_select   <= id_result_select;
-            ex_funct3          <= id_funct3;
-            ex_branch          <= id_branch & id_sound;
-            ex_jal             <= id_jal & id_sound;
-            ex_jalr            <= id_jalr & id_sound;
-            ex_load            <= id_load & id_sound;
-            ex_store           <= id_store & id_sound;
-            ex_csr             <= id_csr & id_sound;
-            ex_csr_writes      <= id_csr_writes;
-            ex_csr_index       <= id_csr_index;
-            ex_dmac            <= id_dmac & id_sound;
-            ex_aclr            <= id_aclr & id_sound;
-            ex_acomb           <= id_acomb & id_sound;
-            ex_acc             <= id_acc;
-            ex_mode_high       <= id_mode_high;
-            ex_mode_low        <= id_mode_low;
-            ex_halt_code       <= id_sound ? id_halt_code : 2'd0;
-            ex_bad             <= fetch_double;
-            ex_word_1          <= read_word_1;
-            ex_word_2          <= read_word_2;
-            ex_plain_1         <= 1'b0;
-            ex_plain_2         <= 1'b0;
+            ex_data_1          <= read_data_1;
+            ex_data_2          <= read_data_2;
+            ex_error_1         <= read_error_1;
+            ex_error_2         <= read_error_2;
+            ex_double_1        <= read_double_1;
+            ex_double_2        <= read_double_2;
             ex_bypass_1        <= id_bypass_1;
             ex_bypass_2        <= id_bypass_2;
+            ex_direct_1        <= ~(|id_bypass_1);
+            ex_direct_2        <= ~(|id_bypass_2);
         end else if (!en_ex) begin
-            ex_word_1[31:0]    <= op1_checked;
-            ex_word_2[31:0]    <= op2_checked;
-            ex_plain_1         <= 1'b1;
-            ex_plain_2         <= 1'b1;
+            ex_data_1          <= op1_value;
+            ex_data_2          <= op2_value;
+            ex_error_1         <= 1'b0;
+            ex_error_2         <= 1'b0;
+            ex_double_1        <= 1'b0;
+            ex_double_2        <= 1'b0;
             if (en_m) begin
                 ex_bypass_1    <= {ex_bypass_1[1:0], 1'b0};
                 ex_bypass_2    <= {ex_bypass_2[1:0], 1'b0};
+                ex_direct_1    <= ~(ex_bypass_1[1] | ex_bypass_1[0]);
+                ex_direct_2    <= ~(ex_bypass_2[1] | ex_bypass_2[0]);
             end
         end
     end
@@ -501,8 +539,10 @@ module core #(
 
     // Operands
     operand_select u_operand_1 (
-        .word          (ex_word_1),
-        .plain         (ex_plain_1),
+        .data          (ex_data_1),
+        .read_error    (ex_error_1),
+        .read_double   (ex_double_1),
+        .direct        (ex_direct_1),
         .from_m1       (ex_bypass_1[0]),
         .from_m2       (ex_bypass_1[1]),
         .from_wb       (ex_bypass_1[2]),
@@ -510,14 +550,15 @@ module core #(
         .m2_result     (m2_result),
         .wb_result     (wb_result),
         .value         (op1_value),
-        .checked       (op1_checked),
         .error         (op1_error),
         .uncorrectable (op1_uncorrectable)
     );
 
     operand_select u_operand_2 (
-        .word          (ex_word_2),
-        .plain         (ex_plain_2),
+        .data          (ex_data_2),
+        .read_error    (ex_error_2),
+        .read_double   (ex_double_2),
+        .direct        (ex_direct_2),
         .from_m1       (ex_bypass_2[0]),
         .from_m2       (ex_bypass_2[1]),
         .from_wb       (ex_bypass_2[2]),
@@ -525,7 +566,6 @@ module core #(
         .m2_result     (m2_result),
         .wb_result     (wb_result),
         .value         (op2_value),
-        .checked       (op2_checked),
         .error         (op2_error),
         .uncorrectable (op2_uncorrectable)
     );
@@ -564,16 +604,35 @@ module core #(
         endcase
     end
 
-    assign taken         = ex_jal | ex_jalr | (ex_branch & condition);
-    assign branch_target = {21'd0, ex_pc, 2'b00} + ex_immediate;
-    assign jump_target   = ex_jalr ? {alu_result[31:1], 1'b0} : branch_target;
-    assign target_ok     = (jump_target[31:11] == 21'd0) & (jump_target[1:0] == 2'b00);
+    assign taken = ex_jal | ex_jalr | (ex_branch & condition);
+
+    // Jump and branch targets
+    // The branch and JAL target is {PC, 00} plus the immediate, which lies below 0x800 only if
+    // bits 31:11 of the immediate and the carry out of bit 10 cancel. The JALR target is the
+    // load/store address with bit 0 cleared.
+    assign branch_sum        = {1'b0, ex_pc} + {1'b0, ex_immediate[10:2]};
+    assign branch_in_program = branch_sum[9] ? (ex_immediate[31:11] == '1) : (ex_immediate[31:11] == '0);
+
+    always_comb begin
+        if (ex_jalr) begin
+            target_ok = mem_in_program & ~mem_address[1];
+            pc_target = mem_address[10:2];
+        end else begin
+            target_ok = branch_in_program & (ex_immediate[1:0] == 2'b00);
+            pc_target = branch_sum[8:0];
+        end
+    end
 
     // Loads and stores
     load_store u_load_store (
-        .base             (op1_value),
+        .base_register    (ex_data_1),
+        .base_select      ({ex_bypass_1, ex_direct_1}),
+        .m1_result        (m1_result),
+        .m2_result        (m2_result),
+        .wb_result        (wb_result),
         .offset           (ex_immediate),
-        .address          (alu_result),
+        .address          (mem_address),
+        .in_program       (mem_in_program),
         .is_load          (ex_load),
         .is_store         (ex_store),
         .funct3           (ex_funct3),
@@ -588,6 +647,11 @@ module core #(
         .word_address     (mem_word_address),
         .write_data       (data_wdata),
         .write_mask       (data_wmask)
+    );
+
+    secded_encode u_store_encode (
+        .data  (data_wdata),
+        .check (data_wcheck)
     );
 
     // Halts
@@ -620,7 +684,6 @@ module core #(
 
     assign redirect    = ex_live & taken & target_ok & ~ex_blocked;
     assign pc_redirect = redirect;
-    assign pc_target   = jump_target[10:2];
 
     // RAM requests
     // A dual MAC needs both ports at the same edge. Every load, store and dual MAC therefore
@@ -731,19 +794,20 @@ module core #(
         end
     end
 
+    // A corrected operand is never a bypassed one, so its register already holds the corrected value.
     always_comb begin
         if (correction_pending) begin
             rf_write      = 1'b1;
             rf_write_addr = ex_rs2;
-            rf_write_data = ex_word_2[31:0];
+            rf_write_data = ex_data_2;
         end else if (fix_1) begin
             rf_write      = 1'b1;
             rf_write_addr = ex_rs1;
-            rf_write_data = op1_checked;
+            rf_write_data = ex_data_1;
         end else if (fix_2) begin
             rf_write      = 1'b1;
             rf_write_addr = ex_rs2;
-            rf_write_data = op2_checked;
+            rf_write_data = ex_data_2;
         end else begin
             rf_write      = wb_valid & wb_writes_rd & en_wb & ~start;
             rf_write_addr = wb_rd;
@@ -754,14 +818,14 @@ module core #(
     assign corr_valid = correction_pending | fix_1 | fix_2;
 
     // UNCORRECTABLE ERRORS AND FLUSHES
-    assign ded_m2   = (x_double | y_double) & ~start;
+    assign ded_m2   = (x_double | y_double | store_failed) & ~start;
     assign ded_ex   = ex_live & (ex_bad | reg_double);
     assign ded_core = ded_m2 | ded_ex;
 
     always_comb begin
-        if (x_double) begin
+        if (x_double || x_store_double) begin
             ded_core_addr = {2'd1, x_word_addr};
-        end else if (y_double) begin
+        end else if (y_double || y_store_double) begin
             ded_core_addr = {2'd2, y_word_addr};
         end else if (ex_bad) begin
             ded_core_addr = {2'd0, ex_pc};
@@ -772,7 +836,7 @@ module core #(
         end
     end
 
-    assign ded_core_pc = (x_double | y_double) ? m2_pc : ex_pc;
+    assign ded_core_pc = (x_double | y_double | store_failed) ? m2_pc : ex_pc;
 
     // The pipeline drops the failing instruction at once. The control block takes the error one
     // cycle later from a register, which ends the syndrome path here. The scrubber's error passes
@@ -815,27 +879,25 @@ module core #(
 
     clock_gate u_m1_gate (
         .clk         (clk),
-        .enable      (ex_valid),
+        .enable      (ex_valid & en_ex),
         .test_enable (test_enable),
         .gclk        (m1_clk)
     );
 
     always_ff @(posedge m1_clk) begin
-        if (en_ex) begin
-            m1_pc        <= ex_pc;
-            m1_rd        <= ex_rd;
-            m1_writes_rd <= ex_writes_rd;
-            m1_result    <= ex_result;
-            m1_load      <= ex_load;
-            m1_load_x    <= ex_load & mem_x_access;
-            m1_load_y    <= ex_load & mem_y_access;
-            m1_funct3    <= ex_funct3;
-            m1_offset    <= alu_result[1:0];
-            m1_dmac      <= ex_dmac;
-            m1_acc       <= ex_acc;
-            m1_mac_sub   <= ex_mode_high;
-            m1_mac_load  <= ex_mode_low;
-        end
+        m1_pc        <= ex_pc;
+        m1_rd        <= ex_rd;
+        m1_writes_rd <= ex_writes_rd;
+        m1_result    <= ex_result;
+        m1_load      <= ex_load;
+        m1_load_x    <= ex_load & mem_x_access;
+        m1_load_y    <= ex_load & mem_y_access;
+        m1_funct3    <= ex_funct3;
+        m1_offset    <= mem_address[1:0];
+        m1_dmac      <= ex_dmac;
+        m1_acc       <= ex_acc;
+        m1_mac_sub   <= ex_mode_high;
+        m1_mac_load  <= ex_mode_low;
     end
 
     // M1 TO M2
@@ -849,30 +911,31 @@ module core #(
 
     clock_gate u_m2_gate (
         .clk         (clk),
-        .enable      (m1_valid),
+        .enable      (m1_valid & en_m),
         .test_enable (test_enable),
         .gclk        (m2_clk)
     );
 
     always_ff @(posedge m2_clk) begin
-        if (en_m) begin
-            m2_pc        <= m1_pc;
-            m2_rd        <= m1_rd;
-            m2_writes_rd <= m1_writes_rd;
-            m2_result    <= m1_result;
-            m2_load_x    <= m1_load_x;
-            m2_load_y    <= m1_load_y;
-            m2_funct3    <= m1_funct3;
-            m2_offset    <= m1_offset;
-            m2_dmac      <= m1_dmac;
-            m2_acc       <= m1_acc;
-            m2_mac_sub   <= m1_mac_sub;
-            m2_mac_load  <= m1_mac_load;
-        end
+        m2_pc        <= m1_pc;
+        m2_rd        <= m1_rd;
+        m2_writes_rd <= m1_writes_rd;
+        m2_result    <= m1_result;
+        m2_load_x    <= m1_load_x;
+        m2_load_y    <= m1_load_y;
+        m2_funct3    <= m1_funct3;
+        m2_offset    <= m1_offset;
+        m2_dmac      <= m1_dmac;
+        m2_acc       <= m1_acc;
+        m2_mac_sub   <= m1_mac_sub;
+        m2_mac_load  <= m1_mac_load;
     end
 
     // M2: RAM WORD CHECK, LOAD ALIGNMENT AND DUAL-MAC ISSUE
-    assign hold_m2 = x_single | x_double | y_single | y_double;
+    // A failed sub-word store stops M1 and M2 only. EX and the front are held by its port
+    // reservation in that cycle anyway, which keeps the old word's check off their enables.
+    assign hold_m2      = x_single | x_double | y_single | y_double;
+    assign store_failed = x_store_double | y_store_double;
 
     load_align u_load_align (
         .word   (m2_load_y ? y_rdata : x_rdata),
@@ -899,17 +962,15 @@ module core #(
 
     clock_gate u_wb_gate (
         .clk         (clk),
-        .enable      (m2_valid),
+        .enable      (m2_valid & en_m),
         .test_enable (test_enable),
         .gclk        (wb_clk)
     );
 
     always_ff @(posedge wb_clk) begin
-        if (en_m) begin
-            wb_rd        <= m2_rd;
-            wb_writes_rd <= m2_writes_rd;
-            wb_result    <= (m2_load_x | m2_load_y) ? m2_loaded : m2_result;
-        end
+        wb_rd        <= m2_rd;
+        wb_writes_rd <= m2_writes_rd;
+        wb_result    <= (m2_load_x | m2_load_y) ? m2_loaded : m2_result;
     end
 
     // ASSERTIONS
@@ -922,7 +983,7 @@ module core #(
     logic       m1_delayed;
     logic       m2_delayed;
 
-    assign error_stall = hold_all | hold_m2;
+    assign error_stall = hold_all | hold_m2 | store_failed;
 
     always_ff @(posedge clk) begin
         if (en_id) begin
@@ -954,6 +1015,7 @@ module core #(
             assert (x_valid == (m2_valid & (m2_load_x | m2_dmac)));
             assert (y_valid == (m2_valid & (m2_load_y | m2_dmac)));
             assert (!mac_issue || m2_delayed || m2_age <= 3'd4);
+            assert (!store_failed || x_busy || y_busy);
         end
     end
 

@@ -37,8 +37,7 @@ module ctrl_copy (
     input  logic [17:0]  write_enable,
     input  logic [31:0]  write_data [18],
 
-    // voted view
-    output logic [31:0]  csr_view [18],
+    // voted view, each field once
     output logic [8:0]   pc,
     output logic         running,
     output logic         start,
@@ -46,14 +45,28 @@ module ctrl_copy (
     output logic         scrub_enable,
     output logic         clear_busy,
     output logic [8:0]   clear_addr,
-    output logic [8:0]   x_ptr,
-    output logic [8:0]   y_ptr,
-    output logic [8:0]   scrub_ptr,
+    output logic [3:0]   status_cause,     // STATUS.HALT_CAUSE
+    output logic         err_uncorr,
+    output logic         tmr_mismatch,
+    output logic         restarted,
+    output logic [15:0]  err_ccount,
+    output logic [15:0]  err_ucount,
     output logic         err_addr_valid,
     output logic [10:0]  err_addr,
-    output logic         err_uncorr,
+    output logic [31:0]  cycle,
+    output logic [1:0]   fault_copy,
     output logic [2:0]   fault_target,
-    output logic [38:0]  fault_mask
+    output logic [38:0]  fault_mask,       // {CHECK_MASK, FAULT_MASK}
+    output logic [8:0]   x_ptr,
+    output logic [9:0]   x_step,
+    output logic [8:0]   x_base,
+    output logic [9:0]   x_len,
+    output logic [8:0]   y_ptr,
+    output logic [9:0]   y_step,
+    output logic [8:0]   y_base,
+    output logic [9:0]   y_len,
+    output logic [8:0]   scrub_ptr,
+    output logic [8:0]   epc
 );
 
     typedef struct packed {
@@ -181,18 +194,28 @@ module ctrl_copy (
         .next_pointer (y_stepped)
     );
 
+    // PC
+    // The fetch stall arrives late, so it selects between two prepared values at the end.
+    logic [8:0] pc_held;
+    logic [8:0] pc_moved;
+
+    always_comb begin
+        if (start_command || restart || vote.start) begin
+            pc_held = 9'd0;
+        end else if (pc_redirect) begin
+            pc_held = pc_target;
+        end else begin
+            pc_held = vote.pc;
+        end
+    end
+
+    assign pc_moved = (vote.run && !(start_command || restart || vote.start || pc_redirect)) ? vote.pc + 9'd1 : pc_held;
+
     // NEXT STATE
     always_comb begin
         next = vote;
 
-        // PC
-        if (start_command || restart || vote.start) begin
-            next.pc = 9'd0;
-        end else if (pc_redirect) begin
-            next.pc = pc_target;
-        end else if (vote.run && !pc_hold) begin
-            next.pc = vote.pc + 9'd1;
-        end
+        next.pc = pc_hold ? pc_held : pc_moved;
 
         // run, start and halt
         next.run   = start_command | (vote.run & ~stop_command & ~halt);
@@ -335,39 +358,35 @@ module ctrl_copy (
     assign own_state = state_q;
 
     // VOTED VIEW
-    assign csr_view[0]  = {29'd0, vote.clear_busy, vote.scrub_en, vote.run};
-    assign csr_view[1]  = {20'd0, vote.clear_busy, vote.restarted, vote.tmr_mismatch, vote.err_uncorr,
-                           3'd0, vote.run, vote.halt_cause};
-    assign csr_view[2]  = {16'd0, vote.err_ccount};
-    assign csr_view[3]  = {16'd0, vote.err_ucount};
-    assign csr_view[4]  = {15'd0, vote.err_addr_valid, 5'd0, vote.err_addr};
-    assign csr_view[5]  = vote.cycle;
-    assign csr_view[6]  = {9'd0, vote.check_mask, 11'd0, vote.fault_target, vote.fault_copy};
-    assign csr_view[7]  = vote.fault_mask;
-    assign csr_view[8]  = {23'd0, vote.x_ptr};
-    assign csr_view[9]  = {22'd0, vote.x_step};
-    assign csr_view[10] = {23'd0, vote.x_base};
-    assign csr_view[11] = {22'd0, vote.x_len};
-    assign csr_view[12] = {23'd0, vote.y_ptr};
-    assign csr_view[13] = {22'd0, vote.y_step};
-    assign csr_view[14] = {23'd0, vote.y_base};
-    assign csr_view[15] = {22'd0, vote.y_len};
-    assign csr_view[16] = {23'd0, vote.scrub_ptr};
-    assign csr_view[17] = {23'd0, vote.epc};
-
+    // Every field leaves once and without padding, because constant or repeated output bits
+    // cost a tie cell or a buffer in each kept copy. The control block assembles the CSRs.
     assign pc             = vote.pc;
     assign running        = vote.run;
     assign start          = vote.start;
     assign scrub_enable   = vote.scrub_en;
     assign clear_busy     = vote.clear_busy;
     assign clear_addr     = vote.clear_count;
-    assign x_ptr          = vote.x_ptr;
-    assign y_ptr          = vote.y_ptr;
-    assign scrub_ptr      = vote.scrub_ptr;
+    assign status_cause   = vote.halt_cause;
+    assign err_uncorr     = vote.err_uncorr;
+    assign tmr_mismatch   = vote.tmr_mismatch;
+    assign restarted      = vote.restarted;
+    assign err_ccount     = vote.err_ccount;
+    assign err_ucount     = vote.err_ucount;
     assign err_addr_valid = vote.err_addr_valid;
     assign err_addr       = vote.err_addr;
-    assign err_uncorr     = vote.err_uncorr;
+    assign cycle          = vote.cycle;
+    assign fault_copy     = vote.fault_copy;
     assign fault_target   = vote.fault_target;
     assign fault_mask     = {vote.check_mask, vote.fault_mask};
+    assign x_ptr          = vote.x_ptr;
+    assign x_step         = vote.x_step;
+    assign x_base         = vote.x_base;
+    assign x_len          = vote.x_len;
+    assign y_ptr          = vote.y_ptr;
+    assign y_step         = vote.y_step;
+    assign y_base         = vote.y_base;
+    assign y_len          = vote.y_len;
+    assign scrub_ptr      = vote.scrub_ptr;
+    assign epc            = vote.epc;
 
 endmodule

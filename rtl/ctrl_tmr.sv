@@ -114,11 +114,24 @@ module ctrl_tmr (
     logic         rst_n_a;
     logic         rst_n_b;
     logic         rst_n_c;
-    logic [31:0]  csr_view [18];
     logic         restart;
-    logic         err_uncorr;
     logic         mismatch;
     logic         count_event;
+    logic [3:0]   status_cause;
+    logic         err_uncorr;
+    logic         tmr_mismatch;
+    logic         restarted;
+    logic [15:0]  err_ccount;
+    logic [15:0]  err_ucount;
+    logic [31:0]  cycle;
+    logic [1:0]   fault_copy;
+    logic [9:0]   x_step;
+    logic [8:0]   x_base;
+    logic [9:0]   x_len;
+    logic [9:0]   y_step;
+    logic [8:0]   y_base;
+    logic [9:0]   y_len;
+    logic [8:0]   epc;
 
     ctrl_copy u_copy_a (
         .clk             (clk),
@@ -146,7 +159,6 @@ module ctrl_tmr (
         .fault_taken     (fault_taken),
         .write_enable    (write_enable),
         .write_data      (write_data),
-        .csr_view        (csr_view),
         .pc              (pc),
         .running         (running),
         .start           (start),
@@ -154,14 +166,28 @@ module ctrl_tmr (
         .scrub_enable    (scrub_enable),
         .clear_busy      (clear_busy),
         .clear_addr      (clear_addr),
-        .x_ptr           (x_ptr),
-        .y_ptr           (y_ptr),
-        .scrub_ptr       (scrub_ptr),
+        .status_cause    (status_cause),
+        .err_uncorr      (err_uncorr),
+        .tmr_mismatch    (tmr_mismatch),
+        .restarted       (restarted),
+        .err_ccount      (err_ccount),
+        .err_ucount      (err_ucount),
         .err_addr_valid  (err_addr_valid),
         .err_addr        (err_addr),
-        .err_uncorr      (err_uncorr),
+        .cycle           (cycle),
+        .fault_copy      (fault_copy),
         .fault_target    (fault_target),
-        .fault_mask      (fault_mask)
+        .fault_mask      (fault_mask),
+        .x_ptr           (x_ptr),
+        .x_step          (x_step),
+        .x_base          (x_base),
+        .x_len           (x_len),
+        .y_ptr           (y_ptr),
+        .y_step          (y_step),
+        .y_base          (y_base),
+        .y_len           (y_len),
+        .scrub_ptr       (scrub_ptr),
+        .epc             (epc)
     );
 
     // Copies B and C vote for themselves only, so their voted view stays open.
@@ -192,7 +218,6 @@ module ctrl_tmr (
         .fault_taken     (fault_taken),
         .write_enable    (write_enable),
         .write_data      (write_data),
-        .csr_view        (),
         .pc              (),
         .running         (),
         .start           (),
@@ -200,14 +225,28 @@ module ctrl_tmr (
         .scrub_enable    (),
         .clear_busy      (),
         .clear_addr      (),
-        .x_ptr           (),
-        .y_ptr           (),
-        .scrub_ptr       (),
+        .status_cause    (),
+        .err_uncorr      (),
+        .tmr_mismatch    (),
+        .restarted       (),
+        .err_ccount      (),
+        .err_ucount      (),
         .err_addr_valid  (),
         .err_addr        (),
-        .err_uncorr      (),
+        .cycle           (),
+        .fault_copy      (),
         .fault_target    (),
-        .fault_mask      ()
+        .fault_mask      (),
+        .x_ptr           (),
+        .x_step          (),
+        .x_base          (),
+        .x_len           (),
+        .y_ptr           (),
+        .y_step          (),
+        .y_base          (),
+        .y_len           (),
+        .scrub_ptr       (),
+        .epc             ()
     );
 
     ctrl_copy u_copy_c (
@@ -236,7 +275,6 @@ module ctrl_tmr (
         .fault_taken     (fault_taken),
         .write_enable    (write_enable),
         .write_data      (write_data),
-        .csr_view        (),
         .pc              (),
         .running         (),
         .start           (),
@@ -244,16 +282,52 @@ module ctrl_tmr (
         .scrub_enable    (),
         .clear_busy      (),
         .clear_addr      (),
-        .x_ptr           (),
-        .y_ptr           (),
-        .scrub_ptr       (),
+        .status_cause    (),
+        .err_uncorr      (),
+        .tmr_mismatch    (),
+        .restarted       (),
+        .err_ccount      (),
+        .err_ucount      (),
         .err_addr_valid  (),
         .err_addr        (),
-        .err_uncorr      (),
+        .cycle           (),
+        .fault_copy      (),
         .fault_target    (),
-        .fault_mask      ()
+        .fault_mask      (),
+        .x_ptr           (),
+        .x_step          (),
+        .x_base          (),
+        .x_len           (),
+        .y_ptr           (),
+        .y_step          (),
+        .y_base          (),
+        .y_len           (),
+        .scrub_ptr       (),
+        .epc             ()
     );
     // verilator lint_on PINCONNECTEMPTY
+
+    // CSR VIEW
+    logic [31:0] csr_view [18];
+
+    assign csr_view[0]  = {29'd0, clear_busy, scrub_enable, running};
+    assign csr_view[1]  = {20'd0, clear_busy, restarted, tmr_mismatch, err_uncorr, 3'd0, running, status_cause};
+    assign csr_view[2]  = {16'd0, err_ccount};
+    assign csr_view[3]  = {16'd0, err_ucount};
+    assign csr_view[4]  = {15'd0, err_addr_valid, 5'd0, err_addr};
+    assign csr_view[5]  = cycle;
+    assign csr_view[6]  = {9'd0, fault_mask[38:32], 11'd0, fault_target, fault_copy};
+    assign csr_view[7]  = fault_mask[31:0];
+    assign csr_view[8]  = {23'd0, x_ptr};
+    assign csr_view[9]  = {22'd0, x_step};
+    assign csr_view[10] = {23'd0, x_base};
+    assign csr_view[11] = {22'd0, x_len};
+    assign csr_view[12] = {23'd0, y_ptr};
+    assign csr_view[13] = {22'd0, y_step};
+    assign csr_view[14] = {23'd0, y_base};
+    assign csr_view[15] = {22'd0, y_len};
+    assign csr_view[16] = {23'd0, scrub_ptr};
+    assign csr_view[17] = {23'd0, epc};
 
     // VOTED RESET
     assign rst_sync_n = (rst_n_a & rst_n_b) | (rst_n_a & rst_n_c) | (rst_n_b & rst_n_c);

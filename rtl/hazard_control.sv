@@ -31,6 +31,7 @@ module hazard_control (
     // stalls of the later stages
     input  logic       hold_all,          // register-file correction
     input  logic       hold_m2,           // RAM word error in M2
+    input  logic       store_failed,      // uncorrectable old word of a sub-word store, holds M1 and M2 only
     input  logic       hold_ex,           // stream wait or sub-word store
     input  logic       ex_lost,           // a RAM port is taken from the EX access
     input  logic       halt_wait,         // ECALL, EBREAK or illegal waits for M1 and M2 to drain
@@ -66,7 +67,7 @@ module hazard_control (
     // A halting instruction waits alone in EX. The front may keep moving meanwhile, because the
     // words behind it are discarded when the core stops.
     assign en_wb    = ~hold_all;
-    assign en_m     = ~(hold_all | hold_m2);
+    assign en_m     = ~(hold_all | hold_m2 | store_failed);
     assign ex_free  = ~(hold_all | hold_m2 | hold_ex);
     assign en_ex    = ex_free & ~ex_lost & ~halt_wait;
     assign en_front = ex_free & ~ex_lost & ~id_wait;

@@ -1,12 +1,17 @@
-// Address map, alignment check and store lanes of a load or store in EX.
+// Address, address map, alignment check and store lanes of a load or store in EX.
 module load_store (
-    input  logic [31:0] base,             // rs1
+    input  logic [31:0] base_register,    // rs1 as read in ID
+    input  logic [3:0]  base_select,      // {WB, M2, M1, register}, registered one-hot
+    input  logic [31:0] m1_result,
+    input  logic [31:0] m2_result,
+    input  logic [31:0] wb_result,
     input  logic [31:0] offset,           // immediate
-    input  logic [31:0] address,          // base + offset from the ALU
     input  logic        is_load,
     input  logic        is_store,
     input  logic [2:0]  funct3,
     input  logic [31:0] store_value,
+    output logic [10:0] address,          // bits 10:0 of base + offset, also the JALR target
+    output logic        in_program,       // base + offset is below 0x800
     output logic        x_access,
     output logic        y_access,
     output logic        stream_in_read,
@@ -23,9 +28,15 @@ module load_store (
     localparam logic [31:0] STREAM_OUT    = 32'h0000_3804;
     localparam logic [31:0] STREAM_STATUS = 32'h0000_3808;
 
+    // bits 31:11 of the address
+    localparam logic [20:0] PROGRAM_PAGE = 21'd0;
+    localparam logic [20:0] X_PAGE       = 21'd2;
+    localparam logic [20:0] Y_PAGE       = 21'd4;
+
+    logic [31:0] base;
+    logic [11:0] low_sum;
     logic access;
     logic word_size;
-    logic low_space;
     logic in_x;
     logic in_y;
     logic at_stream_in;
@@ -42,6 +53,16 @@ module load_store (
         return needed == {generated, 1'b0};
     endfunction
 
+    // The same for bits 31:11 with the carry from bits 10:0, which enters only the last term.
+    function automatic logic page_equals(input logic [20:0] a, input logic [20:0] b, input logic carry,
+                                         input logic [20:0] k);
+        logic [20:0] needed;
+        logic [19:0] generated;
+        needed    = a ^ b ^ k;
+        generated = (a[19:0] & b[19:0]) | ((a[19:0] ^ b[19:0]) & ~k[19:0]);
+        return (needed[20:1] == generated) & (needed[0] == carry);
+    endfunction
+
     assign access    = is_load | is_store;
     assign word_size = funct3 == 3'b010;
 
@@ -55,11 +76,23 @@ module load_store (
         misaligned = misaligned & access;
     end
 
+    // The base has its own bypass multiplexer, which keeps the load of the ALU operand off the
+    // request path.
+    assign base = ({32{base_select[0]}} & base_register)
+                | ({32{base_select[1]}} & m1_result)
+                | ({32{base_select[2]}} & m2_result)
+                | ({32{base_select[3]}} & wb_result);
+
+    // ADDRESS
+    // Only bits 10:0 of the sum are formed. The region decode compares the upper bits of the
+    // operands with each region, so the RAM requests do not wait for a 32-bit carry.
+    assign low_sum    = {1'b0, base[10:0]} + {1'b0, offset[10:0]};
+    assign address    = low_sum[10:0];
+    assign in_program = page_equals(base[31:11], offset[31:11], low_sum[11], PROGRAM_PAGE);
+
     // ADDRESS MAP
-    // The stream decode takes the operands, because a stream stall holds the fetch.
-    assign low_space        = address[31:14] == 18'd0;
-    assign in_x             = low_space & (address[13:11] == 3'b010);
-    assign in_y             = low_space & (address[13:11] == 3'b100);
+    assign in_x             = page_equals(base[31:11], offset[31:11], low_sum[11], X_PAGE);
+    assign in_y             = page_equals(base[31:11], offset[31:11], low_sum[11], Y_PAGE);
     assign at_stream_in     = sum_equals(base, offset, STREAM_IN);
     assign at_stream_out    = sum_equals(base, offset, STREAM_OUT);
     assign at_stream_status = sum_equals(base, offset, STREAM_STATUS);

@@ -101,6 +101,7 @@ module oliveira_dsp #(
     logic        apb_ram_write;
     logic [8:0]  apb_ram_addr;
     logic [31:0] apb_ram_wdata;
+    logic [6:0]  apb_ram_wcheck;
     logic [2:0]  apb_ram_done;
     logic [31:0] apb_ram_rdata [3];
     logic [2:0]  apb_ram_err;
@@ -120,14 +121,17 @@ module oliveira_dsp #(
     logic [31:0] ram_rdata [3];
     logic [2:0]  ram_single;
     logic [2:0]  ram_double;
+    logic [2:0]  ram_store_double;
     logic [8:0]  ram_word_addr [3];
     logic [2:0]  ram_advance;
     logic [2:0]  ram_flush;
     logic [2:0]  ram_write;
     logic [31:0] ram_wdata [3];
+    logic [6:0]  ram_wcheck [3];
     logic [3:0]  ram_wmask [3];
     logic        data_write;
     logic [31:0] data_wdata;
+    logic [6:0]  data_wcheck;
     logic [3:0]  data_wmask;
     logic        data_advance;
     logic        data_flush;
@@ -257,6 +261,7 @@ module oliveira_dsp #(
         .ram_write  (apb_ram_write),
         .ram_addr   (apb_ram_addr),
         .ram_wdata  (apb_ram_wdata),
+        .ram_wcheck (apb_ram_wcheck),
         .ram_done   (apb_ram_done),
         .ram_rdata  (apb_ram_rdata),
         .ram_err    (apb_ram_err),
@@ -311,6 +316,7 @@ module oliveira_dsp #(
         .fetch_word_addr (ram_word_addr[PRAM]),
         .data_write      (data_write),
         .data_wdata      (data_wdata),
+        .data_wcheck     (data_wcheck),
         .data_wmask      (data_wmask),
         .data_advance    (data_advance),
         .data_flush      (data_flush),
@@ -322,6 +328,7 @@ module oliveira_dsp #(
         .x_rdata         (ram_rdata[XRAM]),
         .x_single        (ram_single[XRAM]),
         .x_double        (ram_double[XRAM]),
+        .x_store_double  (ram_store_double[XRAM]),
         .x_word_addr     (ram_word_addr[XRAM]),
         .y_req           (ram_req[YRAM]),
         .y_addr          (ram_addr[YRAM]),
@@ -331,6 +338,7 @@ module oliveira_dsp #(
         .y_rdata         (ram_rdata[YRAM]),
         .y_single        (ram_single[YRAM]),
         .y_double        (ram_double[YRAM]),
+        .y_store_double  (ram_store_double[YRAM]),
         .y_word_addr     (ram_word_addr[YRAM]),
         .mac_issue       (mac_issue),
         .mac_issue_acc   (mac_issue_acc),
@@ -384,6 +392,9 @@ module oliveira_dsp #(
     assign ram_wdata[PRAM] = 32'd0;
     assign ram_wdata[XRAM] = data_wdata;
     assign ram_wdata[YRAM] = data_wdata;
+    assign ram_wcheck[PRAM] = 7'd0;
+    assign ram_wcheck[XRAM] = data_wcheck;
+    assign ram_wcheck[YRAM] = data_wcheck;
     assign ram_wmask[PRAM] = 4'b1111;
     assign ram_wmask[XRAM] = data_wmask;
     assign ram_wmask[YRAM] = data_wmask;
@@ -402,6 +413,7 @@ module oliveira_dsp #(
             .core_write     (ram_write[r]),
             .core_addr      (ram_addr[r]),
             .core_wdata     (ram_wdata[r]),
+            .core_wcheck    (ram_wcheck[r]),
             .core_wmask     (ram_wmask[r]),
             .core_grant     (ram_grant[r]),
             .core_busy      (ram_busy[r]),
@@ -411,11 +423,13 @@ module oliveira_dsp #(
             .core_rdata     (ram_rdata[r]),
             .core_single    (ram_single[r]),
             .core_double    (ram_double[r]),
+            .store_double   (ram_store_double[r]),
             .core_word_addr (ram_word_addr[r]),
             .apb_req        (apb_ram_req[r]),
             .apb_write      (apb_ram_write),
             .apb_addr       (apb_ram_addr),
             .apb_wdata      (apb_ram_wdata),
+            .apb_wcheck     (apb_ram_wcheck),
             .apb_done       (apb_ram_done[r]),
             .apb_rdata      (apb_ram_rdata[r]),
             .apb_err        (apb_ram_err[r]),

@@ -1,49 +1,26 @@
-// Bypass selection and register-word check of one EX operand.
+// Bypass selection and register-word error flags of one EX operand.
 module operand_select (
-    input  logic [38:0] word,             // codeword read in ID
-    input  logic        plain,            // word[31:0] holds a checked value captured during a hold
-    input  logic        from_m1,          // registered bypass selects, youngest producer only
+    input  logic [31:0] data,             // register word as read in ID, corrected
+    input  logic        read_error,       // the register word was not a codeword
+    input  logic        read_double,      // and was uncorrectable
+    input  logic        direct,           // registered one-hot selects, youngest producer only
+    input  logic        from_m1,
     input  logic        from_m2,
     input  logic        from_wb,
     input  logic [31:0] m1_result,
     input  logic [31:0] m2_result,
     input  logic [31:0] wb_result,
-    output logic [31:0] value,            // for the ALU, wrong only while error is set
-    output logic [31:0] checked,          // corrected, for the capture and the write-back
+    output logic [31:0] value,
     output logic        error,            // the register word is used and is not a codeword
     output logic        uncorrectable
 );
 
-    logic        forwarded;
-    logic [31:0] bypass;
-    logic [31:0] corrected;
-    logic        single;
-    logic        double;
+    assign value = ({32{direct}} & data)
+                 | ({32{from_m1}} & m1_result)
+                 | ({32{from_m2}} & m2_result)
+                 | ({32{from_wb}} & wb_result);
 
-    assign forwarded = from_m1 | from_m2 | from_wb;
-
-    always_comb begin
-        if (from_m1) begin
-            bypass = m1_result;
-        end else if (from_m2) begin
-            bypass = m2_result;
-        end else begin
-            bypass = wb_result;
-        end
-    end
-
-    // The ALU takes the stored bits without waiting for the correction. An error holds the
-    // pipeline, and the corrected value is captured for the next cycle.
-    secded_decode u_check (
-        .word   (word),
-        .data   (corrected),
-        .single (single),
-        .double (double)
-    );
-
-    assign value         = forwarded ? bypass : word[31:0];
-    assign checked       = forwarded ? bypass : (plain ? word[31:0] : corrected);
-    assign error         = ~forwarded & ~plain & (single | double);
-    assign uncorrectable = ~forwarded & ~plain & double;
+    assign error         = direct & read_error;
+    assign uncorrectable = direct & read_double;
 
 endmodule

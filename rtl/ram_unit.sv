@@ -8,15 +8,17 @@ module ram_unit (
     input  logic        core_write,
     input  logic [8:0]  core_addr,
     input  logic [31:0] core_wdata,
+    input  logic [6:0]  core_wcheck,      // check bits of core_wdata, for a full-word store
     input  logic [3:0]  core_wmask,       // byte enables; not all ones: read, merge, write
     output logic        core_grant,       // the access is made at this edge, else replay
     output logic        core_busy,        // the two cycles after a granted sub-word store
     input  logic        advance,          // the word's checking stage (ID, or M2) takes a new word at this edge
     input  logic        flush,            // discard the core's words in flight
     output logic        core_valid,       // the checking stage holds a word of this RAM
-    output logic [31:0] core_rdata,       // corrected data of that word
+    output logic [31:0] core_rdata,       // data bits as read, corrected after a single-bit stall
     output logic        core_single,      // single-bit error: stall one cycle, written back then
-    output logic        core_double,      // uncorrectable: load word, or old word of a sub-word store
+    output logic        core_double,      // uncorrectable load word
+    output logic        store_double,     // uncorrectable old word of a sub-word store, the port is reserved
     output logic [8:0]  core_word_addr,   // word address of the checked word
 
     // APB port
@@ -24,6 +26,7 @@ module ram_unit (
     input  logic        apb_write,
     input  logic [8:0]  apb_addr,
     input  logic [31:0] apb_wdata,
+    input  logic [6:0]  apb_wcheck,
     output logic        apb_done,         // one-cycle pulse
     output logic [31:0] apb_rdata,
     output logic        apb_err,          // uncorrectable read
@@ -55,8 +58,8 @@ module ram_unit (
     logic        ram_write;
     logic        ram_read;
     logic [8:0]  ram_addr;
-    logic [31:0] ram_data;
-    logic [6:0]  ram_check;
+    logic [6:0]  merged_check;
+    logic [38:0] ram_word;
     logic [38:0] ram_wdata;
     logic [38:0] ram_rdata;
 
@@ -67,16 +70,17 @@ module ram_unit (
     logic [8:0]  pending_addr;
     logic        pending_stale;           // the word was written after the read
     logic        check_valid;
-    logic        check_in_hold;
     logic [8:0]  check_addr;
     logic        check_stale;
-    logic        check_fixed;             // write-back made or dropped
     logic [38:0] word_reg;
     logic [38:0] hold_reg;
-    logic [38:0] check_word;
     logic [31:0] check_data;
     logic        check_single;
     logic        check_double;
+    logic [6:0]  check_syndrome;
+    logic [6:0]  check_bit_fix;
+    logic [38:0] corrected_word;
+    logic        reload;                  // the corrected word replaces the checked one
 
     // APB reads, scrubber reads and sub-word store old words
     logic        side_apb_on_pins;
@@ -93,6 +97,8 @@ module ram_unit (
     logic [31:0] side_data;
     logic        side_single;
     logic        side_double;
+    logic [6:0]  side_syndrome;
+    logic [6:0]  side_check_fix;
 
     // sub-word store
     logic [31:0] store_data;
@@ -104,6 +110,8 @@ module ram_unit (
     logic        deferred_valid;
     logic [8:0]  deferred_addr;
     logic [31:0] deferred_data;
+    logic [6:0]  deferred_check;
+    logic        deferred_load;
     logic        deferred_queue;
 
     // ARBITRATION
@@ -124,7 +132,10 @@ module ram_unit (
     logic        scrub_go;
     logic        apb_write_done;
 
-    // write hits on tracked words
+    // writes by source, and their hits on tracked words
+    logic        early_write;             // clear, merge, write-back or APB
+    logic [8:0]  early_addr;
+    logic        core_write_go;
     logic        hit_pending;
     logic        hit_check;
     logic        hit_side;
@@ -151,58 +162,60 @@ module ram_unit (
     assign deferred_go = idle & deferred_valid;
     assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy;
 
-    assign ram_write = clear_go
-                     | merge_go
-                     | fix_go
-                     | (apb_go & apb_write)
-                     | (core_go & core_write & full_word)
-                     | deferred_go;
+    assign early_write   = clear_go | merge_go | fix_go | (apb_go & apb_write);
+    assign core_write_go = core_go & core_write & full_word;
+    assign ram_write     = early_write | core_write_go | deferred_go;
     assign ram_read  = (apb_go & ~apb_write)
                      | force_go
                      | (core_go & ~(core_write & full_word))
                      | scrub_go;
     assign ram_enable = ram_write | ram_read;
 
-    // Address and data by priority
+    // Address by priority
     always_comb begin
         if (clear_active) begin
             ram_addr = clear_addr;
-            ram_data = 32'd0;
         end else if (side_store) begin
             ram_addr = side_addr;
-            ram_data = merged_data;
         end else if (fix_go) begin
             ram_addr = check_addr;
-            ram_data = check_data;
         end else if (apb_go) begin
             ram_addr = apb_addr;
-            ram_data = apb_wdata;
         end else if (force_go) begin
             ram_addr = scrub_addr;
-            ram_data = core_wdata;
         end else if (core_req) begin
             ram_addr = core_addr;
-            ram_data = core_wdata;
         end else if (deferred_valid) begin
             ram_addr = deferred_addr;
-            ram_data = deferred_data;
         end else begin
             ram_addr = scrub_addr;
-            ram_data = deferred_data;
         end
     end
 
-    secded_encode u_encode (
-        .data  (ram_data),
-        .check (ram_check)
-    );
+    // Codeword by priority
+    // Every writer brings its check bits, so no encoder follows the grant logic.
+    always_comb begin
+        if (clear_active) begin
+            ram_word = 39'd0;
+        end else if (side_store) begin
+            ram_word = {merged_check, merged_data};
+        end else if (fix_go) begin
+            ram_word = corrected_word;
+        end else if (apb_go) begin
+            ram_word = {apb_wcheck, apb_wdata};
+        end else if (core_req) begin
+            ram_word = {core_wcheck, core_wdata};
+        end else begin
+            ram_word = {deferred_check, deferred_data};
+        end
+    end
 
     // Fault injection
-    assign ram_wdata   = {ram_check, ram_data} ^ (fault_arm ? fault_mask : 39'd0);
+    assign ram_wdata   = ram_word ^ (fault_arm ? fault_mask : 39'd0);
     assign fault_taken = fault_arm & ram_write;
 
     assign wr_valid = ram_write;
-    assign wr_addr  = ram_addr;
+    assign wr_addr  = early_write ? early_addr : (core_write_go ? core_addr : deferred_addr);
 
     ram_macros u_ram (
         .clk    (clk),
@@ -213,20 +226,45 @@ module ram_unit (
         .rdata  (ram_rdata)
     );
 
-    assign hit_pending  = ram_write & (ram_addr == pending_addr);
-    assign hit_check    = ram_write & (ram_addr == check_addr);
-    assign hit_side     = ram_write & (ram_addr == side_addr);
-    assign hit_deferred = ram_write & (ram_addr == deferred_addr);
+    // Each writer's address is compared on its own, because the writers exclude each other. The
+    // core's grant then meets the compares in one gate instead of steering the address mux.
+    always_comb begin
+        if (clear_active) begin
+            early_addr = clear_addr;
+        end else if (side_store) begin
+            early_addr = side_addr;
+        end else if (fix_go) begin
+            early_addr = check_addr;
+        end else begin
+            early_addr = apb_addr;
+        end
+    end
+
+    function automatic logic written(input logic [8:0] word);
+        return (early_write & (early_addr == word))
+             | (core_write_go & (core_addr == word))
+             | (deferred_go & (deferred_addr == word));
+    endfunction
+
+    assign hit_pending  = written(pending_addr);
+    assign hit_check    = written(check_addr);
+    assign hit_side     = written(side_addr);
+    assign hit_deferred = early_write & (early_addr == deferred_addr) | core_write_go & (core_addr == deferred_addr)
+                        | deferred_go;
 
     // CORE WORD REGISTERS
-    // Nothing may sit between A_DOUT and these registers, so the word and hold registers are
-    // selected after them. A word read before a stall goes to whichever register the checking
-    // stage is not reading.
+    // The checking stage always reads the word register. A word read during a stall waits in
+    // the hold register until the stage advances. At the end of a single-bit stall the word
+    // register takes the corrected codeword, so no correction lies in front of the stage.
     always_ff @(posedge clk) begin
-        if (pending_on_pins & (advance | ~check_valid | check_in_hold)) begin
+        if (pending_on_pins & (advance | ~check_valid)) begin
             word_reg <= ram_rdata;
+        end else if (advance & pending_held & pending_in_hold) begin
+            word_reg <= hold_reg;
+        end else if (reload) begin
+            word_reg <= corrected_word;
         end
-        if (pending_on_pins & ~advance & check_valid & ~check_in_hold) begin
+        if (pending_on_pins & ~advance & check_valid) begin
             hold_reg <= ram_rdata;
         end
     end
@@ -256,35 +294,52 @@ module ram_unit (
             pending_addr <= ram_addr;
         end
         if (pending_on_pins) begin
-            pending_in_hold <= ~advance & check_valid & ~check_in_hold;
+            pending_in_hold <= ~advance & check_valid;
             pending_stale   <= hit_pending;
         end else begin
             pending_stale   <= pending_stale | hit_pending;
         end
         if (advance) begin
-            check_in_hold <= ~pending_on_pins & pending_in_hold;
             check_addr    <= pending_addr;
             check_stale   <= hit_pending | (~pending_on_pins & pending_stale);
-            check_fixed   <= 1'b0;
         end else begin
             check_stale   <= check_stale | hit_check;
-            check_fixed   <= check_fixed | (core_single & ~(fix_needed & fix_blocked));
         end
     end
 
     // CHECKING STAGE
-    assign check_word = check_in_hold ? hold_reg : word_reg;
-
-    secded_decode u_check (
-        .word   (check_word),
-        .data   (check_data),
+    // The stall flags have their own syndrome tree, which keeps the load of the correction off
+    // the stall path.
+    secded_check u_flags (
+        .word   (word_reg),
         .single (check_single),
         .double (check_double)
     );
 
+    // verilator lint_off PINCONNECTEMPTY
+    secded_decode u_check (
+        .word     (word_reg),
+        .data     (check_data),
+        .single   (),
+        .double   (),
+        .syndrome (check_syndrome)
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    always_comb begin
+        for (int c = 0; c < 7; c++) begin
+            check_bit_fix[c] = check_syndrome == 7'(1 << c);
+        end
+    end
+
+    assign corrected_word = {word_reg[38:32] ^ check_bit_fix, check_data};
+
+    // A write-back that waits for the port keeps the stall and the word until it is made.
+    assign reload = core_single & ~(fix_needed & fix_blocked);
+
     assign core_valid  = check_valid;
-    assign core_rdata  = check_data;
-    assign core_single = check_valid & check_single & ~check_fixed;
+    assign core_rdata  = word_reg[31:0];
+    assign core_single = check_valid & check_single;
 
     // SIDE WORD
     assign side_on_pins = side_apb_on_pins | side_scrub_on_pins | side_store_on_pins;
@@ -315,19 +370,34 @@ module ram_unit (
         if (side_on_pins) begin
             side_reg   <= ram_rdata;
             side_addr  <= side_flight_addr;
-            side_stale <= ram_write & (ram_addr == side_flight_addr);
+            side_stale <= written(side_flight_addr);
         end
         if (ram_read & ~(core_go & ~core_write)) begin
             side_flight_addr <= ram_addr;
         end
     end
 
-    secded_decode u_side_check (
+    secded_check u_side_flags (
         .word   (side_reg),
-        .data   (side_data),
         .single (side_single),
         .double (side_double)
     );
+
+    // verilator lint_off PINCONNECTEMPTY
+    secded_decode u_side_check (
+        .word     (side_reg),
+        .data     (side_data),
+        .single   (),
+        .double   (),
+        .syndrome (side_syndrome)
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    always_comb begin
+        for (int c = 0; c < 7; c++) begin
+            side_check_fix[c] = side_syndrome == 7'(1 << c);
+        end
+    end
 
     // APB response
     assign apb_done  = apb_write_done | side_apb;
@@ -355,26 +425,34 @@ module ram_unit (
         end
     end
 
+    secded_encode u_merge_encode (
+        .data  (merged_data),
+        .check (merged_check)
+    );
+
     assign core_busy = reserved;
 
     // ERRORS
-    assign core_double    = (check_valid & check_double) | (side_store & side_double & store_report);
+    assign core_double    = check_valid & check_double;
+    assign store_double   = side_store & side_double & store_report;
     assign core_word_addr = side_store ? side_addr : check_addr;
     assign corr_event     = core_single | ((side_apb | side_scrub | side_store) & side_single);
 
     // DEFERRED WRITE-BACK
     // One correction waits at a time. A correction that finds the slot taken is dropped, and
-    // the scrubber's next pass repairs that word.
-    assign deferred_queue = (side_apb | side_scrub)
+    // the scrubber's next pass repairs that word. A correction whose word is written at the same
+    // edge loads the slot but leaves it invalid, which keeps that compare off the slot's enable.
+    assign deferred_load  = (side_apb | side_scrub)
                           & side_single
                           & ~side_stale
-                          & ~hit_side
                           & (~deferred_valid | hit_deferred);
+    assign deferred_queue = deferred_load & ~hit_side;
 
     always_ff @(posedge clk) begin
-        if (deferred_queue) begin
-            deferred_addr <= side_addr;
-            deferred_data <= side_data;
+        if (deferred_load) begin
+            deferred_addr  <= side_addr;
+            deferred_data  <= side_data;
+            deferred_check <= side_reg[38:32] ^ side_check_fix;
         end
     end
 

@@ -1,4 +1,4 @@
-// Register file x1 to x31 as 39-bit codewords, two read ports and one write port.
+// Register file x1 to x31 as 39-bit codewords, two checked read ports and one write port.
 module regfile (
     input  logic        clk,
     input  logic        rst_n,
@@ -6,8 +6,12 @@ module regfile (
     input  logic        clear,            // start: every word to the zero codeword
     input  logic [4:0]  read_addr_1,
     input  logic [4:0]  read_addr_2,
-    output logic [38:0] read_word_1,
-    output logic [38:0] read_word_2,
+    output logic [31:0] read_data_1,      // corrected
+    output logic [31:0] read_data_2,
+    output logic        read_error_1,     // the word is not a codeword
+    output logic        read_error_2,
+    output logic        read_double_1,    // uncorrectable
+    output logic        read_double_2,
     input  logic        write_enable,
     input  logic [4:0]  write_addr,
     input  logic [31:0] write_data,
@@ -55,19 +59,64 @@ module regfile (
         assign words[i] = word;
     end
 
+    // READ CHECK
+    // The words are checked as they are read, and the results are registered for EX.
+    logic [31:0] stored_data_1;
+    logic [31:0] stored_data_2;
+    logic        stored_single_1;
+    logic        stored_single_2;
+    logic        stored_double_1;
+    logic        stored_double_2;
+
+    // verilator lint_off PINCONNECTEMPTY
+    secded_decode u_check_1 (
+        .word     (words[read_addr_1]),
+        .data     (stored_data_1),
+        .single   (stored_single_1),
+        .double   (stored_double_1),
+        .syndrome ()
+    );
+
+    secded_decode u_check_2 (
+        .word     (words[read_addr_2]),
+        .data     (stored_data_2),
+        .single   (stored_single_2),
+        .double   (stored_double_2),
+        .syndrome ()
+    );
+
+    // Pass-through of the word written at this edge. The code is linear, so that word has the
+    // syndrome of the injected mask alone, and its correction is the mask's own correction.
+    logic [31:0] mask_fix;
+    logic        mask_single;
+    logic        mask_double;
+    logic [31:0] through_data;
+    logic        through_error;
+    logic        through_double;
+    logic        through_1;
+    logic        through_2;
+
+    secded_decode u_mask_check (
+        .word     (fault_mask),
+        .data     (mask_fix),
+        .single   (mask_single),
+        .double   (mask_double),
+        .syndrome ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    assign through_data   = write_data ^ (fault_arm ? mask_fix : 32'd0);
+    assign through_error  = fault_arm & (mask_single | mask_double);
+    assign through_double = fault_arm & mask_double;
+    assign through_1      = write_enable & (write_addr == read_addr_1) & (read_addr_1 != 5'd0);
+    assign through_2      = write_enable & (write_addr == read_addr_2) & (read_addr_2 != 5'd0);
+
     // READ PORTS
-    // A word written at this edge is passed through to both read ports.
-    always_comb begin
-        if (write_enable && write_addr == read_addr_1 && read_addr_1 != 5'd0) begin
-            read_word_1 = write_word;
-        end else begin
-            read_word_1 = words[read_addr_1];
-        end
-        if (write_enable && write_addr == read_addr_2 && read_addr_2 != 5'd0) begin
-            read_word_2 = write_word;
-        end else begin
-            read_word_2 = words[read_addr_2];
-        end
-    end
+    assign read_data_1   = through_1 ? through_data : stored_data_1;
+    assign read_error_1  = through_1 ? through_error : (stored_single_1 | stored_double_1);
+    assign read_double_1 = through_1 ? through_double : stored_double_1;
+    assign read_data_2   = through_2 ? through_data : stored_data_2;
+    assign read_error_2  = through_2 ? through_error : (stored_single_2 | stored_double_2);
+    assign read_double_2 = through_2 ? through_double : stored_double_2;
 
 endmodule

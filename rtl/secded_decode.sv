@@ -3,7 +3,8 @@ module secded_decode (
     input  logic [38:0] word,      // {check[6:0], data[31:0]}
     output logic [31:0] data,      // corrected data
     output logic        single,    // one bit corrected
-    output logic        double     // uncorrectable
+    output logic        double,    // uncorrectable
+    output logic [6:0]  syndrome
 );
 
     // Data bit columns: the weight-3 values in increasing order, seven bits each, bit 31 first
@@ -30,7 +31,6 @@ module secded_decode (
     localparam logic [127:0] CORRECTABLE = correctable_set();
 
     logic [6:0]  recomputed;
-    logic [6:0]  syndrome;
     logic [31:0] flip;
 
     secded_encode u_recompute (
