@@ -60,8 +60,9 @@ Stage  Integer                                         Dual MAC
 =====  ==============================================  =========================
 IF1    voted PC drives the program RAM address
 IF2    program RAM read, word registered at the macro
-ID     instruction SEC-DED, decode, register read      issue
-EX     register-word SEC-DED, ALU, branch, address     AGU addresses, increment
+ID     decode of the raw word, its syndrome, register  issue
+       read and check
+EX     register-word stall, ALU, branch, address       AGU addresses, increment
 M1     RAM read, word registered at the macro          X and Y words read
 M2     SEC-DED correction, load alignment              operand registers loaded
 WB     register write                                  MUL: two products
@@ -69,14 +70,16 @@ WB     register write                                  MUL: two products
 =====  ==============================================  =========================
 
 The RAM macros sample address, data and enables at the edge that ends EX, and
-the read word is registered at the macro pins at the edge that ends M1. No
-logic lies between A_DOUT and that register, because the macro's clock to
-output takes 6.38 to 6.55 ns at the slow corner.
+the read word is registered at the macro pins at the edge that ends M1. Only
+the register's input select (macro pins, hold register, corrected word) lies
+between A_DOUT and that register, because the macro's clock to output takes
+6.38 to 6.55 ns at the slow corner.
 
 The register file is read in ID with the raw rs fields of the registered
-instruction word, in parallel with the instruction check. The read words are
-registered, and their syndrome is taken in EX. This keeps the register-file
-stall path out of ID (review finding DR-8).
+instruction word, in parallel with the instruction check. Each read word is
+checked in ID and registered as corrected data with its error flags, and the
+stall acts in EX. The instruction's own correction never lies on this path
+(review finding DR-8).
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
@@ -129,16 +132,21 @@ Error stalls
 ~~~~~~~~~~~~
 
 A single-bit error is found from the syndrome of a registered word: the
-instruction word in ID, the RAM words in M2, the register words in EX. The
-syndrome, the any-error reduction and the stall reach every pipeline enable
-in the same cycle. During the stall the corrected word is used and written
-back through the free port cycle (RAM) or the write port (register file).
+instruction word in ID, the RAM words in M2, the register words in ID (acting
+in EX). The syndrome, the any-error reduction and the stall reach every
+pipeline enable in the same cycle. Decode, load alignment and the dual MAC
+use the raw registered word. At the edge that ends the one-cycle stall the
+register is reloaded with the corrected codeword, so the raw word is correct
+from then on, and the corrected word is written back through the free port
+cycle (RAM) or the write port (register file). The syndrome tree that raises
+the stall is separate from the one that drives the correction, to keep the
+stall path short.
 
 When a stall freezes a RAM's word register, the access of the instruction
 behind it has already been made. Its word is captured at the next edge in a
 second register at the macro pins (the hold register), so the port is free
-for write-back, APB or the scrubber. After the stall the stage reads the hold
-register, then returns to the word register. SEC-DED runs after this select.
+for write-back, APB or the scrubber. When the stage advances, the held word
+moves into the word register.
 
 Instruction set
 ---------------
