@@ -47,7 +47,8 @@ Passing bus        Two pipeline stages on core_clk without reset
 =================  ==========================================================
 
 The sizing parameter ``ACCUMULATORS`` sets the number of accumulators per MAC
-(1 to 4). It is 2 in the delivered design.
+(1 to 4). It is 1 in the delivered design, the value that comes nearest the
+planned size (run r01).
 
 Pipeline
 --------

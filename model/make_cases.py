@@ -93,6 +93,23 @@ def run_isa():
     c.write(csr(CYCLE), 0x100)
     c.read_csr(CYCLE, 0xFFFF0000)
 
+    # Each CSR write reaches its own register alone
+    patterns = {ERR_CCOUNT: 0x1111, ERR_UCOUNT: 0x2222, CYCLE: 0x7E000000, FAULT: 0x550000,
+                FAULT_MASK: 0x96696996}
+    for index in range(X_PTR, Y_LEN + 1):
+        patterns[index] = 0x101 * (index - 7) & 0x1FF
+    for index, value in patterns.items():
+        c.write(csr(index), value)
+    for index in (CTRL, STATUS, ERR_ADDR, SCRUB_PTR, EPC):
+        c.write(csr(index), 0)
+    for index in range(CSR_COUNT):
+        if index == CYCLE:
+            c.read_expect(csr(CYCLE), patterns[CYCLE], 0xFF000000)
+        else:
+            c.read_csr(index)
+    for index in patterns:
+        c.write(csr(index), 0)
+
     # Every bit of every register, read from the register file. Each run
     # follows a stop in the middle of register writes, and first checks that
     # the start cleared them all
@@ -127,6 +144,22 @@ def run_isa():
     c.wait_halt()
     c.check_status()
     c.check_words(XRAM, range(programs.ALU_RESULTS))
+
+    # Compares that one group of the compare tree decides: a single differing
+    # bit, then that bit against lower bits that all point the other way
+    pairs = []
+    for bit in range(31):
+        below = (1 << bit) - 1
+        common = rng.getrandbits(32) & ~((2 << bit) - 1)
+        for first, second in ((common, common | 1 << bit), (common | below, common | 1 << bit)):
+            pairs += [(first, second), (second, first)]
+    c.load(YRAM, {2 * i + j: pair[j] for i, pair in enumerate(pairs) for j in (0, 1)})
+    words, _ = programs.compare_program(len(pairs)).assemble()
+    c.load(PRAM, words)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    c.check_words(XRAM, range(len(pairs)))
 
     # Loads, stores, forwarding, branches, jumps, Zicsr and stream status
     source = programs.control_program()
@@ -339,7 +372,8 @@ def run_ecc():
             (YRAM, 20, 0, 1 << 6), (XRAM, 21, 1 << 25, 0), (YRAM, 23, 1 << 2, 0),
             (XRAM, 30, 1 << 3, 0), (XRAM, 31, 1 << 14, 0), (XRAM, 32, 0, 1 << 4),
             (XRAM, 33, 1 << 29, 0), (XRAM, 34, 1 << 0, 0), (XRAM, 35, 1 << 7, 0),
-            (YRAM, 35, 0, 1 << 2)):
+            (YRAM, 35, 0, 1 << 2), (YRAM, 36, 1 << 11, 0), (XRAM, 37, 1 << 21, 0),
+            (XRAM, 1, 1 << 26, 0), (YRAM, 1, 0, 1 << 1)):
         c.plant(ram, word, rng.getrandbits(32), data_mask, check_mask)
     for word in (21, 22):
         c.write(yram(word), rng.getrandbits(32))
@@ -351,8 +385,8 @@ def run_ecc():
     c.check_status()
     c.check_words(XRAM, range(64, 64 + source.results))
     c.check_ccount()
-    c.check_words(XRAM, (10, 11, 13, 20, 21))
-    c.check_words(YRAM, (12, 14, 20, 23))
+    c.check_words(XRAM, (10, 11, 13, 20, 21, 37, 1))
+    c.check_words(YRAM, (12, 14, 20, 23, 36, 1))
     c.check_words(PRAM, (fetch_word,))
     c.check_ccount()
     c.settle_ccount()
@@ -580,6 +614,22 @@ def run_scrub():
     c.settle_ccount()
     c.check_words(XRAM, range(96))
     c.check_ccount()
+
+    # With no dual MAC and no stall the forced slot comes each 65,536 cycles
+    # and the pointer advances, because X and Y are idle. A start may leave
+    # one idle fetch cycle that scrubs word 0 first, hence the window of two
+    c.emit("RESET", CORE_RESET, 0, RESET_NS, 0)
+    c.emit("JOIN", 8)
+    c.core_reset_model()
+    c.read_csr(SCRUB_PTR)
+    words, _ = programs.straight_program().assemble()
+    c.load(PRAM, words)
+    c.start(scrub=True, run=False)
+    c.wait(140000)
+    c.emit("POLLWIN", csr(SCRUB_PTR), 2, 2, 400)
+    c.stop()
+    c.m.stop()
+    c.check_ccount()
     c.end()
     return c
 
@@ -669,6 +719,12 @@ def run_tmr():
     c.check_ccount()
     c.write(csr(STATUS), 1 << 9)
     c.read_csr(STATUS)
+
+    # RUN written again while running, with and without the scrubber
+    for value in (3, 1):
+        c.write(csr(CTRL), value)
+        c.read_csr(STATUS)
+        c.check_ccount()
     c.write(csr(FAULT), 2)
     c.send(sample_words(samples)[32:])
     c.wait_outputs()
@@ -784,6 +840,25 @@ def run_resets():
         c.read_csr(STATUS)
         c.check_restarts()
     c.check_ccount()
+
+    # An APB reset in the middle of a clear: the next transfers wait for the
+    # core side and then take their own address and data
+    for address, value in ((xram(5), 0x5EC0_1D5A), (csr(X_PTR), 0x1A5)):
+        c.emit("RESET", APB_RESET, 300, RESET_NS, 1 << 31)
+        c.write_open(csr(CTRL), 4, EITHER)
+        c.emit("JOIN", 0)
+        c.m.ram = [[None] * WORDS for _ in range(3)]
+        c.write(address, value)
+        c.read(address)
+        c.read_csr(CTRL)
+
+    # An APB reset in the cycle that completes a transfer clears pready,
+    # pslverr and prdata at once
+    for address, value, response in ((0x0800, 0, SLVERR), (csr(X_PTR), 0x1A5, NORMAL)):
+        c.emit("RESET", APB_RESET, 1, RESET_NS, 1 << 30)
+        c.read_expect(address, value, MASK32, EITHER)
+        c.emit("JOIN", 0)
+        c.read_expect(address, value, MASK32, response)
     c.end()
     return c
 

@@ -267,9 +267,6 @@ class Partition:
         self.regs[number] = self.inject(encode(value), TARGET_REGFILE)
         self.reg_written[number] = self.icount
 
-    def reg_faulty(self, number):
-        return number != 0 and syndrome(self.regs[number]) != 0
-
     # CSR ACCESS
 
     def status_value(self):
@@ -453,7 +450,7 @@ class Partition:
         if number == 0:
             return GOOD, 0
         state, value = decode(self.regs[number])
-        if state != GOOD and self.icount - self.reg_written[number] < 5:
+        if state != GOOD and self.icount - self.reg_written[number] < 4:
             raise ModelError("faulty x%d read inside the bypass window" % number)
         return state, value
 
@@ -489,10 +486,8 @@ class Partition:
         uses = self.operands_used(opcode, funct3, word)
         if uses is None:
             return self.halt(CAUSE_ILLEGAL)
+        # A field that the instruction does not use is never checked
         fields = (rs1, rs2)
-        for index, number in enumerate(fields):
-            if not uses[index] and self.reg_faulty(number):
-                raise ModelError("raw field names faulty x%d at word %d" % (number, self.pc))
         states = []
         values = []
         for index, number in enumerate(fields):

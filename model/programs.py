@@ -1,4 +1,9 @@
 from assemble import Assembler
+from cases import ACCUMULATORS
+
+# Programs that use two accumulators take the highest index for the second,
+# so that every instruction stays legal when the design has only one
+SECOND = min(1, ACCUMULATORS - 1)
 
 # Word 511 of X RAM selects the routine of a dispatching program.
 SELECT_WORD = 511
@@ -114,6 +119,53 @@ def alu_program():
 
 
 ALU_RESULTS = len(REGISTER_OPS) * ALU_PAIRS + len(IMMEDIATE_CASES) * ALU_ROWS * 4 + 6
+
+
+def compare_program(pairs):
+    """Pairs in Y words 0 up, one X word per pair from word 0 with SLT, SLTU
+    and both branches in each operand order."""
+    p = Source()
+    p.add("""
+        lui  t0, 2
+        lui  s0, 1
+        li   t1, %d
+    loop:
+        lw   a0, 0(t0)
+        lw   a1, 4(t0)
+        slt  a2, a0, a1
+        sltu a3, a0, a1
+        slli a3, a3, 1
+        or   a2, a2, a3
+        slt  a3, a1, a0
+        slli a3, a3, 2
+        or   a2, a2, a3
+        sltu a3, a1, a0
+        slli a3, a3, 3
+        or   a2, a2, a3
+        blt  a0, a1, signed_below
+        ori  a2, a2, 0x10
+    signed_below:
+        bltu a1, a0, unsigned_above
+        ori  a2, a2, 0x20
+    unsigned_above:
+        sw   a2, 0(s0)
+        addi t0, t0, 8
+        addi s0, s0, 4
+        addi t1, t1, -1
+        bnez t1, loop
+        ecall
+    """ % pairs)
+    return p
+
+
+def straight_program():
+    """ALU instructions in every program word: the PC wraps with no branch,
+    stall or dual MAC, so EX holds an instruction in every cycle."""
+    p = Source()
+    for word in range(512):
+        number = 1 + word % 30
+        p.add("addi x%d, x%d, %d" % (number, 1 + (word + 7) % 30, word))
+    return p
 
 
 # ISA: LOADS, STORES, FORWARDING, BRANCHES, JUMPS, ZICSR, STREAM STATUS
@@ -379,6 +431,10 @@ ILLEGAL_WORDS = [
     0x00006503, 0x00003023, 0x00002063, 0x00001067, 0x0000005B, 0x0000100F,
 ]
 
+# DMAC, ACLR, ACOMB and ARD on the first accumulator index that the design lacks
+if ACCUMULATORS < 4:
+    ILLEGAL_WORDS += [ACCUMULATORS << 20 | operation << 12 | 0x0B for operation in range(4)]
+
 HALTS = [
     ("ecall", "ecall", 1),
     ("ebreak", "ebreak", 2),
@@ -431,15 +487,15 @@ TIMING_SEQUENCES = [
     "dmac 0\naclr 0",
     "dmac 0\nacomb 0",
     "dmac 0\nard a0, 0",
-    "dmac 0\nnop\nnop\nard a0, 1",
-    "dmac 0\ndmac 1\ndmac 0\ndmac 1",
+    "dmac 0\nnop\nnop\nard a0, %d" % SECOND,
+    "dmac 0\ndmac %d\ndmac 0\ndmac %d" % (SECOND, SECOND),
     "dmac 0\ncsrw x_step, x0",
-    "aclr 0\naclr 1",
+    "aclr 0\naclr %d" % SECOND,
     "acomb 0\nard a0, 0",
     "sb a0, 48(s0)\nnop",
     "sh a0, 52(s1)\naddi a1, x0, 1",
     "sb a0, 48(s0)\ndmac 0",
-    "sh a0, 52(s1)\ndmac 1",
+    "sh a0, 52(s1)\ndmac %d" % SECOND,
     "sb a0, 49(s0)\nnop\ndmac 0",
     "sb a0, 50(s0)\nlw a1, 0(s1)",
     "sw a0, 48(s0)\nnop",
@@ -675,7 +731,7 @@ def mac_program(agu_cases):
     """ % (0x1000 + 4 * MAC_RESULT_WORD))
 
     # Single products, negated products and pairs
-    for variant, count in (("dmac.l 0", 8), ("dmac.sl 1", 8), ("dmac.l 0\ndmac 0", 4)):
+    for variant, count in (("dmac.l 0", 8), ("dmac.sl %d" % SECOND, 8), ("dmac.l 0\ndmac 0", 4)):
         loop = p.label()
         p.add("li t1, %d\n%s:" % (count, loop))
         p.add(variant)
@@ -706,11 +762,11 @@ def mac_program(agu_cases):
     repeat("dmac.s 0", 512)
     p.add("ard.p a0, 0")
     push(p, "a0")
-    repeat("dmac.s 1", 520)
-    p.add("ard.p a0, 1")
+    repeat("dmac.s %d" % SECOND, 520)
+    p.add("ard.p a0, %d" % SECOND)
     push(p, "a0")
-    repeat("dmac 1", 512)
-    p.add("ard.p a0, 1")
+    repeat("dmac %d" % SECOND, 512)
+    p.add("ard.p a0, %d" % SECOND)
     push(p, "a0")
 
     # ACOMB saturates once after its add
@@ -729,23 +785,23 @@ def mac_program(agu_cases):
         csrw x_ptr, t0
         csrw y_ptr, t0
         dmac.l 0
-        dmac.l 1
+        dmac.l %(a)d
         dmac 0
-        dmac.s 1
-        dmac 1
+        dmac.s %(a)d
+        dmac %(a)d
         ard.p a0, 0
-        ard.p a1, 1
+        ard.p a1, %(a)d
         acomb 0
-        acomb 1
+        acomb %(a)d
         ard.p a2, 0
-        ard.p a3, 1
-        ard  a4, 1, 1
-        aclr 1
+        ard.p a3, %(a)d
+        ard  a4, %(a)d, 1
+        aclr %(a)d
         ard.p a5, 0
-        ard.p a6, 1
+        ard.p a6, %(a)d
         aclr.all
         ard.p a7, 0
-    """)
+    """ % {"a": SECOND})
     for register in ("a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7"):
         push(p, register)
 
@@ -796,14 +852,14 @@ def ecc_single_program():
         csrw x_ptr, t0
         csrw y_ptr, t0
         dmac.l 0
-        dmac.l 1
+        dmac.l %(a)d
         dmac 0
-        dmac 1
+        dmac %(a)d
         ard.p a0, 0
-        ard.p a1, 1
+        ard.p a1, %(a)d
     planted_fetch:
         addi a2, x0, 0x5A5
-    """)
+    """ % {"a": SECOND})
     for register in ("a0", "a1", "a2"):
         p.result(register)
 
@@ -819,6 +875,14 @@ def ecc_single_program():
         lw   a4, 140(s1)
     """)
     for register in ("a0", "a1", "a3", "a4"):
+        p.result(register)
+    p.add("""
+        lw   a0, 144(s1)
+        sw   a2, 144(s1)
+        nop
+        lw   a1, 144(s1)
+    """)
+    for register in ("a0", "a1"):
         p.result(register)
 
     # The corrected load value read back at every distance
@@ -870,6 +934,83 @@ def ecc_single_program():
         csrw fault_mask, x0
     """)
     for register in ("a0", "a1", "a2", "a3"):
+        p.result(register)
+
+    # Injected register write in WB while a load stalls in M2. The word must
+    # keep its error until the add reads and corrects it
+    p.add("""
+        li   t0, 0x200
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi s9, x0, 0x2C5
+        lw   a4, 148(s0)
+        nop
+        nop
+        nop
+        nop
+        nop
+        add  a5, s9, x0
+        csrw fault_mask, x0
+    """)
+    for register in ("a4", "a5"):
+        p.result(register)
+
+    # Read in ID at the edge that writes the injected word
+    p.add("""
+        li   t0, 0x1000
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi s10, x0, 0x3A1
+        nop
+        nop
+        nop
+        add  a6, s10, x0
+        csrw fault_mask, x0
+    """)
+    p.result("a6")
+
+    # Uncorrectable s11 in the rs1 field of LUI and the rs2 field of ADDI,
+    # which use neither, then overwritten
+    p.add("""
+        li   t0, 0x3
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi s11, x0, 0x4B
+        nop
+        nop
+        nop
+        nop
+        lui  a0, 0xD8
+        addi a1, x0, 27
+        addi s11, x0, 0
+        csrw fault_mask, x0
+    """)
+    for register in ("a0", "a1"):
+        p.result(register)
+
+    # The host polls STATUS meanwhile, so the last APB address names word 1
+    # of every RAM. Loads of X and Y word 1 must still write back, also when
+    # a register correction holds them in M2 first
+    p.add("""
+        li   t0, 0x400
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi t2, x0, 0x66
+        nop
+        nop
+        nop
+        nop
+        csrw fault_mask, x0
+        lw   a0, 4(s0)
+        nop
+        add  a2, t2, x0
+        lw   a1, 4(s1)
+    """)
+    for register in ("a0", "a1", "a2"):
         p.result(register)
     p.add("ecall")
     return p
@@ -1058,28 +1199,28 @@ def subword_dmac_program(count):
         csrw y_len, t0
         csrw x_ptr, x0
         csrw y_ptr, x0
-        li   t1, %d
+        li   t1, %(count)d
         li   a0, 0x1357
         aclr.all
     loop:
         sh   a0, 1024(s0)
         dmac 0
         sb   a0, 1029(s0)
-        dmac 1
+        dmac %(a)d
         dmac 0
         sh   a0, 1034(s0)
-        dmac 1
+        dmac %(a)d
         addi a0, a0, 0x111
         addi t1, t1, -1
         bnez t1, loop
         ard.p a1, 0
-        ard.p a2, 1
+        ard.p a2, %(a)d
         lw   a3, 1024(s0)
         lw   a4, 1028(s0)
         lw   a5, 1032(s0)
         csrr a6, x_ptr
         csrr a7, y_ptr
-    """ % count)
+    """ % {"count": count, "a": SECOND})
     for register in ("a1", "a2", "a3", "a4", "a5", "a6", "a7"):
         p.result(register)
     p.add("ecall")
@@ -1295,13 +1436,13 @@ def ecc_columns_program():
             csrw y_ptr, t0
             li   s4, %d
         dmac_%s:
-            dmac.l 1
-            ard.p a0, 1
+            dmac.l %d
+            ard.p a0, %d
             sw   a0, 0(s3)
             addi s3, s3, 4
             addi s4, s4, -1
             bnez s4, dmac_%s
-        """ % (x_start, y_start, COLUMN_ROWS, name, name))
+        """ % (x_start, y_start, COLUMN_ROWS, name, SECOND, SECOND, name))
     p.add("ecall")
     return p
 

@@ -150,6 +150,7 @@ module oliveira_dsp_tb;
   int core_release_edges = 0;
   bit reset_busy = 1'b0;
   bit reset_armed = 1'b0;
+  bit reset_at_done = 1'b0;
   int armed_which = 0;
   real armed_delay_ns = 0.0;
   real armed_length_ns = 0.0;
@@ -159,7 +160,11 @@ module oliveira_dsp_tb;
   logic [31:0] storm_last = '0;
 
   // FAILURE AND WATCHDOG
+  // $finish ends the run at the end of the time step, so a pass in that step must see the failure.
+  bit failed = 1'b0;
+
   function automatic void fail(input string message);
+    failed = 1'b1;
     $display("BENCH FAIL %s at %.1f ns, operation %0d: %s", test, $realtime, script_index, message);
     $finish;
   endfunction
@@ -437,6 +442,13 @@ module oliveira_dsp_tb;
     if (!abandoned) begin
       read_data = apb_prdata;
       slverr = apb_pslverr;
+      // A reset armed for the completion falls while pready is still high
+      if (reset_at_done) begin
+        reset_at_done = 1'b0;
+        fork
+          reset_pulse(armed_which, armed_delay_ns, armed_length_ns);
+        join_none
+      end
       @(posedge apb_clk);
       transfer_done_ns = $realtime;
       if (!apb_rst_n) begin
@@ -608,8 +620,9 @@ module oliveira_dsp_tb;
           uncorrected_expect = int'(a);
         end
         OP_RESET: begin
-          if (d[31]) begin
-            reset_armed = 1'b1;
+          if (d[31] || d[30]) begin
+            reset_armed = d[31];
+            reset_at_done = d[30];
             armed_which = int'(a);
             armed_delay_ns = real'(b);
             armed_length_ns = real'(c);
@@ -623,7 +636,7 @@ module oliveira_dsp_tb;
         end
         OP_JOIN: begin
           count = 0;
-          while (reset_busy || reset_armed) begin
+          while (reset_busy || reset_armed || reset_at_done) begin
             @(negedge apb_clk);
             count = count + 1;
             if (count > 10000) begin
@@ -722,7 +735,9 @@ module oliveira_dsp_tb;
     powered_up = 1'b1;
 
     run_script();
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
