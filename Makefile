@@ -16,7 +16,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
-	$(MAKE) check-floorplan check-floorplan-bad check-tmr check-tmr-bad
+	$(MAKE) check-place-bad check-floorplan check-floorplan-bad check-tmr check-tmr-bad
 
 # Hand-off views: LEF, Liberty and SPEF per corner, netlist and SDC, beside the GDS
 HANDOFF_CORNERS := slow typ fast

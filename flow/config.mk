@@ -22,8 +22,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 # Every module keeps its hierarchy, so the three TMR copies, their voters and their reset synchronizers
-# can never be merged. The ABC area script maps for delay and gives the faster logic on IHP.
+# can never be merged.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
+
+# Adders are mapped as boxed Han-Carlson operators. Without the box, ABC rebuilt the 32-bit adders as ripple chains
+# of about 30 gates (6 ns at the slow corner). The rest of the logic is then mapped by ABC's delay script.
+export SYNTH_WRAPPED_OPERATORS = 1
+export SYNTH_WRAPPED_ADDERS = HAN_CARLSON

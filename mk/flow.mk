@@ -1,57 +1,117 @@
 # FLOW SETTINGS
 # The thread count is pinned so that placement repeats exactly.
 FLOW_DIR ?= build/flow
-FLOW_THREADS := 8
+FLOW_THREADS := 4
 FLOW_LOGS = $(FLOW_DIR)/logs
+FLOW_STAMPS = $(FLOW_DIR)/stamps
 ORFS_WORK = $(FLOW_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/oliveira_dsp/base
-SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
 export FLOW_DIR
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn place place-timing check-floorplan check-floorplan-bad
+.PHONY: synth floorplan scan pdn place cts grt route final gds timing place-timing FORCE
+.PHONY: check-floorplan check-floorplan-bad check-place-bad
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan: $(FLOW_DIR)/2_2_scan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
-place-timing: $(FLOW_DIR)/reports/4_place_timing.rpt
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/6_1_grt.odb
+route: $(FLOW_DIR)/6_2_route.odb
+final: $(FLOW_DIR)/6_final.gds timing
+gds: $(FLOW_DIR)/6_final.gds
+
+TIMED_STAGES = 4_place 5_cts 6_1_grt 6_final
+TIMING_REPORTS = $(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/$(stage)_$(corner)_timing.rpt))
+timing: $(TIMING_REPORTS)
+place-timing: $(filter $(FLOW_DIR)/reports/4_place_%,$(TIMING_REPORTS))
+
+# CONTENT STAMPS
+# A target depends on the stamp of its inputs, which is rewritten only when the hash of their content changes.
+# A fresh checkout with new file dates therefore redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo threads $(FLOW_THREADS); cd $(CURDIR) && sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define inputs
+$(FLOW_STAMPS)/$(1): $(2) FORCE
+	$$(stamp)
+$(FLOW_DIR)/$(1): $(FLOW_STAMPS)/$(1)
+endef
+
+COMMON = flow/scripts/common.tcl constraints/func.sdc
+$(eval $(call inputs,1_synth.odb,$(wildcard rtl/*.sv) flow/config.mk flow/scripts/synth.tcl constraints/func.sdc))
+$(eval $(call inputs,2_1_floorplan.odb,$(FLOW_DIR)/1_synth.odb flow/scripts/floorplan.tcl))
+$(eval $(call inputs,2_2_scan.odb,$(FLOW_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl))
+$(eval $(call inputs,3_pdn.odb,$(FLOW_DIR)/2_2_scan.odb flow/scripts/pdn.tcl))
+$(eval $(call inputs,4_place.odb,$(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl $(COMMON)))
+$(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON)))
+$(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
+$(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/scripts/route.tcl))
+$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/final.tcl $(COMMON)))
+$(eval $(call inputs,6_final.gds,$(FLOW_DIR)/6_final.odb))
+$(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(eval $(call inputs,reports/$(stage)_$(corner)_timing.rpt,\
+  $(FLOW_DIR)/$(stage).odb flow/scripts/timing.tcl $(COMMON)))))
 
 # SYNTHESIS
-$(FLOW_DIR)/1_synth.odb: $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
+# The ORFS work folder is emptied first, since ORFS judges its own inputs by date.
+$(FLOW_DIR)/1_synth.odb:
+	rm -rf $(ORFS_WORK)
 	mkdir -p $(FLOW_LOGS)
 	start=$$(date +%s); \
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-	  NUM_CORES=$(FLOW_THREADS) synth > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }; \
+	  NUM_CORES=$(FLOW_THREADS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }; \
+	NETLIST=$(ORFS_RESULTS)/1_2_yosys.v openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/synth.tcl \
+	  >> $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/1_synth.log
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
-	cp $(ORFS_RESULTS)/1_synth.odb $@
+	grep '^synthesis:' $(FLOW_LOGS)/1_synth.log
 
-# FLOORPLAN, SCAN, POWER GRID AND PLACEMENT
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb flow/scripts/floorplan.tcl
-$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_2_scan.odb flow/scripts/pdn.tcl
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl constraints/func.sdc
-
+# LAYOUT STAGES
+# Each stage runs flow/scripts/NAME.tcl, NAME being the last word of the database's name.
 $(FLOW_DIR)/%.odb:
-	mkdir -p $(FLOW_LOGS)
+	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl \
 	  > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/$*.log
 
-$(FLOW_DIR)/reports/4_place_timing.rpt: $(FLOW_DIR)/4_place.odb flow/scripts/timing.tcl constraints/func.sdc
-	mkdir -p $(FLOW_LOGS)
-	openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/timing.tcl > $(FLOW_LOGS)/4_place_timing.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/4_place_timing.log; exit 1; }
-	tail -1 $(FLOW_LOGS)/4_place_timing.log
+# STAGE TIMING
+# One corner a session, so that no corner's clock latency leaks into the other.
+$(FLOW_DIR)/reports/%_timing.rpt:
+	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	STAGE=$(patsubst %_slow,%,$(patsubst %_fast,%,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/timing.tcl > $(FLOW_LOGS)/$*_timing.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/$*_timing.log; exit 1; }
+	tail -1 $(FLOW_LOGS)/$*_timing.log
+
+# GDS
+# KLayout finds the LEF files relative to the DEF, so the technology file is written beside it.
+SRAM_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+$(FLOW_DIR)/6_final.gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+	start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=oliveira_dsp -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }; \
+	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/6_final_gds.log
+	! grep -E '^\[ERROR\]|WARNING.*(not found|no such)' $(FLOW_LOGS)/6_final_gds.log
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/4_place.odb
@@ -87,3 +147,14 @@ check-floorplan-bad: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/4_place.odb
 	grep '^FAIL' $(FLOW_DIR)/damaged/check.log
 	grep -q '^FAIL YRAM 512x32 orientation' $(FLOW_DIR)/damaged/check.log
 	grep -q '^FAIL passing bus' $(FLOW_DIR)/damaged/check.log
+
+# PLACEMENT CHECKS
+# Each damage of the placed database or the SDC must stop the checks that end the placement stage.
+PLACE_DAMAGES = constraint endpoint macro supply
+check-place-bad: $(FLOW_DIR)/4_place.odb
+	mkdir -p $(FLOW_DIR)/damaged
+	for damage in $(PLACE_DAMAGES); do \
+	  DAMAGE=$$damage openroad -no_init -exit flow/scripts/damage.tcl > $(FLOW_DIR)/damaged/place_$$damage.log 2>&1 \
+	    || { echo "the $$damage damage was not stopped as expected"; tail -5 $(FLOW_DIR)/damaged/place_$$damage.log; exit 1; }; \
+	  echo "$$damage: $$(grep -m1 '^Error' $(FLOW_DIR)/damaged/place_$$damage.log)"; \
+	done

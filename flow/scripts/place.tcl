@@ -1,11 +1,7 @@
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach file $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $file
-  }
-}
+source flow/scripts/common.tcl
+read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/3_pdn.odb
-read_sdc constraints/func.sdc
+read_constraints constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -114,7 +110,20 @@ proc pack {insts boxes rows row_height} {
 dict for {copy insts} $copies {
   pack $insts [dict get $boxes $copy] $zone_rows $row_height
 }
-global_placement -density $density -skip_initial_place
+
+# Blockages keep other cells out of the stripes while the rest is placed, since the stripes become exclusive
+# regions afterwards and a cell left inside one would be pushed far away. The buffers that timing-driven
+# placement tries are dropped, because repair_design builds every fanout tree later.
+set stripe_blockages {}
+dict for {copy stripe_boxes} $boxes {
+  foreach box $stripe_boxes {
+    lappend stripe_blockages [odb::dbBlockage_create $block {*}$box]
+  }
+}
+global_placement -density $density -skip_initial_place -timing_driven -keep_resize_below_overflow 0
+foreach blockage $stripe_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 dict for {copy insts} $copies {
   set region [odb::dbRegion_create $block tmr_$copy]
@@ -240,17 +249,29 @@ estimate_parasitics -placement
 buffer_ports
 # Gain-based buffering sizes the fanout trees by their load; the default builds them from sg13g2_buf_1.
 repair_design -buffer_gain 4.0 -match_cell_footprint
-
-# New buffers inside a copy join its stripes.
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] eq "NULL" && [regexp {^u_ctrl/u_copy_([abc])/|/u_hs_([abc])/} [$inst getName] -> control handshake]} {
-    [$block findGroup tmr_$control$handshake] addInst $inst
-  }
-}
-global_connect
+join_stripes
 detailed_placement
-check_placement
-check_power_grid -net VDD
-check_power_grid -net VSS
+
+# SETUP REPAIR
+# Legalization spreads the cells that a repair stacked on one spot, so a second round repairs the paths that the
+# first legalization broke.
+estimate_parasitics -placement
+report_slack "before setup repair"
+foreach round {1 2} {
+  repair_timing -setup -repair_tns 100 -match_cell_footprint
+  puts "[remove_rebuffer_chains] rebuffer cells in chains removed"
+  puts "[join_stripes] repair cells joined the TMR stripes"
+  detailed_placement
+  estimate_parasitics -placement
+  report_slack "after setup repair round $round"
+}
+
+# CHECKS
+# The SDC is read again to restore its case analysis, under which scan_en has no input delay.
+global_connect
+read_constraints constraints/func.sdc
+check_constraints $::env(FLOW_DIR)/reports/4_place_check_setup.rpt
+check_placement -verbose
+check_supply
 
 write_db $::env(FLOW_DIR)/4_place.odb

@@ -1,26 +1,42 @@
-foreach file $::env(SLOW_LIBS) {
-  read_liberty $file
-}
-read_db $::env(FLOW_DIR)/4_place.odb
-read_sdc constraints/func.sdc
+source flow/scripts/common.tcl
+set stage $::env(STAGE)
+set corner $::env(CORNER)
+read_libraries $corner
+read_db $::env(FLOW_DIR)/$stage.odb
+read_constraints constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set reports $::env(FLOW_DIR)/reports
-file mkdir $reports
 
-# CONSTRAINTS
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $reports/4_place_check_setup.rpt]} {
-  error "check_setup finds faults, see $reports/4_place_check_setup.rpt"
+# PARASITICS
+# Routed stages are extracted with the platform's nominal rules, global routing is read from its estimate.
+switch $stage {
+  4_place - 5_cts {
+    estimate_parasitics -placement
+  }
+  6_1_grt {
+    read_spef $::env(FLOW_DIR)/6_1_grt.spef
+  }
+  default {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
 }
 
-# SLOW CORNER
-set report $reports/4_place_timing.rpt
+# After the tree, port budgets count from the mean clock arrival, so the SDC is read again.
+if {$stage ne "4_place"} {
+  set ::clock_tree_built 1
+  read_constraints constraints/func.sdc
+}
+
+# REPORT
+set report $::env(FLOW_DIR)/reports/${stage}_${corner}_timing.rpt
 report_tns -digits 3 > $report
 report_wns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
+if {$stage ne "4_place"} {
+  report_clock_latency -digits 3 >> $report
+  report_clock_skew -digits 3 >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
-puts [format "slow corner after placement: WNS %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
+report_slack "$corner corner after $stage"

@@ -1,0 +1,73 @@
+source flow/scripts/common.tcl
+read_libraries {slow fast}
+read_db $::env(FLOW_DIR)/4_place.odb
+read_constraints constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree as well, so the leaves are clustered by eight at most and the trunk
+# is buffered every 100 um. The clock nets keep the default rule, because the congested global route spent its
+# iterations taking the tree's own rule off one net at a time.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM READ PATHS
+# A register that captures SRAM read data late gets one buffer on its leaf clock net, provided that the paths it
+# launches keep that much slack. The tree builder ignores latencies set on pins, hence the buffer.
+set delay_cell sg13g2_buf_8
+set room 0.5
+set leaves {}
+set macro_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==output"]
+foreach path [find_timing_paths -from $macro_outputs -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max 0.0] {
+  set register [get_cells -of_objects [get_property $path endpoint]]
+  set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
+  if {[llength $clock_pin] != 1} continue
+  set leaf [get_nets -of_objects $clock_pin]
+  dict set leaves [get_full_name $leaf] $leaf
+}
+set delayed 0
+dict for {name leaf} $leaves {
+  set sinks [get_pins -of_objects $leaf -filter "direction==input"]
+  set launched [find_timing_paths -from $sinks -path_delay max -group_path_count 1]
+  if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $room} continue
+  # insert_buffer crashes on a clock net unless the new cell and net are named.
+  insert_buffer -buffer_cell $delay_cell -load_pins $sinks -buffer_name sram_skew -net_name sram_skew
+  incr delayed
+}
+puts "$delayed of [dict size $leaves] leaf nets of SRAM read captures delayed by one $delay_cell"
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival once the tree is built, so the SDC is read again.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+report_slack "before repair after the tree"
+foreach round {1 2} {
+  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -match_cell_footprint
+  puts "[remove_rebuffer_chains] rebuffer cells in chains removed"
+  puts "[join_stripes] repair cells joined the TMR stripes"
+  detailed_placement
+  estimate_parasitics -placement
+  report_slack "after repair round $round after the tree"
+}
+
+# Removed chains may have held some hold paths, so hold is repaired once more.
+repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+join_stripes
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "after the last hold repair"
+
+global_connect
+check_supply
+write_db $::env(FLOW_DIR)/5_cts.odb

@@ -1,0 +1,64 @@
+source flow/scripts/common.tcl
+read_libraries {slow fast}
+read_db $::env(FLOW_DIR)/5_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# MACRO ANTENNAS
+# The SRAM abstracts carry no antenna values, so check_antennas never sees a long wire into or out of a macro.
+# Each macro input gets a diode beside its pin, and each gate that a macro output drives gets one beside it.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode "macro_antenna_$diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getInst] getMaster] eq $diode} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "$diodes diodes at the macro pins"
+global_connect
+detailed_placement
+
+# GLOBAL ROUTE
+# A flat adjustment of 0.3 left a third less overflow here than 0.65 on Metal2 and 0.5 on Metal3. Without
+# -allow_congestion the stage stops on any overflow that remains.
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
+
+# ANTENNA REPAIR
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/6_1_grt_antenna.rpt
+
+# FILL
+# Plain fill only: the decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply
+
+# The routed estimate of every net serves the timing reports at this stage.
+estimate_parasitics -global_routing -spef_file $::env(FLOW_DIR)/6_1_grt.spef
+write_db $::env(FLOW_DIR)/6_1_grt.odb
