@@ -9,4 +9,9 @@ area the standard-cell area in um2 without macros.
 Run    Commit    Stage       WNS       TNS        Hold      Overflow  DRC       Cells    Area
 =====  ========  ==========  ========  =========  ========  ========  ========  =======  ========================
 r01    bf95fde   placement   -10.660   -7472.2    +0.012    not run   not run   48,182   533,635 (synthesis)
+r02    9baefca   placement   -2.500    -921.5     n/a       not run   not run   35,585   n/a
+r03    e16a14d*  glob. route -5.633    -1878.9    +0.090    37,150    not run   45,411   771,648 (after tree)
 =====  ========  ==========  ========  =========  ========  ========  ========  =======  ========================
+
+\* r03 ran the flow scripts of e16a14d on a working-tree RTL on the way to
+9baefca, not on a commit of its own.
