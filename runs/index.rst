@@ -5,13 +5,13 @@ Each row is one run of the flow. Slack figures are at the slow corner, in ns.
 Overflow is global-route overflow, DRC the detailed router's violation count,
 area the standard-cell area in um2 without macros.
 
-=====  ========  ==========  ========  =========  ========  ========  ========  =======  ========================
-Run    Commit    Stage       WNS       TNS        Hold      Overflow  DRC       Cells    Area
-=====  ========  ==========  ========  =========  ========  ========  ========  =======  ========================
-r01    bf95fde   placement   -10.660   -7472.2    +0.012    not run   not run   48,182   533,635 (synthesis)
-r02    9baefca   placement   -2.500    -921.5     n/a       not run   not run   35,585   n/a
-r03    e16a14d*  glob. route -5.633    -1878.9    +0.090    37,150    not run   45,411   771,648 (after tree)
-=====  ========  ==========  ========  =========  ========  ========  ========  =======  ========================
+=====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
+Run    Commit    Stage         WNS       TNS        Hold      Overflow  DRC       Cells    Area
+=====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
+r01    bf95fde   placement     -10.660   -7472.2    +0.012    not run   not run   48,182   533,635 (synthesis)
+r02    9baefca   placement     -2.500    -921.5     n/a       not run   not run   35,585   n/a
+r03    e16a14d   global route  -5.633    -1878.9    +0.090    37,150    not run   45,411   771,648 (after tree)
+=====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
-\* r03 ran the flow scripts of e16a14d on a working-tree RTL on the way to
+Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own.
