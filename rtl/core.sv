@@ -39,9 +39,11 @@ module core #(
     output logic        fetch_flush,
     input  logic        fetch_valid,
     input  logic [31:0] fetch_rdata,      // as read; corrected at the end of a single-bit stall
+    input  logic [31:0] fetch_next,       // fetch_rdata after this edge
     input  logic        fetch_single,
     input  logic        fetch_double,
     input  logic [8:0]  fetch_word_addr,
+    input  logic        fetch_dmac,       // the word has the dual-MAC fields apart from the accumulator index
 
     // X and Y RAM
     output logic        data_write,
@@ -56,8 +58,8 @@ module core #(
     input  logic        x_busy,
     input  logic        x_valid,
     input  logic [31:0] x_rdata,
-    input  logic        x_single,
     input  logic        x_double,
+    input  logic        x_error,          // single-bit or uncorrectable word
     input  logic        x_store_double,   // old word of a sub-word store, while its port is reserved
     input  logic [8:0]  x_word_addr,
     output logic        y_req,
@@ -66,8 +68,8 @@ module core #(
     input  logic        y_busy,
     input  logic        y_valid,
     input  logic [31:0] y_rdata,
-    input  logic        y_single,
     input  logic        y_double,
+    input  logic        y_error,
     input  logic        y_store_double,
     input  logic [8:0]  y_word_addr,
 
@@ -131,6 +133,9 @@ module core #(
     // ID decode
     logic [4:0]  id_rs1;
     logic [4:0]  id_rs2;
+    logic [9:0]  id_rs_copy [4];          // {rs2, rs1}, one copy per quarter of the register read
+    logic [4:0]  read_addr_1 [4];
+    logic [4:0]  read_addr_2 [4];
     logic [4:0]  id_rd;
     logic        id_uses_rs1;
     logic        id_uses_rs2;
@@ -151,6 +156,7 @@ module core #(
     logic        id_csr_writes;
     logic [4:0]  id_csr_index;
     logic        id_dmac;
+    logic        id_dmac_early;           // from the flag registered with the word
     logic        id_aclr;
     logic        id_acomb;
     logic        id_ard;
@@ -315,11 +321,12 @@ module core #(
     logic [31:0] rf_write_data;
 
     // FETCH
-    // IF1 is the voted PC itself. Its request stands for the edge at which IF1 moves on. It is
-    // formed here from the parts of en_front, so it does not share that net's large load.
+    // IF1 is the voted PC itself. Its request stands for the edge at which IF1 moves on. The
+    // request and the program RAM's advance are formed here from the parts of en_front, so
+    // they do not share the loads of that net.
     assign fetch_req     = live & ex_free & ~ex_lost & ~id_wait;
     assign pc_hold       = ~(fetch_req & fetch_grant);
-    assign fetch_advance = en_front;
+    assign fetch_advance = ex_free & ~ex_lost & ~id_wait;
     assign fetch_flush   = kill_front;
 
     always_ff @(posedge clk) begin
@@ -368,13 +375,27 @@ module core #(
         .halt_code       (id_halt_code)
     );
 
+    // The rs fields select 39 bits in each read mux. Each copy of the fields selects about ten.
+    for (genvar k = 0; k < 4; k++) begin : g_rs_copy
+        register_copy #(
+            .WIDTH (10)
+        ) u_copy (
+            .clk (clk),
+            .d   (fetch_next[24:15]),
+            .q   (id_rs_copy[k])
+        );
+
+        assign read_addr_1[k] = id_rs_copy[k][4:0];
+        assign read_addr_2[k] = id_rs_copy[k][9:5];
+    end
+
     regfile u_regfile (
         .clk           (clk),
         .rst_n         (rst_n),
         .test_enable   (test_enable),
         .clear         (start),
-        .read_addr_1   (id_rs1),
-        .read_addr_2   (id_rs2),
+        .read_addr_1   (read_addr_1),
+        .read_addr_2   (read_addr_2),
         .read_data_1   (read_data_1),
         .read_data_2   (read_data_2),
         .read_error_1  (read_error_1),
@@ -688,11 +709,13 @@ module core #(
     // RAM requests
     // A dual MAC needs both ports at the same edge. Every load, store and dual MAC therefore
     // waits for both grants, which also keeps the address decode out of the replay stall.
+    // The requests leave out the stream wait, which never holds an X or Y access, so the
+    // stream decode stays off the macro enables.
     assign ports_free = (~ex_load & ~ex_store & ~ex_dmac) | (x_grant & y_grant);
     assign x_wanted   = ex_live & (mem_x_access | ex_dmac);
     assign y_wanted   = ex_live & (mem_y_access | ex_dmac);
-    assign x_req      = x_wanted & ex_free & x_grant & y_grant;
-    assign y_req      = y_wanted & ex_free & x_grant & y_grant;
+    assign x_req      = x_wanted & ~ex_blocked & x_grant & y_grant;
+    assign y_req      = y_wanted & ~ex_blocked & x_grant & y_grant;
     assign ex_lost    = ex_live & ex_free & ~ports_free;
     assign x_addr     = ex_dmac ? x_ptr : mem_word_address;
     assign y_addr     = ex_dmac ? y_ptr : mem_word_address;
@@ -710,7 +733,8 @@ module core #(
         end
     end
 
-    assign dmac_in_id_ex = (id_valid & id_dmac) | (ex_valid & ex_dmac);
+    assign id_dmac_early = fetch_dmac & (32'(fetch_rdata[21:20]) < ACCUMULATORS);
+    assign dmac_in_id_ex = (id_valid & id_dmac_early) | (ex_valid & ex_dmac);
 
     // Streams
     assign stream_wait = ex_live & ((mem_stream_in & ~stream_in_full) | (mem_stream_out & stream_out_full));
@@ -934,7 +958,7 @@ module core #(
     // M2: RAM WORD CHECK, LOAD ALIGNMENT AND DUAL-MAC ISSUE
     // A failed sub-word store stops M1 and M2 only. EX and the front are held by its port
     // reservation in that cycle anyway, which keeps the old word's check off their enables.
-    assign hold_m2      = x_single | x_double | y_single | y_double;
+    assign hold_m2      = x_error | y_error;
     assign store_failed = x_store_double | y_store_double;
 
     load_align u_load_align (
@@ -1012,6 +1036,11 @@ module core #(
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (fetch_valid == id_valid);
+            assert (!id_valid || id_dmac_early == id_dmac);
+            assert (!((x_wanted || y_wanted) && stream_wait));
+            for (int k = 0; k < 4; k++) begin
+                assert (!id_valid || id_rs_copy[k] == {id_rs2, id_rs1});
+            end
             assert (x_valid == (m2_valid & (m2_load_x | m2_dmac)));
             assert (y_valid == (m2_valid & (m2_load_y | m2_dmac)));
             assert (!mac_issue || m2_delayed || m2_age <= 3'd4);

@@ -195,27 +195,23 @@ module ctrl_copy (
     );
 
     // PC
-    // The fetch stall arrives late, so it selects between two prepared values at the end.
+    // The redirect and the fetch stall arrive late, so each selects between prepared values,
+    // the redirect last.
+    logic       pc_reset;
     logic [8:0] pc_held;
     logic [8:0] pc_moved;
+    logic [8:0] pc_kept;
 
-    always_comb begin
-        if (start_command || restart || vote.start) begin
-            pc_held = 9'd0;
-        end else if (pc_redirect) begin
-            pc_held = pc_target;
-        end else begin
-            pc_held = vote.pc;
-        end
-    end
-
-    assign pc_moved = (vote.run && !(start_command || restart || vote.start || pc_redirect)) ? vote.pc + 9'd1 : pc_held;
+    assign pc_reset = start_command | restart | vote.start;
+    assign pc_held  = pc_reset ? 9'd0 : vote.pc;
+    assign pc_moved = (vote.run && !pc_reset) ? vote.pc + 9'd1 : pc_held;
+    assign pc_kept  = pc_hold ? pc_held : pc_moved;
 
     // NEXT STATE
     always_comb begin
         next = vote;
 
-        next.pc = pc_hold ? pc_held : pc_moved;
+        next.pc = (pc_redirect && !pc_reset) ? pc_target : pc_kept;
 
         // run, start and halt
         next.run   = start_command | (vote.run & ~stop_command & ~halt);

@@ -121,8 +121,11 @@ module oliveira_dsp #(
     logic [31:0] ram_rdata [3];
     logic [2:0]  ram_single;
     logic [2:0]  ram_double;
+    logic [2:0]  ram_error;
     logic [2:0]  ram_store_double;
     logic [8:0]  ram_word_addr [3];
+    logic [2:0]  ram_tag;
+    logic [31:0] ram_next_rdata [3];
     logic [2:0]  ram_advance;
     logic [2:0]  ram_flush;
     logic [2:0]  ram_write;
@@ -311,9 +314,11 @@ module oliveira_dsp #(
         .fetch_flush     (ram_flush[PRAM]),
         .fetch_valid     (ram_valid[PRAM]),
         .fetch_rdata     (ram_rdata[PRAM]),
+        .fetch_next      (ram_next_rdata[PRAM]),
         .fetch_single    (ram_single[PRAM]),
         .fetch_double    (ram_double[PRAM]),
         .fetch_word_addr (ram_word_addr[PRAM]),
+        .fetch_dmac      (ram_tag[PRAM]),
         .data_write      (data_write),
         .data_wdata      (data_wdata),
         .data_wcheck     (data_wcheck),
@@ -326,8 +331,8 @@ module oliveira_dsp #(
         .x_busy          (ram_busy[XRAM]),
         .x_valid         (ram_valid[XRAM]),
         .x_rdata         (ram_rdata[XRAM]),
-        .x_single        (ram_single[XRAM]),
         .x_double        (ram_double[XRAM]),
+        .x_error         (ram_error[XRAM]),
         .x_store_double  (ram_store_double[XRAM]),
         .x_word_addr     (ram_word_addr[XRAM]),
         .y_req           (ram_req[YRAM]),
@@ -336,8 +341,8 @@ module oliveira_dsp #(
         .y_busy          (ram_busy[YRAM]),
         .y_valid         (ram_valid[YRAM]),
         .y_rdata         (ram_rdata[YRAM]),
-        .y_single        (ram_single[YRAM]),
         .y_double        (ram_double[YRAM]),
+        .y_error         (ram_error[YRAM]),
         .y_store_double  (ram_store_double[YRAM]),
         .y_word_addr     (ram_word_addr[YRAM]),
         .mac_issue       (mac_issue),
@@ -406,46 +411,54 @@ module oliveira_dsp #(
     for (genvar r = 0; r < 3; r++) begin : g_ram
         assign ram_fault_arm[r] = fault_target == 3'(r + 1);
 
-        ram_unit u_ram (
-            .clk            (core_clk),
-            .rst_n          (rst_sync_n),
-            .core_req       (ram_req[r]),
-            .core_write     (ram_write[r]),
-            .core_addr      (ram_addr[r]),
-            .core_wdata     (ram_wdata[r]),
-            .core_wcheck    (ram_wcheck[r]),
-            .core_wmask     (ram_wmask[r]),
-            .core_grant     (ram_grant[r]),
-            .core_busy      (ram_busy[r]),
-            .advance        (ram_advance[r]),
-            .flush          (ram_flush[r]),
-            .core_valid     (ram_valid[r]),
-            .core_rdata     (ram_rdata[r]),
-            .core_single    (ram_single[r]),
-            .core_double    (ram_double[r]),
-            .store_double   (ram_store_double[r]),
-            .core_word_addr (ram_word_addr[r]),
-            .apb_req        (apb_ram_req[r]),
-            .apb_write      (apb_ram_write),
-            .apb_addr       (apb_ram_addr),
-            .apb_wdata      (apb_ram_wdata),
-            .apb_wcheck     (apb_ram_wcheck),
-            .apb_done       (apb_ram_done[r]),
-            .apb_rdata      (apb_ram_rdata[r]),
-            .apb_err        (apb_ram_err[r]),
-            .scrub_req      (scrub_req[r]),
-            .scrub_force    (scrub_force),
-            .scrub_addr     (scrub_ptr),
-            .scrub_done     (scrub_done[r]),
-            .scrub_double   (scrub_double[r]),
-            .clear_active   (clear_active),
-            .clear_addr     (clear_addr),
-            .fault_arm      (ram_fault_arm[r]),
-            .fault_mask     (fault_mask),
-            .fault_taken    (ram_fault_taken[r]),
-            .corr_event     (ram_corr_event[r]),
-            .wr_valid       (ram_wr_valid[r]),
-            .wr_addr        (ram_wr_addr[r])
+        // The program RAM flags a dual-MAC encoding as it registers the word, which keeps the
+        // decode out of the forced-slot path. The core checks the accumulator index.
+        ram_unit #(
+            .TAG_MASK  (r == PRAM ? 32'hf9cf_ffff : 32'd0),
+            .TAG_VALUE (r == PRAM ? 32'h0000_000b : 32'd0)
+        ) u_ram (
+            .clk             (core_clk),
+            .rst_n           (rst_sync_n),
+            .core_req        (ram_req[r]),
+            .core_write      (ram_write[r]),
+            .core_addr       (ram_addr[r]),
+            .core_wdata      (ram_wdata[r]),
+            .core_wcheck     (ram_wcheck[r]),
+            .core_wmask      (ram_wmask[r]),
+            .core_grant      (ram_grant[r]),
+            .core_busy       (ram_busy[r]),
+            .advance         (ram_advance[r]),
+            .flush           (ram_flush[r]),
+            .core_valid      (ram_valid[r]),
+            .core_rdata      (ram_rdata[r]),
+            .core_next_rdata (ram_next_rdata[r]),
+            .core_single     (ram_single[r]),
+            .core_double     (ram_double[r]),
+            .core_error      (ram_error[r]),
+            .store_double    (ram_store_double[r]),
+            .core_word_addr  (ram_word_addr[r]),
+            .core_tag        (ram_tag[r]),
+            .apb_req         (apb_ram_req[r]),
+            .apb_write       (apb_ram_write),
+            .apb_addr        (apb_ram_addr),
+            .apb_wdata       (apb_ram_wdata),
+            .apb_wcheck      (apb_ram_wcheck),
+            .apb_done        (apb_ram_done[r]),
+            .apb_rdata       (apb_ram_rdata[r]),
+            .apb_err         (apb_ram_err[r]),
+            .scrub_req       (scrub_req[r]),
+            .scrub_force     (scrub_force),
+            .scrub_addr      (scrub_ptr),
+            .scrub_done      (scrub_done[r]),
+            .scrub_double    (scrub_double[r]),
+            .clear_active    (clear_active),
+            .clear_addr      (clear_addr),
+            .fault_arm       (ram_fault_arm[r]),
+            .fault_mask      (fault_mask),
+            .fault_taken     (ram_fault_taken[r]),
+            .corr_event      (ram_corr_event[r]),
+            .wr_valid        (ram_wr_valid[r]),
+            .wr_addr         (ram_wr_addr[r])
         );
     end
 

@@ -1,5 +1,8 @@
 // One 512 x 39 protected RAM: macro pair, port arbitration, registered word, SEC-DED and write-back.
-module ram_unit (
+module ram_unit #(
+    parameter logic [31:0] TAG_MASK  = 32'd0,   // data bits compared for core_tag
+    parameter logic [31:0] TAG_VALUE = 32'd0
+) (
     input  logic        clk,
     input  logic        rst_n,            // voted core reset, synchronous
 
@@ -16,10 +19,13 @@ module ram_unit (
     input  logic        flush,            // discard the core's words in flight
     output logic        core_valid,       // the checking stage holds a word of this RAM
     output logic [31:0] core_rdata,       // data bits as read, corrected after a single-bit stall
+    output logic [31:0] core_next_rdata,  // core_rdata after this edge
     output logic        core_single,      // single-bit error: stall one cycle, written back then
     output logic        core_double,      // uncorrectable load word
+    output logic        core_error,       // core_single or core_double, for the stall
     output logic        store_double,     // uncorrectable old word of a sub-word store, the port is reserved
     output logic [8:0]  core_word_addr,   // word address of the checked word
+    output logic        core_tag,         // core_rdata matches TAG_VALUE in the TAG_MASK bits
 
     // APB port
     input  logic        apb_req,          // held until apb_done
@@ -49,7 +55,7 @@ module ram_unit (
 
     // events
     output logic        corr_event,       // a single-bit error was corrected this cycle
-    output logic        wr_valid,         // a write of any agent at this edge
+    output logic        wr_valid,         // a write of any agent at the last edge
     output logic [8:0]  wr_addr
 );
 
@@ -74,13 +80,21 @@ module ram_unit (
     logic        check_stale;
     logic [38:0] word_reg;
     logic [38:0] hold_reg;
+    logic [38:0] word_advanced;
+    logic [38:0] word_kept;
+    logic [38:0] word_next;
+    logic        tag_advanced;
+    logic        tag_kept;
+    logic        hold_tag;
     logic [31:0] check_data;
     logic        check_single;
     logic        check_double;
+    logic        check_error;
     logic [6:0]  check_syndrome;
     logic [6:0]  check_bit_fix;
     logic [38:0] corrected_word;
     logic        reload;                  // the corrected word replaces the checked one
+    logic        reload_single;           // check_single from the correction's own tree
 
     // APB reads, scrubber reads and sub-word store old words
     logic        side_apb_on_pins;
@@ -123,9 +137,12 @@ module ram_unit (
     logic        merge_go;
     logic        fix_go;
     logic        apb_busy;
+    logic        apb_wins;                // APB takes the port unless a write-back does
     logic        apb_go;
     logic        scrub_busy;
+    logic        force_wins;
     logic        force_go;
+    logic        granted;                 // core_grant with the write-back
     logic        core_go;
     logic        idle;
     logic        deferred_go;
@@ -153,12 +170,18 @@ module ram_unit (
     assign merge_go    = ~clear_active & side_store & ~side_double;
     assign fix_go      = fix_needed & ~fix_blocked;
     assign apb_busy    = apb_write_done | side_apb_on_pins | side_apb;
-    assign apb_go      = apb_req & ~apb_busy & ~clear_active & ~reserved & ~fix_go;
+    assign apb_wins    = apb_req & ~apb_busy & ~clear_active & ~reserved;
+    assign apb_go      = apb_wins & ~fix_go;
     assign scrub_busy  = side_scrub_on_pins | side_scrub;
-    assign force_go    = scrub_force & scrub_req & ~scrub_busy & ~clear_active & ~reserved & ~fix_go & ~apb_go;
-    assign core_grant  = ~clear_active & ~reserved & ~fix_go & ~apb_go & ~force_go;
-    assign core_go     = core_req & core_grant;
-    assign idle        = core_grant & ~core_req;
+    assign force_wins  = scrub_force & scrub_req & ~scrub_busy & ~clear_active & ~reserved & ~apb_wins;
+    assign force_go    = force_wins & ~fix_go;
+    assign granted     = ~clear_active & ~reserved & ~fix_go & ~apb_go & ~force_go;
+    assign core_go     = core_req & granted;
+
+    // The core's grant leaves out the write-back. The single-bit error that calls for it
+    // stalls the requesting stage in the same cycle, and the flag stays off the grant.
+    assign core_grant  = ~clear_active & ~reserved & ~apb_wins & ~force_wins;
+    assign idle        = granted & ~core_req;
     assign deferred_go = idle & deferred_valid;
     assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy;
 
@@ -214,8 +237,16 @@ module ram_unit (
     assign ram_wdata   = ram_word ^ (fault_arm ? fault_mask : 39'd0);
     assign fault_taken = fault_arm & ram_write;
 
-    assign wr_valid = ram_write;
-    assign wr_addr  = early_write ? early_addr : (core_write_go ? core_addr : deferred_addr);
+    // Write events
+    // They are registered, because the grant is too late for the compares behind them.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+        end else begin
+            wr_valid <= ram_write;
+        end
+        wr_addr <= early_write ? early_addr : (core_write_go ? core_addr : deferred_addr);
+    end
 
     ram_macros u_ram (
         .clk    (clk),
@@ -256,16 +287,46 @@ module ram_unit (
     // The checking stage always reads the word register. A word read during a stall waits in
     // the hold register until the stage advances. At the end of a single-bit stall the word
     // register takes the corrected codeword, so no correction lies in front of the stage.
-    always_ff @(posedge clk) begin
-        if (pending_on_pins & (advance | ~check_valid)) begin
-            word_reg <= ram_rdata;
-        end else if (advance & pending_held & pending_in_hold) begin
-            word_reg <= hold_reg;
+    // The late advance selects between two prepared words. The hold register may load on every
+    // read, because it is read only after a stall has held the word register.
+    function automatic logic tag_match(input logic [38:0] word);
+        return (word[31:0] & TAG_MASK) == TAG_VALUE;
+    endfunction
+
+    always_comb begin
+        if (pending_on_pins) begin
+            word_advanced = ram_rdata;
+            tag_advanced  = tag_match(ram_rdata);
+        end else if (pending_held & pending_in_hold) begin
+            word_advanced = hold_reg;
+            tag_advanced  = hold_tag;
         end else if (reload) begin
-            word_reg <= corrected_word;
+            word_advanced = corrected_word;
+            tag_advanced  = tag_match(corrected_word);
+        end else begin
+            word_advanced = word_reg;
+            tag_advanced  = core_tag;
         end
-        if (pending_on_pins & ~advance & check_valid) begin
+        if (pending_on_pins & ~check_valid) begin
+            word_kept = ram_rdata;
+            tag_kept  = tag_match(ram_rdata);
+        end else if (reload) begin
+            word_kept = corrected_word;
+            tag_kept  = tag_match(corrected_word);
+        end else begin
+            word_kept = word_reg;
+            tag_kept  = core_tag;
+        end
+    end
+
+    assign word_next = advance ? word_advanced : word_kept;
+
+    always_ff @(posedge clk) begin
+        word_reg <= word_next;
+        core_tag <= advance ? tag_advanced : tag_kept;
+        if (pending_on_pins & check_valid) begin
             hold_reg <= ram_rdata;
+            hold_tag <= tag_match(ram_rdata);
         end
     end
 
@@ -313,14 +374,15 @@ module ram_unit (
     secded_check u_flags (
         .word   (word_reg),
         .single (check_single),
-        .double (check_double)
+        .double (check_double),
+        .error  (check_error)
     );
 
     // verilator lint_off PINCONNECTEMPTY
     secded_decode u_check (
         .word     (word_reg),
         .data     (check_data),
-        .single   (),
+        .single   (reload_single),
         .double   (),
         .syndrome (check_syndrome)
     );
@@ -334,12 +396,15 @@ module ram_unit (
 
     assign corrected_word = {word_reg[38:32] ^ check_bit_fix, check_data};
 
-    // A write-back that waits for the port keeps the stall and the word until it is made.
-    assign reload = core_single & ~(fix_needed & fix_blocked);
+    // A write-back that waits for the port keeps the stall and the word until it is made. The
+    // reload takes its flag from the correction's tree, which keeps the word register's selects
+    // off the stall flags.
+    assign reload = check_valid & reload_single & (check_stale | ~fix_blocked);
 
-    assign core_valid  = check_valid;
-    assign core_rdata  = word_reg[31:0];
-    assign core_single = check_valid & check_single;
+    assign core_valid      = check_valid;
+    assign core_rdata      = word_reg[31:0];
+    assign core_next_rdata = word_next[31:0];
+    assign core_single     = check_valid & check_single;
 
     // SIDE WORD
     assign side_on_pins = side_apb_on_pins | side_scrub_on_pins | side_store_on_pins;
@@ -377,13 +442,14 @@ module ram_unit (
         end
     end
 
+    // verilator lint_off PINCONNECTEMPTY
     secded_check u_side_flags (
         .word   (side_reg),
         .single (side_single),
-        .double (side_double)
+        .double (side_double),
+        .error  ()
     );
 
-    // verilator lint_off PINCONNECTEMPTY
     secded_decode u_side_check (
         .word     (side_reg),
         .data     (side_data),
@@ -434,6 +500,7 @@ module ram_unit (
 
     // ERRORS
     assign core_double    = check_valid & check_double;
+    assign core_error     = check_valid & check_error;
     assign store_double   = side_store & side_double & store_report;
     assign core_word_addr = side_store ? side_addr : check_addr;
     assign corr_event     = core_single | ((side_apb | side_scrub | side_store) & side_single);
@@ -460,6 +527,7 @@ module ram_unit (
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(core_go && !advance && !flush));
+            assert (!(core_req && fix_go));
         end
     end
 

@@ -4,8 +4,8 @@ module regfile (
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic        clear,            // start: every word to the zero codeword
-    input  logic [4:0]  read_addr_1,
-    input  logic [4:0]  read_addr_2,
+    input  logic [4:0]  read_addr_1 [4],  // equal copies, each selects a quarter of the word
+    input  logic [4:0]  read_addr_2 [4],
     output logic [31:0] read_data_1,      // corrected
     output logic [31:0] read_data_2,
     output logic        read_error_1,     // the word is not a codeword
@@ -68,9 +68,19 @@ module regfile (
     logic        stored_double_1;
     logic        stored_double_2;
 
+    logic [38:0] read_word_1;
+    logic [38:0] read_word_2;
+
+    always_comb begin
+        for (int b = 0; b < 39; b++) begin
+            read_word_1[b] = words[read_addr_1[b / 10]][b];
+            read_word_2[b] = words[read_addr_2[b / 10]][b];
+        end
+    end
+
     // verilator lint_off PINCONNECTEMPTY
     secded_decode u_check_1 (
-        .word     (words[read_addr_1]),
+        .word     (read_word_1),
         .data     (stored_data_1),
         .single   (stored_single_1),
         .double   (stored_double_1),
@@ -78,7 +88,7 @@ module regfile (
     );
 
     secded_decode u_check_2 (
-        .word     (words[read_addr_2]),
+        .word     (read_word_2),
         .data     (stored_data_2),
         .single   (stored_single_2),
         .double   (stored_double_2),
@@ -108,8 +118,8 @@ module regfile (
     assign through_data   = write_data ^ (fault_arm ? mask_fix : 32'd0);
     assign through_error  = fault_arm & (mask_single | mask_double);
     assign through_double = fault_arm & mask_double;
-    assign through_1      = write_enable & (write_addr == read_addr_1) & (read_addr_1 != 5'd0);
-    assign through_2      = write_enable & (write_addr == read_addr_2) & (read_addr_2 != 5'd0);
+    assign through_1      = write_enable & (write_addr == read_addr_1[0]) & (read_addr_1[0] != 5'd0);
+    assign through_2      = write_enable & (write_addr == read_addr_2[0]) & (read_addr_2[0] != 5'd0);
 
     // READ PORTS
     assign read_data_1   = through_1 ? through_data : stored_data_1;

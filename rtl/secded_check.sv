@@ -2,7 +2,8 @@
 module secded_check (
     input  logic [38:0] word,      // {check[6:0], data[31:0]}
     output logic        single,
-    output logic        double
+    output logic        double,
+    output logic        error      // not a codeword, ahead of the single and double flags
 );
 
     // Data bit columns: the weight-3 values in increasing order, seven bits each, bit 31 first
@@ -36,6 +37,7 @@ module secded_check (
 
     assign syndrome = word[38:32] ^ recomputed;
     assign single   = CORRECTABLE[syndrome];
-    assign double   = (|syndrome) & ~single;
+    assign error    = |syndrome;
+    assign double   = error & ~single;
 
 endmodule
