@@ -253,9 +253,11 @@ Bits    Name     Function
 ======  =======  ============================================================
 8:0     WORD     word index, or register number for the register file
 10:9    SOURCE   0 PRAM, 1 XRAM, 2 YRAM, 3 register file
-16      VALID    set with each uncorrectable error; cleared when that RAM word
-                 is next written by any agent, and by CTRL.CLEAR. WORD and
-                 SOURCE keep their values when VALID clears
+16      VALID    set with each uncorrectable error; cleared at the edge after
+                 that RAM word is next written by any agent, and by
+                 CTRL.CLEAR. WORD and SOURCE keep their values when VALID
+                 clears. A write at the edge that records a new error clears
+                 VALID one cycle later
 ======  =======  ============================================================
 
 FAULT and FAULT_MASK

@@ -143,6 +143,12 @@ cycle (RAM) or the write port (register file). The syndrome tree that raises
 the stall is separate from the one that drives the correction, to keep the
 stall path short.
 
+The program RAM registers a dual-MAC flag with each word, from the raw opcode
+and funct3 bits, so that the scrubber's forced slot can wait for a dual MAC in
+ID without waiting for decode. The stall uses an any-error flag of the
+registered word, and the single-or-double distinction follows one cycle
+later in the stall.
+
 When a stall freezes a RAM's word register, the access of the instruction
 behind it has already been made. Its word is captured at the next edge in a
 second register at the macro pins (the hold register), so the port is free
