@@ -145,9 +145,9 @@ stall path short.
 
 The program RAM registers a dual-MAC flag with each word, from the raw opcode
 and funct3 bits, so that the scrubber's forced slot can wait for a dual MAC in
-ID without waiting for decode. The stall uses an any-error flag of the
-registered word, and the single-or-double distinction follows one cycle
-later in the stall.
+ID without waiting for decode. The M2 stall starts from an any-error flag of
+the registered word, and whether the error is single or double decides what
+the stalled cycle does.
 
 When a stall freezes a RAM's word register, the access of the instruction
 behind it has already been made. Its word is captured at the next edge in a
