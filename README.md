@@ -15,7 +15,7 @@ latest measured figures, each with its run (records in runs/) and commit.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk at the slow corner | 8.695 ns, 0.25 ns setup uncertainty, 5% OCV | WNS -2.50 ns, TNS -921.5 ns after placement and repair | r02, 9baefca | open |
+| core_clk at the slow corner | 8.695 ns, 0.25 ns setup uncertainty, 5% OCV | WNS -1.544 ns, TNS -177.9 ns after placement and repair | r04, c27216f | open |
 | apb_clk | 20 ns | no failing path after placement | r01, bf95fde | open until routed |
 | Hold at the fast corner | 0.05 ns uncertainty | +0.035 ns after placement, -0.000 ns after the tree | r03, e16a14d | open until routed |
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted (RTL bench) | CI bench, 2ee3a5c | met on RTL |
