@@ -84,9 +84,13 @@ until that run passes.
      - Instruction syndrome, rs correction, 31:1 read mux, register syndrome
        and stall tree in ID add up to about 8.3 ns against 8.445 ns.
      - serious
-     - The register file is read with the raw rs fields, the words are
-       registered, and their syndrome and stall are taken in EX.
-     - placed slow-corner timing of the trial netlist, path in runs/
+     - The register file is read with the raw rs fields. Since the
+       instruction's own correction left the decode path (decode reads the
+       raw word and the register is reloaded at the stall edge), each read
+       word is checked in ID and registered with its flags, and the stall
+       acts in EX.
+     - placed slow-corner timing, runs/r02 and r04 (register read path
+       -0.84 ns in r04, still open)
    * - DR-9
      - With all six macros on the west edge, every north-south net detours
        through one east column, up to 1.4 mm.
@@ -94,7 +98,9 @@ until that run passes.
      - 512x32 macros on the west edge, 512x16 macros on the east edge, a
        central column of about 330 um, used check bits at the west end of
        each 512x16 macro.
-     - global-route congestion map and placed timing
+     - global-route congestion and placed timing; run r03 overflows by
+       37,150, mostly north-south across the XRAM row, so the column is not
+       yet wide enough for the traffic (open)
    * - DR-10
      - The cell ceiling of 62,000 reads as relaxing the 31,000-cell target.
      - minor (rated serious by its reviewer)
@@ -143,8 +149,8 @@ until that run passes.
        port and replaces that operand with a valid foreign word.
      - serious
      - A hold register at the macro pins captures the word in flight when a
-       stall freezes the word register. The select follows the registers,
-       ahead of SEC-DED.
+       stall freezes the word register, and the held word moves into the
+       word register when the stage advances.
      - ``apbrace``
    * - DR-17
      - A sub-word store needs three port cycles (read, register and merge,
