@@ -36,3 +36,17 @@ What still fails in flow3:
 * Deferred write-back slot (-0.95 ns, about 150 endpoints).
 * The rs copies (-0.84 ns) and the program word register (-0.64 ns).
 * Max-slew on macro pins (A_WEN) was seen in flow and not rechecked.
+
+The CI run on a clean clone of commit 181e4f2 (the same RTL and flow)
+repeated flow3's figures exactly, from its own logs::
+
+    synthesis: 33721 logic cells, 126 buffers and ties, 524209 um2 of cell area
+    after setup repair round 2: WNS -1.544 ns, TNS -177.852 ns, worst hold slack 0.086 ns
+    Total cells:                   35389
+    voted flip-flops with three copies: 251
+    closest A-B: 12.96 um
+    TMR SPACING PASS
+
+That run also passed lock, design, bench and mutants, the early sign-off on
+the placed database, and the place, floorplan and TMR checks with their
+damaged inputs, in about 22 minutes.

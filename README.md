@@ -19,7 +19,7 @@ latest measured figures, each with its run (records in runs/) and commit.
 | apb_clk | 20 ns | no failing path after placement | r01, bf95fde | open until routed |
 | Hold at the fast corner | 0.05 ns uncertainty | +0.035 ns after placement, -0.000 ns after the tree | r03, e16a14d | open until routed |
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted (RTL bench) | CI bench, 2ee3a5c | met on RTL |
-| Size | about 31,000 placed cells | 35,585 after placement (ACCUMULATORS 1) | r02, 9baefca | over, see DR-15 |
+| Size | about 31,000 placed cells | 35,389 after placement (ACCUMULATORS 1) | r04, c27216f | over, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start | derived from each synthesis (1079.52 x 1617.84 um in r01) | r01, bf95fde | not frozen |
 | Routing | no overflow, no DRC | global route overflow 37,150 | r03, e16a14d | open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | held by the floorplan check at placement | CI, e16a14d | open until routed |
