@@ -12,7 +12,9 @@ r01    bf95fde   placement     -10.660   -7472.2    +0.012    not run   not run 
 r02    9baefca   placement     -2.500    -921.5     n/a       not run   not run   35,585   n/a
 r03    e16a14d   global route  -5.633    -1878.9    +0.090    37,150    not run   45,411   771,648 (after tree)
 r04    c27216f   placement     -1.544    -177.9     +0.086    not run   not run   35,389   524,209 (synthesis)
+r05    none      placement     -1.681    -102.8     -0.022    not run   not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
-9baefca, not on a commit of its own.
+9baefca, not on a commit of its own. Run r05 was a
+scratch clone of c27216f whose changes were not landed.
