@@ -11,7 +11,7 @@ OPS = {
     "END": 0, "WRITE": 1, "READ": 2, "READ2": 3, "POLL": 4, "WAIT": 5, "SIN": 6,
     "SOUT": 7, "SMODE": 8, "SDRAIN": 9, "SFLUSH": 10, "CCOUNT": 11, "RESTARTS": 12,
     "UNCORR": 13, "RESET": 14, "JOIN": 15, "STORM": 16, "LAST": 17, "FIR": 18,
-    "WAITOUT": 19, "NOTE": 20, "POLLWIN": 21,
+    "WAITOUT": 19, "NOTE": 20, "POLLWIN": 21, "TESTMODE": 22, "IDLE": 23,
 }
 
 SCRIPT_MAGIC = 0x0D5B0001

@@ -10,8 +10,8 @@ from oliveira_model import (
 )
 from assemble import Assembler
 from cases import (
-    Case, csr, xram, yram, pram, NORMAL, SLVERR, EITHER, RESET_RULE, CORE_RESET,
-    APB_RESET, BOTH_RESETS,
+    Case, csr, xram, yram, pram, RAM_ADDRESS, NORMAL, SLVERR, EITHER, RESET_RULE,
+    CORE_RESET, APB_RESET, BOTH_RESETS,
 )
 import programs
 from programs import SELECT_WORD, MARK_BEFORE, MARK_AFTER
@@ -391,6 +391,23 @@ def run_ecc():
     c.check_ccount()
     c.settle_ccount()
 
+    # The register write in WB during a load's M2 stall, run alone so that
+    # ERR_CCOUNT is exact. It counts the load's correction and then the
+    # register's, which a second write from WB would erase
+    source = programs.wb_stall_program()
+    words, _ = source.assemble()
+    c.load(PRAM, words)
+    c.plant(XRAM, 37, rng.getrandbits(32), 1 << 21)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    c.check_words(XRAM, range(64, 64 + source.results))
+    if c.m.ccount != [2, 2]:
+        raise ModelError("the WB stall program counts %s corrections" % c.m.ccount)
+    c.check_ccount()
+    c.settle_ccount()
+
     # A single-bit error in every codeword bit on every path the core reads
     source = programs.ecc_columns_program()
     words, symbols = source.assemble()
@@ -527,35 +544,69 @@ def run_scrub():
     c.check_ccount()
     c.read_csr(ERR_UCOUNT)
 
-    # An uncorrectable word is recorded once and then skipped
-    c.plant(XRAM, 200, 0x0F0F0F0F, 1 << 4 | 1 << 5)
-    c.write(csr(FAULT_MASK), 0)
-    c.expect_uncorrected(2)
-    c.write(csr(CTRL), 2)
-    c.wait(6000)
-    c.m.scrub_pass()
-    c.expect_uncorrected(1)
-    c.read_csr(ERR_ADDR)
-    c.read_csr(ERR_UCOUNT)
-    c.read_csr(CTRL)
-    c.read_csr(STATUS, ~(1 << 10) & MASK32)
-    c.check_restarts()
-    c.write(csr(STATUS), 0x700)
-    c.expect_uncorrected(0)
-    c.wait(6000)
-    c.m.scrub_pass()
-    c.read_csr(ERR_UCOUNT)
-    c.read_csr(STATUS)
-    c.check_restarts()
-    c.read_expect(xram(200), 0, 0, SLVERR)
-    c.write(xram(200), 0x1111)
-    c.read_csr(ERR_ADDR)
-    c.wait(3000)
-    c.m.scrub_pass()
-    c.read_csr(ERR_UCOUNT)
+    # An uncorrectable word is recorded once and then skipped, in each RAM
+    for ram, word, data in ((XRAM, 200, 0x0F0F0F0F), (PRAM, 203, 0x3C3C3C3C), (YRAM, 206, 0x5A5A5A5A)):
+        address = RAM_ADDRESS[ram](word)
+        c.plant(ram, word, data, 1 << 4 | 1 << 5)
+        c.write(csr(FAULT_MASK), 0)
+        c.expect_uncorrected(2)
+        c.write(csr(CTRL), 2)
+        c.wait(6000)
+        c.m.scrub_pass()
+        c.expect_uncorrected(1)
+        c.read_csr(ERR_ADDR)
+        c.read_csr(ERR_UCOUNT)
+        c.read_csr(CTRL)
+        c.read_csr(STATUS, ~(1 << 10) & MASK32)
+        c.check_restarts()
+        c.write(csr(STATUS), 0x700)
+        c.expect_uncorrected(0)
+        c.wait(6000)
+        c.m.scrub_pass()
+        c.read_csr(ERR_UCOUNT)
+        c.read_csr(STATUS)
+        c.check_restarts()
+        c.read_expect(address, 0, 0, SLVERR)
+        c.write(address, 0x1111)
+        c.read_csr(ERR_ADDR)
+        c.wait(3000)
+        c.m.scrub_pass()
+        c.read_csr(ERR_UCOUNT)
+        c.check_ccount()
+        c.write(csr(CTRL), 0)
+        c.settle_ccount()
+
+    # Two RAMs that fail at one pointer are read in the same cycle when every
+    # port is idle, and only the lower source is reported. The scrubber is
+    # stopped right after the report, long before its next pass would find
+    # the other word again
+    for low, high, word in ((PRAM, YRAM, 300), (XRAM, YRAM, 310), (PRAM, XRAM, 320)):
+        c.plant(low, word, rng.getrandbits(32), 1 << 7 | 1 << 9)
+        c.plant(high, word, rng.getrandbits(32), 1 << 7 | 1 << 9)
+        c.write(csr(FAULT_MASK), 0)
+        ucount = c.m.ucount
+        c.expect_uncorrected(2)
+        c.write(csr(CTRL), 2)
+        c.poll(csr(STATUS), 1 << 8, 1 << 8)
+        c.write(csr(CTRL), 0)
+        c.m.uncorrectable(low, word, "scrubber")
+        c.expect_uncorrected(1)
+        c.read_csr(ERR_ADDR)
+        # Whether the unreported word counts is left open, so the count is
+        # written back to one increment
+        c.read_either(csr(ERR_UCOUNT), ucount + 1, ucount + 2)
+        c.write(csr(ERR_UCOUNT), c.m.ucount)
+        c.read_csr(STATUS, ~(1 << 10) & MASK32)
+        c.check_restarts()
+        c.read_expect(RAM_ADDRESS[high](word), 0, 0, SLVERR)
+        c.write(RAM_ADDRESS[high](word), word)
+        c.write(RAM_ADDRESS[low](word), word)
+        c.read_csr(ERR_ADDR)
+        c.write(csr(STATUS), 0x700)
+        c.expect_uncorrected(0)
+        c.read(RAM_ADDRESS[high](word))
+        c.read(RAM_ADDRESS[low](word))
     c.check_ccount()
-    c.write(csr(CTRL), 0)
-    c.settle_ccount()
 
     # Writes that land while the scrubber holds a correction: the pointer is
     # polled until it is a little short of the word, then the word is written
@@ -819,7 +870,11 @@ def run_resets():
     c.stop()
     c.m.stop()
 
-    # Sweep the assertion over every cycle of a transfer
+    # Sweep the assertion over every cycle of a transfer. Between transfers
+    # the host drives a write to a decoy word, which an abandoned transfer
+    # must never take in place of its own address and data
+    decoy = yram(131)
+    c.emit("IDLE", 1, decoy, ~reference[131])
     for which in (CORE_RESET, APB_RESET, BOTH_RESETS):
         for cycle in range(12):
             word = 100 + cycle
@@ -839,6 +894,21 @@ def run_resets():
             c.read(xram(word))
         c.read_csr(STATUS)
         c.check_restarts()
+
+    # The same in 1 ns steps over the cycles in which the request crosses.
+    # The host's edges lie on whole multiples of 10 ns from the transfer's
+    # start, and those delays are left out to keep the reset off an edge
+    for delay in (delay for delay in range(20, 80) if delay % 10):
+        word = 100 + delay % 12
+        old = reference[word]
+        new = rng.getrandbits(32)
+        c.emit("RESET", APB_RESET, delay, RESET_NS, 1 << 31)
+        c.write_open(xram(word), new, EITHER)
+        c.emit("JOIN", 0)
+        c.read_either(xram(word), old, new)
+        c.write(xram(word), old)
+    c.emit("IDLE", 0)
+    c.read(decoy)
     c.check_ccount()
 
     # An APB reset in the middle of a clear: the next transfers wait for the
@@ -859,6 +929,33 @@ def run_resets():
         c.read_expect(address, value, MASK32, EITHER)
         c.emit("JOIN", 0)
         c.read_expect(address, value, MASK32, response)
+
+    # Test mode bypasses the reset synchronizers, so the three copies leave
+    # reset together and never disagree. It also opens every clock gate and
+    # lets the gated registers load in any cycle, so APB stays idle until
+    # func returns, and the core is reset again before it runs
+    c.emit("TESTMODE", 1)
+    c.emit("RESET", CORE_RESET, 50, RESET_NS, 40)
+    c.emit("JOIN", 8)
+    c.core_reset_model()
+    c.emit("TESTMODE", 0)
+    c.check_ccount()
+    c.read_csr(STATUS)
+    c.emit("RESET", CORE_RESET, 50, RESET_NS, 40)
+    c.emit("JOIN", 8)
+    check_reset_csrs(c)
+    c.clear()
+    coefficients = fir_data(rng, 2 * taps_pairs, 12000)
+    fir_setup(c, taps_pairs, 4, coefficients)
+    c.stream_mode(100, 100)
+    first = len(c.m.stream_out)
+    c.start()
+    samples = fir_data(rng, 40, 25000)
+    c.send(sample_words(samples))
+    c.wait_outputs()
+    check_fir_outputs(c, samples, coefficients, first)
+    c.stop()
+    c.m.stop()
     c.end()
     return c
 

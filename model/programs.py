@@ -1016,6 +1016,33 @@ def ecc_single_program():
     return p
 
 
+def wb_stall_program():
+    """The register write in WB during a load's M2 stall, alone, so that the
+    host can count its correction exactly."""
+    p = Source()
+    p.add("""
+        lui  s0, 1
+        addi s3, s0, 256
+        li   t0, 0x800
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi s9, x0, 0x1D3
+        lw   a4, 148(s0)
+        nop
+        nop
+        nop
+        nop
+        nop
+        add  a5, s9, x0
+        csrw fault_mask, x0
+    """)
+    for register in ("a4", "a5"):
+        p.result(register)
+    p.add("ecall")
+    return p
+
+
 def ecc_restart_program(bad_word):
     """First pass: a double-bit error in s7 restarts the core. Second pass:
     records what the restart kept, then loads a bad X word, which halts with

@@ -25,6 +25,8 @@ module oliveira_dsp_tb;
   localparam int OP_WAITOUT = 19;
   localparam int OP_NOTE = 20;
   localparam int OP_POLLWIN = 21;
+  localparam int OP_TESTMODE = 22;
+  localparam int OP_IDLE = 23;
 
   localparam logic [31:0] SCRIPT_MAGIC = 32'h0D5B_0001;
   localparam int SCRIPT_ENTRIES = 32768;
@@ -154,6 +156,10 @@ module oliveira_dsp_tb;
   int armed_which = 0;
   real armed_delay_ns = 0.0;
   real armed_length_ns = 0.0;
+
+  bit idle_fixed = 1'b0;                 // drive a fixed write between transfers
+  logic [13:0] idle_address = '0;
+  logic [31:0] idle_data = '0;
 
   real transfer_start_ns = 0.0;
   real transfer_done_ns = 0.0;
@@ -376,14 +382,24 @@ module oliveira_dsp_tb;
     end
   endtask
 
-  // The input register must be empty and ready within the synchronizer delay
+  // The input register must be empty and ready within the synchronizer delay.
+  // Test mode bypasses the synchronizers, so there the first edge after the
+  // release must find the port ready, and in func it must not.
   task automatic check_release();
     bit ready_seen;
+    bit bypassed;
     ready_seen = 1'b0;
+    bypassed = test_mode;
     repeat (5) begin
       @(negedge core_clk);
       if (!core_rst_n) begin
         return;
+      end
+      if (core_release_edges == 1 && bypassed && smp_in_ready !== 1'b1) begin
+        fail("smp_in_ready not high one core_clk edge after the release in test mode");
+      end
+      if (core_release_edges == 1 && !bypassed && smp_in_ready !== 1'b0) begin
+        fail("smp_in_ready high one core_clk edge after the release, ahead of the synchronizers");
       end
       ready_seen = ready_seen || smp_in_ready === 1'b1;
       if (smp_out_valid !== 1'b0) begin
@@ -461,6 +477,11 @@ module oliveira_dsp_tb;
     apb_pwrite = 1'($urandom_range(1));
     apb_paddr = 14'($urandom);
     apb_pwdata = $urandom;
+    if (idle_fixed) begin
+      apb_pwrite = 1'b1;
+      apb_paddr = idle_address;
+      apb_pwdata = idle_data;
+    end
     if (!abandoned && slverr === 1'bx) begin
       fail("apb_pslverr unknown");
     end
@@ -698,6 +719,14 @@ module oliveira_dsp_tb;
           end
         end
         OP_NOTE: begin
+        end
+        OP_TESTMODE: begin
+          test_mode = a[0];
+        end
+        OP_IDLE: begin
+          idle_fixed = a[0];
+          idle_address = b[13:0];
+          idle_data = c;
         end
         default: begin
           fail($sformatf("unknown script operation %0d", op));
