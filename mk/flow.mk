@@ -1,7 +1,8 @@
 # FLOW SETTINGS
-# The thread count is pinned so that placement repeats exactly.
+# Thread counts are pinned so that every stage repeats exactly. Detailed routing takes twice as many.
 FLOW_DIR ?= build/flow
 FLOW_THREADS := 4
+ROUTE_THREADS := 8
 FLOW_LOGS = $(FLOW_DIR)/logs
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 ORFS_WORK = $(FLOW_DIR)/orfs
@@ -41,7 +42,7 @@ place-timing: $(filter $(FLOW_DIR)/reports/4_place_%,$(TIMING_REPORTS))
 # A fresh checkout with new file dates therefore redoes nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo threads $(FLOW_THREADS); cd $(CURDIR) && sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo threads $(FLOW_THREADS) $(ROUTE_THREADS); cd $(CURDIR) && sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -84,8 +85,8 @@ $(FLOW_DIR)/1_synth.odb:
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
-	openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl \
-	  > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
+	openroad -no_init -threads $(if $(filter 6_2_route,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
+	  -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/$*.log
 
 # STAGE TIMING

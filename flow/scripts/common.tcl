@@ -48,28 +48,6 @@ proc join_stripes {} {
   return $joined
 }
 
-# REBUFFER CHAINS
-# repair_timing can string dozens of rebuffer cells along one path and place them on one spot, and legalization then
-# spreads them into a slow chain. Every rebuffer cell that drives or is driven by another is removed.
-proc remove_rebuffer_chains {} {
-  set chained {}
-  foreach cell [get_cells -quiet *rebuffer*] {
-    if {![regexp {(^|/)rebuffer[0-9]+$} [get_full_name $cell]]} continue
-    set output [get_pins -of_objects $cell -filter "direction==output"]
-    foreach load [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]] {
-      if {[regexp {(^|/)rebuffer[0-9]+$} [get_full_name $load]]} {
-        dict set chained [get_full_name $cell] $cell
-        dict set chained [get_full_name $load] $load
-      }
-    }
-  }
-  # Cells are passed as objects, since an empty or unmatched list makes remove_buffers strip every buffer.
-  if {[dict size $chained] > 0} {
-    remove_buffers {*}[dict values $chained]
-  }
-  return [dict size $chained]
-}
-
 # SUPPLY PINS
 # check_power_grid passes a cell whose supply pin has no net at all, so those pins are counted here.
 proc check_supply {} {

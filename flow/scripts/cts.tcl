@@ -53,14 +53,13 @@ estimate_parasitics -placement
 report_slack "before repair after the tree"
 foreach round {1 2} {
   repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -match_cell_footprint
-  puts "[remove_rebuffer_chains] rebuffer cells in chains removed"
   puts "[join_stripes] repair cells joined the TMR stripes"
   detailed_placement
   estimate_parasitics -placement
   report_slack "after repair round $round after the tree"
 }
 
-# Removed chains may have held some hold paths, so hold is repaired once more.
+# Setup repair after the hold repair may have undone a few hold fixes, so hold is repaired once more.
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
 join_stripes
 detailed_placement

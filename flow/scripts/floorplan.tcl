@@ -98,6 +98,7 @@ set fetch_area 0.0
 set channel_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set name [string map {\\ {}} [$inst getName]]
   if {[string match u_ctrl/u_copy_* $name]} {

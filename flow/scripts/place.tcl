@@ -70,14 +70,19 @@ for {set stripe 0} {$stripe < 3 * $stripes} {incr stripe} {
 set density 0.60
 global_placement -density $density
 
-proc pack {insts boxes rows row_height} {
+proc pack {insts boxes rows row_height sites} {
   set total 0.0
   set cells {}
   foreach inst $insts {
-    set box [$inst getBBox]
-    set total [expr {$total + [$box getDX]}]
-    lappend cells [list [$box xMin] [$box yMin] $inst]
+    set total [expr {$total + [[$inst getBBox] getDX]}]
+    set name [copy_name $inst]
+    if {[dict exists $sites $name]} {
+      lappend cells [list {*}[dict get $sites $name] $inst]
+    } else {
+      lappend cells [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
+    }
   }
+  set cells [lsort -index 2 -command compare_names $cells]
   set stripe_share [expr {$total / [llength $boxes]}]
   set row_share [expr {$stripe_share / $rows}]
   set done 0.0
@@ -107,8 +112,37 @@ proc pack {insts boxes rows row_height} {
   }
 }
 
+# The three copies are packed in one order, taken from the mean position of each cell's three twins, so that
+# the twins of a voted bit sit side by side in neighbouring stripes and the voter nets stay short.
+proc copy_name {inst} {
+  regsub {u_copy_[abc]/|u_hs_[abc]/} [$inst getName] {} name
+  return $name
+}
+
+proc compare_names {first second} {
+  string compare [copy_name $first] [copy_name $second]
+}
+
+set sums {}
 dict for {copy insts} $copies {
-  pack $insts [dict get $boxes $copy] $zone_rows $row_height
+  foreach inst $insts {
+    dict lappend sums [copy_name $inst] [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  }
+}
+set sites {}
+set unpaired 0
+dict for {name coordinates} $sums {
+  if {[llength $coordinates] != 6} {
+    incr unpaired
+    continue
+  }
+  lassign $coordinates x1 y1 x2 y2 x3 y3
+  dict set sites $name [list [expr {($x1 + $x2 + $x3) / 3}] [expr {($y1 + $y2 + $y3) / 3}]]
+}
+puts "$unpaired copy cells without three twins keep their own position"
+
+dict for {copy insts} $copies {
+  pack $insts [dict get $boxes $copy] $zone_rows $row_height $sites
 }
 
 # Blockages keep other cells out of the stripes while the rest is placed, since the stripes become exclusive
@@ -247,8 +281,9 @@ dict for {chain flops} $chains {
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports
-# Gain-based buffering sizes the fanout trees by their load; the default builds them from sg13g2_buf_1.
-repair_design -buffer_gain 4.0 -match_cell_footprint
+# Fanout trees are built by location. Gain-based buffering groups the loads by slack instead, and its trees
+# spanned the die and overflowed global routing.
+repair_design -match_cell_footprint
 join_stripes
 detailed_placement
 
@@ -259,7 +294,6 @@ estimate_parasitics -placement
 report_slack "before setup repair"
 foreach round {1 2} {
   repair_timing -setup -repair_tns 100 -match_cell_footprint
-  puts "[remove_rebuffer_chains] rebuffer cells in chains removed"
   puts "[join_stripes] repair cells joined the TMR stripes"
   detailed_placement
   estimate_parasitics -placement
