@@ -31,8 +31,15 @@ handoff: $(FLOW_DIR)/6_final.odb
 	done
 	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/handoff/oliveira_dsp.gds
 
+# IR-drop feed points for the sign-off configuration, from the power grid
+FEED_PITCH := 75.6
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/3_pdn.odb
+	SOURCES_DB=$< FEED_PITCH=$(FEED_PITCH) SOURCES_TOML=signoff/power_sources.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
+
 # Full rebuild to GDS, the hand-off views, every sign-off check and the own checks
 signoff:
-	$(MAKE) final handoff
+	$(MAKE) final handoff power-sources
 	$(MAKE) checks checks-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -5,7 +5,7 @@ The floorplan follows the data flow of the specification: the program RAM
 faces the fetch logic, X and Y RAM face each other across the MAC channel,
 and the passing bus crosses that channel from west to east. The stage
 flow/scripts/floorplan.tcl derives every size below from the synthesized
-netlist, so the figures here are those of run r01 and move with each
+netlist, so the figures here are those of run r06 and move with each
 synthesis until RTL freeze.
 
 Outline
@@ -19,9 +19,9 @@ north-south, rounded to the site width (0.48 um) and the row height
     A_core = (A_cells + A_macros) / 0.52
     W = sqrt(A_core / 1.5),   H = 1.5 W
 
-In r01, A_cells = 533,635 um2 (after the ABC buffers were removed and ties
-added) and A_macros = 375,088 um2, so A_core = 1,747,544 um2 and the core is
-1079.52 x 1617.84 um at 52.03%. The die adds 3.84 um at the sides and 3.78 um
+In r06, A_cells = 553,472 um2 (after the ABC buffers were removed and ties
+added) and A_macros = 375,088 um2, so A_core = 1,785,691 um2 and the core is
+1091.04 x 1636.74 um at 52.00%. The die adds 3.84 um at the sides and 3.78 um
 at the top and bottom, about one row, so that the outer follow-pin rails and
 their vias stay inside the die. The plan's estimate of 985 x 1,475 um assumed
 380,000 um2 of cells.
@@ -41,7 +41,7 @@ YRAM   west edge, bottom     east edge    MX, pins face north
   below stay whole. PRAM therefore sits 1.44 um below the core's top edge.
 * The 512x16 macro's used bits 6:0 (A_DOUT[0] at x = 10.6 um to A_DOUT[6] at
   x = 78.3 um from its west edge) face the central column in R0 and in MX.
-* The central column is W - 416.64 - 236.8 = 426.1 um wide in r01, less a
+* The central column is W - 416.64 - 236.8 = 437.6 um wide in r06, less a
   15 um halo on each side. Every north-south net uses it, because the SRAMs
   obstruct Metal1 to Metal4 and Metal5 runs east-west.
 * Each macro has a 15 um halo, with a hard placement blockage and cut rows
@@ -55,8 +55,9 @@ The rows left after the three macro rows are shared between the fetch band
 area of the units that each holds: fetch, decode, the register file,
 execute, the voted control block and the PRAM wrapper in the fetch band; the
 dual MAC, the passing bus and the X and Y wrappers in the channel. The voted
-copies count at their stripe area (cells over 0.6). In r01 this gave a
-604.8 um fetch band and a 434.7 um MAC channel.
+copies count at their stripe area (cells over 0.6), and the macros are not
+counted. In r06 this gave 427,819 um2 against 182,483 um2, so a 740.9 um
+fetch band and a 317.5 um MAC channel.
 
 TMR stripes
 -----------
@@ -67,7 +68,10 @@ of the APB handshake, stand in interleaved vertical stripes: copy A, B and C,
 each stripe about 18 um wide with a 12.24 um gap (a pitch of 63 sites, or
 30.24 um), seven stripes per copy, in a zone of about 623 x 556 um in the
 middle of the fetch band. The stripes are placed first
-and fixed, and the other cells are then placed around them. Exclusive regions
+and fixed, and the other cells are then placed around them. The three copies
+are packed in one order, taken from the mean position of each cell's three
+twins after a free placement, so the twins of a voted bit lie in neighbouring
+stripes at the same height and the voter nets stay short. Exclusive regions
 keep every other cell out of the stripes. Any two cells of different copies
 are then at least the gap apart (12.96 um in r01, against the 10 um target).
 

@@ -70,7 +70,10 @@ partition's TopMetal1 straps with vias where they cross.
 
 The static drop budget is 3% per rail in all. The partition takes 2.0%,
 judged with feed points where the top's TopMetal2 straps cross the TopMetal1
-straps, and leaves 1.0% to the top's grid.
+straps, and leaves 1.0% to the top's grid. The feed points assume east-west
+TopMetal2 straps of each net at most 75.6 um apart, the pitch of the
+partition's own TopMetal1 straps, so the top's grid must be at least that
+dense over the partition. signoff/power_sources.toml lists the points.
 
 Behaviour at the boundary
 -------------------------

@@ -1,4 +1,4 @@
-include = "signoff/oliveira_dsp.limits.toml"
+include = ["signoff/oliveira_dsp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
