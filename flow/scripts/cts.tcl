@@ -6,6 +6,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# SRAM CLOCK PINS
+# The SRAMs are taken off the clock net while the tree is built, so that they get no macro tree of their own.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    dict set srams $inst [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds the tree as well, so the leaves are clustered by eight at most and the trunk
 # is buffered every 100 um. The clock nets keep the default rule, because the congested global route spent its
@@ -15,6 +27,38 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
+estimate_parasitics -placement
+
+# Each SRAM hangs on the tree buffer nearest to its clock pin among those whose output leads the median register
+# clock by 0.4 to 0.7 ns. The read data then arrive earlier, and the inputs need no hold delay at the fast corner.
+set arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+  get_property $pin arrival_max_rise
+}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set taps {}
+foreach buffer [get_cells clkbuf_*_core_clk*] {
+  set output [get_pins -of_objects $buffer -filter "direction==output"]
+  set lead [expr {$median - [get_property $output arrival_max_rise]}]
+  if {$lead >= 0.4 && $lead <= 0.7} {
+    lappend taps [list [get_full_name $buffer] [get_full_name [get_nets -of_objects $output]]]
+  }
+}
+if {[llength $taps] == 0} {
+  error "no clock buffer leads the median register clock ([format %.3f $median] ns) by 0.4 to 0.7 ns"
+}
+dict for {sram net} $srams {
+  lassign [[$sram findITerm A_CLK] getAvgXY] found x y
+  set best {}
+  foreach tap $taps {
+    lassign [[[ord::get_db_block] findInst [lindex $tap 0]] getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$tap]
+    }
+  }
+  [$sram findITerm A_CLK] connect [$block findNet [lindex $best 2]]
+  puts [format "%s clocked from %s, %.0f um away" [$sram getName] [lindex $best 1] [expr {[lindex $best 0] / 1000.0}]]
+}
 estimate_parasitics -placement
 
 # SRAM READ PATHS
