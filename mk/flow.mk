@@ -52,7 +52,7 @@ $(FLOW_STAMPS)/$(1): $(2) FORCE
 $(FLOW_DIR)/$(1): $(FLOW_STAMPS)/$(1)
 endef
 
-COMMON = flow/scripts/common.tcl constraints/func.sdc
+COMMON = flow/scripts/common.tcl flow/scripts/rc.tcl constraints/func.sdc
 $(eval $(call inputs,1_synth.odb,$(wildcard rtl/*.sv) flow/config.mk flow/scripts/synth.tcl constraints/func.sdc))
 $(eval $(call inputs,2_1_floorplan.odb,$(FLOW_DIR)/1_synth.odb flow/scripts/floorplan.tcl))
 $(eval $(call inputs,2_2_scan.odb,$(FLOW_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl))
@@ -119,7 +119,8 @@ check-floorplan: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/4_place.odb
 	FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(FLOW_DIR)/4_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a copy with YRAM's 512x32 macro unmirrored and one passing-bus output moved.
+# The check must fail on a copy with YRAM's 512x32 macro unmirrored, one passing-bus output moved and the core
+# one site wider than the frozen outline.
 define FLOORPLAN_DAMAGE
 read_db $::env(FLOW_DIR)/4_place.odb
 set block [ord::get_db_block]
@@ -138,16 +139,24 @@ place_pin -pin_name {pass_out_data[5]} -layer Metal3 -pin_size {1.0 0.2} \
   -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0 + 0.84}]]
 file mkdir $::env(FLOW_DIR)/damaged
 write_db $::env(FLOW_DIR)/damaged/4_place.odb
+
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(FLOW_DIR)/2_1_floorplan.odb
+set block [[$floorplan getChip] getBlock]
+set core [$block getCoreArea]
+$block setCoreArea [odb::Rect x [$core xMin] [$core yMin] [expr {[$core xMax] + 480}] [$core yMax]]
+odb::write_db $floorplan $::env(FLOW_DIR)/damaged/2_1_floorplan.odb
 endef
 
 check-floorplan-bad: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/4_place.odb
 	$(file > $(FLOW_DIR)/damage.tcl,$(value FLOORPLAN_DAMAGE))
 	openroad -no_init -exit $(FLOW_DIR)/damage.tcl > $(FLOW_DIR)/damage.log 2>&1
-	! FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(FLOW_DIR)/damaged/4_place.odb \
+	! FLOORPLAN_ODB=$(FLOW_DIR)/damaged/2_1_floorplan.odb PLACED_ODB=$(FLOW_DIR)/damaged/4_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/damaged/check.log 2>&1
 	grep '^FAIL' $(FLOW_DIR)/damaged/check.log
 	grep -q '^FAIL YRAM 512x32 orientation' $(FLOW_DIR)/damaged/check.log
 	grep -q '^FAIL passing bus' $(FLOW_DIR)/damaged/check.log
+	grep -q '^FAIL outline frozen' $(FLOW_DIR)/damaged/check.log
 
 # PLACEMENT CHECKS
 # Each damage of the placed database or the SDC must stop the checks that end the placement stage.

@@ -32,6 +32,12 @@ set scale [expr {double([$floorplan_block getDefUnits])}]
 check "outline 3:2, long side north-south" [expr {abs([$core dy] / double([$core dx]) - 1.5) < 0.01}] \
   [format "core %.3f x %.3f um" [expr {[$core dx] / $scale}] [expr {[$core dy] / $scale}]]
 
+# The outline is frozen with the RTL.
+set frozen {1091.04 1636.74}
+check "outline frozen at [lindex $frozen 0] x [lindex $frozen 1] um" \
+  [expr {[$core dx] == round([lindex $frozen 0] * $scale) && [$core dy] == round([lindex $frozen 1] * $scale)}] \
+  [format "core %.3f x %.3f um" [expr {[$core dx] / $scale}] [expr {[$core dy] / $scale}]]
+
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -34,16 +34,71 @@ proc check_constraints {report} {
 }
 
 # TMR STRIPES
-# Buffers and resized cells that a repair adds inside a copy join that copy's stripes.
+# Cells that a repair or the clock tree adds join a copy's stripes when they sit inside the copy, or when their
+# outputs reach that copy alone, as a clock leaf buffer or a hold buffer can. A strike on such a cell upsets its copy
+# only, so it must keep the copies' spacing too. Logic is followed forward to a copy, a register, a macro or a port,
+# and scan data pins are left out, since they matter only while shifting.
+proc tmr_copy {inst} {
+  if {[regexp {(^|/)u_(copy|hs)_([abc])/} [$inst getName] -> _ _ copy]} {
+    return $copy
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [regexp {^tmr_([abc])$} [$group getName] -> copy]} {
+    return $copy
+  }
+  return ""
+}
+
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold)} [$master getName]]}]
+}
+
+proc tmr_reach {inst} {
+  set name [$inst getName]
+  if {[info exists ::tmr_reached($name)]} {
+    return $::tmr_reached($name)
+  }
+  set ::tmr_reached($name) {}
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      lappend found shared
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+      set cell [$load getInst]
+      set copy [tmr_copy $cell]
+      if {$copy ne ""} {
+        lappend found $copy
+      } elseif {[sequential $cell]} {
+        lappend found shared
+      } else {
+        lappend found {*}[tmr_reach $cell]
+      }
+    }
+  }
+  set ::tmr_reached($name) [lsort -unique $found]
+  return $::tmr_reached($name)
+}
+
 proc join_stripes {} {
   set block [ord::get_db_block]
+  array unset ::tmr_reached
+  interp recursionlimit {} 20000
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} continue
-    if {[regexp {^u_ctrl/u_copy_([abc])/|/u_hs_([abc])/} [$inst getName] -> control handshake]} {
-      [$block findGroup tmr_$control$handshake] addInst $inst
-      incr joined
+    if {[$inst getGroup] ne "NULL" || [sequential $inst]} continue
+    set copy [tmr_copy $inst]
+    if {$copy eq ""} {
+      set copies [tmr_reach $inst]
+      if {[llength $copies] != 1 || $copies eq "shared"} continue
+      set copy $copies
     }
+    [$block findGroup tmr_$copy] addInst $inst
+    incr joined
   }
   return $joined
 }

@@ -2,7 +2,7 @@ source flow/scripts/common.tcl
 read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/4_place.odb
 read_constraints constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -26,6 +26,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+puts "[join_stripes] clock buffers joined the TMR stripes"
 detailed_placement
 estimate_parasitics -placement
 

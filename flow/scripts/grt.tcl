@@ -3,7 +3,9 @@ read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/5_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
@@ -47,6 +49,25 @@ detailed_placement
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
+
+# TIMING REPAIR
+# The global routes show the detours around the SRAM rows that the placement estimate misses, so slew, setup and
+# hold are repaired again on them. Only the nets that the repair and legalization change are routed again.
+estimate_parasitics -global_routing
+report_slack "global route"
+repair_design -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+join_stripes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after repair at global route"
 
 # ANTENNA REPAIR
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

@@ -2,7 +2,7 @@ source flow/scripts/common.tcl
 read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/3_pdn.odb
 read_constraints constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]

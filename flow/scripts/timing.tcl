@@ -4,19 +4,23 @@ set corner $::env(CORNER)
 read_libraries $corner
 read_db $::env(FLOW_DIR)/$stage.odb
 read_constraints constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/rc.tcl
 
 # PARASITICS
-# Routed stages are extracted with the platform's nominal rules, global routing is read from its estimate.
+# Global routing is read from its estimate. Routed stages are extracted with the kit's rules, as sign-off extracts
+# them, and the SPEF is read back, since the timer does not see the extraction itself.
 switch $stage {
   4_place - 5_cts {
     estimate_parasitics -placement
   }
   6_1_grt {
-    read_spef $::env(FLOW_DIR)/6_1_grt.spef
+    read_spef $::env(FLOW_DIR)/6_1_grt_$corner.spef
   }
   default {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $::env(FLOW_DIR)/reports/${stage}_${corner}.spef
+    read_spef $::env(FLOW_DIR)/reports/${stage}_${corner}.spef
   }
 }
 
