@@ -98,9 +98,11 @@ until that run passes.
      - 512x32 macros on the west edge, 512x16 macros on the east edge, a
        central column of about 330 um, used check bits at the west end of
        each 512x16 macro.
-     - global-route congestion and placed timing; run r03 overflows by
-       37,150, mostly north-south across the XRAM row, so the column is not
-       yet wide enough for the traffic (open)
+     - global-route congestion and routed timing. Run r03 overflowed by
+       37,150, but the cause was fanout trees built without regard to place.
+       Runs r06 and r07 route with no overflow and no DRC. Routed timing
+       still loses most where wrapper logic west or east of the column
+       reaches across a macro row (runs/r06, open)
    * - DR-10
      - The cell ceiling of 62,000 reads as relaxing the 31,000-cell target.
      - minor (rated serious by its reviewer)
@@ -141,7 +143,8 @@ until that run passes.
        ``ACCUMULATORS``. The first synthesis confirms the finding and goes
        further: the voted control block alone takes about 9,000 cells, and
        the design 42,603 against the planned 31,000, so ``ACCUMULATORS`` is
-       1.
+       1. After the tree, repair and routing the partition holds 46,967
+       placed cells (run r06), within the 62,000 ceiling.
      - cell count per unit at first synthesis, in runs/
    * - DR-16
      - An error stall freezes the word register while the next dual MAC's

@@ -589,7 +589,25 @@ column for every north-south net (review finding DR-9).
 * Macros keep a placement halo and sit on the manufacturing grid.
 
 The outline, the macro positions, the halos and the channel heights are
-derived in doc/floorplan.rst from the first synthesis.
+derived in the floorplan notes (Floorplan and power grid) from the synthesis.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c27216f, the last change to the RTL. Its
+synthesis gives 553,472 um2 of cells once the floorplan stage has removed the
+synthesis buffers and added the tie cells, and with the 375,088 um2 of macros
+the outline at 52% is:
+
+=====  ======================  ==============
+Box    Width x height (um)     Area (um2)
+=====  ======================  ==============
+core   1091.04 x 1636.74       1,785,749
+die    1098.72 x 1644.30       1,806,625
+=====  ======================  ==============
+
+The floorplan check holds every run to this core. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 Power grid
 ----------

@@ -14,6 +14,16 @@ if lef_files:
     options.lefdef_config.read_lef_with_def = False
 view.load_layout(layout_file, options, True)
 view.max_hier()
+
+# The TopMetal1 straps and their vias (kit layers 125 and 126) would hide everything below them.
+hidden = {125, 126}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_layer in hidden:
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
