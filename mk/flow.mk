@@ -1,5 +1,5 @@
 # FLOW SETTINGS
-# Thread counts are pinned so that every stage repeats exactly. Detailed routing takes twice as many.
+# Thread counts are pinned so that every stage repeats exactly. Detailed routing and the ECO take twice as many.
 FLOW_DIR ?= build/flow
 FLOW_THREADS := 4
 ROUTE_THREADS := 8
@@ -18,7 +18,7 @@ export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds timing place-timing FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds timing place-timing FORCE
 .PHONY: check-floorplan check-floorplan-bad check-place-bad
 
 synth: $(FLOW_DIR)/1_synth.odb
@@ -29,6 +29,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
+eco: $(FLOW_DIR)/6_3_eco.odb
 final: $(FLOW_DIR)/6_final.gds timing
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -61,7 +62,8 @@ $(eval $(call inputs,4_place.odb,$(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl $(
 $(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON)))
 $(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
 $(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/scripts/route.tcl))
-$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/final.tcl $(COMMON)))
+$(eval $(call inputs,6_3_eco.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/eco.tcl $(COMMON)))
+$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/final.tcl $(COMMON)))
 $(eval $(call inputs,6_final.gds,$(FLOW_DIR)/6_final.odb))
 $(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(eval $(call inputs,reports/$(stage)_$(corner)_timing.rpt,\
   $(FLOW_DIR)/$(stage).odb flow/scripts/timing.tcl $(COMMON)))))
@@ -85,7 +87,7 @@ $(FLOW_DIR)/1_synth.odb:
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
-	openroad -no_init -threads $(if $(filter 6_2_route,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
+	openroad -no_init -threads $(if $(filter 6_2_route 6_3_eco,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
 	  -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/$*.log
 

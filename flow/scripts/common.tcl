@@ -1,6 +1,7 @@
 # LIBRARIES
 # One corner gives a plain session. Several are defined as named corners, for repair at all of them.
 proc read_libraries {corners} {
+  set ::corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
@@ -12,6 +13,31 @@ proc read_libraries {corners} {
         read_liberty $file
       }
     }
+  }
+}
+
+# PARASITICS
+# Sign-off reads the slow corner with 12% more wire capacitance and the fast corner with 12% less. The estimates
+# and the extracted SPEF are scaled the same way.
+proc capacitance_scale {corner} {
+  return [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+}
+
+proc read_corner_spef {corner file} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [capacitance_scale $corner] PF" text]} {
+    error "$file has no C_UNIT line of 1 PF"
+  }
+  set scaled [file rootname $file]_$corner.spef
+  set output [open $scaled w]
+  puts -nonewline $output $text
+  close $output
+  if {[llength $::corners] > 1} {
+    read_spef -corner $corner $scaled
+  } else {
+    read_spef $scaled
   }
 }
 

@@ -1,18 +1,18 @@
 # Hand-off views of the final database for one corner (env CORNER): SPEF and Liberty, plus LEF and netlist once.
+source flow/scripts/common.tcl
 set corner $::env(CORNER)
 set views $::env(FLOW_DIR)/handoff
 file mkdir $views
-
-foreach file $::env([string toupper $corner]_LIBS) {
-  read_liberty $file
-}
+read_libraries $corner
 read_db $::env(FLOW_DIR)/6_final.odb
 
 # PARASITICS
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/oliveira_dsp_$corner.spef
-read_spef $views/oliveira_dsp_$corner.spef
+# Extracted with the kit's rules and scaled per corner as sign-off reads them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $views/oliveira_dsp.spef
+read_corner_spef $corner $views/oliveira_dsp.spef
+file delete $views/oliveira_dsp.spef
 
 # TIMING MODEL
 # The model is written from the SDC without its driving cells, since write_timing_model would count the

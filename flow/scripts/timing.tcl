@@ -19,8 +19,8 @@ switch $stage {
   default {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $::env(FLOW_DIR)/reports/${stage}_${corner}.spef
-    read_spef $::env(FLOW_DIR)/reports/${stage}_${corner}.spef
+    write_spef $::env(FLOW_DIR)/reports/${stage}.spef
+    read_corner_spef $corner $::env(FLOW_DIR)/reports/${stage}.spef
   }
 }
 

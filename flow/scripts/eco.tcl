@@ -1,0 +1,77 @@
+source flow/scripts/common.tcl
+read_libraries {slow fast}
+read_db $::env(FLOW_DIR)/6_2_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/scripts/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# EXTRACTION
+# The routed wires are extracted with the kit's rules, as sign-off extracts them, and read back for both corners
+# with the capacitance scaled as sign-off scales it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $reports/6_3_eco_routed.spef
+foreach corner {slow fast} {
+  read_corner_spef $corner $reports/6_3_eco_routed.spef
+}
+report_slack "routed"
+
+# REPAIR
+# Slew, capacitance, setup and hold are repaired on the extracted wires. Only new and resized cells may move while
+# the changes are legalized.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+repair_design -match_cell_footprint
+repair_timing -setup -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+puts "[join_stripes] repair cells joined the TMR stripes"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_slack "after the repair, before routing again"
+
+# ROUTING AGAIN
+# An incremental detailed route of the changed nets stopped on a non-orthogonal wire (DRT-1010), so every signal
+# wire is removed and the design is routed again from fresh global routes.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_3_eco_congestion.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/6_3_eco_antenna.rpt
+check_placement -verbose
+check_supply
+
+write_db $::env(FLOW_DIR)/6_3_eco.odb
