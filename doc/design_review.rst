@@ -89,8 +89,9 @@ until that run passes.
        raw word and the register is reloaded at the stall edge), each read
        word is checked in ID and registered with its flags, and the stall
        acts in EX.
-     - placed slow-corner timing, runs/r02 and r04 (register read path
-       -0.84 ns in r04, still open)
+     - slow-corner timing, runs/r02 and r04 after placement, runs/r07
+       after routing. In r07's sign-off the rs copies miss on 40 endpoints
+       and the register-file words on 711, among 1,883 (open)
    * - DR-9
      - With all six macros on the west edge, every north-south net detours
        through one east column, up to 1.4 mm.

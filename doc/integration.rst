@@ -8,7 +8,8 @@ and the two copies need no different settings.
 Views
 -----
 
-``make final`` builds the hand-off views from the committed files:
+``make handoff`` builds the hand-off views from the committed files, in
+build/flow/handoff:
 
 =====================  =========================================================
 View                   Source
@@ -19,7 +20,10 @@ LEF                    abstract of the final database, pins on Metal3 (passing
 Liberty                timing model of the final database, one OpenROAD session
                        per corner (slow, typical, fast)
 netlist                build/flow/6_final.v
-SPEF                   extracted from the final database, one file per corner
+SPEF                   extracted from the final database with the kit's
+                       rules, one file per corner, with the wire capacitance
+                       scaled by 1.12 (slow) and 0.88 (fast) as sign-off
+                       reads it
 SDC                    constraints/func.sdc and constraints/shift.sdc
 TMR spacing report     build/checks/tmr_spacing.rpt
 =====================  =========================================================

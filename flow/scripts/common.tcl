@@ -17,8 +17,8 @@ proc read_libraries {corners} {
 }
 
 # PARASITICS
-# Sign-off reads the slow corner with 12% more wire capacitance and the fast corner with 12% less. The estimates
-# and the extracted SPEF are scaled the same way.
+# Sign-off reads the slow corner with 12% more wire capacitance and the fast corner with 12% less, so an extracted
+# SPEF is read back scaled the same way. The placement and routing estimates are not scaled yet.
 proc capacitance_scale {corner} {
   return [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 }

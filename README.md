@@ -8,32 +8,39 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r01_placement.png" alt="placed partition" width="240">
+<img src="runs/r08_routed.png" alt="routed partition, run r08" width="240">
 
-The design is **not signed off**. The table gives the targets against the
-latest measured figures, each with its run (records in runs/) and commit.
+The design is **not signed off**. It is routed to a GDS that passes DRC,
+LVS, antenna, IR drop, TMR spacing and every function and logic check, but
+setup at the slow corner misses by 2.83 ns. The table gives the targets
+against the latest measured figures, each with its run (records in runs/)
+and the commit of the flow that made it. Sign-off figures are from
+`signoff run` on the final layout of run r08, whose verdict is SIGNOFF OPEN.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk at the slow corner | 8.695 ns, 0.25 ns setup uncertainty, 5% OCV | WNS -1.544 ns, TNS -177.9 ns after placement and repair | r04, c27216f | open |
-| apb_clk | 20 ns | no failing path after placement | r01, bf95fde | open until routed |
-| Hold at the fast corner | 0.05 ns uncertainty | +0.035 ns after placement, -0.000 ns after the tree | r03, e16a14d | open until routed |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted (RTL bench) | CI bench, 2ee3a5c | met on RTL |
-| Size | about 31,000 placed cells | 35,389 after placement (ACCUMULATORS 1) | r04, c27216f | over, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start | derived from each synthesis (1079.52 x 1617.84 um in r01) | r01, bf95fde | not frozen |
-| Routing | no overflow, no DRC | global route overflow 37,150 | r03, e16a14d | open |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | held by the floorplan check at placement | CI, e16a14d | open until routed |
-| Static IR drop | 2.0% per rail for the partition | not run | | open |
-| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um, placed database | checks, 93081b6 | open until routed |
-| Function | bench, coverage, mutants | 11 runs pass; mutants 28 of 30 and 17 of 20 | 2ee3a5c | coverage not rerun |
-| Sign-off | `signoff run signoff/oliveira_dsp.toml` | never run whole; every layout check pending | signoff/pending | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -2.832 ns, 1,033 of 8,067 endpoints, TNS -584 ns | r08, 5dc8bb7 | open |
+| Output budgets | per port, from the mean clock arrival | met | r08, 5dc8bb7 | met |
+| apb_clk | 20 ns | met | r08, 5dc8bb7 | met |
+| Hold, fast corner | 0.05 ns uncertainty | +0.027 ns | r08, 5dc8bb7 | met |
+| Slew and capacitance | Liberty limits | 85 pins over 2.507 ns slew, 28 over capacitance | r08, 5dc8bb7 | open |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r08 sign-off bench | met |
+| Size | about 31,000 placed cells | 47,900 placed cells, 33,721 logic cells at synthesis (ACCUMULATORS 1) | r08, 5dc8bb7 | over, see DR-15 |
+| Outline | 3:2, long side north-south, 52% start | core 1091.04 x 1636.74 um at 52.00%, frozen | r06, 52a65ad | met |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r08, 5dc8bb7 | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r08, 5dc8bb7 | met |
+| Static IR drop | 2.0% per rail for the partition | 0.71% at the top's TopMetal2 crossings | r08, 5dc8bb7 | met |
+| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um on the routed layout | r08, 5dc8bb7 | met |
+| LVS, antennas | clean | clean, 0 nets | r08, 5dc8bb7 | met |
+| Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | c9a09c2 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical on signoff/pending | r08, 5dc8bb7 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
-bench with mutants, constraints for both modes, and the flow through
-placement with the early sign-off, floorplan and TMR checks in CI. Open:
-timing closure, routing (the floorplan's north-south capacity), the routed
-layout and everything signed on it, and RTL freeze. Figures come from the
-runs and commits named in the table.
+bench with coverage and mutants in CI, constraints for both modes, the whole
+flow to GDS with the hand-off views, and every sign-off check except setup
+and slew. Open: setup and slew at the slow corner (signoff/pending), and the
+size over plan. The RTL is frozen at c27216f with the outline above
+(doc/plan.rst, RTL freeze).
 
 ## Using it
 
@@ -46,8 +53,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on the
-RTL, the flow through placement (which fails on an unconstrained endpoint, an
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+on the RTL, the flow through placement (which fails on an unconstrained endpoint, an
 SDC name that matches nothing, an illegal macro or an unconnected supply
 pin), the early sign-off on the placed database, and the floorplan, scan and
 TMR spacing checks, each also on a damaged input that it must reject. Other targets:
@@ -57,10 +64,11 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make sim` | all bench runs in Verilator, directly |
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
-| `make final` | the whole flow to the GDS (stops at global route today) |
+| `make final` | the whole flow to the GDS, with a timing report per stage and corner |
 | `make handoff` | LEF, Liberty and SPEF per corner, netlist, SDC and GDS |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
-| `make signoff` | the whole flow and every sign-off check |
+| `make power-sources` | writes the IR-drop feed points from the power grid |
+| `make signoff` | the whole flow, hand-off views, own checks and every sign-off check |
 
 `build/` is a link to a folder under /var/cache, made by hand and not
 committed, so that CI and a release run start empty.
