@@ -29,7 +29,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
-eco: $(FLOW_DIR)/6_3_eco.odb
+eco: $(FLOW_DIR)/6_4_eco.odb
 final: $(FLOW_DIR)/6_final.gds timing
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -63,7 +63,8 @@ $(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(CO
 $(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
 $(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/scripts/route.tcl))
 $(eval $(call inputs,6_3_eco.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/eco.tcl $(COMMON)))
-$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/final.tcl $(COMMON)))
+$(eval $(call inputs,6_4_eco.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/eco.tcl $(COMMON)))
+$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_4_eco.odb flow/scripts/final.tcl $(COMMON)))
 $(eval $(call inputs,6_final.gds,$(FLOW_DIR)/6_final.odb))
 $(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(eval $(call inputs,reports/$(stage)_$(corner)_timing.rpt,\
   $(FLOW_DIR)/$(stage).odb flow/scripts/timing.tcl $(COMMON)))))
@@ -83,11 +84,11 @@ $(FLOW_DIR)/1_synth.odb:
 	grep '^synthesis:' $(FLOW_LOGS)/1_synth.log
 
 # LAYOUT STAGES
-# Each stage runs flow/scripts/NAME.tcl, NAME being the last word of the database's name.
+# Each stage runs flow/scripts/NAME.tcl, NAME being the last word of the database's name, with the stage in STAGE.
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
-	openroad -no_init -threads $(if $(filter 6_2_route 6_3_eco,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
+	STAGE=$* openroad -no_init -threads $(if $(filter 6_2_route 6_3_eco 6_4_eco,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
 	  -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/$*.log
 

@@ -1,6 +1,10 @@
 source flow/scripts/common.tcl
 read_libraries {slow fast}
-read_db $::env(FLOW_DIR)/6_2_route.odb
+
+# The first round repairs the routed database and the second repairs the first's result, since the wires of the
+# changed nets are only estimated until they are routed again.
+set stage $::env(STAGE)
+read_db $::env(FLOW_DIR)/[dict get {6_3_eco 6_2_route 6_4_eco 6_3_eco} $stage].odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -14,9 +18,9 @@ set reports $::env(FLOW_DIR)/reports
 # with the capacitance scaled as sign-off scales it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $reports/6_3_eco_routed.spef
+write_spef $reports/${stage}_routed.spef
 foreach corner {slow fast} {
-  read_corner_spef $corner $reports/6_3_eco_routed.spef
+  read_corner_spef $corner $reports/${stage}_routed.spef
 }
 report_slack "routed"
 
@@ -57,10 +61,10 @@ foreach net [$block getNets] {
 }
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 30 -congestion_report_file $reports/6_3_eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 
 # ANTENNAS
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
@@ -68,10 +72,10 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 }
-check_antennas -report_file $reports/6_3_eco_antenna.rpt
+check_antennas -report_file $reports/${stage}_antenna.rpt
 check_placement -verbose
 check_supply
 
-write_db $::env(FLOW_DIR)/6_3_eco.odb
+write_db $::env(FLOW_DIR)/$stage.odb
