@@ -16,9 +16,10 @@ r05    none      placement     -1.681    -102.8     -0.022    not run   not run 
 r06    9630ee7   sign-off      -3.270    -1677      -0.029    0         0         46,967   734,068 (sign-off)
 r07    c76ac07   sign-off      -3.954    -938.4     +0.008    0         0         47,652   744,095 (sign-off)
 r08    5dc8bb7   sign-off      -2.832    -583.9     +0.027    0         0         47,900   750,082 (sign-off)
+r09    d780771   sign-off      -2.445    -516.0     +0.026    0         0         48,031   753,885 (sign-off)
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
-Slack figures of r06 to r08 are sign-off's (extracted, slow setup and fast hold);
+Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
 those of earlier runs are the flow's estimates after placement or the tree.
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a

@@ -8,32 +8,32 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r08_routed.png" alt="routed partition, run r08" width="240">
+<img src="runs/r09_routed.png" alt="routed partition, run r09" width="240">
 
 The design is **not signed off**. It is routed to a GDS that passes DRC,
 LVS, antenna, IR drop, TMR spacing and every function and logic check, but
-setup at the slow corner misses by 2.83 ns. The table gives the targets
+setup at the slow corner misses by 2.44 ns. The table gives the targets
 against the latest measured figures, each with its run (records in runs/)
 and the commit of the flow that made it. Sign-off figures are from
-`signoff run` on the final layout of run r08, whose verdict is SIGNOFF OPEN.
+`signoff run` on the final layout of run r09, whose verdict is SIGNOFF OPEN.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -2.832 ns, 1,033 of 8,067 endpoints, TNS -584 ns | r08, 5dc8bb7 | open |
-| Output budgets | per port, from the mean clock arrival | met | r08, 5dc8bb7 | met |
-| apb_clk | 20 ns | met | r08, 5dc8bb7 | met |
-| Hold, fast corner | 0.05 ns uncertainty | +0.027 ns | r08, 5dc8bb7 | met |
-| Slew and capacitance | Liberty limits | 85 pins over 2.507 ns slew, 28 over capacitance | r08, 5dc8bb7 | open |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r08 sign-off bench | met |
-| Size | about 31,000 placed cells | 47,900 placed cells, 33,721 logic cells at synthesis (ACCUMULATORS 1) | r08, 5dc8bb7 | over, see DR-15 |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -2.445 ns, 896 of 8,067 endpoints, TNS -516 ns | r09, d780771 | open |
+| Output budgets | per port, from the mean clock arrival | met | r09, d780771 | met |
+| apb_clk | 20 ns | met | r09, d780771 | met |
+| Hold, fast corner | 0.05 ns uncertainty | +0.026 ns | r09, d780771 | met |
+| Slew and capacitance | Liberty limits | 73 pins over 2.507 ns slew, 21 over capacitance | r09, d780771 | open |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r09 sign-off bench | met |
+| Size | about 31,000 placed cells | 48,031 placed cells, 33,721 logic cells at synthesis (ACCUMULATORS 1) | r09, d780771 | over, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start | core 1091.04 x 1636.74 um at 52.00%, frozen | r06, 52a65ad | met |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r08, 5dc8bb7 | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r08, 5dc8bb7 | met |
-| Static IR drop | 2.0% per rail for the partition | 0.71% at the top's TopMetal2 crossings | r08, 5dc8bb7 | met |
-| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um on the routed layout | r08, 5dc8bb7 | met |
-| LVS, antennas | clean | clean, 0 nets | r08, 5dc8bb7 | met |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r09, d780771 | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r09, d780771 | met |
+| Static IR drop | 2.0% per rail for the partition | 0.72% at the top's TopMetal2 crossings | r09, d780771 | met |
+| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um on the routed layout | r09, d780771 | met |
+| LVS, antennas | clean | clean, 0 nets | r09, d780771 | met |
 | Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | c9a09c2 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical on signoff/pending | r08, 5dc8bb7 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical on signoff/pending, all else passes | r09, d780771 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
