@@ -171,3 +171,9 @@ check-place-bad: $(FLOW_DIR)/4_place.odb
 	    || { echo "the $$damage damage was not stopped as expected"; tail -5 $(FLOW_DIR)/damaged/place_$$damage.log; exit 1; }; \
 	  echo "$$damage: $$(grep -m1 '^Error' $(FLOW_DIR)/damaged/place_$$damage.log)"; \
 	done
+
+# WIRE ESTIMATES
+# Per-layer resistance and capacitance fitted to the kit's extraction of the routed database; rc.tcl holds the values.
+.PHONY: layer-rc
+layer-rc: $(FLOW_DIR)/6_3_eco.odb
+	openroad -python -no_init scripts/fit_layer_rc.py $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/reports/6_3_eco_routed.spef

@@ -18,7 +18,7 @@ proc read_libraries {corners} {
 
 # PARASITICS
 # Sign-off reads the slow corner with 12% more wire capacitance and the fast corner with 12% less, so an extracted
-# SPEF is read back scaled the same way. The placement and routing estimates are not scaled yet.
+# SPEF is read back scaled the same way, and rc.tcl scales the estimates.
 proc capacitance_scale {corner} {
   return [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 }
@@ -127,6 +127,41 @@ proc join_stripes {} {
     incr joined
   }
   return $joined
+}
+
+# BUFFER CHAINS
+# repair_timing strings single-load rebuffer cells into chains, and a later repair that finds one on its critical path
+# does not take it out (one path through two chains of ten sg13g2_buf_1 lost 1.3 ns). Each setup repair therefore
+# starts without them. The cells are passed as objects, because remove_buffers strips every buffer of the design,
+# the clock tree too, when its names match nothing.
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+      lappend names [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set cells {}
+  foreach name [lsort -unique $names] {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "chain buffer $name not found"
+    }
+    lappend cells $cell
+  }
+  if {[llength $cells] > 0} {
+    rsz::remove_buffers_cmd $cells
+  }
+  return [llength $cells]
 }
 
 # SUPPLY PINS

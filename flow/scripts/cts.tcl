@@ -97,6 +97,7 @@ detailed_placement
 estimate_parasitics -placement
 report_slack "before repair after the tree"
 foreach round {1 2} {
+  puts "[remove_buffer_chains] chained repair buffers removed"
   repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -match_cell_footprint
   puts "[join_stripes] repair cells joined the TMR stripes"
   detailed_placement

@@ -15,7 +15,9 @@ set reports $::env(FLOW_DIR)/reports
 
 # EXTRACTION
 # The routed wires are extracted with the kit's rules, as sign-off extracts them, and read back for both corners
-# with the capacitance scaled as sign-off scales it.
+# with the capacitance scaled as sign-off scales it. The placement estimate is made first, because the repair
+# estimates only the nets that it changes, and without a source it had given them no wire at all (EST-0027).
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_routed.spef
@@ -33,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 repair_design -match_cell_footprint
+puts "[remove_buffer_chains] chained repair buffers removed"
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
 puts "[join_stripes] repair cells joined the TMR stripes"

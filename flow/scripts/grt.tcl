@@ -52,20 +52,28 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_
 
 # TIMING REPAIR
 # The global routes show the detours around the SRAM rows that the placement estimate misses, so slew, setup and
-# hold are repaired again on them. Only the nets that the repair and legalization change are routed again.
+# hold are repaired again on them. The nets that the repair and legalization change are routed incrementally, and
+# any overflow that this leaves is judged on a fresh route of every net at the end.
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_design -match_cell_footprint
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+puts "[remove_buffer_chains] chained repair buffers removed"
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
-join_stripes
+puts "[join_stripes] repair cells joined the TMR stripes"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+
+# The incremental route once overflowed after the repair (GRT-0116) where the first route had none, so every net is
+# routed again, and this route stops the stage on any overflow.
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "after repair at global route"
 

@@ -293,6 +293,7 @@ detailed_placement
 estimate_parasitics -placement
 report_slack "before setup repair"
 foreach round {1 2} {
+  puts "[remove_buffer_chains] chained repair buffers removed"
   repair_timing -setup -repair_tns 100 -match_cell_footprint
   puts "[join_stripes] repair cells joined the TMR stripes"
   detailed_placement
