@@ -43,6 +43,11 @@ puts "$diodes diodes at the macro pins"
 global_connect
 detailed_placement
 
+# BUFFER CHAINS
+# The chains are taken out before the first route, since taking them out of routed nets left the estimate unusable
+# for the repair's first pass (WNS of -15,146 ns).
+puts "[remove_buffer_chains] chained repair buffers removed"
+
 # GLOBAL ROUTE
 # A flat adjustment of 0.3 left a third less overflow here than 0.65 on Metal2 and 0.5 on Metal3. Without
 # -allow_congestion the stage stops on any overflow that remains.
@@ -52,30 +57,28 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_
 
 # TIMING REPAIR
 # The global routes show the detours around the SRAM rows that the placement estimate misses, so slew, setup and
-# hold are repaired again on them. The nets that the repair and legalization change are routed incrementally, and
-# any overflow that this leaves is judged on a fresh route of every net at the end.
+# hold are repaired again on them. The nets that the repair and legalization change are routed incrementally,
+# which once overflowed where the first route had none (GRT-0116). Every net is therefore routed again after each
+# round, and that route stops the stage on any overflow. It also moved the worst slack by 0.9 ns from the
+# incremental routes, hence a second round on the fresh routes.
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_design -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
-global_route -start_incremental
-puts "[remove_buffer_chains] chained repair buffers removed"
-global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.03 -match_cell_footprint
-puts "[join_stripes] repair cells joined the TMR stripes"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-# The incremental route once overflowed after the repair (GRT-0116) where the first route had none, so every net is
-# routed again, and this route stops the stage on any overflow.
-global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt
-estimate_parasitics -global_routing
-report_slack "after repair at global route"
+foreach round {1 2} {
+  repair_timing -setup -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+  puts "[join_stripes] repair cells joined the TMR stripes"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+  report_slack "after repair round $round at global route"
+}
 
 # ANTENNA REPAIR
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
