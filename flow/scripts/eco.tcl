@@ -15,12 +15,14 @@ set reports $::env(FLOW_DIR)/reports
 
 # EXTRACTION
 # The routed wires are extracted with the kit's rules, as sign-off extracts them, and read back for both corners
-# with the capacitance scaled as sign-off scales it. The placement estimate is made first, because the repair
-# estimates only the nets that it changes, and without a source it had given them no wire at all (EST-0027).
-estimate_parasitics -placement
+# with the capacitance scaled as sign-off scales it. A placement estimate is made before the SPEF is read,
+# because the repair estimates only the nets that it changes, and without a source it had given them no wire at all
+# (EST-0027). The fill is removed first, since removing it after the SPEF was read stopped the repair (EST-0104).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_routed.spef
+remove_fillers
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_corner_spef $corner $reports/${stage}_routed.spef
 }
@@ -65,7 +67,6 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
 repair_design -match_cell_footprint
 puts "[buffer_slew_violations] nets over a slew or capacitance limit buffered"
 puts "[remove_buffer_chains] chained repair buffers removed"
