@@ -15,14 +15,24 @@ set reports $::env(FLOW_DIR)/reports
 
 # EXTRACTION
 # The routed wires are extracted with the kit's rules, as sign-off extracts them, and read back for both corners
-# with the capacitance scaled as sign-off scales it. A placement estimate is made before the SPEF is read,
-# because the repair estimates only the nets that it changes, and without a source it had given them no wire at all
-# (EST-0027). The fill is removed first, since removing it after the SPEF was read stopped the repair (EST-0104).
+# with the capacitance scaled as sign-off scales it. The wires are then removed and every net is routed globally,
+# so that the nets that the repair changes get estimates with their detours. A placement estimate had expected
+# -0.4 ns where the routed result was -2.6 ns, and without any estimate they had no wire at all (EST-0027). The
+# fill goes before the SPEF is read, since removing it afterwards stopped the repair (EST-0104).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_routed.spef
 remove_fillers
-estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+report_slack "global routes before the repair"
 foreach corner {slow fast} {
   read_corner_spef $corner $reports/${stage}_routed.spef
 }
@@ -62,14 +72,14 @@ proc buffer_slew_violations {} {
 
 # REPAIR
 # Slew, capacitance, setup and hold are repaired on the extracted wires. Only new and resized cells may move while
-# the changes are legalized.
+# the changes are legalized. The repair chains stay, because removing buffers with the global routes loaded crashed
+# the router (GlobalRouter::removeNet).
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -match_cell_footprint
 puts "[buffer_slew_violations] nets over a slew or capacitance limit buffered"
-puts "[remove_buffer_chains] chained repair buffers removed"
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
 puts "[buffer_slew_violations] nets over a slew or capacitance limit buffered"
@@ -90,15 +100,8 @@ foreach inst $locked {
 report_slack "after the repair, before routing again"
 
 # ROUTING AGAIN
-# An incremental detailed route of the changed nets stopped on a non-orthogonal wire (DRT-1010), so every signal
-# wire is removed and the design is routed again from fresh global routes.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# An incremental detailed route of the changed nets stopped on a non-orthogonal wire (DRT-1010), so the design is
+# routed again from fresh global routes.
 global_route -congestion_iterations 30 -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
