@@ -17,10 +17,17 @@ r06    9630ee7   sign-off      -3.270    -1677      -0.029    0         0       
 r07    c76ac07   sign-off      -3.954    -938.4     +0.008    0         0         47,652   744,095 (sign-off)
 r08    5dc8bb7   sign-off      -2.832    -583.9     +0.027    0         0         47,900   750,082 (sign-off)
 r09    d780771   sign-off      -2.445    -516.0     +0.026    0         0         48,031   753,885 (sign-off)
+r10    6211bfa   global route  -1.365    -51.4      +0.024    0         not run   47,693   747,604 (global route)
+r11    1c38904   sign-off      -4.008    -206.9     -0.053    0         0         48,687   759,345 (sign-off)
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
 those of earlier runs are the flow's estimates after placement or the tree.
+From r10 on, the flow's estimates use per-layer values fitted to the kit's
+extraction and the sign-off capacitance scale, so they do not compare with
+the flow estimates of earlier runs. Run r10 is trial d of its record, made in
+a scratch checkout. Run r11 ran its first ECO round with the script of
+01ca8f7 (its record says why).
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a
 scratch clone of c27216f whose changes were not landed.

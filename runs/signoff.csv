@@ -1,16 +1,16 @@
 name,figure,value
 oliveira_dsp,bench_fir_kernel_mmacs,90.9
 oliveira_dsp,bench_fir_mmacs,230
-oliveira_dsp,cell_area_um2,753885
+oliveira_dsp,cell_area_um2,759345
 oliveira_dsp,core_area_um2,1.78575e+06
 oliveira_dsp,die_area_um2,1.80663e+06
-oliveira_dsp,excepted_endpoints,4818
+oliveira_dsp,excepted_endpoints,4798
 oliveira_dsp,exceptions,16
-oliveira_dsp,hold_slack_ns,0.026002
+oliveira_dsp,hold_slack_ns,-0.053223
 oliveira_dsp,max_delays_ns,48.695
 oliveira_dsp,period_ns,8.695
-oliveira_dsp,power_mw,47.6598
-oliveira_dsp,setup_slack_ns,-2.44471
+oliveira_dsp,power_mw,47.6181
+oliveira_dsp,setup_slack_ns,-4.00821
 oliveira_dsp,synth_cells,33847
-oliveira_dsp,timed_endpoints,18138
-oliveira_dsp,wire_length_um,3.37762e+06
+oliveira_dsp,timed_endpoints,18128
+oliveira_dsp,wire_length_um,3.43608e+06
