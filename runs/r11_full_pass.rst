@@ -107,3 +107,12 @@ and the new routes move the worst slack by more than the repair gained:
 -4.008 ns after a second round with either estimate. A round that routes
 only the changed nets, and placement of the AGU step logic inside its
 stripes, are the next work. Figures of r09 stay the best setup result.
+
+An ECO round that routes only the changed nets was tried on the first
+round's result, in a scratch script that was not landed. Starting the
+incremental global route from the routed database and repairing on its
+routes stopped in repair_design (``[ERROR RSZ-0074] Failed to build tree
+from global routes ... found route to 1 pins, expected 2``). Repairing on
+placement estimates with the incremental route started stopped in
+repair_timing (``[ERROR GRT-0703] No segment was found in the routing that
+connects to the pin position``). Neither reached detailed routing.
