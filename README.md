@@ -76,6 +76,7 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make handoff` | LEF, Liberty and SPEF per corner, netlist, SDC and GDS |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
 | `make power-sources` | writes the IR-drop feed points from the power grid |
+| `make layer-rc` | fits per-layer wire resistance and capacitance to the extraction of the routed database, for flow/scripts/rc.tcl |
 | `make signoff` | the whole flow, hand-off views, own checks and every sign-off check |
 
 `build/` is a link to a folder under /var/cache, made by hand and not
