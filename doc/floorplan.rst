@@ -4,9 +4,9 @@ Floorplan and power grid
 The floorplan follows the data flow of the specification: the program RAM
 faces the fetch logic, X and Y RAM face each other across the MAC channel,
 and the passing bus crosses that channel from west to east. The stage
-flow/scripts/floorplan.tcl derives every size below from the synthesized
-netlist, so the figures here are those of run r06 and move with each
-synthesis until RTL freeze.
+outline below was derived from the synthesized netlist of run r06 and has
+been fixed since RTL freeze. flow/scripts/floorplan.tcl derives the band and
+macro positions from it.
 
 Outline
 -------

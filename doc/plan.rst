@@ -594,10 +594,9 @@ derived in the floorplan notes (Floorplan and power grid) from the synthesis.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit c27216f, the last change to the RTL. Its
-synthesis gives 553,472 um2 of cells once the floorplan stage has removed the
-synthesis buffers and added the tie cells, and with the 375,088 um2 of macros
-the outline at 52% is:
+The RTL was frozen at commit c27216f. Its synthesis gave 553,472 um2 of cells
+once the floorplan stage had removed the synthesis buffers and added the tie
+cells, and with the 375,088 um2 of macros the outline at 52% is:
 
 =====  ======================  ==============
 Box    Width x height (um)     Area (um2)
@@ -606,8 +605,19 @@ core   1091.04 x 1636.74       1,785,749
 die    1098.72 x 1644.30       1,806,625
 =====  ======================  ==============
 
-The floorplan check holds every run to this core. From the freeze on, an RTL
-change needs a reason from a report, a review finding or a failing test.
+The floorplan stage holds this outline as fixed numbers, and the floorplan
+check holds every run to it. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and keeps the outline.
+
+One change was made after the freeze. The AGU step loops (pointer, voter,
+step, wrap and back to the pointer, in each of the three copies) were the
+worst placed paths of run r11 at -1.081 ns, so each wrap test and candidate
+pointer is now one carry-save sum of the inputs, formed side by side instead
+of through three adders in a chain. A SAT miter of the old and new modules
+in Yosys finds no input on which they differ (and finds one for a variant
+with a carry bit wrong), and the change adds about 1,000 cells. The
+synthesis then gives 564,043 um2 of cells, 52.59% of the frozen core
+(run r12).
 
 Power grid
 ----------

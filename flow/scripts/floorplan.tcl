@@ -40,15 +40,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {round(sqrt($core_area / 1.5) / $site_width) * $site_width}]
-set height [expr {round(1.5 * $width / $row_height) * $row_height}]
+
+# The outline is fixed at RTL freeze, where 52% of the core held the cells and macros of that synthesis.
+set width 1091.04
+set height 1636.74
 puts [format "cells %.0f um2 + macros %.0f um2 = %.0f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "core area at %.0f%% = %.0f um2, 3:2 outline %.2f x %.2f um" [expr {100 * $utilization}] $core_area $width $height]
-puts [format "utilization %.2f%%" [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "utilization %.2f%% in the frozen outline %.2f x %.2f um" [expr {100 * ($cell_area + $macro_area) / ($width * $height)}] $width $height]
 
 # A margin of about one row keeps the outer follow-pin rails and their vias inside the die.
 set core_left 3.84
