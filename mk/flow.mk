@@ -29,7 +29,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
-eco: $(FLOW_DIR)/6_4_eco.odb
+eco: $(FLOW_DIR)/6_3_eco.odb
 final: $(FLOW_DIR)/6_final.gds timing
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -63,8 +63,7 @@ $(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(CO
 $(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
 $(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/scripts/route.tcl))
 $(eval $(call inputs,6_3_eco.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/eco.tcl $(COMMON)))
-$(eval $(call inputs,6_4_eco.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/eco.tcl $(COMMON)))
-$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_4_eco.odb flow/scripts/final.tcl $(COMMON)))
+$(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/final.tcl $(COMMON)))
 $(eval $(call inputs,6_final.gds,$(FLOW_DIR)/6_final.odb))
 $(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(eval $(call inputs,reports/$(stage)_$(corner)_timing.rpt,\
   $(FLOW_DIR)/$(stage).odb flow/scripts/timing.tcl $(COMMON)))))
@@ -88,7 +87,7 @@ $(FLOW_DIR)/1_synth.odb:
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
-	STAGE=$* openroad -no_init -threads $(if $(filter 6_2_route 6_3_eco 6_4_eco,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
+	STAGE=$* openroad -no_init -threads $(if $(filter 6_2_route 6_3_eco,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
 	  -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/$*.log
 

@@ -31,7 +31,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Each SRAM hangs on the tree buffer nearest to its clock pin among those whose output leads the median register
-# clock by 0.4 to 0.7 ns. The read data then arrive earlier, and the inputs need no hold delay at the fast corner.
+# clock by 0.25 to 0.5 ns. The read data then arrive earlier, and the inputs need no hold delay at the fast corner.
+# A lead of 0.8 ns left the corrected-word write into PRAM's check macro 0.84 ns short.
 set arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
   get_property $pin arrival_max_rise
 }]]
@@ -40,12 +41,12 @@ set taps {}
 foreach buffer [get_cells clkbuf_*_core_clk*] {
   set output [get_pins -of_objects $buffer -filter "direction==output"]
   set lead [expr {$median - [get_property $output arrival_max_rise]}]
-  if {$lead >= 0.4 && $lead <= 0.7} {
+  if {$lead >= 0.25 && $lead <= 0.5} {
     lappend taps [list [get_full_name $buffer] [get_full_name [get_nets -of_objects $output]]]
   }
 }
 if {[llength $taps] == 0} {
-  error "no clock buffer leads the median register clock ([format %.3f $median] ns) by 0.4 to 0.7 ns"
+  error "no clock buffer leads the median register clock ([format %.3f $median] ns) by 0.25 to 0.5 ns"
 }
 dict for {sram net} $srams {
   lassign [[$sram findITerm A_CLK] getAvgXY] found x y
@@ -96,9 +97,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 report_slack "before repair after the tree"
+
+# Rebuffering is left out here. It strung 36 sg13g2_buf_1 along one net from the register-file stall logic,
+# which legalization then spread to 4.5 ns (WNS -1.98 ns against -0.84 ns without it).
 foreach round {1 2} {
   puts "[remove_buffer_chains] chained repair buffers removed"
-  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -match_cell_footprint
+  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -match_cell_footprint -skip_buffering
   puts "[join_stripes] repair cells joined the TMR stripes"
   detailed_placement
   estimate_parasitics -placement

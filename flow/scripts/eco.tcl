@@ -1,10 +1,9 @@
 source flow/scripts/common.tcl
 read_libraries {slow fast}
 
-# The first round repairs the routed database and the second repairs the first's result, since the wires of the
-# changed nets are only estimated until they are routed again.
 set stage $::env(STAGE)
-read_db $::env(FLOW_DIR)/[dict get {6_3_eco 6_2_route 6_4_eco 6_3_eco} $stage].odb
+set input $::env(FLOW_DIR)/6_2_route.odb
+read_db $input
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -37,6 +36,8 @@ foreach corner {slow fast} {
   read_corner_spef $corner $reports/${stage}_routed.spef
 }
 report_slack "routed"
+set routed_setup [sta::worst_slack_cmd max]
+set routed_hold [sta::worst_slack_cmd min]
 
 # SLEW AND CAPACITANCE
 # repair_design leaves a few nets as they are: a sg13g2_nor3_1 drove 38 mux selects at 6.7 ns against the 2.5 ns
@@ -120,3 +121,22 @@ check_placement -verbose
 check_supply
 
 write_db $::env(FLOW_DIR)/$stage.odb
+
+# RESULT
+# Routing every net again moves paths that the repair never touched, and in one run the routed result missed by
+# 0.5 ns more than its input. A result that is worse in setup, or in hold where the input met it, is dropped and
+# the routed input goes on unchanged.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $reports/${stage}_result.spef
+foreach corner {slow fast} {
+  read_corner_spef $corner $reports/${stage}_result.spef
+}
+report_slack "routed again"
+set result_setup [sta::worst_slack_cmd max]
+set result_hold [sta::worst_slack_cmd min]
+if {$result_setup < $routed_setup || $result_hold < min($routed_hold, 0.0)} {
+  file copy -force $input $::env(FLOW_DIR)/$stage.odb
+  puts "the ECO result is dropped, and the routed database goes on unchanged"
+} else {
+  puts "the ECO result is kept"
+}

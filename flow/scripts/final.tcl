@@ -1,5 +1,5 @@
 source flow/scripts/common.tcl
-read_db $::env(FLOW_DIR)/6_4_eco.odb
+read_db $::env(FLOW_DIR)/6_3_eco.odb
 set block [ord::get_db_block]
 
 # CHECKS
