@@ -164,6 +164,35 @@ proc remove_buffer_chains {} {
   return [llength $cells]
 }
 
+# SLEW AND CAPACITANCE
+# repair_design leaves a few nets as they are: a sg13g2_nor3_1 drove 38 mux selects at 6.7 ns against the 2.5 ns
+# limit, counted by RSZ-0034 and never buffered, and single-load nets of 170 fF stayed on sg13g2_nand4_1 at global
+# route. Each net that still breaks a slew or capacitance limit gets a sg13g2_buf_8 beside its driver, which then
+# drives only the buffer. insert_buffer crashes unless the new cell and net are named.
+set slew_buffers 0
+proc buffer_slew_violations {prefix} {
+  tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $net] != 1} {
+      error "no net found for the violation at $pin"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    set name slew_${prefix}_[incr ::slew_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $name -net_name $name
+    incr count
+  }
+  return $count
+}
+
 # SUPPLY PINS
 # check_power_grid passes a cell whose supply pin has no net at all, so those pins are counted here.
 proc check_supply {} {

@@ -39,38 +39,6 @@ report_slack "routed"
 set routed_setup [sta::worst_slack_cmd max]
 set routed_hold [sta::worst_slack_cmd min]
 
-# SLEW AND CAPACITANCE
-# repair_design leaves a few nets as they are: a sg13g2_nor3_1 drove 38 mux selects at 6.7 ns against the 2.5 ns
-# limit in every run, counted by RSZ-0034 and never buffered. Each net that still breaks a slew or capacitance limit
-# gets a buffer at the centre of its loads. insert_buffer crashes unless the new cell and net are named.
-set slew_buffers 0
-proc buffer_slew_violations {} {
-  tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
-  set nets {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {[llength $net] != 1} {
-      error "no net found for the violation at $pin"
-    }
-    dict set nets [get_full_name $net] $net
-  }
-  set count 0
-  dict for {name net} $nets {
-    set x 0.0
-    set y 0.0
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    foreach load $loads {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
-      set x [expr {$x + $load_x / 1000.0 / [llength $loads]}]
-      set y [expr {$y + $load_y / 1000.0 / [llength $loads]}]
-    }
-    set name slew_${::stage}_[incr ::slew_buffers]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list $x $y] -buffer_name $name -net_name $name
-    incr count
-  }
-  return $count
-}
-
 # REPAIR
 # Slew, capacitance, setup and hold are repaired on the extracted wires. Only new and resized cells may move while
 # the changes are legalized. The repair chains stay, because removing buffers with the global routes loaded crashed
@@ -80,10 +48,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -match_cell_footprint
-puts "[buffer_slew_violations] nets over a slew or capacitance limit buffered"
+puts "[buffer_slew_violations $stage] nets over a slew or capacitance limit buffered"
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
-puts "[buffer_slew_violations] nets over a slew or capacitance limit buffered"
+puts "[buffer_slew_violations $stage] nets over a slew or capacitance limit buffered"
 puts "[join_stripes] repair cells joined the TMR stripes"
 set locked {}
 foreach inst [$block getInsts] {

@@ -64,6 +64,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_design -match_cell_footprint
+puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -71,6 +72,7 @@ estimate_parasitics -global_routing
 foreach round {1 2} {
   repair_timing -setup -repair_tns 100 -match_cell_footprint
   repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+  puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
   puts "[join_stripes] repair cells joined the TMR stripes"
   global_route -start_incremental
   detailed_placement
