@@ -3,7 +3,7 @@ Floorplan and power grid
 
 The floorplan follows the data flow of the specification: the program RAM
 faces the fetch logic, X and Y RAM face each other across the MAC channel,
-and the passing bus crosses that channel from west to east. The stage
+and the passing bus crosses that channel from west to east. The
 outline below was derived from the synthesized netlist of run r06 and has
 been fixed since RTL freeze. flow/scripts/floorplan.tcl derives the band and
 macro positions from it.
@@ -88,6 +88,29 @@ west          Metal3   pass_in_data[127:0], pass_in_ctrl[7:0], bit 0 lowest,
                        0.84 um pitch, centred on the MAC channel
 east          Metal3   pass_out_* at exactly the heights of the west pins
 ============  =======  ========================================================
+
+Clock tree
+----------
+
+The tree is built by OpenROAD's clock tree synthesis with sink clusters of at
+most eight (the Liberty fanout limit), a cluster diameter of 60 um and trunk
+buffers every 100 um, from sg13g2_buf_4, buf_8 and buf_16. The flow then
+adjusts it where the macro rows get in the way:
+
+* No wire crosses a macro north-south, so a tree net whose driver and loads
+  lie on opposite sides of a macro would run round it. Such a driver is
+  moved into the central column beside the macro, or, when only some of its
+  loads lie across, a new buffer in the column takes those loads.
+* The core_clk port net is cut by an sg13g2_buf_16 every 250 um on its way to
+  the tree roots, and each clock gate has its subtree's first buffer beside
+  it.
+* Each SRAM clock pin hangs on the nearest tree buffer whose output leads
+  the median register clock by 0.25 to 0.5 ns. The read word then reaches
+  its register earlier, and the address and data inputs, which have slack,
+  pay for it. A lead of about 0.8 ns left the corrected-word write into
+  PRAM's check macro short by 0.84 ns.
+* A register that captures SRAM read data late gets one sg13g2_buf_8 on its
+  leaf clock net, if the paths that it launches keep 0.5 ns of slack.
 
 Power grid
 ----------

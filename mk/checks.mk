@@ -49,7 +49,8 @@ check-tmr:
 	exit $$status
 
 # The report must fail on copies too close, on a missing copy, on a cell outside the copies that is too close,
-# and end to end on a database with a buffer of copy A placed on a copy B flip-flop.
+# and end to end on a database with a buffer of copy A placed on a copy B flip-flop, which must count one more
+# cell serving copy A than the report of check-tmr on the same database.
 check-tmr-bad:
 	mkdir -p $(TMR_DIR)/bad
 	python3 scripts/tmr_spacing.py tests/cases/tmr_cells_good.tsv > $(TMR_DIR)/bad/good.rpt
@@ -65,7 +66,9 @@ check-tmr-bad:
 	$(call LOGGED,$(TMR_DIR)/bad/dump.log,300,TMR_DB=$(TMR_DIR)/bad/damaged.odb TMR_CELLS=$(TMR_DIR)/bad/cells.tsv \
 	  openroad -no_init -exit scripts/tmr_dump.tcl)
 	! python3 scripts/tmr_spacing.py $(TMR_DIR)/bad/cells.tsv > $(TMR_DIR)/bad/damaged.rpt
-	grep '^cells outside the copies that serve one copy: 1 (A 1,' $(TMR_DIR)/bad/damaged.rpt
+	$(call REQUIRE,$(CHECK_DIR)/tmr_spacing.rpt)
+	served=$$(sed -n 's/^cells outside the copies that serve one copy: [0-9]* (A \([0-9]*\),.*/\1/p' $(CHECK_DIR)/tmr_spacing.rpt); \
+	  [ -n "$$served" ] && grep "^cells outside the copies that serve one copy: [0-9]* (A $$((served + 1))," $(TMR_DIR)/bad/damaged.rpt
 	grep '^FAIL copies A and B 0.00 um apart: tmr_damage_buffer' $(TMR_DIR)/bad/damaged.rpt
 
 # SCAN SHIFT

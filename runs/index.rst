@@ -19,6 +19,8 @@ r08    5dc8bb7   sign-off      -2.832    -583.9     +0.027    0         0       
 r09    d780771   sign-off      -2.445    -516.0     +0.026    0         0         48,031   753,885 (sign-off)
 r10    6211bfa   global route  -1.365    -51.4      +0.024    0         not run   47,693   747,604 (global route)
 r11    1c38904   sign-off      -4.008    -206.9     -0.053    0         0         48,687   759,345 (sign-off)
+r12    3068b41   sign-off      -2.313    -280.1     -0.039    0         0         48,788   758,163 (sign-off)
+r13    e619379   sign-off      -1.284    -212.6     +0.014    0         0         48,713   757,833 (sign-off)
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -27,7 +29,9 @@ From r10 on, the flow's estimates use per-layer values fitted to the kit's
 extraction and the sign-off capacitance scale, so they do not compare with
 the flow estimates of earlier runs. Run r10 is trial d of its record, made in
 a scratch checkout. Run r11 ran its first ECO round with the script of
-01ca8f7 (its record says why).
+01ca8f7 (its record says why). Run r12 took its clock-tree database from a
+scratch trial whose script differs from 3068b41's only in comments. Run r13
+ran under make from placement to sign-off in a clone of e619379.
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a
 scratch clone of c27216f whose changes were not landed.

@@ -93,7 +93,8 @@ write_db $::env(FLOW_DIR)/$stage.odb
 # RESULT
 # Routing every net again moves paths that the repair never touched, and in one run the routed result missed by
 # 0.5 ns more than its input. A result that is worse in setup, or in hold where the input met it, is dropped and
-# the routed input goes on unchanged.
+# the routed input goes on unchanged. The copy gets the current time, since make would otherwise find it older than
+# its stamp and run the stage again.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_result.spef
 foreach corner {slow fast} {
@@ -104,6 +105,7 @@ set result_setup [sta::worst_slack_cmd max]
 set result_hold [sta::worst_slack_cmd min]
 if {$result_setup < $routed_setup || $result_hold < min($routed_hold, 0.0)} {
   file copy -force $input $::env(FLOW_DIR)/$stage.odb
+  file mtime $::env(FLOW_DIR)/$stage.odb [clock seconds]
   puts "the ECO result is dropped, and the routed database goes on unchanged"
 } else {
   puts "the ECO result is kept"

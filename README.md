@@ -8,47 +8,50 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r11_routed.png" alt="routed partition, run r11" width="240">
+<img src="runs/r13_routed.png" alt="routed partition, run r13" width="240">
 
 The design is **not signed off**. It is routed to a GDS that passes DRC,
-LVS, antenna, IR drop, TMR spacing and every function and logic check, but
-setup at the slow corner misses by 4.0 ns in the latest run (r11), a few
-hold paths miss by up to 53 ps, and one clock pin is over the slew limit at
-the typical corner. The best setup result so far is run r09's -2.445 ns.
-The table gives the targets against the latest measured figures, each with
-its run (records in runs/) and the commit of the flow that made it.
-Sign-off figures are from `signoff run` on the final layout of run r11,
-whose verdict is SIGNOFF FAIL on the clock slew and OPEN on slack and
-electrical. Run r11's first ECO round ran the ECO script of 01ca8f7, and
-the rest of the run the scripts of 1c38904 (runs/r11_full_pass.rst).
+LVS, antenna, IR drop, clock slew and skew, hold, TMR spacing and every
+function and logic check, but setup at the slow corner misses by 1.28 ns in
+the latest run (r13), two sample-stream outputs miss their budget by 0.30 ns,
+and a few nets are over the slew and capacitance limits. The table gives the
+targets against the latest measured figures, each with its run (records in
+runs/) and the commit of the flow that made it. Sign-off figures are from
+`signoff run` on the final layout of run r13, which ran under make from
+placement to sign-off on e619379, on the synthesis, floorplan and power grid
+that make had built from the same inputs for r12. Its verdict was SIGNOFF FAIL only because
+signoff/pending still listed the clock slew that r13 met; with that row
+removed, slack and electrical remain open on signoff/pending.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -4.008 ns, 658 of 8,067 endpoints, TNS -207 ns (r09: -2.445 ns, 896 endpoints, TNS -516 ns) | r11, 1c38904 | open |
-| Output budgets | per port, from the mean clock arrival | met | r11, 1c38904 | met |
-| apb_clk | 20 ns | met | r11, 1c38904 | met |
-| Hold, fast corner | 0.05 ns uncertainty | -0.053 ns, 32 endpoints (r09: +0.026 ns) | r11, 1c38904 | open |
-| Slew and capacitance | Liberty limits | 6 pins over 2.507 ns slew, 7 over 300 fF (r09: 73 and 21) | r11, 1c38904 | open |
-| Clock slew | sign-off's 150 ps at the typical corner | 1 pin at 238.7 ps | r11, 1c38904 | open |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r11 sign-off bench | met |
-| Size | about 31,000 placed cells | 48,687 placed cells, 33,721 logic cells at synthesis (ACCUMULATORS 1) | r11, 1c38904 | over, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start | core 1091.04 x 1636.74 um at 52.00%, frozen | r06, 52a65ad | met |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r11, 1c38904 | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r11, 1c38904 | met |
-| Static IR drop | 2.0% per rail for the partition | 1.00% at the top's TopMetal2 crossings | r11, 1c38904 | met |
-| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um on the routed layout | r11, 1c38904 | met |
-| LVS, antennas | clean | clean, 0 nets | r11, 1c38904 | met |
-| Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | c9a09c2 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clock slew; slack and electrical open on signoff/pending; all else passes | r11, 1c38904 | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.284 ns, 910 of 8,067 endpoints, TNS -212.6 ns | r13, e619379 | open |
+| Placed setup, slow corner | within about 5% of the period (-0.43 ns), ideal clocks | WNS -0.158 ns, TNS -0.41 ns | r12 and r13, 6c1bf86 | met |
+| Output budgets | per port, from the mean clock arrival | smp_in_ready and one more port -0.300 ns; all others met | r13, e619379 | open |
+| apb_clk | 20 ns | met | r13, e619379 | met |
+| Hold, fast corner | 0.05 ns uncertainty | +0.014 ns | r13, e619379 | met |
+| Slew and capacitance | Liberty limits | 16 pins over 2.507 ns slew, 8 over 300 fF | r13, e619379 | open |
+| Clock slew | sign-off's 150 ps at the typical corner | 74.7 ps worst, no pin over | r13, e619379 | met |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r13 sign-off bench | met |
+| Size | about 31,000 placed cells | 48,713 placed cells, 34,735 logic cells at synthesis (ACCUMULATORS 1) | r13, e619379 | over, see DR-15 |
+| Outline | 3:2, long side north-south, 52% start | core 1091.04 x 1636.74 um, 52.00% at the freeze, 52.59% with the AGU change | r06, r12 | met |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r13, e619379 | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r13, e619379 | met |
+| Static IR drop | 2.0% per rail for the partition | 0.40% at the top's TopMetal2 crossings | r13, e619379 | met |
+| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um on the routed layout; 30 tree and repair cells that serve one copy measured with it | r13, e619379 | met |
+| LVS, antennas | clean | clean, 0 nets | r13, e619379 | met |
+| Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; mutants 28 of 30 and 20 of 20 | r13 sign-off, e619379 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale clocks row; slack and electrical open | r13, e619379 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
-flow to GDS with the hand-off views, and every sign-off check except setup,
-hold, slew and clock slew. Open: those four (signoff/pending), and the size
-over plan. The RTL is frozen at c27216f with the outline above
-(doc/plan.rst, RTL freeze). `make signoff` has not yet been run end to end
-from a clean checkout; its parts were run on the databases of runs r09 and
-r11.
+flow to GDS with the hand-off views, placement within 5% of the period, and
+every sign-off check except setup, the two stream-output budgets and the
+slew and capacitance limits. Open: those (signoff/pending), and the size
+over plan. The RTL was frozen at c27216f with the outline above, and the
+AGU step was changed after the freeze for timing (doc/plan.rst, RTL freeze).
+`make signoff` has not been run end to end from a clean checkout in one
+invocation; run r13 ran its parts from placement on.
 
 ## Using it
 
