@@ -103,8 +103,12 @@ case of check-tmr-bad had expected the good layout to hold no cell outside
 the copies that serves one copy; it now expects one more than check-tmr
 reports on the same database, and passes.
 
-The output budget miss is new in r13: the path runs from one copy's reset
-synchronizer through the reset vote and the stream port to smp_in_ready. Its
-cause has not been read yet. The two remaining groups of worst paths are a
+The output budget miss is new in r13 (r12 met it by 0.021 ns). The path
+runs from copy B's reset synchronizer through its test-mode mux, a fanout
+tree of sg13g2_buf_1 and buf_2 (165 fF on the first), the reset vote and an
+sg13g2_and2_2 in the stream port to smp_in_ready, 5.3 ns after the
+register's clock, against the 5.2 ns that the 3.5 ns budget leaves. The
+ready output is gated by the reset state, so it is not driven straight from
+a register, and its margin depends on how the repair sizes that tree. The two remaining groups of worst paths are a
 loop of the error-address record inside one TMR copy (own_state[179] to
 [181]) and the corrected-word writes into the check macros.
