@@ -112,3 +112,19 @@ ready output is gated by the reset state, so it is not driven straight from
 a register, and its margin depends on how the repair sizes that tree. The two remaining groups of worst paths are a
 loop of the error-address record inside one TMR copy (own_state[179] to
 [181]) and the corrected-word writes into the check macros.
+
+Repair inside the routing session
+---------------------------------
+
+The router keeps the wires of unchanged nets only within the session that
+routed them (the antenna rounds rely on that), so a scratch script routed
+r13's global-route database, extracted it, repaired on the extracted wires
+and routed again in one session. It was not landed:
+
+* With the incremental global route started before the repair, the repair
+  stopped on ``[ERROR GRT-0703] No segment was found in the routing that
+  connects to the pin position`` (routed -1.200 ns before it).
+* With a fresh global route after the repair instead, the second detailed
+  route assigned tracks to every net, stayed near 8,000 violations for three
+  iterations, and then stopped on ``Error: checkConnectivity break, net
+  pass_in_data[37]``, a port net.
