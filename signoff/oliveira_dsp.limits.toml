@@ -67,3 +67,9 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_fir_mmacs"
 min = 230.0
+
+# Outline fixed at RTL freeze: 3:2 core at 52% of the frozen synthesis, die 1098.72 x 1644.30 um.
+[[goal]]
+figure = "die_area_um2"
+min = 1806624.0
+max = 1806627.0
