@@ -636,3 +636,53 @@ The planned size is about 31,000 placed cells. The estimate at synthesis is
 23,000 to 25,000 logic cells, and the clock tree and repair bring it to about
 31,000. The count per unit at the first synthesis, and the value of
 ``ACCUMULATORS`` chosen from it, are recorded in runs/.
+
+The design is larger than planned, at the lowest ``ACCUMULATORS`` (1). Its
+synthesis in run r13 gives 34,735 logic cells (buffers, ties and macros
+aside) and 534,581 um2 of standard cells, counted per unit by
+scripts/unit_cells.py from the synthesis statistics (``make unit-cells``).
+These counts replace the estimate for the outline and the bands. The voted
+control block is the largest excess (review finding DR-15): each of the
+three copies takes 3,152 cells with its own voters, next-state logic and AGU
+step.
+
+=============================  ======  ==========  ==========
+Unit                           Cells   Flip-flops  Area (um2)
+=============================  ======  ==========  ==========
+Control and CSRs, 3 copies     9,456   735         124,111
+Voters and shared control      1,386   5           17,396
+RAM wrappers (3)               8,359   793         122,058
+Register file                  3,844   1,209       102,962
+ALU                            1,158   0           12,100
+Fetch, decode, execute,        2,972   463         49,554
+load/store, streams
+Dual MAC                       6,464   217         75,122
+APB interface                  657     193         14,977
+Passing bus                    272     272         13,307
+Scrubber                       157     31          2,826
+Top level                      10      0           167
+Total                          34,735  3,918       534,581
+=============================  ======  ==========  ==========
+
+The final database of r13 holds 48,713 placed cells, counted by kind from
+their masters and instance names by scripts/cell_kinds.tcl
+(``make cell-kinds``). The first three kinds are the 34,735 cells of the
+synthesis. The 36 tie cells of the synthesis are split by the floorplan
+stage into one per tied pin.
+
+=========================  ======
+Kind                       Cells
+=========================  ======
+logic                      30,774
+scan flip-flops            3,918
+clock gates                43
+clock tree buffers         1,406
+hold buffers               175
+repair buffers             7,012
+tie cells                  4,150
+antenna diodes             1,235
+placed                     48,713
+=========================  ======
+
+Fillers (61,028 cells) and the six SRAM macros are not counted as placed.
+The design has no tap cells.

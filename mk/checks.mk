@@ -166,3 +166,48 @@ check-final-floorplan:
 	status=$$?; \
 	grep -v '^PASS' $(CHECK_DIR)/final_floorplan.log | tail -30; \
 	exit $$status
+
+# DOCUMENT FIGURES
+# Tables and pictures of the integration notes, the specification and the README, from the final database.
+# RUN names the run in the picture's file and caption; SIGNOFF_OUT is the sign-off folder of the same layout.
+DOC_DIR := build/doc
+RUN ?= r13
+SIGNOFF_OUT ?= build/signoff/oliveira_dsp
+LATENCY_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: cell-kinds unit-cells picture pin-table clock-latency
+
+cell-kinds:
+	$(call REQUIRE,$(FLOW_DIR)/6_final.odb)
+	mkdir -p $(DOC_DIR)
+	$(call LOGGED,$(DOC_DIR)/cell_kinds.log,300,CELLS_DB=$(FLOW_DIR)/6_final.odb CELLS_TSV=$(DOC_DIR)/cells.tsv \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/cell_kinds.tcl)
+	sed -n '/^logic /,/^placed /p' $(DOC_DIR)/cell_kinds.log
+
+unit-cells:
+	$(call REQUIRE,$(ORFS_WORK)/reports/ihp-sg13g2/oliveira_dsp/base/synth_stat.txt)
+	python3 scripts/unit_cells.py $(ORFS_WORK)/reports/ihp-sg13g2/oliveira_dsp/base/synth_stat.txt --depth 2
+
+picture: cell-kinds
+	$(PYTHON_EXE) scripts/unit_picture.py $(DOC_DIR)/cells.tsv runs/$(RUN)_units.png --title "run $(RUN), final database"
+
+pin-table:
+	$(call REQUIRE,$(FLOW_DIR)/6_final.odb)
+	mkdir -p $(DOC_DIR)
+	$(call LOGGED,$(DOC_DIR)/pin_table.log,300,PINS_DB=$(FLOW_DIR)/6_final.odb PINS_TABLE=doc/pins.inc \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/pin_table.tcl)
+	tail -1 $(DOC_DIR)/pin_table.log
+
+# One corner a session, on the layout and parasitics that sign-off timed.
+clock-latency:
+	mkdir -p $(DOC_DIR)
+	for pair in $(LATENCY_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  for file in $(SIGNOFF_OUT)/layout/final.odb $(SIGNOFF_OUT)/parasitics/$$name.spef; do \
+	    [ -f $$file ] || { echo "missing $$file"; exit 1; }; \
+	  done; \
+	  timeout 900 env CORNER=$$corner LATENCY_DB=$(SIGNOFF_OUT)/layout/final.odb LATENCY_SPEF=$(SIGNOFF_OUT)/parasitics/$$name.spef \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_latency.tcl > $(DOC_DIR)/latency_$$corner.log 2>&1 \
+	    || { tail -5 $(DOC_DIR)/latency_$$corner.log; exit 1; }; \
+	  grep -E "^$$corner (core_clk|apb_clk|sram) " $(DOC_DIR)/latency_$$corner.log; \
+	done

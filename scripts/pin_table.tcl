@@ -1,0 +1,150 @@
+# Writes the pin table of the integration notes from a database: one row per port, or per run of bus bits that
+# are evenly spaced in bit order on one edge and layer.
+read_db $::env(PINS_DB)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+
+# PINS
+# Positions are pin centres along the edge, from the die's west edge (north, south, over the core) or south edge.
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$layer eq "TopMetal1"} {
+        set side "over the core"
+        set along $x
+      } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+        set along $x
+      } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+        set along $x
+      } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+        set along $y
+      } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+        set along $y
+      } else {
+        error "pin [$bterm getName] on $layer touches no edge of the die"
+      }
+      lappend pins [list $side $along [$bterm getName] $layer $width $height]
+    }
+  }
+}
+
+# RUNS
+# Bus bits join a run while the bit number and the position both step evenly. A supply net's straps form one run.
+set sorted [lsort -command {apply {{a b} {
+  set order {north south west east {over the core}}
+  set side [expr {[lsearch $order [lindex $a 0]] - [lsearch $order [lindex $b 0]]}]
+  if {$side == 0 && [lindex $a 0] eq "over the core"} {
+    set side [string compare [lindex $a 2] [lindex $b 2]]
+  }
+  expr {$side != 0 ? $side : [lindex $a 1] - [lindex $b 1]}
+}}} $pins]
+
+proc split_name {name} {
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+    return [list $bus $bit]
+  }
+  return [list $name {}]
+}
+
+set runs {}
+set run {}
+foreach pin $sorted {
+  lassign $pin side along name layer width height
+  lassign [split_name $name] bus bit
+  set joins 0
+  if {[llength $run] > 0} {
+    lassign [lindex $run end] last_side last_along last_name last_layer last_width last_height
+    lassign [split_name $last_name] last_bus last_bit
+    set same [expr {$side eq $last_side && $layer eq $last_layer && $bus eq $last_bus && $width == $last_width}]
+    if {$same && $bit eq "" && $layer eq "TopMetal1"} {
+      set joins [expr {[llength $run] == 1 || $along - $last_along == $last_along - [lindex $run end-1 1]}]
+    } elseif {$same && $height != $last_height} {
+      set joins 0
+    } elseif {$same && $bit ne "" && $last_bit ne ""} {
+      if {[llength $run] == 1} {
+        set joins [expr {abs($bit - $last_bit) == 1}]
+      } else {
+        set step [expr {$last_bit - [lindex [split_name [lindex $run end-1 2]] 1]}]
+        set pitch [expr {$last_along - [lindex $run end-1 1]}]
+        set joins [expr {$bit - $last_bit == $step && $along - $last_along == $pitch}]
+      }
+    }
+  }
+  if {!$joins && [llength $run] > 0} {
+    lappend runs $run
+    set run {}
+  }
+  lappend run $pin
+}
+lappend runs $run
+
+# TABLE
+proc um {value} {
+  global dbu
+  return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+set rows {}
+set count 0
+foreach run $runs {
+  lassign [lindex $run 0] side first_along first_name layer width height
+  lassign [lindex $run end] - last_along last_name
+  set bus [lindex [split_name $first_name] 0]
+  set first_bit [lindex [split_name $first_name] 1]
+  set last_bit [lindex [split_name $last_name] 1]
+  if {[llength $run] == 1} {
+    set label $first_name
+    set last ""
+    set pitch ""
+  } else {
+    set label [expr {$first_bit eq "" ? "$bus ([llength $run] straps)" : "$bus\[$first_bit:$last_bit\]"}]
+    set last [um $last_along]
+    set pitch [um [expr {([lindex $run 1 1] - $first_along)}]]
+  }
+  # Supply straps differ in length by a fraction of a micron, so the shortest is given.
+  set height [tcl::mathfunc::min {*}[lmap pin $run {lindex $pin 5}]]
+  lappend rows [list $side $layer $label [um $first_along] $last $pitch "[um $width] x [um $height]"]
+  incr count [llength $run]
+}
+
+set headings {Side Layer Pins {First (um)} {Last (um)} {Pitch (um)} {Size (um)}}
+set widths {}
+foreach column [lsearch -all $headings *] {
+  set widest [string length [lindex $headings $column]]
+  foreach row $rows {
+    set widest [expr {max($widest, [string length [lindex $row $column]])}]
+  }
+  lappend widths $widest
+}
+set rule [join [lmap width $widths {string repeat = $width}] "  "]
+proc line {cells} {
+  global widths
+  set text {}
+  foreach cell $cells width $widths {
+    lappend text [format "%-${width}s" $cell]
+  }
+  return [string trimright [join $text "  "]]
+}
+
+set file [open $::env(PINS_TABLE) w]
+puts $file ".. Generated by scripts/pin_table.tcl from the final database (make pin-table). Do not edit.\n"
+puts $file $rule
+puts $file [line $headings]
+puts $file $rule
+foreach row $rows {
+  puts $file [line $row]
+}
+puts $file $rule
+close $file
+puts "[llength $rows] rows for $count pins of [llength [$block getBTerms]] ports"

@@ -9,6 +9,7 @@ copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
 <img src="runs/r13_routed.png" alt="routed partition, run r13" width="240">
+<img src="runs/r13_units.png" alt="placed cells by unit, run r13" height="343">
 
 The design is **not signed off**. It is routed to a GDS that passes DRC,
 LVS, antenna, IR drop, clock slew and skew, hold, TMR spacing and every
@@ -79,6 +80,9 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make handoff` | LEF, Liberty and SPEF per corner, netlist, SDC and GDS |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
 | `make power-sources` | writes the IR-drop feed points from the power grid |
+| `make picture` | draws the placed cells of the final database by unit into runs/RUN_units.png (RUN=r13) |
+| `make pin-table`, `make clock-latency` | the pin table and the clock insertion delay of the integration notes |
+| `make unit-cells`, `make cell-kinds` | cells per unit at synthesis and placed cells by kind |
 | `make layer-rc` | fits per-layer wire resistance and capacitance to the extraction of the routed database, for flow/scripts/rc.tcl |
 | `make signoff` | the whole flow, hand-off views, own checks and every sign-off check |
 
