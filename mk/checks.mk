@@ -211,3 +211,13 @@ clock-latency:
 	    || { tail -5 $(DOC_DIR)/latency_$$corner.log; exit 1; }; \
 	  grep -E "^$$corner (core_clk|apb_clk|sram) " $(DOC_DIR)/latency_$$corner.log; \
 	done
+
+# Failing setup endpoints of a sign-off run, grouped by start and end unit.
+.PHONY: path-groups
+path-groups:
+	$(call REQUIRE,$(SIGNOFF_OUT)/layout/final.odb $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+	mkdir -p $(DOC_DIR)/path_groups
+	$(call LOGGED,$(DOC_DIR)/path_groups/paths.log,1200,ODB=$(SIGNOFF_OUT)/layout/final.odb \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc OUT=$(DOC_DIR)/path_groups \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/path_groups.tcl)
+	python3 scripts/path_groups.py $(DOC_DIR)/path_groups rtl/ctrl_copy.sv | tee $(DOC_DIR)/path_groups/table.txt

@@ -128,3 +128,85 @@ and routed again in one session. It was not landed:
   route assigned tracks to every net, stayed near 8,000 violations for three
   iterations, and then stopped on ``Error: checkConnectivity break, net
   pass_in_data[37]``, a port net.
+
+Failing paths by unit
+---------------------
+
+``make path-groups SIGNOFF_OUT=build/signoff/r13`` (scripts/path_groups.tcl
+and path_groups.py) reads r13's sign-off layout and slow-corner extraction
+with the func constraints, as sign-off times them, and groups the 912
+failing setup endpoints (910 register endpoints and the two stream outputs,
+TNS -213.0 ns) by the units of their start and end points. A voted register
+is named by its field of the control state. The cell and wire columns split
+the data path's delay into cell delay and the RC delay of the wires; the
+load of a wire shows in the delay of the cell that drives it, so the wire
+share stays small even where long nets set the path. The longest net is the
+widest span (half the perimeter of the box round its pins) among the group's
+paths, with the cell that drives it. The 30 worst of 71 groups::
+
+    ====================  ========================  =====  ========  ======  ======  ==============  ================
+    start                 end                       count  worst ns  cell %  wire %  longest net um  driver          
+    ====================  ========================  =====  ========  ======  ======  ==============  ================
+    ====================  ========================  =====  ========  ======  ======  ==============  ================
+    ctrl copy err_addr    ctrl copy err_addr_valid  1      -1.284    99      1       438             sg13g2_nand4_1  
+    PRAM wrapper          ctrl copy pc              24     -1.072    98      2       693             sg13g2_buf_16   
+    PRAM wrapper          PRAM check macro          14     -1.040    97      3       857             sg13g2_buf_8    
+    ctrl copy y_ptr       ctrl copy y_ptr           4      -0.938    99      1       293             sg13g2_buf_2    
+    PRAM wrapper          XRAM check macro          1      -0.926    97      3       488             sg13g2_buf_4    
+    ctrl copy y_base      ctrl copy y_ptr           3      -0.732    99      1       428             sg13g2_buf_8    
+    apb_dispatch          ctrl copy cycle           26     -0.678    98      2       376             sg13g2_buf_2    
+    PRAM wrapper          ctrl copy fault_target    9      -0.637    98      2       693             sg13g2_buf_16   
+    ctrl copy run         core ex_data_1            9      -0.616    98      2       522             sg13g2_buf_8    
+    ctrl copy x_step      ctrl copy x_ptr           4      -0.588    99      1       379             sg13g2_buf_2    
+    ctrl copy run         core regfile              241    -0.574    98      2       570             sg13g2_buf_8    
+    ctrl copy fault_mask  core ex_data_1            9      -0.569    97      3       1478            sg13g2_buf_8    
+    PRAM wrapper          core if2                  1      -0.547    98      2       693             sg13g2_buf_16   
+    ctrl copy fault_mask  core ex_data_2            10     -0.533    97      3       1478            sg13g2_buf_8    
+    PRAM wrapper          core g_rs_copy            40     -0.511    97      3       809             sg13g2_buf_16   
+    ctrl copy x_len       ctrl copy x_ptr           6      -0.499    99      1       457             sg13g2_buf_1    
+    ctrl copy x_base      ctrl copy x_ptr           6      -0.485    99      1       794             sg13g2_buf_1    
+    core csr_index        ctrl copy pc              3      -0.483    98      2       700             sg13g2_buf_4    
+    ctrl copy y_len       ctrl copy y_ptr           4      -0.480    99      1       293             sg13g2_buf_2    
+    ctrl copy scrub_ptr   YRAM check macro          4      -0.465    98      2       481             sg13g2_buf_8    
+    XRAM wrapper          XRAM check macro          1      -0.464    98      2       287             sg13g2_buf_8    
+    PRAM wrapper          PRAM wrapper              100    -0.459    98      2       809             sg13g2_buf_16   
+    ctrl copy             core regfile              94     -0.447    98      2       637             sg13g2_buf_2    
+    ctrl copy err_addr    YRAM data macro           2      -0.446    98      2       147             sg13g2_buf_4    
+    PRAM wrapper          PRAM data macro           7      -0.421    98      2       693             sg13g2_buf_16   
+    XRAM wrapper          XRAM data macro           1      -0.409    94      6       345             sg13g2_buf_16   
+    core g_rs_copy        core ex_data_1            8      -0.408    99      1       451             sg13g2_sdfrbpq_2
+    apb_dispatch          ctrl copy y_step          12     -0.396    98      2       526             sg13g2_buf_1    
+    core ex_bypass_2      core m1_result            5      -0.392    99      1       222             sg13g2_buf_1    
+    ctrl copy run         core ex_data_2            11     -0.382    98      2       450             sg13g2_buf_8    
+    ====================  ========================  =====  ========  ======  ======  ==============  ================
+
+By class:
+
+==============================  =========  ==========
+Class                           Endpoints  Worst (ns)
+==============================  =========  ==========
+inside the voted copies         30         -1.284
+into the voted copies           197        -1.072
+into a macro                    34         -1.040
+out of the voted copies         411        -0.616
+other                           238        -0.547
+to a port                       2          -0.300
+==============================  =========  ==========
+
+* Inside the copies: the error-address loop (err_addr to err_addr_valid
+  through the compare with the three RAMs' write addresses) and the AGU
+  pointer loops. Their gates drive nets of 300 to 440 um, because each copy
+  is spread over 7 stripes of a 623 x 601 um zone.
+* Into the copies: the fetch stall. The registered program word's syndrome
+  reaches the hazard logic 600 um south of the PRAM word register and comes
+  back north to the voted PC (24 endpoints), CSR writes from APB into the
+  cycle counter and the AGU registers, and EX results into EPC and the halt
+  cause.
+* Into a macro: the corrected-word write-back into the check macros, whose
+  data mux is selected by the grant after the fetch stall, and the scrub
+  pointer and the error address into the macro address and enable.
+* Out of the copies: the voted run bit, through the core's live signal and
+  the write-back select, into the register file's check-bit encoder and every
+  word register (241 endpoints), and the fault-injection mask into the EX
+  operand registers.
+* To a port: smp_in_ready and smp_out_valid through the reset vote.
