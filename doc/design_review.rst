@@ -1,13 +1,17 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each finding gives a case that
+The plan was reviewed before design work against the requirements and the
+plan alone. Each finding gives a case that
 fails, worked through the plan step by step. DR-1 to DR-15 come from the
 first round. DR-16 to DR-21 come from a second round of cases read from the
-plan, with nothing run. The table keeps the result. "Covered by" names the
-bench run (``+test=NAME``) or the report that shows the case, and stays open
-until that run passes.
+plan, with nothing run. The table keeps the result.
+
+"Covered by" names the runs that show the case: a bench run (``+test=NAME``),
+a sign-off check by its name, or an own check by its make target. The final
+design is the RTL of commit e619379 with the layout of run r13, and a row is
+met when its covering runs passed there. A row whose covering run fails on the
+final design, or was not run on it, is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +29,7 @@ until that run passes.
      - serious
      - The specification fixes the data layout: aligned and shifted sample
        buffers, one coefficient set, K operations for either parity.
-     - ``workload``, bit-exact on outputs of both parities
+     - ``workload``, bit-exact on outputs of both parities. Passed in r13.
    * - DR-2
      - Two counter reads around K dual MACs differ by K + 1, so the figure
        stays below 230 for any stall-free loop. Forced scrub slots at
@@ -34,7 +38,8 @@ until that run passes.
      - The figure subtracts an empty bracket from the same program and counts
        real taps only. All forced slots are taken in one cycle, never with a
        dual MAC in ID or EX.
-     - ``workload``, ``FIGURE fir_mmacs`` against the locked goal of 230.0
+     - ``workload``, whose ``FIGURE fir_mmacs`` the sign-off check ``goals``
+       holds to the locked 230.0. Passed in r13 at 230.0.
    * - DR-3
      - Random power-up contents (69% uncorrectable) restart and then halt the
        core before the host can load anything.
@@ -44,8 +49,10 @@ until that run passes.
        reset and each restart. A fetched word's error acts only in EX. The
        scrubber skips the recorded bad word. Start order: clear, load, scrub,
        run.
-     - ``powerup``, gate-level runs from random starts, the four-state reset
-       simulation
+     - ``powerup``; sign-off ``gatesim`` (every bench run on the synthesized
+       and final netlists, from three random starts and from all ones); own
+       check ``check-reset-x`` (four-state reset in Icarus). All passed in
+       r13.
    * - DR-4
      - A byte or halfword store through the bit mask leaves a word whose
        check bits no longer match, and a read-merge-write can collide with a
@@ -55,7 +62,7 @@ until that run passes.
        the port (three edges since DR-17), and cancel on a double-bit error.
        The interface specification gives the order against APB and the
        scrubber.
-     - ``subword``
+     - ``subword``. Passed in r13.
    * - DR-5
      - A toggle handshake has no idle state, so one upset shifts every later
        APB read by one. Reset and toggle cross separately, so a transfer can
@@ -64,14 +71,16 @@ until that run passes.
      - Four-phase handshake idle at both low. The core reset reaches the APB
        domain through a synchronizer that asserts asynchronously. A transfer
        cut off by a core reset is documented as possibly done.
-     - ``resets``
+     - ``resets``. Passed in r13.
    * - DR-6
      - With only the flip-flops in stripes, the three voters and next-state
        cones of one bit cluster together, and one strike upsets two copies.
      - serious
      - Each copy's voter and next-state logic sit in that copy's stripe. The
        spacing report measures voters as well as copies.
-     - TMR spacing report on the routed database
+     - Own check ``check-tmr`` on the routed database, which measures every
+       cell of each copy, voters included. Passed in r13 (closest pair
+       12.96 um).
    * - DR-7
      - One reset synchronizer serving all copies clears every copy on a
        single upset, so the core restarts without ``restart_event``.
@@ -79,7 +88,8 @@ until that run passes.
      - Three synchronizers, one per copy, each resetting only its copy. The
        rest of the domain resets from their vote. The mismatch flag is masked
        for two cycles after release.
-     - ``resets``, TMR spacing report, the crossings check
+     - ``resets``; own check ``check-tmr``, which measures each copy's reset
+       synchronizer with its copy; sign-off ``crossings``. All passed in r13.
    * - DR-8
      - Instruction syndrome, rs correction, 31:1 read mux, register syndrome
        and stall tree in ID add up to about 8.3 ns against 8.445 ns.
@@ -89,9 +99,9 @@ until that run passes.
        raw word and the register is reloaded at the stall edge), each read
        word is checked in ID and registered with its flags, and the stall
        acts in EX.
-     - slow-corner timing, runs/r02 and r04 after placement, runs/r07
-       after routing. In r07's sign-off the rs copies miss on 40 endpoints
-       and the register-file words on 711, among 1,883 (open)
+     - Sign-off ``slack``, setup at the slow corner. Open: in r13, 910
+       endpoints miss, among them 335 register-file word bits and 40 rs-copy
+       bits (r07 had 711 and 40 among 1,883).
    * - DR-9
      - With all six macros on the west edge, every north-south net detours
        through one east column, up to 1.4 mm.
@@ -99,43 +109,46 @@ until that run passes.
      - 512x32 macros on the west edge, 512x16 macros on the east edge, a
        central column of about 330 um, used check bits at the west end of
        each 512x16 macro.
-     - global-route congestion and routed timing. Run r03 overflowed by
-       37,150, but the cause was fanout trees built without regard to place.
-       Runs r06 and r07 route with no overflow and no DRC. Routed timing
-       still loses most where wrapper logic west or east of the column
-       reaches across a macro row (runs/r06, open)
+     - Global-route overflow and sign-off ``routing``, both clean in r13
+       (run r03 overflowed by 37,150 on fanout trees built without regard to
+       place). Routed timing, under sign-off ``slack``, is open: the
+       corrected-word writes into the check macros are among r13's worst
+       paths.
    * - DR-10
      - The cell ceiling of 62,000 reads as relaxing the 31,000-cell target.
      - minor (rated serious by its reviewer)
      - Not changed. The planned size is an estimate that the sizing parameter
        is set against. The ceiling guards against runaway synthesis.
-     - cell counts at first synthesis and after placement, in runs/ and the
-       README
+     - Sign-off ``size``. Passed in r13 with 34,735 logic cells at synthesis,
+       and the layout holds 48,713 placed cells.
    * - DR-11
      - ECALL, EBREAK, illegal instructions and misaligned addresses have no
        outcome.
      - minor
      - Each halts the core with a cause code in STATUS, which also ends a
        program.
-     - ``isa``
+     - ``isa``. Passed in r13.
    * - DR-12
      - Single-bit errors in both operands need two write-backs through one
        write port.
      - minor
      - The pipeline stalls two cycles.
-     - ``ecc``
+     - ``ecc``. Passed in r13.
    * - DR-13
      - A core reset alone stops the passing bus, which has no ready.
      - minor
      - The two bus stages have no reset.
-     - ``resets``, with the bus checked every cycle in every run
+     - ``resets``, with the bus checked every cycle in every bench run.
+       Passed in r13.
    * - DR-14
      - APB takes XRAM in one cycle and a forced scrub slot takes YRAM in the
        next, so a dual MAC replays twice and a load takes five cycles.
      - minor
      - A forced slot waits while a replay is pending, and all RAMs take it in
        one cycle.
-     - RTL assertion on load-to-operand latency in every run, ``apbrace``
+     - The RTL assertion on load-to-operand latency, active in every bench
+       run; ``apbrace``; ``scrub`` (a tap loop longer than the forced-slot
+       interval). Passed in r13.
    * - DR-15
      - About 200 voted bits with three voters each need at least 3,000 cells
        against 2,500 planned.
@@ -146,7 +159,8 @@ until that run passes.
        the design 42,603 against the planned 31,000, so ``ACCUMULATORS`` is
        1. After the tree, repair and routing the partition holds 46,967
        placed cells (run r06), within the 62,000 ceiling.
-     - cell count per unit at first synthesis, in runs/
+     - The count per unit at first synthesis (run r01); sign-off ``size``,
+       passed in r13 with 34,735 logic cells.
    * - DR-16
      - An error stall freezes the word register while the next dual MAC's
        word is on A_DOUT. APB or the scrubber then reads through the idle
@@ -155,7 +169,7 @@ until that run passes.
      - A hold register at the macro pins captures the word in flight when a
        stall freezes the word register, and the held word moves into the
        word register when the stage advances.
-     - ``apbrace``
+     - ``apbrace``. Passed in r13.
    * - DR-17
      - A sub-word store needs three port cycles (read, register and merge,
        write). With two reserved, an APB write can land in the gap and its
@@ -163,7 +177,7 @@ until that run passes.
      - serious
      - The store holds the port for three consecutive edges against APB, the
        scrubber and the core, and stalls the pipeline two cycles.
-     - ``subword``
+     - ``subword``. Passed in r13.
    * - DR-18
      - The core reset, asserted asynchronously into the APB domain, changes
        inside the setup window of the APB flip-flops, so PREADY and PSLVERR
@@ -171,14 +185,14 @@ until that run passes.
      - serious
      - The reset status passes two more apb_clk flip-flops, and only their
        output is used by the APB logic. The minimum core reset covers them.
-     - ``resets``, the crossings check
+     - ``resets``; sign-off ``crossings``. Both passed in r13.
    * - DR-19
      - The host writes the clear command and then loads a coefficient, which
        the still-running clear later overwrites with zero.
      - serious
      - The clear command's transfer holds PREADY low until all words are
        cleared, and the interface specification says so.
-     - ``powerup``
+     - ``powerup``. Passed in r13.
    * - DR-20
      - An upset on the last flip-flop of the request synchronizer repeats the
        last APB write with good check bits, and one on the acknowledge side
@@ -187,11 +201,13 @@ until that run passes.
      - Request and acknowledge flip-flops and their synchronizers are
        triplicated and spaced like the other voted registers, and each side
        acts on the vote.
-     - ``resets``, TMR spacing report
+     - ``resets``; own check ``check-tmr``, which counts the handshake
+       copies among the voted bits. Both passed in r13.
    * - DR-21
      - A byte store followed by an APB access delays a dual MAC by two
        cycles, so its operands arrive 5 cycles after issue.
      - minor
      - A dual MAC waits in ID until an earlier sub-word store has released
        its port, so only one APB access can follow issue.
-     - RTL assertion on load-to-operand latency, ``subword``
+     - The RTL assertion on load-to-operand latency; ``subword``. Passed in
+       r13.

@@ -4,8 +4,8 @@ OLIVEIRA-DSP interface specification
 This document gives what is seen at the ports and in the registers of
 OLIVEIRA-DSP: every port, the APB and core address maps, every CSR, the
 order of requests that meet on one address or resource, and the effect of
-each reset. The architecture behind it is in the specification
-(doc/plan.rst).
+each reset. The architecture behind it is in the OLIVEIRA-DSP
+specification.
 
 Ports
 -----
@@ -353,3 +353,8 @@ In the mode ``shift`` (``scan_en`` = ``test_mode`` = 1, both clocks at
 apb_clk flip-flops and chains 0 to 6 the core_clk ones. In ``func``
 ``scan_en`` and ``test_mode`` are 0, ``scan_in`` is ignored and ``scan_out``
 carries no meaning.
+
+While ``test_mode`` is 1 with the clocks running, the register file, the
+accumulators and the stream input word do not keep their contents, and APB
+must be idle. The specification gives what each register holds then (Modes
+and scan).

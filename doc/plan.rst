@@ -546,8 +546,17 @@ Every flip-flop is scanned, the SRAMs aside. Eight chains run by location,
 seven on core_clk and one on apb_clk (``scan_in[7]`` to ``scan_out[7]``). No
 chain mixes clocks, and none ends on a synchronizer's first stage. Clock gates
 (sg13g2_slgcp_1 behind a wrapper, test enable on ``test_mode`` or
-``scan_en``) gate the register-file words, the dual-MAC operand, product and
-accumulator registers, and the APB holding registers.
+``scan_en``) gate the register-file words, the pipeline registers from EX to
+WB, the stream input word, the dual-MAC operand, product and accumulator
+registers, and the APB holding and response registers.
+
+While ``test_mode`` or ``scan_en`` is 1, every gated register loads at each
+edge of its clock, whatever its enable. Each register-file word then takes the
+word on the write port, so x1 to x31 all hold the same value when the window
+ends. The other gated registers then hold undefined values, so the following
+are lost: an instruction that a stall holds in the window, the accumulators,
+a word waiting in the stream input register and an APB transfer in flight.
+APB must therefore stay idle in the window.
 
 Floorplan
 ---------

@@ -228,6 +228,9 @@ MAC_AGU_CASES = [
     ((100, 7, 1, 10), (300, 8, 8, 300), 5),
     ((64, 32, 2, 95), (0, 512, -512, 5), 5),
     ((32, 16, -3, 33), (128, 64, 17, 190), 8),
+    # Lengths of 128 and more, wrapping down and up
+    ((10, 130, -5, 12), (300, 200, 7, 450), 12),
+    ((200, 129, 9, 320), (100, 136, -9, 104), 12),
 ]
 
 
@@ -956,6 +959,32 @@ def run_resets():
     check_fir_outputs(c, samples, coefficients, first)
     c.stop()
     c.m.stop()
+
+    # Test mode while a program runs. Every register-file word loads the
+    # write port's word at each edge, so x1 to x31 leave the window equal.
+    # The core spins on a jump that uses no register, which the host then
+    # patches to the exit once func has returned
+    source = programs.test_mode_program()
+    words, symbols = source.assemble()
+    park = symbols["park"] // 4
+    c.load(PRAM, words)
+    c.start(run=False)
+    while c.m.pc != park:
+        c.m.step()
+    c.wait(200)
+    c.emit("TESTMODE", 1)
+    c.wait(20)
+    c.emit("TESTMODE", 0)
+    c.wait(5)
+    c.m.regs[1:] = [encode(0)] * 31
+    c.m.unknown_delay()
+    exit_jump = Assembler().assemble(".org %d\njal x0, %d" % (park, symbols["exit"]))
+    c.write(pram(park), exit_jump[park])
+    c.m.run()
+    c.wait_halt()
+    c.check_status()
+    c.check_words(XRAM, (programs.TEST_MODE_RESULT_WORD,))
+    c.check_ccount()
     c.end()
     return c
 

@@ -1484,6 +1484,32 @@ def spin_program():
     return p
 
 
+TEST_MODE_RESULT_WORD = 200
+
+
+def test_mode_program():
+    """Gives x1 to x31 distinct values and spins at park until the host
+    patches the jump there. The exit stores zero if all 31 registers then
+    hold the same word."""
+    p = Source()
+    for number in range(1, 32):
+        p.add("li x%d, %d" % (number, 0x9E3779B1 * number & 0xFFFFFFFF))
+    p.add("""
+    park:
+        j    park
+    exit:
+        sub  x31, x31, x1
+    """)
+    for number in range(2, 31):
+        p.add("sub x%d, x%d, x1\nor x31, x31, x%d" % (number, number, number))
+    p.add("""
+        lui  x30, 1
+        sw   x31, %d(x30)
+        ecall
+    """ % (4 * TEST_MODE_RESULT_WORD))
+    return p
+
+
 def reload_program():
     """Loads X word 100 and Y word 100 over and over until stopped."""
     p = Source()
