@@ -99,6 +99,15 @@ core_clk at which both are 1.
   are 0. They fall without waiting for a core_clk edge when ``core_rst_n`` is
   asserted, and a word that the neighbour drives in that state is not taken.
   Both registers are empty after the reset.
+* After ``core_rst_n`` is released, ``smp_in_ready`` rises at the third
+  rising edge of core_clk, one cycle after the core domain leaves reset, or at
+  the fourth if a synchronizer resolves late. A word offered then is taken at
+  the next edge. In test mode the synchronizers are bypassed and ready rises
+  at the first edge.
+* An upset in the stream port's reset synchronizer can hold both
+  ``smp_in_ready`` and ``smp_out_valid`` low for up to two cycles. The word in
+  the output register is then offered again, and no word is lost or taken
+  twice.
 
 Error and restart outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,11 +248,11 @@ ERR_CCOUNT and ERR_UCOUNT
 Each counts events up to 65,535 and then holds. ERR_CCOUNT counts the
 cycles with a corrected single-bit error (core, scrubber, APB and register
 file) or a TMR mismatch, one per cycle at most, so it equals the number of
-``err_corrected`` pulses. ERR_UCOUNT counts every uncorrectable error found by
-the core or the scrubber, also while the core is stopped. A write sets the
-counter to the written value, and wins over an increment in the same
-cycle. In STATUS, a bit that is set in the same cycle as its write-one-to-clear
-stays set.
+``err_corrected`` pulses. Each count lands at the edge that ends its pulse.
+ERR_UCOUNT counts every uncorrectable error found by the core or the
+scrubber, also while the core is stopped. A write sets the counter to the
+written value, and wins over an increment at the same edge. In STATUS, a bit
+that is set in the same cycle as its write-one-to-clear stays set.
 
 ERR_ADDR
 ~~~~~~~~
@@ -253,11 +262,12 @@ Bits    Name     Function
 ======  =======  ============================================================
 8:0     WORD     word index, or register number for the register file
 10:9    SOURCE   0 PRAM, 1 XRAM, 2 YRAM, 3 register file
-16      VALID    set with each uncorrectable error; cleared at the edge after
-                 that RAM word is next written by any agent, and by
-                 CTRL.CLEAR. WORD and SOURCE keep their values when VALID
-                 clears. A write at the edge that records a new error clears
-                 VALID one cycle later
+16      VALID    set with each uncorrectable error. Cleared at the second
+                 edge after that RAM word is next written by any agent, and
+                 by CTRL.CLEAR. WORD and SOURCE keep their values when VALID
+                 clears. A write at the edge that records a new error of
+                 the same word clears VALID two edges later, and a write one
+                 edge before the record does not clear it
 ======  =======  ============================================================
 
 FAULT and FAULT_MASK
@@ -341,9 +351,10 @@ both                       Both of the above.
 
 The minimum length of each reset is 200 ns with both clocks running. An
 access in the first apb_clk cycle after apb_rst_n is released is served
-normally. A core_clk cycle after core_rst_n is released sees the streams
-empty and ready; the first APB transfer that starts after the APB domain sees
-the release is served normally.
+normally. After core_rst_n is released the streams are empty and
+``smp_in_ready`` rises as the sample streams section gives. The first APB
+transfer that starts after the APB domain sees the release is served
+normally.
 
 Scan
 ----

@@ -436,6 +436,8 @@ Protection and restart
 * A double-bit error found by the scrubber while the core is stopped is
   recorded in the same way, but does not start the core.
 * The scrubber skips the word in ERR_ADDR until that word is written again.
+  ERR_ADDR.VALID clears two edges after the write, so the scrubber may skip
+  the word once more in between.
   An APB read of a word with a double-bit error ends with PSLVERR and has no
   other effect.
 
@@ -472,6 +474,18 @@ the vote of the three copies and the shared inputs. A flipped copy is
 therefore repaired at the next edge. Voted registers are never clock-gated.
 Consumers outside the control block read copy A's voter.
 
+Each copy also has two flip-flops of its own that are not voted. One holds
+that the RAM word recorded in ERR_ADDR was written in the last cycle, and the
+other holds the ERR_CCOUNT count event (a corrected error or a copy
+mismatch). Every cycle reloads them from the vote and the shared inputs, so
+an upset in one of them gives its copy one wrong next value, which the vote
+repairs like an upset in the copy itself. They keep the address compare and
+the count event out of the next-state paths at the cost of one cycle.
+ERR_ADDR.VALID clears at the second edge after the write, and ERR_CCOUNT
+counts at the edge that ends the ``err_corrected`` pulse. A write that
+matches in the cycle in which a new error is recorded compared the old
+address, and is dropped.
+
 Any disagreement between the copies of a voted register pulses
 ``err_corrected`` and sets STATUS.TMR_MISMATCH. The comparison is masked for
 two cycles after reset release, because the three reset synchronizers may
@@ -481,6 +495,15 @@ release a cycle apart.
 with its copy and resetting only that copy (review finding DR-7). The rest of
 the core_clk domain resets synchronously from the vote of the three.
 Registers whose contents a valid bit qualifies take no reset.
+
+The stream port has a fourth synchronizer, placed beside it, that clears the
+``smp_in_ready`` and ``smp_out_valid`` flip-flops asynchronously, so both
+fall as soon as ``core_rst_n`` is asserted while the voted reset and its
+fanout tree stay off the output paths. These flip-flops load the next empty
+and full state of the stream registers ANDed with the voted reset, which makes
+ready rise one cycle after the domain leaves reset. An upset in this
+synchronizer holds ready and valid low for up to two cycles, and no word is
+lost or taken twice.
 
 Synthesis keeps the three copies, their voters and their synchronizers apart.
 On the layout the copies stand in interleaved vertical stripes (A, B and C,
@@ -618,7 +641,7 @@ The floorplan stage holds this outline as fixed numbers, and the floorplan
 check holds every run to it. From the freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, and keeps the outline.
 
-One change was made after the freeze. The AGU step loops (pointer, voter,
+Three changes were made after the freeze. The AGU step loops (pointer, voter,
 step, wrap and back to the pointer, in each of the three copies) were the
 worst placed paths of run r11 at -1.081 ns, so each wrap test and candidate
 pointer is now one carry-save sum of the inputs, formed side by side instead
@@ -627,6 +650,30 @@ in Yosys finds no input on which they differ (and finds one for a variant
 with a carry bit wrong), and the change adds about 1,000 cells. The
 synthesis then gives 564,043 um2 of cells, 52.59% of the frozen core
 (run r12).
+
+The sign-off of run r13 failed the 3.5 ns output budget on ``smp_in_ready``
+by 0.300 ns and on ``smp_out_valid`` by 0.162 ns. Both paths started at copy
+B's reset synchronizer and ran through its test-mode multiplexer, the fanout
+tree of the voted reset, the vote and the AND gate that held each output low
+in reset. Both outputs now come from flip-flops with their own synchronizer in
+the stream port (see TMR above), so the timed path to the port is local. The
+ready output rises one cycle later after a reset release, and the transfer
+condition uses the registered outputs, which equal the register states in
+operation.
+
+The worst setup path of run r13 (-1.284 ns) ran inside copy C from a bit of
+ERR_ADDR through the voter, the compare of the recorded word against the
+write addresses of the three RAMs and the next-state select to
+ERR_ADDR.VALID. Its gates each drove about 100 fF, because the copy's cells
+are spread over its stripes. Each copy now registers the compare result and
+clears VALID from it one cycle later, so the loop holds only the voter, the
+next-state select and the flip-flop. The ERR_CCOUNT count event reached the
+copies through the SEC-DED flags of the RAM word registers and the comparison
+of the three copies, and is registered in the same way (see TMR above). The
+other inputs of the error record (``ded_valid``, ``ded_addr`` and the RAM
+write address and valid) already come from flip-flops and are unchanged.
+Neither change keeps equivalence with the frozen netlist, because both change
+the cycle timing.
 
 Power grid
 ----------

@@ -462,6 +462,27 @@ def run_ecc():
     c.write(xram(bad_word), 0)
     c.read_csr(ERR_ADDR)
 
+    # A store to the recorded word clears ERR_ADDR.VALID at the second edge
+    # after its write, so the two CSR reads right behind it still see VALID
+    bad_word = 61
+    source = programs.err_addr_clear_program(bad_word)
+    words, _ = source.assemble()
+    c.load(PRAM, words)
+    c.plant(XRAM, bad_word, 0x0DDBA11, 1 << 3 | 1 << 12)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    c.check_words(XRAM, range(64, 64 + source.results))
+    if [c.m.ram[XRAM][64 + number] >> 16 & 1 for number in range(3)] != [1, 1, 0]:
+        raise ModelError("ERR_ADDR.VALID behind the store reads %s" % c.m.ram[XRAM][64:67])
+    c.read_csr(ERR_ADDR)
+    c.read_csr(ERR_UCOUNT)
+    c.check_restarts()
+    c.write(csr(STATUS), 1 << 8 | 1 << 10)
+    c.expect_uncorrected(0)
+    c.read_csr(STATUS)
+
     # One uncorrectable word in each place the core reads
     bad = {"xram": 50, "yram": 51, "subword": 52}
     source = programs.ecc_source_program(bad)
@@ -866,6 +887,22 @@ def run_resets():
     c.start()
     samples = fir_data(rng, 40, 25000)
     c.send(sample_words(samples))
+    c.wait_outputs()
+    check_fir_outputs(c, samples, coefficients)
+    c.stop()
+    c.m.stop()
+    c.m.stream_out = []
+    c.outputs_sent = 0
+
+    # The neighbour offers a word through a core reset (bit 29 keeps it at the
+    # release). smp_in_ready rises one cycle after the synchronizers release
+    # the domain, the word is taken in that cycle, and the program reads it first
+    c.emit("RESET", CORE_RESET, 0, RESET_NS, 1 << 29)
+    c.core_reset_model()
+    samples = fir_data(rng, 40, 25000)
+    c.send(sample_words(samples))
+    settle(c)
+    c.start()
     c.wait_outputs()
     check_fir_outputs(c, samples, coefficients)
     c.write(csr(CTRL), 5, SLVERR)

@@ -165,6 +165,7 @@ class Partition:
         self.ready_at = [0] * 32
         self.last_dmac = -100
         self.subword_store_at = -100
+        self.err_valid_through = -100
         self.icount = 0
         self.exact = True
 
@@ -247,11 +248,15 @@ class Partition:
             self.fault_target = 0
         return codeword
 
-    def write_ram(self, ram, word, data):
+    def write_ram(self, ram, word, data, edge=None):
         self.ram[ram][word] = self.inject(encode(data), ram + 1)
         if self.in_program:
             self.core_writes.add((ram, word))
         if self.err_addr_valid() and self.err_addr & 0x7FF == ram << 9 | word:
+            # A core store at the edge that ends cycle t clears VALID at the
+            # edge that ends cycle t + 2, so CSR reads up to then still see it.
+            if edge is not None:
+                self.err_valid_through = edge + 2
             self.err_addr &= ~(1 << 16)
             self.err_addr_options = {self.err_addr}
 
@@ -286,6 +291,8 @@ class Partition:
         if index == ERR_UCOUNT:
             return self.ucount
         if index == ERR_ADDR:
+            if self.in_program and self.t <= self.err_valid_through:
+                return self.err_addr | 1 << 16
             return self.err_addr
         if index == CYCLE:
             return self.cycle_base + self.t
@@ -778,7 +785,7 @@ class Partition:
             return True
         word_index = address >> 2 & 0x1FF
         if size == 4:
-            self.write_ram(region, word_index, value)
+            self.write_ram(region, word_index, value, edge=t)
             return True
         state, old = self.read_ram(region, word_index)
         if state == UNCORRECTABLE:
@@ -790,7 +797,7 @@ class Partition:
         shift = (address & 3) * 8
         lane = ((1 << size * 8) - 1) << shift
         merged = (old & ~lane | (value << shift) & lane) & MASK32
-        self.write_ram(region, word_index, merged)
+        self.write_ram(region, word_index, merged, edge=t + 2)
         self.next_min = t + 3
         self.subword_store_at = t
         return True

@@ -1093,6 +1093,35 @@ def ecc_restart_program(bad_word):
     return p
 
 
+def err_addr_clear_program(bad_word):
+    """First pass: a load of an uncorrectable X word restarts the core. Second
+    pass: stores to that word and reads ERR_ADDR in the three cycles behind
+    the store."""
+    p = Source()
+    p.add("""
+        csrr t0, status
+        andi t0, t0, 0x400
+        lui  s0, 1
+        bnez t0, second
+        lw   a0, %d(s0)
+        nop
+        nop
+        nop
+        ecall
+    second:
+        addi s3, s0, 256
+        li   a0, 0x5A5A
+        sw   a0, %d(s0)
+        csrr a1, err_addr
+        csrr a2, err_addr
+        csrr a3, err_addr
+    """ % (4 * bad_word, 4 * bad_word))
+    for register in ("a1", "a2", "a3"):
+        p.result(register)
+    p.add("ecall")
+    return p
+
+
 ECC_SOURCES = ["pram", "xram", "yram", "subword", "shadow"]
 
 

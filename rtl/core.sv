@@ -4,6 +4,8 @@ module core #(
 ) (
     input  logic        clk,
     input  logic        rst_n,            // voted core reset, synchronous
+    input  logic        core_rst_n,       // raw port, for the stream port's synchronizer
+    input  logic        test_mode,
     input  logic        test_enable,
 
     // control block
@@ -745,6 +747,8 @@ module core #(
     stream_port u_stream (
         .clk           (clk),
         .rst_n         (rst_n),
+        .core_rst_n    (core_rst_n),
+        .test_mode     (test_mode),
         .test_enable   (test_enable),
         .smp_in_data   (smp_in_data),
         .smp_in_valid  (smp_in_valid),

@@ -163,14 +163,31 @@ module ctrl_copy (
     assign clear_last    = vote.clear_count == 9'd511;
 
     // ERR_ADDR.VALID clears when the recorded RAM word is written again
-    logic err_word_written;
+    logic err_word_match;
 
     always_comb begin
-        err_word_written = 1'b0;
+        err_word_match = 1'b0;
         for (int r = 0; r < 3; r++) begin
             if (ram_wr_valid[r] && vote.err_addr[10:9] == 2'(r) && ram_wr_addr[r] == vote.err_addr[8:0]) begin
-                err_word_written = 1'b1;
+                err_word_match = 1'b1;
             end
+        end
+    end
+
+    // EVENT REGISTERS
+    // The address compare and the count event end in flops of this copy, which are not voted because every
+    // cycle reloads them from the vote and the shared inputs. A match in the cycle of a new record compared
+    // the old address, so it is dropped.
+    logic err_word_written;
+    logic count_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            err_word_written <= 1'b0;
+            count_pending    <= 1'b0;
+        end else begin
+            err_word_written <= err_word_match & ~ded_valid;
+            count_pending    <= count_event;
         end
     end
 
@@ -249,7 +266,7 @@ module ctrl_copy (
         // error counters saturate at 65,535
         if (write_enable[ERR_CCOUNT]) begin
             next.err_ccount = write_data[ERR_CCOUNT][15:0];
-        end else if (count_event && vote.err_ccount != 16'hffff) begin
+        end else if (count_pending && vote.err_ccount != 16'hffff) begin
             next.err_ccount = vote.err_ccount + 16'd1;
         end
 

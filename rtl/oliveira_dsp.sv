@@ -283,6 +283,8 @@ module oliveira_dsp #(
     ) u_core (
         .clk             (core_clk),
         .rst_n           (rst_sync_n),
+        .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
         .test_enable     (test_enable),
         .running         (running),
         .start           (start),

@@ -1,7 +1,9 @@
 // Sample input and output registers behind STREAM_IN, STREAM_OUT and STREAM_STATUS.
 module stream_port (
     input  logic        clk,
-    input  logic        rst_n,            // voted core reset, asserted asynchronously
+    input  logic        rst_n,            // voted core reset, synchronous use
+    input  logic        core_rst_n,       // raw port
+    input  logic        test_mode,
     input  logic        test_enable,
 
     input  logic [31:0] smp_in_data,
@@ -19,25 +21,50 @@ module stream_port (
     output logic        out_full
 );
 
+    logic port_rst_n;
     logic in_empty;
+    logic in_empty_next;
     logic in_take;
     logic in_clk;
+    logic out_full_next;
+    logic out_take;
 
-    // The handshake outputs fall with the reset itself, before any clock edge.
-    assign smp_in_ready  = in_empty & rst_n;
-    assign smp_out_valid = out_full & rst_n;
+    // HANDSHAKE RESET
+    // The port's own synchronizer clears ready and valid as soon as core_rst_n falls, and sits next to
+    // them, so the voted reset and its fanout tree stay off the output paths.
+    reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (port_rst_n)
+    );
 
     // INPUT REGISTER
     assign in_take = smp_in_valid & smp_in_ready;
     assign in_full = ~in_empty;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (!rst_n) begin
-            in_empty <= 1'b1;
+            in_empty_next = 1'b1;
         end else if (in_take) begin
-            in_empty <= 1'b0;
+            in_empty_next = 1'b0;
         end else if (pop) begin
-            in_empty <= 1'b1;
+            in_empty_next = 1'b1;
+        end else begin
+            in_empty_next = in_empty;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_empty <= in_empty_next;
+    end
+
+    // Ready is a copy of in_empty that also waits for the voted reset, so it rises one cycle after the release.
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            smp_in_ready <= 1'b0;
+        end else begin
+            smp_in_ready <= in_empty_next & rst_n;
         end
     end
 
@@ -53,13 +80,29 @@ module stream_port (
     end
 
     // OUTPUT REGISTER
-    always_ff @(posedge clk) begin
+    assign out_take = smp_out_valid & smp_out_ready;
+
+    always_comb begin
         if (!rst_n) begin
-            out_full <= 1'b0;
+            out_full_next = 1'b0;
         end else if (push) begin
-            out_full <= 1'b1;
-        end else if (smp_out_valid && smp_out_ready) begin
-            out_full <= 1'b0;
+            out_full_next = 1'b1;
+        end else if (out_take) begin
+            out_full_next = 1'b0;
+        end else begin
+            out_full_next = out_full;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_full <= out_full_next;
+    end
+
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            smp_out_valid <= 1'b0;
+        end else begin
+            smp_out_valid <= out_full_next;
         end
     end
 

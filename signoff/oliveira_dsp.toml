@@ -52,7 +52,7 @@ reason = "asynchronous assertion, release through the APB domain's reset synchro
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "asynchronous assertion, release through one synchronizer per voted copy and one in the APB domain"
+reason = "asynchronous assertion, release through one synchronizer per voted copy, one in the stream port and one in the APB domain"
 
 [[crossing]]
 scheme = "qualified"

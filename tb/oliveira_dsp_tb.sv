@@ -153,6 +153,8 @@ module oliveira_dsp_tb;
   bit reset_busy = 1'b0;
   bit reset_armed = 1'b0;
   bit reset_at_done = 1'b0;
+  bit reset_keeps_input = 1'b0;          // the neighbour holds its word through the next core reset
+  int first_take_edge = 0;
   int armed_which = 0;
   real armed_delay_ns = 0.0;
   real armed_length_ns = 0.0;
@@ -238,6 +240,9 @@ module oliveira_dsp_tb;
     bit was_taken;
     was_taken = input_taken;
     if (input_taken) begin
+      if (first_take_edge == 0) begin
+        first_take_edge = core_release_edges;
+      end
       if (input_queue.size() != 0) begin
         void'(input_queue.pop_front());
       end
@@ -364,14 +369,17 @@ module oliveira_dsp_tb;
     end
     #(length_ns);
     if (which[0]) begin
-      // A neighbour that saw the partition reset drops the word it offered
-      input_queue.delete();
+      // A neighbour that saw the partition reset drops the word it offered, unless the script keeps it
+      if (!reset_keeps_input) begin
+        input_queue.delete();
+        smp_in_valid = 1'b0;
+      end
       output_queue.delete();
-      smp_in_valid = 1'b0;
       input_offer = 1'b0;
       core_rst_n = 1'b1;
       core_rise_ns = $realtime;
       core_release_edges = 0;
+      first_take_edge = 0;
     end
     if (which[1]) begin
       apb_rst_n = 1'b1;
@@ -382,32 +390,39 @@ module oliveira_dsp_tb;
     end
   endtask
 
-  // The input register must be empty and ready within the synchronizer delay.
-  // Test mode bypasses the synchronizers, so there the first edge after the
-  // release must find the port ready, and in func it must not.
+  // The synchronizers release the domain at the second core_clk edge after
+  // core_rst_n rises, and smp_in_ready follows at the third. Test mode
+  // bypasses the synchronizers, so there it rises at the first edge. A
+  // simulation has no metastability, so the edge is exact. A word held
+  // through the reset must be taken at the first edge that finds ready high.
   task automatic check_release();
-    bit ready_seen;
-    bit bypassed;
-    ready_seen = 1'b0;
-    bypassed = test_mode;
-    repeat (5) begin
+    int ready_edge;
+    bit kept;
+    ready_edge = test_mode ? 1 : 3;
+    kept = reset_keeps_input && input_queue.size() != 0;
+    reset_keeps_input = 1'b0;
+    forever begin
       @(negedge core_clk);
       if (!core_rst_n) begin
         return;
       end
-      if (core_release_edges == 1 && bypassed && smp_in_ready !== 1'b1) begin
-        fail("smp_in_ready not high one core_clk edge after the release in test mode");
+      if (core_release_edges > ready_edge + 1) begin
+        break;
       end
-      if (core_release_edges == 1 && !bypassed && smp_in_ready !== 1'b0) begin
-        fail("smp_in_ready high one core_clk edge after the release, ahead of the synchronizers");
+      if (core_release_edges < ready_edge && smp_in_ready !== 1'b0) begin
+        fail($sformatf("smp_in_ready high %0d core_clk edges after the release, expected from edge %0d",
+                       core_release_edges, ready_edge));
       end
-      ready_seen = ready_seen || smp_in_ready === 1'b1;
+      if (core_release_edges == ready_edge && smp_in_ready !== 1'b1) begin
+        fail($sformatf("smp_in_ready not high %0d core_clk edges after the release", ready_edge));
+      end
       if (smp_out_valid !== 1'b0) begin
         fail("smp_out_valid high right after core reset");
       end
     end
-    if (!ready_seen) begin
-      fail("smp_in_ready not high within 5 cycles of the core reset release");
+    if (kept && first_take_edge != ready_edge + 1) begin
+      fail($sformatf("word held through the reset taken at edge %0d after the release, expected %0d",
+                     first_take_edge, ready_edge + 1));
     end
   endtask
 
@@ -649,6 +664,7 @@ module oliveira_dsp_tb;
             armed_length_ns = real'(c);
           end
           else begin
+            reset_keeps_input = d[29];
             fork
               reset_pulse(int'(a), real'(b) + real'($urandom_range(32'(d[15:0]))), real'(c));
             join_none
