@@ -80,3 +80,43 @@ close $out
 dict for {key count} $traced {
     puts "outside the copies, serving copy $key: $count"
 }
+
+# VOTERS
+# A voter of a bit is a logic cell of a copy that reads one of the bit's flip-flops, directly or through buffers
+# and inverters outside the copies.
+if {![info exists ::env(TMR_VOTERS)]} {
+    exit
+}
+
+proc readers {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+        set cell [$load getInst]
+        if {[copy_of $cell] ne ""} {
+            if {![sequential $cell]} {
+                lappend found [$cell getName]
+            }
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[readers [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set out [open $::env(TMR_VOTERS) w]
+puts $out "flop\tvoter"
+foreach inst [$block getInsts] {
+    if {[copy_of $inst] eq "" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach voter [lsort -unique [readers [$output getNet]]] {
+            puts $out "[$inst getName]\t$voter"
+        }
+    }
+}
+close $out

@@ -35,6 +35,33 @@ def read_cells(path):
     return cells
 
 
+def read_voters(path):
+    with open(path) as table:
+        if table.readline().rstrip("\n").split("\t") != ["flop", "voter"]:
+            sys.exit(f"tmr_spacing: {path} has no voter table header")
+        voters = []
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"tmr_spacing: {path}:{number} cannot be read")
+            voters.append(fields)
+    return voters
+
+
+def closest_pair(boxes):
+    """(distance, copies) of the closest two boxes of different copies, from [(copy, box)]"""
+    best = (float("inf"), "")
+    for first, (copy, box) in enumerate(boxes):
+        for other_copy, other_box in boxes[first + 1:]:
+            if other_copy != copy:
+                best = min(best, (gap(box, other_box), "-".join(sorted((copy.upper(), other_copy.upper())))))
+    return best
+
+
+def readable(name):
+    return re.sub(r"\$_\w+_$", "", name).replace("\\", "")
+
+
 def voted_flops(cells):
     flops = collections.defaultdict(set)
     for name, master, box, placed, copy, relative, source in cells:
@@ -49,6 +76,37 @@ def gap(one, two):
     return math.hypot(dx, dy)
 
 
+def report_bits(cells, voters, nearest):
+    by_name = {cell[0]: cell for cell in cells}
+    flops = collections.defaultdict(list)
+    for name, master, box, placed, copy, relative, source in cells:
+        if relative and FLOP.match(master):
+            flops[relative].append((copy, box, name))
+    read_by = collections.defaultdict(list)
+    for flop, voter in voters:
+        if flop in by_name and voter in by_name and by_name[flop][5]:
+            read_by[by_name[flop][5]].append((by_name[voter][4], by_name[voter][2]))
+
+    print()
+    print(f"voted bits: {len(flops)}")
+    print("A voter is a logic cell of a copy that reads a copy of the bit; '-' means the bit is voted outside the copies.")
+    print(f"{'bit':<56} {'copies':<7} {'closest flip-flops':<20} closest voters")
+    for relative in sorted(flops, key=readable):
+        copies = "".join(sorted(copy for copy, box, name in flops[relative]))
+        distance, pair = closest_pair([(copy, box) for copy, box, name in flops[relative]])
+        shown = f"{pair} {distance:7.2f} um" if pair else "-"
+        voter_distance, voter_pair = closest_pair(sorted(set(read_by.get(relative, []))))
+        voter_shown = f"{voter_pair} {voter_distance:7.2f} um" if voter_pair else "-"
+        print(f"{readable(relative):<56} {copies:<7} {shown:<20} {voter_shown}")
+
+    print()
+    print("closest ten pairs of cells in different copies")
+    for (first, second), (distance, pair) in sorted(nearest.items(), key=lambda item: item[1][0])[:10]:
+        print(f"{distance:7.2f} um  {pair[0].upper()}-{pair[1].upper()}  {first}  {second}")
+    print()
+    return len(read_by)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells")
@@ -56,6 +114,7 @@ def main():
     parser.add_argument("--min-flops", type=int, default=1)
     parser.add_argument("--reference", help="cell table of the synthesized netlist")
     parser.add_argument("--database", default="-")
+    parser.add_argument("--voters", help="voter table; with it the report lists every voted bit and the closest pairs")
     arguments = parser.parse_args()
 
     cells = read_cells(arguments.cells)
@@ -90,6 +149,7 @@ def main():
                 grid[(column, row)].append(cell)
     closest = {}
     close = {}
+    nearest = {}
     for cell in cells:
         box, copy = cell[2], cell[4]
         for column in range(int(box[0] // bucket_um) - reach, int(box[2] // bucket_um) + reach + 1):
@@ -103,6 +163,8 @@ def main():
                         closest[pair] = (distance, cell[0], other[0])
                     if distance < arguments.min_um:
                         close[(cell[0], other[0])] = (distance, pair)
+                    if arguments.voters and distance < bucket_um:
+                        nearest[(cell[0], other[0])] = (distance, pair)
 
     # REPORT
     traced = collections.Counter(cell[4] for cell in cells if cell[6] == "fanout")
@@ -118,6 +180,8 @@ def main():
         shown = f"none within {arguments.min_um:g} um" if distance == float("inf") else f"{distance:.2f} um"
         print(f"closest {pair[0].upper()}-{pair[1].upper()}: {shown} ({first}, {second})")
     print(f"pairs of cells in different copies under {arguments.min_um:g} um: {len(close)}")
+    if arguments.voters and report_bits(cells, read_voters(arguments.voters), nearest) == 0:
+        failures.append(f"no voter of any bit in {arguments.voters}")
     for (first, second), (distance, pair) in sorted(close.items(), key=lambda item: item[1][0]):
         failures.append(f"copies {pair[0].upper()} and {pair[1].upper()} {distance:.2f} um apart: {first}, {second}")
 

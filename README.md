@@ -77,7 +77,8 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
 | `make final` | the whole flow to the GDS, with a timing report per stage and corner |
-| `make handoff` | LEF, Liberty and SPEF per corner, netlist, SDC and GDS |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, two netlists, SDC per mode and the TMR spacing report in build/flow/handoff, each read back by the tool that uses it |
+| `make handoff-bad` | the same read-backs on damaged views, which each must reject |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
 | `make power-sources` | writes the IR-drop feed points from the power grid |
 | `make picture` | draws the placed cells of the final database by unit into runs/RUN_units.png (RUN=r13) |
