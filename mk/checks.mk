@@ -221,3 +221,20 @@ path-groups:
 	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc OUT=$(DOC_DIR)/path_groups \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/path_groups.tcl)
 	python3 scripts/path_groups.py $(DOC_DIR)/path_groups rtl/ctrl_copy.sv | tee $(DOC_DIR)/path_groups/table.txt
+
+# Global-route estimate against the sign-off extraction on the worst setup paths of the final layout.
+.PHONY: estimate-vs-routed
+ESTIMATE_DIR = $(DOC_DIR)/estimate
+estimate-vs-routed:
+	$(call REQUIRE,$(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/6_1_grt_slow.spef $(SIGNOFF_OUT)/layout/final.odb \
+	  $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+	mkdir -p $(ESTIMATE_DIR)
+	$(call LOGGED,$(ESTIMATE_DIR)/routed.log,1800,SIDE=routed ODB=$(SIGNOFF_OUT)/layout/final.odb \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef ESTIMATE_SPEF=$(FLOW_DIR)/6_1_grt_slow.spef \
+	  SDC=constraints/func.sdc OUT=$(ESTIMATE_DIR) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/estimate_vs_routed.tcl)
+	$(call LOGGED,$(ESTIMATE_DIR)/estimate.log,1800,SIDE=estimate ODB=$(FLOW_DIR)/6_1_grt.odb \
+	  SPEF=$(FLOW_DIR)/6_1_grt_slow.spef SDC=constraints/func.sdc OUT=$(ESTIMATE_DIR) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/estimate_vs_routed.tcl)
+	$(call LOGGED,$(ESTIMATE_DIR)/geometry.log,1800,openroad -no_init -python scripts/estimate_vs_routed.py geometry \
+	  $(FLOW_DIR)/6_1_grt.odb $(SIGNOFF_OUT)/layout/final.odb $(ESTIMATE_DIR))
+	python3 scripts/estimate_vs_routed.py report $(ESTIMATE_DIR)

@@ -3,6 +3,7 @@ read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/5_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+set ::global_route_margin 1.10
 source flow/scripts/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -63,7 +64,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_
 # incremental routes, hence a second round on the fresh routes.
 estimate_parasitics -global_routing
 report_slack "global route"
-repair_design -match_cell_footprint
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
 global_route -start_incremental
 detailed_placement
@@ -93,6 +94,7 @@ global_connect
 check_placement -verbose
 check_supply
 
-# The routed estimate of every net serves the timing reports at this stage.
+# The SPEF keeps the estimate's totals per net for comparison with the extraction. The timing reports estimate
+# again from the guides, because the SPEF lists less capacitance than those totals.
 estimate_parasitics -global_routing -spef_file $::env(FLOW_DIR)/6_1_grt.spef
 write_db $::env(FLOW_DIR)/6_1_grt.odb

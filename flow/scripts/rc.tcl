@@ -13,6 +13,12 @@ set layer_rc {
 # and 18%).
 set wire_rc {0.44 0.162}
 
+# Global routes see neither vias nor the neighbours of a net, and the extraction of run r13 found 9% more capacitance
+# on the nets of its 100 worst paths than their global routes (7,279 vias against 5,304, more per um in dense logic,
+# 2% longer routes). A stage that estimates from global routes sets ::global_route_margin to carry that into its
+# repair; the placement estimates keep the fitted values.
+set route_margin [expr {[info exists ::global_route_margin] ? $::global_route_margin : 1.0}]
+
 # Each corner's capacitance is scaled as sign-off scales its extraction. Metal1 carries only pin access and keeps the
 # platform's value.
 foreach corner $::corners {
@@ -20,7 +26,7 @@ foreach corner $::corners {
   set option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
   set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10 {*}$option
   foreach {layer ohms femtofarads} $layer_rc {
-    set_layer_rc -layer $layer -resistance [expr {$ohms / 1000.0}] -capacitance [expr {$femtofarads * $scale / 1000.0}] {*}$option
+    set_layer_rc -layer $layer -resistance [expr {$ohms / 1000.0}] -capacitance [expr {$femtofarads * $scale * $route_margin / 1000.0}] {*}$option
   }
   foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
     set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}] {*}$option

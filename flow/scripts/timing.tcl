@@ -4,17 +4,22 @@ set corner $::env(CORNER)
 read_libraries $corner
 read_db $::env(FLOW_DIR)/$stage.odb
 read_constraints constraints/func.sdc
+if {$stage eq "6_1_grt"} {
+  set ::global_route_margin 1.10
+}
 source flow/scripts/rc.tcl
 
 # PARASITICS
-# Global routing is read from its estimate. Routed stages are extracted with the kit's rules, as sign-off extracts
-# them, and the SPEF is read back, since the timer does not see the extraction itself.
+# Global routing is estimated again from the guides saved in the database. The stage's own SPEF lists about 7% less
+# capacitance than its nets' totals, and read back it made run r13's global route look 0.21 ns better than the
+# estimate that the repair had seen. Routed stages are extracted with the kit's rules, as sign-off extracts them,
+# and the SPEF is read back, since the timer does not see the extraction itself.
 switch $stage {
   4_place - 5_cts {
     estimate_parasitics -placement
   }
   6_1_grt {
-    read_spef $::env(FLOW_DIR)/6_1_grt_$corner.spef
+    estimate_parasitics -global_routing
   }
   default {
     define_process_corner -ext_model_index 0 X
