@@ -8,8 +8,7 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r13_routed.png" alt="routed partition, run r13" width="240">
-<img src="runs/r13_units.png" alt="placed cells by unit, run r13" height="343">
+<img src="runs/r13_units.png" alt="placed cells by unit, run r13" width="420">
 
 The design is **not signed off**. It is routed to a GDS that passes DRC,
 LVS, antenna, IR drop, clock slew and skew, hold, TMR spacing and every
@@ -20,7 +19,10 @@ targets against the latest measured figures, each with its run (records in
 runs/) and the commit of the flow that made it. Sign-off figures are from
 `signoff run` on the final layout of run r13, which ran under make from
 placement to sign-off on e619379, on the synthesis, floorplan and power grid
-that make had built from the same inputs for r12. Its verdict was SIGNOFF FAIL only because
+that make had built from the same inputs for r12. Later commits change the RTL
+(2bff2e2: stream ready and valid from flip-flops, the error-address compare
+registered) and the global-route estimate (b38ff24); no figure in the table
+comes from them yet. The r13 verdict was SIGNOFF FAIL only because
 signoff/pending still listed the clock slew that r13 met; with that row
 removed, slack and electrical remain open on signoff/pending.
 
