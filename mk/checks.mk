@@ -212,7 +212,7 @@ clock-latency:
 	  grep -E "^$$corner (core_clk|apb_clk|sram) " $(DOC_DIR)/latency_$$corner.log; \
 	done
 
-# Failing setup endpoints of a sign-off run, grouped by start and end unit.
+# Failing setup endpoints of a sign-off run, grouped by start and end unit; BEFORE may name an earlier run's table.
 .PHONY: path-groups
 path-groups:
 	$(call REQUIRE,$(SIGNOFF_OUT)/layout/final.odb $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
@@ -220,7 +220,7 @@ path-groups:
 	$(call LOGGED,$(DOC_DIR)/path_groups/paths.log,1200,ODB=$(SIGNOFF_OUT)/layout/final.odb \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc OUT=$(DOC_DIR)/path_groups \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/path_groups.tcl)
-	python3 scripts/path_groups.py $(DOC_DIR)/path_groups rtl/ctrl_copy.sv | tee $(DOC_DIR)/path_groups/table.txt
+	python3 scripts/path_groups.py $(DOC_DIR)/path_groups rtl/ctrl_copy.sv $(BEFORE) | tee $(DOC_DIR)/path_groups/table.txt
 
 # Global-route estimate against the sign-off extraction on the worst setup paths of the final layout.
 .PHONY: estimate-vs-routed

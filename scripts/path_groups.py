@@ -90,3 +90,31 @@ print(rule)
 for row in table:
     print("  ".join(value.ljust(width) for value, width in zip(row, widths)))
 print(rule)
+
+# BEFORE AND AFTER
+# Given the table of an earlier run, the groups that are worst in either run are listed with both figures.
+if len(sys.argv) > 3:
+    earlier = {}
+    for line in open(sys.argv[3]):
+        parts = re.split(r"\s{2,}", line.strip())
+        if len(parts) >= 4 and re.fullmatch(r"\d+", parts[2]):
+            earlier[(parts[0], parts[1])] = (int(parts[2]), float(parts[3]))
+    later = {key: (len(paths), min(paths)[0]) for key, paths in groups.items()}
+    worst = sorted(set(sorted(earlier, key=lambda key: earlier[key][1])[:20]) |
+                   set(sorted(later, key=lambda key: later[key][1])[:20]),
+                   key=lambda key: min(earlier.get(key, (0, 0.0))[1], later.get(key, (0, 0.0))[1]))
+    header = ("start", "end", "before", "after")
+    table = []
+    for key in worst:
+        before = f"{earlier[key][0]} at {earlier[key][1]:.3f}" if key in earlier else "met"
+        after = f"{later[key][0]} at {later[key][1]:.3f}" if key in later else "met"
+        table.append((key[0], key[1], before, after))
+    widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print()
+    print(rule)
+    print("  ".join(name.ljust(width) for name, width in zip(header, widths)))
+    print(rule)
+    for row in table:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)))
+    print(rule)
