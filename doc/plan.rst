@@ -673,7 +673,8 @@ of the three copies, and is registered in the same way (see TMR above). The
 other inputs of the error record (``ded_valid``, ``ded_addr`` and the RAM
 write address and valid) already come from flip-flops and are unchanged.
 Neither change keeps equivalence with the frozen netlist, because both change
-the cycle timing.
+the cycle timing. In run r14 the error-address loop
+met its timing and both stream outputs met their 3.5 ns budget.
 
 Power grid
 ----------
@@ -720,25 +721,27 @@ Top level                      10      0           167
 Total                          34,735  3,918       534,581
 =============================  ======  ==========  ==========
 
-The final database of r13 holds 48,713 placed cells, counted by kind from
-their masters and instance names by scripts/cell_kinds.tcl
-(``make cell-kinds``). The first three kinds are the 34,735 cells of the
-synthesis. The 36 tie cells of the synthesis are split by the floorplan
-stage into one per tied pin.
+The final database of r14 (release 1.0) holds 48,932 placed cells,
+counted by kind from their masters and instance names by
+scripts/cell_kinds.tcl (``make cell-kinds``). The first three kinds are the
+34,602 cells of r14's synthesis, 133 fewer than r13's after the RTL changes
+after the freeze. The 36 tie cells of the synthesis are split by the
+floorplan stage into one per tied pin. A tie cell shared by the pins of one
+row could recover about 4,000 of them, which was not tried.
 
 =========================  ======
 Kind                       Cells
 =========================  ======
-logic                      30,774
-scan flip-flops            3,918
+logic                      30,631
+scan flip-flops            3,928
 clock gates                43
-clock tree buffers         1,406
-hold buffers               175
-repair buffers             7,012
-tie cells                  4,150
-antenna diodes             1,235
-placed                     48,713
+clock tree buffers         1,460
+hold buffers               168
+repair buffers             7,161
+tie cells                  4,145
+antenna diodes             1,396
+placed                     48,932
 =========================  ======
 
-Fillers (61,028 cells) and the six SRAM macros are not counted as placed.
+Fillers (60,960 cells) and the six SRAM macros are not counted as placed.
 The design has no tap cells.

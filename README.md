@@ -8,53 +8,67 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r13_units.png" alt="placed cells by unit, run r13" width="420">
+<img src="runs/r14_units.png" alt="placed cells by unit, run r14" width="420">
 
-The design is **not signed off**. It is routed to a GDS that passes DRC,
-LVS, antenna, IR drop, clock slew and skew, hold, TMR spacing and every
-function and logic check, but setup at the slow corner misses by 1.28 ns in
-the latest run (r13), two sample-stream outputs miss their budget by 0.30 ns,
-and a few nets are over the slew and capacitance limits. The table gives the
-targets against the latest measured figures, each with its run (records in
-runs/) and the commit of the flow that made it. Sign-off figures are from
-`signoff run` on the final layout of run r13, which ran under make from
-placement to sign-off on e619379, on the synthesis, floorplan and power grid
-that make had built from the same inputs for r12. Later commits change the RTL
-(2bff2e2: stream ready and valid from flip-flops, the error-address compare
-registered) and the global-route estimate (b38ff24); no figure in the table
-comes from them yet. The r13 verdict was SIGNOFF FAIL only because
-signoff/pending still listed the clock slew that r13 met; with that row
-removed, slack and electrical remain open on signoff/pending.
+The picture shows the placed cells of release 1.0 by unit (`make picture`):
+the six SRAM macros, the three TMR copies in their stripes in the fetch band,
+and the units around them.
+
+The design is **not signed off**. Release 1.0 is commit b38ff24, and run r14
+is `make signoff` on a clean checkout of it with an empty build folder
+(runs/r14_release.rst). It routes to a GDS that passes DRC, LVS, antennas,
+IR drop, clock slew, hold, every port budget, TMR spacing and every function
+and logic check, and its hand-off views are built and read back. Setup at
+the slow corner misses by 1.780 ns on 439 endpoints, 10 pins are over the
+slew limit and one SRAM output pin is over its capacitance limit. The sign-off
+command at the end of that run said SIGNOFF FAIL on its record check alone,
+because runs/signoff.csv still held r13's figures; run again on the same build
+with --record, it said SIGNOFF OPEN, with 27 checks passed and slack and
+electrical open on signoff/pending. Every figure below is from r14 on
+b38ff24 unless the row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.284 ns, 910 of 8,067 endpoints, TNS -212.6 ns | r13, e619379 | open |
-| Placed setup, slow corner | within about 5% of the period (-0.43 ns), ideal clocks | WNS -0.158 ns, TNS -0.41 ns | r12 and r13, 6c1bf86 | met |
-| Output budgets | per port, from the mean clock arrival | smp_in_ready and one more port -0.300 ns; all others met | r13, e619379 | open |
-| apb_clk | 20 ns | met | r13, e619379 | met |
-| Hold, fast corner | 0.05 ns uncertainty | +0.014 ns | r13, e619379 | met |
-| Slew and capacitance | Liberty limits | 16 pins over 2.507 ns slew, 8 over 300 fF | r13, e619379 | open |
-| Clock slew | sign-off's 150 ps at the typical corner | 74.7 ps worst, no pin over | r13, e619379 | met |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r13 sign-off bench | met |
-| Size | about 31,000 placed cells | 48,713 placed cells, 34,735 logic cells at synthesis (ACCUMULATORS 1) | r13, e619379 | over, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start | core 1091.04 x 1636.74 um, 52.00% at the freeze, 52.59% with the AGU change | r06, r12 | met |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r13, e619379 | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r13, e619379 | met |
-| Static IR drop | 2.0% per rail for the partition | 0.40% at the top's TopMetal2 crossings | r13, e619379 | met |
-| TMR spacing | three copies of every voted bit, 10 um apart | 251 voted bits, closest pair 12.96 um on the routed layout; 30 tree and repair cells that serve one copy measured with it | r13, e619379 | met |
-| LVS, antennas | clean | clean, 0 nets | r13, e619379 | met |
-| Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; mutants 28 of 30 and 20 of 20 | r13 sign-off, e619379 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale clocks row; slack and electrical open | r13, e619379 | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.780 ns, 439 of 8,087 endpoints, TNS -140.6 ns | r14, b38ff24 | open |
+| Output and input budgets | per port, from the mean clock arrival | all met (r13: smp_in_ready -0.300 ns) | r14, b38ff24 | met |
+| apb_clk | 20 ns | met | r14, b38ff24 | met |
+| Hold, fast corner | 0.05 ns uncertainty, both modes | +0.009 ns | r14, b38ff24 | met |
+| Slew and capacitance | Liberty limits | 10 pins over 2.507 ns slew on one net; one SRAM output pin at 64.87 fF against 64 fF | r14, b38ff24 | open |
+| Clock slew | sign-off's 150 ps at the typical corner | 71.1 ps worst, no pin over | r14, b38ff24 | met |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r14 sign-off bench | met |
+| Size | about 31,000 placed cells | 48,932 placed cells, 34,602 logic cells at synthesis (ACCUMULATORS 1) | r14, b38ff24 | over, see DR-15 and doc/plan.rst (Size) |
+| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked | r14, b38ff24 | met |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r14, b38ff24 | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r14, b38ff24 | met |
+| Static IR drop | 2.0% per rail for the partition | 0.79% at the top's TopMetal2 crossings | r14, b38ff24 | met |
+| TMR spacing | three copies of every voted bit, 10 um apart | 253 voted bits, closest pair 12.96 um on the routed layout; 27 tree and repair cells that serve one copy measured with it | r14, b38ff24 | met |
+| LVS, antennas | clean | clean, 0 nets | r14, b38ff24 | met |
+| Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; every drawn mutant caught, 20 of 20 control mutants | r14, b38ff24 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.25 ns of the block at three corners | r14, b38ff24 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (after --record; FAIL before it on the record of r13); slack and electrical open | r14, b38ff24 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
-flow to GDS with the hand-off views, placement within 5% of the period, and
-every sign-off check except setup, the two stream-output budgets and the
-slew and capacitance limits. Open: those (signoff/pending), and the size
-over plan. The RTL was frozen at c27216f with the outline above, and the
-AGU step was changed after the freeze for timing (doc/plan.rst, RTL freeze).
-`make signoff` has not been run end to end from a clean checkout in one
-invocation; run r13 ran its parts from placement on.
+flow to GDS with the hand-off views and their read-backs, the integration
+notes, and every sign-off check except setup and the slew and capacitance
+limits. Open: those (signoff/pending), and the size over plan. The RTL was
+frozen at c27216f with the outline above; three changes were made after the
+freeze for timing (doc/plan.rst, RTL freeze). The placement stage of r14 read
+-1.354 ns after its last legalization, which misses the 5% of the period
+that r12 and r13 met there (-0.158 ns).
+
+## Release 1.0
+
+Release 1.0 is commit b38ff24, made by run r14 (`make signoff` on a clean
+checkout, 9,622 s). Its hand-off files are built by `make handoff` into
+build/flow/handoff: oliveira_dsp.gds, oliveira_dsp.lef,
+oliveira_dsp_{slow,typ,fast}.lib and .spef, oliveira_dsp.v,
+oliveira_dsp_lvs.v, oliveira_dsp_func.sdc, oliveira_dsp_shift.sdc and
+tmr_spacing.rpt; doc/integration.rst describes them. It is not signed off:
+the open items are the setup miss, the slew and capacitance pins, and the
+size over plan, with their figures and causes in signoff/pending and
+runs/r14_release.rst. Commits after b38ff24 change only records, documents
+and analysis scripts, none of the flow's inputs.
 
 ## Using it
 
@@ -83,9 +97,10 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make handoff-bad` | the same read-backs on damaged views, which each must reject |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
 | `make power-sources` | writes the IR-drop feed points from the power grid |
-| `make picture` | draws the placed cells of the final database by unit into runs/RUN_units.png (RUN=r13) |
+| `make picture` | draws the placed cells of the final database by unit into runs/RUN_units.png (RUN=r14) |
 | `make pin-table`, `make clock-latency` | the pin table and the clock insertion delay of the integration notes |
 | `make unit-cells`, `make cell-kinds` | cells per unit at synthesis and placed cells by kind |
+| `make path-groups`, `make estimate-vs-routed` | failing setup endpoints of a sign-off run by start and end unit (BEFORE names an earlier table), and the global-route estimate against the extraction on the worst paths |
 | `make layer-rc` | fits per-layer wire resistance and capacitance to the extraction of the routed database, for flow/scripts/rc.tcl |
 | `make signoff` | the whole flow, hand-off views, own checks and every sign-off check |
 
