@@ -58,7 +58,12 @@ route came out better than the first, so its result was kept::
 At global route the repair's own last figure was -1.441 ns (TNS -214.0 ns),
 and the stage report, estimated again from the saved guides in a session of
 its own, read -2.463 ns; the routed result (-1.876 ns) lies between them.
-The gap between the two global-route figures was not analysed.
+Estimated afresh on the stage's final database with both corners loaded, as
+the repair has them, it still reads -2.463 ns, at a data input of XRAM's
+512x32 macro (A_DIN[0]). Between the repair's last figure and the database
+lie the antenna repair, which inserted 155 diodes on nets that it also
+routed again, and the fill. Which of them moved the macro inputs by 1 ns
+was not found.
 
 The placement stage read -1.354 ns after its second repair round, against
 -0.271 ns inside the repair just before the final legalization, and the
