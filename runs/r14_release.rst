@@ -67,7 +67,13 @@ was not found.
 
 The placement stage read -1.354 ns after its second repair round, against
 -0.271 ns inside the repair just before the final legalization, and the
-tree stage repaired it back to -0.379 ns. That jump was not analysed.
+tree stage repaired it back to -0.379 ns. The worst path of the placed
+database (PRAM's word register through its syndrome flags to
+u_core/ex_aclr) runs through 29 sg13g2_buf_1 that the second round strung
+in one line (rebuffer29990 to rebuffer30018, 4.0 ns); legalization spread
+them and each got slower. The stage removes such chains before each round
+but not after the last, as the tree stage's repair avoids them by not
+buffering; the flow was left as released.
 
 Stage times at 4 threads (8 for routing and the ECO): synthesis 111 s,
 placement 306 s, tree 298 s, global route 2,598 s, routing 2,198 s, ECO
