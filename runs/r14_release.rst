@@ -266,8 +266,9 @@ Not checked, and weaknesses
 * The stream port's own synchronizer and its ready and valid flip-flops are
   single, as the stream registers were before; an upset holds ready or valid
   low for up to two cycles.
-* The jump of the placement stage from -0.271 to -1.354 ns at its last
-  legalization was not analysed.
+* The placement stage ends with a chain of repair buffers from its last
+  round, which the tree stage repairs; the stage's own figure is therefore
+  not a fair judge of a change at placement.
 * The Liberty models met the 0.25 ns tolerance by 0.016 ns at the slow
   corner; the tolerance was set from r13's differences.
 * The GDS has no metal fill, and the DRC deck did not check density. The

@@ -55,7 +55,8 @@ limits. Open: those (signoff/pending), and the size over plan. The RTL was
 frozen at c27216f with the outline above; three changes were made after the
 freeze for timing (doc/plan.rst, RTL freeze). The placement stage of r14 read
 -1.354 ns after its last legalization, which misses the 5% of the period
-that r12 and r13 met there (-0.158 ns).
+that r12 and r13 met there (-0.158 ns), because its last repair round strung
+29 buffers in one chain (runs/r14_release.rst).
 
 ## Release 1.0
 
