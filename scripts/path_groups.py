@@ -52,6 +52,17 @@ def unit(pin):
     return parts[0][2:] if parts[0].startswith("u_") else "top"
 
 
+def print_table(header, table):
+    widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(name.ljust(width) for name, width in zip(header, widths)))
+    print(rule)
+    for row in table:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)))
+    print(rule)
+
+
 groups = collections.defaultdict(list)
 for check in checks:
     points = check["source_path"]
@@ -82,14 +93,7 @@ for (start, end), paths in rows:
     longest = max(path[3] for path in paths)
     table.append((start, end, str(len(paths)), f"{worst[0]:.3f}", f"{100 * cell / (cell + wire):.0f}",
                   f"{100 * wire / (cell + wire):.0f}", f"{longest[0]:.0f}", longest[2]))
-widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
-rule = "  ".join("=" * width for width in widths)
-print(rule)
-print("  ".join(name.ljust(width) for name, width in zip(header, widths)))
-print(rule)
-for row in table:
-    print("  ".join(value.ljust(width) for value, width in zip(row, widths)))
-print(rule)
+print_table(header, table)
 
 # BEFORE AND AFTER
 # Given the table of an earlier run, the groups that are worst in either run are listed with both figures.
@@ -109,12 +113,5 @@ if len(sys.argv) > 3:
         before = f"{earlier[key][0]} at {earlier[key][1]:.3f}" if key in earlier else "met"
         after = f"{later[key][0]} at {later[key][1]:.3f}" if key in later else "met"
         table.append((key[0], key[1], before, after))
-    widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     print()
-    print(rule)
-    print("  ".join(name.ljust(width) for name, width in zip(header, widths)))
-    print(rule)
-    for row in table:
-        print("  ".join(value.ljust(width) for value, width in zip(row, widths)))
-    print(rule)
+    print_table(header, table)
