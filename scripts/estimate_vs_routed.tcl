@@ -8,7 +8,7 @@ foreach lib $env(SLOW_LIBS) {
 read_db $env(ODB)
 suppress_message STA 1010
 set out $env(OUT)
-set helper [file join [file dirname [info script]] estimate_vs_routed.py]
+set analysis [file join [file dirname [info script]] estimate_vs_routed.py]
 
 # Each SPEF is read with its own hierarchy divider, since sign-off's extractor writes | where the database has /.
 proc read_parasitics {file} {
@@ -60,7 +60,7 @@ if {$env(SIDE) eq "estimate"} {
 set count [expr {[info exists env(COUNT)] ? $env(COUNT) : 100}]
 report_checks -path_delay max -format json -fields {cap slew} -group_path_count $count -endpoint_path_count 1 \
   -slack_max 0 > $out/worst.json
-exec python3 $helper paths $out $count >@ stdout
+exec python3 $analysis paths $out $count >@ stdout
 source $out/paths.tcl
 report_paths routed
 
@@ -69,7 +69,7 @@ report_paths routed
 # extraction, the path nets get back the capacitance that the stage's SPEF leaves out, and then the extracted
 # capacitance, resistance and networks in turn. Mixed SPEFs scale each estimated net to a total, so the order of
 # the steps decides how a net's change is split.
-exec python3 $helper subsets $env(ESTIMATE_SPEF) $env(SPEF) $out >@ stdout
+exec python3 $analysis subsets $env(ESTIMATE_SPEF) $env(SPEF) $out >@ stdout
 read_parasitics $env(ESTIMATE_SPEF)
 report_paths mix_0_estimate
 read_parasitics $out/clock_routed.spef
