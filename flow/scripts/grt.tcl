@@ -3,7 +3,7 @@ read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/5_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-set ::global_route_margin 1.10
+set ::global_routes 1
 source flow/scripts/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 unset_case_analysis [get_ports {scan_en test_mode}]

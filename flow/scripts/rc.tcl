@@ -15,9 +15,9 @@ set wire_rc {0.44 0.162}
 
 # Global routes see neither vias nor the neighbours of a net, and the extraction of run r13 found 9% more capacitance
 # on the nets of its 100 worst paths than their global routes (7,279 vias against 5,304, more per um in dense logic,
-# 2% longer routes). A stage that estimates from global routes sets ::global_route_margin to carry that into its
-# repair; the placement estimates keep the fitted values.
-set route_margin [expr {[info exists ::global_route_margin] ? $::global_route_margin : 1.0}]
+# 2% longer routes). A stage that estimates from global routes sets ::global_routes, and its layer capacitance is
+# raised 10% to carry that into its repair; the placement estimates keep the fitted values.
+set route_margin [expr {[info exists ::global_routes] ? 1.10 : 1.0}]
 
 # Each corner's capacitance is scaled as sign-off scales its extraction. Metal1 carries only pin access and keeps the
 # platform's value.

@@ -5,7 +5,7 @@ read_libraries $corner
 read_db $::env(FLOW_DIR)/$stage.odb
 read_constraints constraints/func.sdc
 if {$stage eq "6_1_grt"} {
-  set ::global_route_margin 1.10
+  set ::global_routes 1
 }
 source flow/scripts/rc.tcl
 

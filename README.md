@@ -68,8 +68,8 @@ oliveira_dsp_lvs.v, oliveira_dsp_func.sdc, oliveira_dsp_shift.sdc and
 tmr_spacing.rpt; doc/integration.rst describes them. It is not signed off:
 the open items are the setup miss, the slew and capacitance pins, and the
 size over plan, with their figures and causes in signoff/pending and
-runs/r14_release.rst. Commits after b38ff24 change only records, documents
-and analysis scripts, none of the flow's inputs.
+runs/r14_release.rst. Commits from b38ff24 to 39f8a8d change only records,
+documents and analysis scripts; later ones change the flow (run r15).
 
 ## Using it
 
