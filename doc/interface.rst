@@ -266,8 +266,9 @@ Bits    Name     Function
                  edge after that RAM word is next written by any agent, and
                  by CTRL.CLEAR. WORD and SOURCE keep their values when VALID
                  clears. A write at the edge that records a new error of
-                 the same word clears VALID two edges later, and a write one
-                 edge before the record does not clear it
+                 the same word clears VALID two edges later. A write one
+                 edge before a record does not clear the new VALID, also
+                 when it wrote the word recorded before
 ======  =======  ============================================================
 
 FAULT and FAULT_MASK

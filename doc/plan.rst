@@ -122,12 +122,14 @@ Store to a full stream output                    until the word is taken,
 ===============================================  ===========================
 
 A CSR read that does not write (for example ``csrr rd, cycle``) does not wait,
-and reads the counter in EX. ECALL, EBREAK and an illegal instruction wait in
-EX until M1 and M2 are empty, so that an older load's uncorrectable word
-restarts the core first. A restart and a halt in the same cycle give the
-restart. A register-file word is checked only when the instruction uses it
-and no bypass supplies the value. Two back-to-back dual-MAC operations never stall
-each other, so an unrolled tap loop issues one dual MAC per cycle.
+and reads the counter in EX. A CSR write takes effect at the edge that ends
+the instruction's last EX cycle, after any stall that holds it there. ECALL,
+EBREAK and an illegal instruction wait in EX until M1 and M2 are empty, so
+that an older load's uncorrectable word restarts the core first. A restart
+and a halt in the same cycle give the restart. A register-file word is
+checked only when the instruction uses it and no bypass supplies the value.
+Two back-to-back dual-MAC operations never stall each other, so an unrolled
+tap loop issues one dual MAC per cycle.
 
 Error stalls
 ~~~~~~~~~~~~

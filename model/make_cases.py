@@ -411,6 +411,27 @@ def run_ecc():
     c.check_ccount()
     c.settle_ccount()
 
+    # Core writes of ERR_CCOUNT beside a count. The first lands at the edge
+    # that ends the pulse of its own operand's correction, and wins. The
+    # second lands one edge before the pulse of the next word's correction,
+    # which then counts. The core writes, because the ports do not fix the
+    # edge at which an APB write lands
+    source = programs.ccount_write_program()
+    words, symbols = source.assemble()
+    c.load(PRAM, words)
+    fetch_word = symbols["planted_fetch"] // 4
+    c.plant(PRAM, fetch_word, words[fetch_word], 1 << 5)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    results = [decode(c.m.ram[XRAM][64 + number])[1] for number in range(2)]
+    if results != [0x3C5, 0x2A7]:
+        raise ModelError("ERR_CCOUNT behind the core writes reads %s" % results)
+    c.check_words(XRAM, range(64, 64 + source.results))
+    c.read_csr(ERR_CCOUNT)
+    c.write(csr(ERR_CCOUNT), 0)
+
     # A single-bit error in every codeword bit on every path the core reads
     source = programs.ecc_columns_program()
     words, symbols = source.assemble()
@@ -537,6 +558,64 @@ def run_ecc():
     c.clear()
     c.read_csr(ERR_ADDR)
     c.settle_ccount()
+
+    # The scrubber records a Y word while the core stores to the recorded X
+    # word in every cycle. The store that lands one edge before the record
+    # compared the old address, so the new record stays valid, the core
+    # restarts, and the scrubber skips the Y word on its next pass
+    old_word = 62
+    new_word = 0
+    source = programs.record_store_program(old_word, 128)
+    words, symbols = source.assemble()
+    c.load(PRAM, words)
+    c.write(csr(ERR_UCOUNT), 0)
+
+    # The old record, by a load of the core
+    c.plant(XRAM, old_word, 0x7E57AB1E, 1 << 8 | 1 << 19)
+    c.write(csr(FAULT_MASK), 0)
+    c.write(xram(SELECT_WORD), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    c.read_csr(ERR_ADDR)
+    c.write(csr(STATUS), 1 << 8 | 1 << 10)
+    c.expect_uncorrected(0)
+
+    # The new word at the scrub pointer, which no earlier step moved
+    c.read_csr(SCRUB_PTR)
+    c.plant(YRAM, new_word, 0x0BADCAFE, 1 << 8 | 1 << 19)
+    c.write(csr(FAULT_MASK), 0)
+    c.write(xram(SELECT_WORD), 1)
+    c.start(run=False)
+    while c.m.pc != symbols["stores"] // 4 + 16:
+        c.m.step()
+
+    # The scrubber starts about 40 cycles into the 128 stores
+    c.wait(40)
+    c.expect_uncorrected(2)
+    c.write(csr(CTRL), 3)
+    c.m.uncorrectable(YRAM, new_word, "scrubber")
+    c.m.run()
+    c.wait_halt()
+    c.check_status()
+    c.read_csr(ERR_ADDR)
+    c.read_csr(ERR_UCOUNT)
+    c.check_restarts()
+    c.check_words(XRAM, (old_word,))
+
+    # One scrubber pass with the core stopped
+    c.wait(6000)
+    c.m.scrub_pass()
+    c.read_csr(ERR_ADDR)
+    c.read_csr(ERR_UCOUNT)
+    c.read_csr(STATUS)
+    c.check_restarts()
+    c.check_ccount()
+    c.write(csr(CTRL), 0)
+    c.write(yram(new_word), 0)
+    c.write(csr(STATUS), 1 << 8 | 1 << 10)
+    c.expect_uncorrected(0)
+    c.read_csr(ERR_ADDR)
     c.end()
     return c
 

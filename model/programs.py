@@ -1122,6 +1122,76 @@ def err_addr_clear_program(bad_word):
     return p
 
 
+def record_store_program(old_word, stores):
+    """Routine by X word 511. Routine 0 loads an uncorrectable X word, which
+    restarts the core. Routine 1 stores to that word in every cycle, long
+    enough for the host to start the scrubber meanwhile. A restarted program
+    halts with ECALL, and the end of either routine with EBREAK."""
+    p = Source()
+    p.add("""
+        csrr t0, status
+        andi t0, t0, 0x400
+        lui  s0, 1
+        bnez t0, restarted
+        lw   t1, %d(s0)
+        li   a0, 0x3A7
+        bnez t1, stores
+        lw   a1, %d(s0)
+        nop
+        nop
+        nop
+        ebreak
+    stores:
+    """ % (4 * SELECT_WORD, 4 * old_word))
+    p.add("sw a0, %d(s0)\n" % (4 * old_word) * stores)
+    p.add("""
+        ebreak
+    restarted:
+        ecall
+    """)
+    return p
+
+
+def ccount_write_program():
+    """Two core writes of ERR_CCOUNT next to a correction. The first reads a
+    register that the program planted with a single-bit error, and the
+    second is followed by the word that the host planted. Results go to X
+    from word 64."""
+    p = Source()
+    p.add("""
+        lui  s0, 1
+        addi s3, s0, 256
+        li   t0, 0x20
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi s10, x0, 0x3C5
+        addi s11, x0, 0x2A6
+        nop
+        nop
+        nop
+        csrw err_ccount, s10
+        nop
+        nop
+        nop
+        nop
+        csrr a0, err_ccount
+        csrw err_ccount, s11
+    planted_fetch:
+        nop
+        nop
+        nop
+        nop
+        nop
+        csrr a1, err_ccount
+        csrw fault_mask, x0
+    """)
+    for register in ("a0", "a1"):
+        p.result(register)
+    p.add("ecall")
+    return p
+
+
 ECC_SOURCES = ["pram", "xram", "yram", "subword", "shadow"]
 
 
