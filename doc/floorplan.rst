@@ -54,30 +54,29 @@ The rows left after the three macro rows are shared between the fetch band
 (PRAM to XRAM) and the MAC channel (XRAM to YRAM) in proportion to the cell
 area of the units that each holds: fetch, decode, the register file,
 execute, the voted control block and the PRAM wrapper in the fetch band; the
-dual MAC, the passing bus and the X and Y wrappers in the channel. Every unit
-counts at its cell area, the voted copies too, since their stripes are
-filled to the placement density and the gaps between them take other cells.
-The macros are not counted. For the synthesis of r14 this gives 360,071 um2
-against 182,483 um2, so a 703.1 um fetch band and a 355.3 um MAC channel.
+dual MAC, the passing bus and the X and Y wrappers in the channel. The voted
+copies count at their stripe area (cells over 0.6), and the macros are not
+counted. For the synthesis of r14 this gives 441,077 um2 against
+182,483 um2, so a 748.4 um fetch band and a 310.0 um MAC channel.
 
-Until r14 the voted copies counted at their stripe area (cells over 0.6),
-which gave a 748.4 um fetch band and a 310.0 um channel. The channel's west
-half was then full at the placement density, and 1,939 cells of the X and Y
-wrappers were placed north of the XRAM row, in the fetch band (2,024 in the
-final database), although their macros' pins face the channel. Their nets
-into the channel detoured through the central column, and they carried the
-worst setup paths and every slew violation of r14's sign-off.
+The channel's west half, below the 512x32 macros, is then full at the
+placement density, and in r14 1,939 cells of the X and Y wrappers were
+placed north of the XRAM row (2,024 in the final database), although their
+macros' pins face the channel. Their nets into the channel detour through
+the central column, and they carried the worst setup paths and every slew
+violation of r14's sign-off.
 
-The taller channel alone left 1,648 of those cells north of the row at
-placement. Moving every X and Y wrapper cell north of the row into the
-channel after the second global placement was tried in a scratch run
-beside r15 and not kept: their nets to the core and the voted control block
-grew more than their nets into the macros shrank, the global-route demand
-rose from 453,152 to 524,070 track units, and the first global route
-overflowed by 4,112 (GRT-0116). Holding those cells in the
-channel through the second global placement made the placer diverge
-(GPL-0305), and a region for the two wrappers made it count the whole area
-south of the row as blocked for every other cell.
+Counting the voted copies at their cell area, like every other unit, was
+tried in run r15 and not kept. It gave a 703.1 um fetch band and a 355.3 um
+channel, and 1,648 wrapper cells were still placed north of the row. The
+worst slack improved from -1.780 to -1.536 ns and the slew violations went,
+but 897 endpoints failed instead of 439 (TNS -314.6 ns against -140.6 ns),
+the outputs of seven first-stage flip-flops of the passing bus went over
+their 300 fF limit, and a trunk net of the clock tree that also clocks one
+YRAM wrapper flip-flop in the fetch band reached 212.5 ps of slew at the
+typical corner (the limit is 150 ps). Three ways of moving the
+wrapper cells themselves into the channel failed in placement or global
+route, as runs/r15_band_split.rst records.
 
 TMR stripes
 -----------

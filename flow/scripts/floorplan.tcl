@@ -92,9 +92,7 @@ set macro_rows [expr {int(ceil($macro_height / $row_height))}]
 set free_rows [expr {int(round($height / $row_height)) - 3 * $macro_rows}]
 
 # The free rows are shared between the fetch band and the MAC channel in proportion to the cell area of the
-# units that each holds. The TMR copies count at their cell area like the rest: their stripes are filled to the
-# placement density and the gaps between them take other cells. Counted at their stripe area, they left a channel
-# so full in run r14 that 2,024 cells of the X and Y wrappers went north of the XRAM row.
+# units that each holds. The TMR copies count at their stripe area, since they fill their stripes to 60%.
 set fetch_area 0.0
 set channel_area 0.0
 foreach inst [$block getInsts] {
@@ -102,7 +100,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^(u_core|u_ctrl|g_ram\[0\]\.u_ram)/} $name]} {
+  if {[string match u_ctrl/u_copy_* $name]} {
+    set fetch_area [expr {$fetch_area + $area / 0.6}]
+  } elseif {[regexp {^(u_core|u_ctrl|g_ram\[0\]\.u_ram)/} $name]} {
     set fetch_area [expr {$fetch_area + $area}]
   } elseif {[regexp {^(u_dual_mac|u_passing_bus|g_ram\[[12]\]\.u_ram)/} $name]} {
     set channel_area [expr {$channel_area + $area}]

@@ -27,13 +27,24 @@ with --record, it said SIGNOFF OPEN, with 27 checks passed and slack and
 electrical open on signoff/pending. Every figure below is from r14 on
 b38ff24 unless the row names another run.
 
+Run r15 (runs/r15_band_split.rst) tried a taller MAC channel, so that the X
+and Y wrappers' cells stay on their macros' side of the XRAM row. Its worst
+slack was better (-1.536 ns), but 897 endpoints failed (TNS -314.6 ns), one
+clock pin went over the clock-slew limit and seven passing-bus outputs over
+their capacitance limit, so it was not kept, and release 1.0 stays the
+hand-off database. That is the fourth attempt at the setup miss after r12,
+r13 and r14. The remaining miss comes from the RTL: the syndrome of the
+registered PRAM word decides the stall and the corrected-word write at the
+macro pins in one cycle, and the next step is the architecture change that
+registers every macro input beside its macro.
+
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.780 ns, 439 of 8,087 endpoints, TNS -140.6 ns | r14, b38ff24 | open |
 | Output and input budgets | per port, from the mean clock arrival | all met (r13: smp_in_ready -0.300 ns) | r14, b38ff24 | met |
 | apb_clk | 20 ns | met | r14, b38ff24 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.009 ns | r14, b38ff24 | met |
-| Slew and capacitance | Liberty limits | 10 pins over 2.507 ns slew on one net; one SRAM output pin at 64.87 fF against 64 fF | r14, b38ff24 | open |
+| Slew and capacitance | Liberty limits | 10 pins over 2.507 ns slew on three nets of the X and Y wrappers; one SRAM output pin at 64.87 fF against 64 fF | r14, b38ff24 | open |
 | Clock slew | sign-off's 150 ps at the typical corner | 71.1 ps worst, no pin over | r14, b38ff24 | met |
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r14 sign-off bench | met |
 | Size | about 31,000 placed cells | 48,932 placed cells, 34,602 logic cells at synthesis (ACCUMULATORS 1) | r14, b38ff24 | over, see DR-15 and doc/plan.rst (Size) |
@@ -68,8 +79,11 @@ oliveira_dsp_lvs.v, oliveira_dsp_func.sdc, oliveira_dsp_shift.sdc and
 tmr_spacing.rpt; doc/integration.rst describes them. It is not signed off:
 the open items are the setup miss, the slew and capacitance pins, and the
 size over plan, with their figures and causes in signoff/pending and
-runs/r14_release.rst. Commits from b38ff24 to 39f8a8d change only records,
-documents and analysis scripts; later ones change the flow (run r15).
+runs/r14_release.rst. Later commits change records, documents, analysis
+scripts and bench tests, and move the 10% global-route capacitance margin
+into flow/scripts/rc.tcl with the same values; the flow at HEAD has not been
+run end to end since. The band split of db05939 was run as r15 and taken
+back.
 
 ## Using it
 
