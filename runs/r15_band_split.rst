@@ -184,7 +184,10 @@ r15 is not kept: its worst slack is better, but it fails more endpoints,
 adds a clock-slew failure and seven capacitance pins, and its sign-off is
 FAIL where r14's was OPEN. The band split goes back to the stripe area, so
 the flow again builds release 1.0's layout; the margin in rc.tcl stays,
-with the same values. Release 1.0 (b38ff24, run r14) remains the best
+with the same values. On 284edbd, the placement of CI and the tree and
+global route run on r14's placement in a scratch folder repeat r14's
+figures exactly (placement -1.354 ns, TNS -21.809 ns; tree -0.388 ns, TNS
+-7.212 ns inside the stage; global route -1.441 ns, TNS -213.993 ns). Release 1.0 (b38ff24, run r14) remains the best
 routed database.
 
 The remaining setup miss is set by the RTL, not the placement. The next

@@ -81,9 +81,11 @@ the open items are the setup miss, the slew and capacitance pins, and the
 size over plan, with their figures and causes in signoff/pending and
 runs/r14_release.rst. Later commits change records, documents, analysis
 scripts and bench tests, and move the 10% global-route capacitance margin
-into flow/scripts/rc.tcl with the same values; the flow at HEAD has not been
-run end to end since. The band split of db05939 was run as r15 and taken
-back.
+into flow/scripts/rc.tcl with the same values. The flow at HEAD has not been
+run end to end since; its placement (in CI on 284edbd), and its tree and
+global route run on r14's placement in a scratch folder, repeat r14's
+figures exactly (global route -1.441 ns, TNS -213.993 ns). The band split of
+db05939 was run as r15 and taken back.
 
 ## Using it
 
