@@ -14,7 +14,7 @@ placement) stood in the fetch band north of the XRAM row, although both
 macros of each RAM have their pins on the MAC channel. The SRAMs block
 Metal1 to Metal4 and Metal5 runs east-west, so every net from those cells
 into the channel detoured through the central column. Those nets carried the
-five worst endpoints of r14's sign-off and all ten slew pins, for example
+four worst endpoints of r14's sign-off and all ten slew pins, for example
 an sg13g2_o21ai_1 at (207, 728) um in the fetch band that drove 245 fF
 around the row to the merge encoder at (215, 418) um::
 
@@ -41,8 +41,8 @@ Change
   global routes. The values are those of r14.
 
 With the new split alone, 1,648 wrapper cells were still placed north of
-the row (runs/r15_units.png draws r15's final database by unit). Three ways of moving them were tried on r14's synthesis and not
-kept:
+the row (runs/r15_units.png draws r15's final database by unit). Three
+ways of moving them were tried on r14's synthesis and not kept:
 
 ==========================================  ====================================================
 Trial                                       Result
