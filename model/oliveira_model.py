@@ -162,6 +162,7 @@ class Partition:
         self.cycle_base = 1000
         self.t = 0
         self.next_min = 0
+        self.ex_done = -100
         self.ready_at = [0] * 32
         self.last_dmac = -100
         self.subword_store_at = -100
@@ -529,13 +530,18 @@ class Partition:
             if uses[index] and number:
                 t = max(t, self.ready_at[number])
         if opcode == 0x73 and funct3 and self.csr_writes(funct3, rs1):
-            t = max(t, self.t + 4)
+            t = max(t, self.ex_done + 4)
         if opcode == 0x0B and funct3 in (1, 2, 3):
             t = max(t, self.last_dmac + 6)
         if opcode == 0x0B and funct3 == 0:
-            # The store's port is held through the edge that ends its second stall cycle
-            t = max(t, self.subword_store_at + 4)
+            # The dual MAC waits in ID until the store's merged write is in its slot
+            t = max(t, self.subword_store_at + 6)
         self.t = t
+        self.ex_done = t
+        if opcode in (0x03, 0x23):
+            # A load or store spends two cycles in EX, the first for its request
+            self.ex_done = t + 1
+            self.next_min = max(self.next_min, t + 2)
         next_pc = (self.pc + 1) % WORDS
         result = None
 
@@ -572,7 +578,7 @@ class Partition:
             if outcome is None:
                 return
             result = outcome
-            self.ready_at[rd] = t + 3
+            self.ready_at[rd] = t + 4
         elif opcode == 0x23:
             address = (a + imm_s) & MASK32
             size = {0: 1, 1: 2, 2: 4}[funct3]
@@ -785,7 +791,7 @@ class Partition:
             return True
         word_index = address >> 2 & 0x1FF
         if size == 4:
-            self.write_ram(region, word_index, value, edge=t)
+            self.write_ram(region, word_index, value, edge=t + 1)
             return True
         state, old = self.read_ram(region, word_index)
         if state == UNCORRECTABLE:
@@ -797,8 +803,9 @@ class Partition:
         shift = (address & 3) * 8
         lane = ((1 << size * 8) - 1) << shift
         merged = (old & ~lane | (value << shift) & lane) & MASK32
-        self.write_ram(region, word_index, merged, edge=t + 2)
-        self.next_min = t + 3
+        # Read in the slot of the second EX cycle, written four edges later. EX holds meanwhile.
+        self.write_ram(region, word_index, merged, edge=t + 5)
+        self.next_min = t + 5
         self.subword_store_at = t
         return True
 

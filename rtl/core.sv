@@ -28,58 +28,75 @@ module core #(
     output logic [31:0] csr_wdata,
     input  logic [31:0] csr_rdata,
     output logic        agu_advance,
-    input  logic [8:0]  x_ptr,
-    input  logic [8:0]  y_ptr,
+    output logic        agu_ahead,        // a dual MAC in EX, whose step the address of one in ID reads
+    input  logic [8:0]  x_ptr [3],        // one per voted copy
+    input  logic [8:0]  x_ahead [3],
+    input  logic [8:0]  y_ptr [3],
+    input  logic [8:0]  y_ahead [3],
     input  logic        fault_arm,        // the register file is the fault target
     input  logic [38:0] fault_mask,
     output logic        fault_taken,
 
     // program RAM, addressed by the PC
-    output logic        fetch_req,
-    input  logic        fetch_grant,
-    output logic        fetch_advance,
+    output logic        fetch_req,        // for the slot at the next edge
+    input  logic        fetch_slot,       // this cycle's slot reads the PC
+    input  logic        fetch_room,
+    output logic        fetch_advance,    // ID takes the oldest word
     output logic        fetch_flush,
     input  logic        fetch_valid,
-    input  logic [31:0] fetch_rdata,      // as read; corrected at the end of a single-bit stall
-    input  logic [31:0] fetch_next,       // fetch_rdata after this edge
-    input  logic        fetch_single,
-    input  logic        fetch_double,
+    input  logic [31:0] fetch_rdata,      // oldest word, as read
     input  logic [8:0]  fetch_word_addr,
     input  logic        fetch_dmac,       // the word has the dual-MAC fields apart from the accumulator index
+    input  logic        fetch_single,     // flags of the word that entered EX at the last edge
+    input  logic        fetch_double,
+    input  logic [31:0] fetch_fixed,      // that word corrected
+    input  logic [8:0]  fetch_fixed_addr,
+    input  logic        fetch_fixed_dmac,
 
-    // X and Y RAM
-    output logic        data_write,
+    // X and Y RAM, requests for the slot at the next edge
     output logic [31:0] data_wdata,
     output logic [6:0]  data_wcheck,
     output logic [3:0]  data_wmask,
-    output logic        data_advance,
     output logic        data_flush,
     output logic        x_req,
-    output logic [8:0]  x_addr,
-    input  logic        x_grant,
+    output logic        x_write,
+    output logic [8:0]  x_addr [3],
+    output logic        x_cancel,         // the read in this cycle's slot is void
+    input  logic        x_slot,           // this cycle's slot is the core's
     input  logic        x_busy,
+    output logic        x_advance,        // M2 takes the oldest word
     input  logic        x_valid,
     input  logic [31:0] x_rdata,
+    input  logic        x_single,         // flags of the word that left M2 at the last edge
     input  logic        x_double,
-    input  logic        x_error,          // single-bit or uncorrectable word
-    input  logic        x_store_double,   // old word of a sub-word store, while its port is reserved
-    input  logic [8:0]  x_word_addr,
+    input  logic [31:0] x_fixed,
+    input  logic [8:0]  x_fixed_addr,
+    input  logic        x_store_double,   // old word of a sub-word store
+    input  logic [8:0]  x_store_addr,
     output logic        y_req,
-    output logic [8:0]  y_addr,
-    input  logic        y_grant,
+    output logic        y_write,
+    output logic [8:0]  y_addr [3],
+    output logic        y_cancel,
+    input  logic        y_slot,
     input  logic        y_busy,
+    output logic        y_advance,
     input  logic        y_valid,
     input  logic [31:0] y_rdata,
+    input  logic        y_single,
     input  logic        y_double,
-    input  logic        y_error,
+    input  logic [31:0] y_fixed,
+    input  logic [8:0]  y_fixed_addr,
     input  logic        y_store_double,
-    input  logic [8:0]  y_word_addr,
+    input  logic [8:0]  y_store_addr,
 
     // dual MAC
     output logic        mac_issue,
     output logic [1:0]  mac_issue_acc,
     output logic        mac_issue_load,
     output logic        mac_issue_sub,
+    output logic        mac_redo_x,       // reload the operand from the corrected word and multiply again
+    output logic        mac_redo_y,
+    output logic        mac_cancel,       // drop the product of the last issue
     input  logic        mac_busy,
     output logic [1:0]  mac_acc,
     output logic        mac_clear,
@@ -108,7 +125,6 @@ module core #(
 
     // STAGE CONTROL
     logic        live;                    // running and not starting
-    logic        if2_valid;
     logic        id_valid;
     logic        ex_valid;
     logic        m1_valid;
@@ -116,16 +132,15 @@ module core #(
     logic        wb_valid;
     logic        id_wait;
     logic        ex_free;
-    logic        en_front;
     logic        en_id;
     logic        en_ex;
     logic        en_m;
     logic        en_wb;
     logic        hold_all;
-    logic        hold_m2;
+    logic        word_hold;               // an X or Y word that left M2 is corrected this cycle
     logic        store_failed;            // the old word of a sub-word store is uncorrectable
     logic        hold_ex;
-    logic        ex_lost;
+    logic        ex_port_wait;            // an access of EX has not had its slot
     logic        kill_front;              // IF1 to ID
     logic        kill_ex;
     logic        kill_m;                  // M1 and M2
@@ -135,7 +150,6 @@ module core #(
     // ID decode
     logic [4:0]  id_rs1;
     logic [4:0]  id_rs2;
-    logic [9:0]  id_rs_copy [4];          // {rs2, rs1}, one copy per quarter of the register read
     logic [4:0]  read_addr_1 [4];
     logic [4:0]  read_addr_2 [4];
     logic [4:0]  id_rd;
@@ -166,7 +180,11 @@ module core #(
     logic        id_mode_high;
     logic        id_mode_low;
     logic [1:0]  id_halt_code;
-    logic        id_sound;                // no uncorrectable error in the instruction word
+    logic        replay;                  // ID holds the corrected word of the squashed EX
+    logic        replay_stuck;
+    logic [31:0] id_word;
+    logic [8:0]  id_pc;
+    logic        id_enters;               // ID moves into EX at this edge
     logic [31:0] read_data_1;
     logic [31:0] read_data_2;
     logic        read_error_1;
@@ -206,7 +224,21 @@ module core #(
     logic        ex_mode_high;
     logic        ex_mode_low;
     logic [1:0]  ex_halt_code;
-    logic        ex_bad;                  // the instruction word was uncorrectable
+    logic        ex_squash;               // the instruction word of EX had an error
+    logic        ex_sent;                 // a load or store has made its request
+    logic        ex_mem_first;
+    logic        ex_need_x;               // EX still needs its X slot
+    logic        ex_need_y;
+    logic        ex_asked_x;              // this cycle's X slot was asked for EX
+    logic        ex_asked_y;
+    logic        x_got;
+    logic        y_got;
+    logic        x_req_ex;
+    logic        y_req_ex;
+    logic        x_req_id;
+    logic        y_req_id;
+    logic        ports_done;
+    logic [8:0]  store_pc;
     logic [31:0] ex_data_1;               // corrected register words, or values captured during a hold
     logic [31:0] ex_data_2;
     logic        ex_error_1;              // the register word read in ID was not a codeword
@@ -223,6 +255,7 @@ module core #(
 
     // EX logic
     logic        ex_live;
+    logic        ex_real;                 // EX holds an instruction that was not squashed
     logic        ex_blocked;              // held by a stall that any instruction in EX obeys
     logic [31:0] op1_value;
     logic [31:0] op2_value;
@@ -254,11 +287,8 @@ module core #(
     logic [3:0]  ex_halt_cause;
     logic        halt_now;
     logic        redirect;
-    logic        x_wanted;
-    logic        y_wanted;
     logic        stream_wait;
     logic        halt_wait;
-    logic        ports_free;              // both X and Y grants, or no RAM access in EX
     logic [31:0] csr_operand;
     logic [31:0] ex_result;
 
@@ -313,9 +343,16 @@ module core #(
     logic        m2_mac_load;
     logic [31:0] m2_loaded;
     logic        wb_clk;
+    logic [8:0]  wb_pc;
     logic [4:0]  wb_rd;
     logic        wb_writes_rd;
     logic [31:0] wb_result;
+    logic        wb_load_x;
+    logic        wb_load_y;
+    logic [2:0]  wb_funct3;
+    logic [1:0]  wb_offset;
+    logic        wb_dmac;
+    logic [31:0] wb_fixed;
 
     // register-file write port
     logic        rf_write;
@@ -323,29 +360,34 @@ module core #(
     logic [31:0] rf_write_data;
 
     // FETCH
-    // IF1 is the voted PC itself. Its request stands for the edge at which IF1 moves on. The
-    // request and the program RAM's advance are formed here from the parts of en_front, so
-    // they do not share the loads of that net.
-    assign fetch_req     = live & ex_free & ~ex_lost & ~id_wait;
-    assign pc_hold       = ~(fetch_req & fetch_grant);
-    assign fetch_advance = ex_free & ~ex_lost & ~id_wait;
+    // The PC is read in the slot at the next edge when the word queue will have room for it. The
+    // PC moves on exactly when its slot is taken, so the queue never loses a word.
+    assign fetch_req     = live & (fetch_room | redirect);
+    assign pc_hold       = ~fetch_slot;
+    assign fetch_advance = en_id & ~replay;
     assign fetch_flush   = kill_front;
 
+    // ID WORD
+    // After an instruction word with a single-bit error has entered EX, EX drops it and ID
+    // decodes the corrected word in its place. The queued words wait behind it.
     always_ff @(posedge clk) begin
         if (!rst_n || kill_front) begin
-            if2_valid <= 1'b0;
-            id_valid  <= 1'b0;
-        end else if (en_front) begin
-            if2_valid <= fetch_req & fetch_grant;
-            id_valid  <= if2_valid;
+            replay_stuck <= 1'b0;
+        end else begin
+            replay_stuck <= replay & ~en_id;
         end
     end
+
+    assign replay   = fetch_single | replay_stuck;
+    assign id_valid = fetch_valid | replay;
+    assign id_word  = replay ? fetch_fixed : fetch_rdata;
+    assign id_pc    = replay ? fetch_fixed_addr : fetch_word_addr;
 
     // DECODE
     decode #(
         .ACCUMULATORS (ACCUMULATORS)
     ) u_decode (
-        .instruction     (fetch_rdata),
+        .instruction     (id_word),
         .rs1             (id_rs1),
         .rs2             (id_rs2),
         .rd              (id_rd),
@@ -377,18 +419,11 @@ module core #(
         .halt_code       (id_halt_code)
     );
 
-    // The rs fields select 39 bits in each read mux. Each copy of the fields selects about ten.
-    for (genvar k = 0; k < 4; k++) begin : g_rs_copy
-        register_copy #(
-            .WIDTH (10)
-        ) u_copy (
-            .clk (clk),
-            .d   (fetch_next[24:15]),
-            .q   (id_rs_copy[k])
-        );
-
-        assign read_addr_1[k] = id_rs_copy[k][4:0];
-        assign read_addr_2[k] = id_rs_copy[k][9:5];
+    // The register read takes the rs fields of the queued word, because each macro output drives
+    // its capture flip-flop alone.
+    for (genvar k = 0; k < 4; k++) begin : g_rs
+        assign read_addr_1[k] = id_word[19:15];
+        assign read_addr_2[k] = id_word[24:20];
     end
 
     regfile u_regfile (
@@ -414,7 +449,6 @@ module core #(
 
     hazard_control u_hazard (
         .id_valid         (id_valid),
-        .id_fetch_single  (fetch_single),
         .id_rs1           (id_rs1),
         .id_rs2           (id_rs2),
         .id_uses_rs1      (id_uses_rs1),
@@ -422,7 +456,7 @@ module core #(
         .id_csr_write     (id_csr & id_csr_writes),
         .id_acc_op        (id_aclr | id_acomb | id_ard),
         .id_dmac          (id_dmac),
-        .ex_valid         (ex_valid),
+        .ex_valid         (ex_real),
         .ex_load          (ex_load),
         .ex_writes_rd     (ex_writes_rd),
         .ex_rd            (ex_rd),
@@ -438,42 +472,45 @@ module core #(
         .mac_busy         (mac_busy),
         .ram_busy         (x_busy | y_busy),
         .hold_all         (hold_all),
-        .hold_m2          (hold_m2),
-        .store_failed     (store_failed),
+        .word_hold        (word_hold),
         .hold_ex          (hold_ex),
-        .ex_lost          (ex_lost),
+        .ex_port_wait     (ex_port_wait),
         .halt_wait        (halt_wait),
         .id_wait          (id_wait),
         .ex_free          (ex_free),
-        .en_front         (en_front),
         .en_id            (en_id),
         .en_ex            (en_ex),
         .en_m             (en_m),
         .en_wb            (en_wb)
     );
 
-    // An uncorrectable instruction word travels to EX as a no-op and raises its error there.
-    assign id_sound = ~fetch_double;
-
     // Bypass selects for the next cycle, youngest producer first. An EX instruction that does not
     // reach M1 halts or restarts the core, and the instruction behind it never acts.
     always_comb begin
-        id_bypass_1[0] = ex_valid & ex_writes_rd & (ex_rd == id_rs1);
+        id_bypass_1[0] = ex_real & ex_writes_rd & (ex_rd == id_rs1);
         id_bypass_1[1] = ~id_bypass_1[0] & m1_valid & m1_writes_rd & (m1_rd == id_rs1);
         id_bypass_1[2] = ~id_bypass_1[0] & ~id_bypass_1[1] & m2_valid & m2_writes_rd & (m2_rd == id_rs1);
-        id_bypass_2[0] = ex_valid & ex_writes_rd & (ex_rd == id_rs2);
+        id_bypass_2[0] = ex_real & ex_writes_rd & (ex_rd == id_rs2);
         id_bypass_2[1] = ~id_bypass_2[0] & m1_valid & m1_writes_rd & (m1_rd == id_rs2);
         id_bypass_2[2] = ~id_bypass_2[0] & ~id_bypass_2[1] & m2_valid & m2_writes_rd & (m2_rd == id_rs2);
     end
 
     // ID TO EX
+    // A squashed instruction leaves EX at once, even while EX is held.
+    assign id_enters = id_valid & en_id & ~kill_front;
+
     always_ff @(posedge clk) begin
         if (!rst_n || kill_ex) begin
             ex_valid <= 1'b0;
         end else if (en_ex) begin
-            ex_valid <= id_valid & ~id_wait & ~kill_front;
+            ex_valid <= id_enters;
+        end else if (ex_squash) begin
+            ex_valid <= 1'b0;
         end
     end
+
+    assign ex_squash = fetch_single | fetch_double;
+    assign ex_real   = ex_valid & ~ex_squash;
 
     always_ff @(posedge clk) begin
         ex_first <= en_id;
@@ -495,13 +532,13 @@ module core #(
     );
 
     always_ff @(posedge ex_load_clk) begin
-        ex_pc              <= fetch_word_addr;
+        ex_pc              <= id_pc;
         ex_rs1             <= id_rs1;
         ex_rs2             <= id_rs2;
         ex_rd              <= id_rd;
-        ex_uses_rs1        <= id_uses_rs1 & id_sound;
-        ex_uses_rs2        <= id_uses_rs2 & id_sound;
-        ex_writes_rd       <= id_writes_rd & id_sound;
+        ex_uses_rs1        <= id_uses_rs1;
+        ex_uses_rs2        <= id_uses_rs2;
+        ex_writes_rd       <= id_writes_rd;
         ex_immediate       <= id_immediate;
         ex_alu_op          <= id_alu_op;
         ex_alu_a_pc        <= id_alu_a_pc;
@@ -509,26 +546,26 @@ module core #(
         ex_alu_b_immediate <= id_alu_b_immediate;
         ex_result_select   <= id_result_select;
         ex_funct3          <= id_funct3;
-        ex_branch          <= id_branch & id_sound;
-        ex_jal             <= id_jal & id_sound;
-        ex_jalr            <= id_jalr & id_sound;
-        ex_load            <= id_load & id_sound;
-        ex_store           <= id_store & id_sound;
-        ex_csr             <= id_csr & id_sound;
+        ex_branch          <= id_branch;
+        ex_jal             <= id_jal;
+        ex_jalr            <= id_jalr;
+        ex_load            <= id_load;
+        ex_store           <= id_store;
+        ex_csr             <= id_csr;
         ex_csr_writes      <= id_csr_writes;
         ex_csr_index       <= id_csr_index;
-        ex_dmac            <= id_dmac & id_sound;
-        ex_aclr            <= id_aclr & id_sound;
-        ex_acomb           <= id_acomb & id_sound;
+        ex_dmac            <= id_dmac;
+        ex_aclr            <= id_aclr;
+        ex_acomb           <= id_acomb;
         ex_acc             <= id_acc;
         ex_mode_high       <= id_mode_high;
         ex_mode_low        <= id_mode_low;
-        ex_halt_code       <= id_sound ? id_halt_code : 2'd0;
-        ex_bad             <= fetch_double;
+        ex_halt_code       <= id_halt_code;
     end
 
     // A held EX keeps the values it has bypassed, because the producers in WB retire while it
-    // waits. The error flags are cleared then, as the captured values are correct.
+    // waits. The error flags are cleared then, as the captured values are correct. While a load
+    // word is corrected in WB nothing retires, and WB's raw value must not be captured.
     always_ff @(posedge ex_clk) begin
         if (en_id) begin
             ex_data_1          <= read_data_1;
@@ -541,7 +578,7 @@ module core #(
             ex_bypass_2        <= id_bypass_2;
             ex_direct_1        <= ~(|id_bypass_1);
             ex_direct_2        <= ~(|id_bypass_2);
-        end else if (!en_ex) begin
+        end else if (!en_ex && !word_hold) begin
             ex_data_1          <= op1_value;
             ex_data_2          <= op2_value;
             ex_error_1         <= 1'b0;
@@ -558,7 +595,7 @@ module core #(
     end
 
     // EXECUTE
-    assign ex_live = ex_valid & live;
+    assign ex_live = ex_real & live;
 
     // Operands
     operand_select u_operand_1 (
@@ -694,55 +731,105 @@ module core #(
 
     // The enables of EX side effects leave out the stalls that cannot hold their instruction,
     // which keeps the ALU and the address decode off these paths.
-    assign ex_blocked = hold_all | hold_m2 | x_busy | y_busy;
+    assign ex_blocked = hold_all | word_hold | x_busy | y_busy;
 
     // ECALL, EBREAK and illegal instructions wait until M1 and M2 are empty, so that an
     // uncorrectable error of an older load still restarts the core before the halt stops it.
     // Address and target halts do not wait, which keeps the adder out of the EX enable.
     assign halt_wait  = ex_live & (ex_halt_code != 2'd0) & (m1_valid | m2_valid);
     assign halt_now   = ex_live & (ex_halt_cause != 4'd0);
-    assign halt_valid = halt_now & ~ex_blocked & ~halt_wait & ports_free;
+    assign halt_valid = halt_now & ~ex_blocked & ~halt_wait & ~ex_port_wait;
     assign halt_cause = ex_halt_cause;
     assign halt_pc    = ded_from_core ? ded_pc : ex_pc;
 
     assign redirect    = ex_live & taken & target_ok & ~ex_blocked;
     assign pc_redirect = redirect;
 
-    // RAM requests
-    // A dual MAC needs both ports at the same edge. Every load, store and dual MAC therefore
-    // waits for both grants, which also keeps the address decode out of the replay stall.
-    // The requests leave out the stream wait, which never holds an X or Y access, so the
-    // stream decode stays off the macro enables.
-    assign ports_free = (~ex_load & ~ex_store & ~ex_dmac) | (x_grant & y_grant);
-    assign x_wanted   = ex_live & (mem_x_access | ex_dmac);
-    assign y_wanted   = ex_live & (mem_y_access | ex_dmac);
-    assign x_req      = x_wanted & ~ex_blocked & x_grant & y_grant;
-    assign y_req      = y_wanted & ~ex_blocked & x_grant & y_grant;
-    assign ex_lost    = ex_live & ex_free & ~ports_free;
-    assign x_addr     = ex_dmac ? x_ptr : mem_word_address;
-    assign y_addr     = ex_dmac ? y_ptr : mem_word_address;
+    // RAM REQUESTS
+    // A load or store spends two cycles in EX. The first registers its request at the macros, and
+    // the register-word stall of that cycle cancels it. The second is its slot. A dual MAC asks for
+    // both slots from ID, with each AGU copy's pointer as it will be when the dual MAC ahead of it
+    // leaves EX. That read is dropped unless the dual MAC enters EX at the same edge.
+    assign ex_mem_first = ex_live & (ex_load | ex_store) & ~ex_sent;
+    assign x_got        = ex_asked_x & x_slot;
+    assign y_got        = ex_asked_y & y_slot;
+    assign ports_done   = ~(ex_need_x & ~x_got) & ~(ex_need_y & ~y_got);
+    assign ex_port_wait = ex_live & (ex_mem_first | ~ports_done);
 
-    assign data_write   = ex_store;
-    assign data_advance = en_m;
-    assign data_flush   = kill_m;
-    assign agu_advance  = ex_live & ex_dmac & ~ex_blocked & ports_free;
+    assign x_req_ex = ex_live & ~ex_blocked & ((ex_mem_first & mem_x_access) | (ex_need_x & ~x_got));
+    assign y_req_ex = ex_live & ~ex_blocked & ((ex_mem_first & mem_y_access) | (ex_need_y & ~y_got));
+    assign x_req_id = live & id_valid & id_dmac_early & ~x_req_ex;
+    assign y_req_id = live & id_valid & id_dmac_early & ~y_req_ex;
+    assign x_req    = x_req_ex | x_req_id;
+    assign y_req    = y_req_ex | y_req_id;
+    assign x_write  = x_req_ex & ex_store;
+    assign y_write  = y_req_ex & ex_store;
+    assign x_cancel = ~ex_asked_x | ex_squash;
+    assign y_cancel = ~ex_asked_y | ex_squash;
+
+    for (genvar k = 0; k < 3; k++) begin : g_port_addr
+        assign x_addr[k] = x_req_ex ? (ex_dmac ? x_ptr[k] : mem_word_address) : x_ahead[k];
+        assign y_addr[k] = y_req_ex ? (ex_dmac ? y_ptr[k] : mem_word_address) : y_ahead[k];
+    end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            replay_pending <= 1'b0;
+        if (!rst_n || kill_ex) begin
+            ex_sent    <= 1'b0;
+            ex_need_x  <= 1'b0;
+            ex_need_y  <= 1'b0;
+            ex_asked_x <= 1'b0;
+            ex_asked_y <= 1'b0;
         end else begin
-            replay_pending <= ex_lost | (fetch_req & ~fetch_grant);
+            ex_asked_x <= x_req_ex | (x_req_id & id_enters);
+            ex_asked_y <= y_req_ex | (y_req_id & id_enters);
+            if (en_ex) begin
+                ex_sent   <= 1'b0;
+                ex_need_x <= id_enters & id_dmac;
+                ex_need_y <= id_enters & id_dmac;
+            end else if (ex_mem_first && !ex_blocked) begin
+                ex_sent   <= 1'b1;
+                ex_need_x <= mem_x_access;
+                ex_need_y <= mem_y_access;
+            end else begin
+                ex_need_x <= ex_need_x & ~x_got;
+                ex_need_y <= ex_need_y & ~y_got;
+            end
         end
     end
 
-    assign id_dmac_early = fetch_dmac & (32'(fetch_rdata[21:20]) < ACCUMULATORS);
+    always_ff @(posedge clk) begin
+        if (ex_mem_first && !ex_blocked) begin
+            store_pc <= ex_pc;
+        end
+    end
+
+    assign data_flush  = kill_m;
+    assign x_advance   = en_m & m2_valid & (m2_load_x | m2_dmac);
+    assign y_advance   = en_m & m2_valid & (m2_load_y | m2_dmac);
+    assign agu_advance = ex_live & ex_dmac & ~ex_blocked & ports_done;
+    assign agu_ahead   = ex_live & ex_dmac;
+
+    // A core access waiting for its slot keeps the scrubber's forced slot away.
+    logic fetch_asked;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_asked    <= 1'b0;
+            replay_pending <= 1'b0;
+        end else begin
+            fetch_asked    <= fetch_req;
+            replay_pending <= (ex_live & ~ports_done) | (fetch_asked & ~fetch_slot & live);
+        end
+    end
+
+    assign id_dmac_early = (replay ? fetch_fixed_dmac : fetch_dmac) & (32'(id_word[21:20]) < ACCUMULATORS);
     assign dmac_in_id_ex = (id_valid & id_dmac_early) | (ex_valid & ex_dmac);
 
     // Streams
     assign stream_wait = ex_live & ((mem_stream_in & ~stream_in_full) | (mem_stream_out & stream_out_full));
     assign hold_ex     = stream_wait | x_busy | y_busy;
-    assign stream_pop  = ex_live & mem_stream_in & stream_in_full & ~ex_blocked & ports_free;
-    assign stream_push = ex_live & mem_stream_out & ~stream_out_full & ~ex_blocked & ports_free;
+    assign stream_pop  = ex_live & mem_stream_in & stream_in_full & ~ex_blocked & ~ex_port_wait;
+    assign stream_push = ex_live & mem_stream_out & ~stream_out_full & ~ex_blocked & ~ex_port_wait;
 
     stream_port u_stream (
         .clk           (clk),
@@ -837,7 +924,7 @@ module core #(
             rf_write_addr = ex_rs2;
             rf_write_data = ex_data_2;
         end else begin
-            rf_write      = wb_valid & wb_writes_rd & en_wb & ~start;
+            rf_write      = wb_valid & wb_writes_rd & en_wb & ~start & ~ded_m2;
             rf_write_addr = wb_rd;
             rf_write_data = wb_result;
         end
@@ -846,16 +933,22 @@ module core #(
     assign corr_valid = correction_pending | fix_1 | fix_2;
 
     // UNCORRECTABLE ERRORS AND FLUSHES
+    // The flags of an X or Y word act a cycle after the word left M2, with the failing load or dual
+    // MAC in WB. An instruction word's flags act on the squashed instruction in EX.
     assign ded_m2   = (x_double | y_double | store_failed) & ~start;
-    assign ded_ex   = ex_live & (ex_bad | reg_double);
+    assign ded_ex   = (ex_valid & live & fetch_double) | (ex_live & reg_double);
     assign ded_core = ded_m2 | ded_ex;
 
     always_comb begin
-        if (x_double || x_store_double) begin
-            ded_core_addr = {2'd1, x_word_addr};
-        end else if (y_double || y_store_double) begin
-            ded_core_addr = {2'd2, y_word_addr};
-        end else if (ex_bad) begin
+        if (x_double) begin
+            ded_core_addr = {2'd1, x_fixed_addr};
+        end else if (x_store_double) begin
+            ded_core_addr = {2'd1, x_store_addr};
+        end else if (y_double) begin
+            ded_core_addr = {2'd2, y_fixed_addr};
+        end else if (y_store_double) begin
+            ded_core_addr = {2'd2, y_store_addr};
+        end else if (fetch_double) begin
             ded_core_addr = {2'd0, ex_pc};
         end else if (ex_uses_rs1 && op1_uncorrectable) begin
             ded_core_addr = {2'd3, 4'd0, ex_rs1};
@@ -864,7 +957,15 @@ module core #(
         end
     end
 
-    assign ded_core_pc = (x_double | y_double | store_failed) ? m2_pc : ex_pc;
+    always_comb begin
+        if (x_double || y_double) begin
+            ded_core_pc = wb_pc;
+        end else if (store_failed) begin
+            ded_core_pc = store_pc;
+        end else begin
+            ded_core_pc = ex_pc;
+        end
+    end
 
     // The pipeline drops the failing instruction at once. The control block takes the error one
     // cycle later from a register, which ends the syndrome path here. The scrubber's error passes
@@ -899,7 +1000,7 @@ module core #(
         if (!rst_n || kill_m) begin
             m1_valid <= 1'b0;
         end else if (en_ex) begin
-            m1_valid <= ex_live & ~halt_now & ~ex_bad;
+            m1_valid <= ex_live & ~halt_now;
         end else if (en_m) begin
             m1_valid <= 1'b0;
         end
@@ -959,10 +1060,10 @@ module core #(
         m2_mac_load  <= m1_mac_load;
     end
 
-    // M2: RAM WORD CHECK, LOAD ALIGNMENT AND DUAL-MAC ISSUE
-    // A failed sub-word store stops M1 and M2 only. EX and the front are held by its port
-    // reservation in that cycle anyway, which keeps the old word's check off their enables.
-    assign hold_m2      = x_error | y_error;
+    // M2: LOAD ALIGNMENT AND DUAL-MAC ISSUE
+    // The raw word leaves M2. If its flags show a single-bit error a cycle later, every stage holds
+    // for that cycle while WB and the dual MAC take the corrected word.
+    assign word_hold    = x_single | y_single;
     assign store_failed = x_store_double | y_store_double;
 
     load_align u_load_align (
@@ -972,17 +1073,20 @@ module core #(
         .value  (m2_loaded)
     );
 
-    assign mac_issue      = m2_valid & m2_dmac & en_m & ~start;
+    assign mac_issue      = m2_valid & m2_dmac & en_m & ~kill_m;
     assign mac_issue_acc  = m2_acc;
     assign mac_issue_load = m2_mac_load;
     assign mac_issue_sub  = m2_mac_sub;
+    assign mac_redo_x     = wb_valid & wb_dmac & x_single;
+    assign mac_redo_y     = wb_valid & wb_dmac & y_single;
+    assign mac_cancel     = wb_valid & wb_dmac & ded_m2;
 
     // M2 TO WB
     always_ff @(posedge clk) begin
         if (!rst_n || start) begin
             wb_valid <= 1'b0;
         end else if (en_m) begin
-            wb_valid <= m2_valid;
+            wb_valid <= m2_valid & ~kill_m;
         end else if (en_wb) begin
             wb_valid <= 1'b0;
         end
@@ -990,15 +1094,34 @@ module core #(
 
     clock_gate u_wb_gate (
         .clk         (clk),
-        .enable      (m2_valid & en_m),
+        .enable      ((m2_valid & en_m) | word_hold),
         .test_enable (test_enable),
         .gclk        (wb_clk)
     );
 
+    load_align u_fixed_align (
+        .word   (wb_load_y ? y_fixed : x_fixed),
+        .offset (wb_offset),
+        .funct3 (wb_funct3),
+        .value  (wb_fixed)
+    );
+
     always_ff @(posedge wb_clk) begin
-        wb_rd        <= m2_rd;
-        wb_writes_rd <= m2_writes_rd;
-        wb_result    <= (m2_load_x | m2_load_y) ? m2_loaded : m2_result;
+        if (word_hold) begin
+            if ((wb_load_x && x_single) || (wb_load_y && y_single)) begin
+                wb_result <= wb_fixed;
+            end
+        end else begin
+            wb_pc        <= m2_pc;
+            wb_rd        <= m2_rd;
+            wb_writes_rd <= m2_writes_rd;
+            wb_result    <= (m2_load_x | m2_load_y) ? m2_loaded : m2_result;
+            wb_load_x    <= m2_load_x;
+            wb_load_y    <= m2_load_y;
+            wb_funct3    <= m2_funct3;
+            wb_offset    <= m2_offset;
+            wb_dmac      <= m2_dmac;
+        end
     end
 
     // ASSERTIONS
@@ -1011,7 +1134,7 @@ module core #(
     logic       m1_delayed;
     logic       m2_delayed;
 
-    assign error_stall = hold_all | hold_m2 | store_failed;
+    assign error_stall = hold_all | word_hold | store_failed;
 
     always_ff @(posedge clk) begin
         if (en_id) begin
@@ -1039,16 +1162,10 @@ module core #(
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (fetch_valid == id_valid);
             assert (!id_valid || id_dmac_early == id_dmac);
-            assert (!((x_wanted || y_wanted) && stream_wait));
-            for (int k = 0; k < 4; k++) begin
-                assert (!id_valid || id_rs_copy[k] == {id_rs2, id_rs1});
-            end
-            assert (x_valid == (m2_valid & (m2_load_x | m2_dmac)));
-            assert (y_valid == (m2_valid & (m2_load_y | m2_dmac)));
+            assert (!(m2_valid && (m2_load_x || m2_dmac)) || x_valid);
+            assert (!(m2_valid && (m2_load_y || m2_dmac)) || y_valid);
             assert (!mac_issue || m2_delayed || m2_age <= 3'd4);
-            assert (!store_failed || x_busy || y_busy);
         end
     end
 

@@ -28,6 +28,7 @@ module ctrl_copy (
     input  logic         count_event,      // corrected error or TMR mismatch
     input  logic         mismatch,
     input  logic         agu_advance,
+    input  logic         agu_ahead,        // a dual MAC in EX, whose step a dual MAC in ID reads
     input  logic         scrub_advance,
     input  logic [2:0]   ram_wr_valid,
     input  logic [8:0]   ram_wr_addr [3],
@@ -66,7 +67,16 @@ module ctrl_copy (
     output logic [8:0]   y_base,
     output logic [9:0]   y_len,
     output logic [8:0]   scrub_ptr,
-    output logic [8:0]   epc
+    output logic [8:0]   epc,
+
+    // this copy's sources of the RAM port copies
+    output logic [8:0]   port_pc,          // next PC
+    output logic [8:0]   port_x_ptr,
+    output logic [8:0]   port_x_ahead,
+    output logic [8:0]   port_y_ptr,
+    output logic [8:0]   port_y_ahead,
+    output logic [8:0]   port_scrub_ptr,
+    output logic [8:0]   port_clear_addr
 );
 
     typedef struct packed {
@@ -401,5 +411,14 @@ module ctrl_copy (
     assign y_len          = vote.y_len;
     assign scrub_ptr      = vote.scrub_ptr;
     assign epc            = vote.epc;
+
+    // RAM PORT SOURCES
+    assign port_pc         = next.pc;
+    assign port_x_ptr      = vote.x_ptr;
+    assign port_x_ahead    = write_enable[X_PTR] ? write_data[X_PTR][8:0] : (agu_ahead ? x_stepped : vote.x_ptr);
+    assign port_y_ptr      = vote.y_ptr;
+    assign port_y_ahead    = write_enable[Y_PTR] ? write_data[Y_PTR][8:0] : (agu_ahead ? y_stepped : vote.y_ptr);
+    assign port_scrub_ptr  = vote.scrub_ptr;
+    assign port_clear_addr = vote.clear_count;
 
 endmodule

@@ -9,7 +9,6 @@ module ctrl_tmr (
     input  logic        pc_hold,          // fetch stalled this cycle
     input  logic        pc_redirect,      // taken branch or jump in EX
     input  logic [8:0]  pc_target,
-    output logic [8:0]  pc,
 
     // core state
     output logic        running,          // CTRL.RUN
@@ -41,12 +40,20 @@ module ctrl_tmr (
 
     // AGUs
     input  logic        agu_advance,      // a dual MAC leaves EX
-    output logic [8:0]  x_ptr,
-    output logic [8:0]  y_ptr,
+    input  logic        agu_ahead,        // a dual MAC is in EX
+
+    // sources of the RAM port copies, one per copy
+    output logic [8:0]  port_pc [3],
+    output logic [8:0]  port_x_ptr [3],
+    output logic [8:0]  port_x_ahead [3],
+    output logic [8:0]  port_y_ptr [3],
+    output logic [8:0]  port_y_ahead [3],
+    output logic [8:0]  port_scrub_ptr [3],
+    output logic [8:0]  port_clear_addr [3],
+    input  logic        port_mismatch,    // the copies of a RAM port disagree
 
     // clear command
     output logic        clear_active,
-    output logic [8:0]  clear_addr,
     output logic        clear_busy,
 
     // scrubber
@@ -61,6 +68,7 @@ module ctrl_tmr (
     input  logic [8:0]  ram_wr_addr [3],
 
     // fault injection
+    output logic [1:0]  fault_copy,
     output logic [2:0]  fault_target,
     output logic [38:0] fault_mask,       // {CHECK_MASK, FAULT_MASK}
     input  logic        fault_taken
@@ -117,6 +125,8 @@ module ctrl_tmr (
     logic         restart;
     logic         mismatch;
     logic         count_event;
+    logic [8:0]   x_ptr;
+    logic [8:0]   y_ptr;
     logic [3:0]   status_cause;
     logic         err_uncorr;
     logic         tmr_mismatch;
@@ -124,7 +134,6 @@ module ctrl_tmr (
     logic [15:0]  err_ccount;
     logic [15:0]  err_ucount;
     logic [31:0]  cycle;
-    logic [1:0]   fault_copy;
     logic [9:0]   x_step;
     logic [8:0]   x_base;
     logic [9:0]   x_len;
@@ -133,6 +142,7 @@ module ctrl_tmr (
     logic [9:0]   y_len;
     logic [8:0]   epc;
 
+    // verilator lint_off PINCONNECTEMPTY
     ctrl_copy u_copy_a (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
@@ -153,19 +163,20 @@ module ctrl_tmr (
         .count_event     (count_event),
         .mismatch        (mismatch),
         .agu_advance     (agu_advance),
+        .agu_ahead       (agu_ahead),
         .scrub_advance   (scrub_advance),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
         .fault_taken     (fault_taken),
         .write_enable    (write_enable),
         .write_data      (write_data),
-        .pc              (pc),
+        .pc              (),
         .running         (running),
         .start           (start),
         .restart         (restart),
         .scrub_enable    (scrub_enable),
         .clear_busy      (clear_busy),
-        .clear_addr      (clear_addr),
+        .clear_addr      (),
         .status_cause    (status_cause),
         .err_uncorr      (err_uncorr),
         .tmr_mismatch    (tmr_mismatch),
@@ -187,11 +198,17 @@ module ctrl_tmr (
         .y_base          (y_base),
         .y_len           (y_len),
         .scrub_ptr       (scrub_ptr),
-        .epc             (epc)
+        .epc             (epc),
+        .port_pc         (port_pc[0]),
+        .port_x_ptr      (port_x_ptr[0]),
+        .port_x_ahead    (port_x_ahead[0]),
+        .port_y_ptr      (port_y_ptr[0]),
+        .port_y_ahead    (port_y_ahead[0]),
+        .port_scrub_ptr  (port_scrub_ptr[0]),
+        .port_clear_addr (port_clear_addr[0])
     );
 
     // Copies B and C vote for themselves only, so their voted view stays open.
-    // verilator lint_off PINCONNECTEMPTY
     ctrl_copy u_copy_b (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
@@ -212,6 +229,7 @@ module ctrl_tmr (
         .count_event     (count_event),
         .mismatch        (mismatch),
         .agu_advance     (agu_advance),
+        .agu_ahead       (agu_ahead),
         .scrub_advance   (scrub_advance),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
@@ -246,7 +264,14 @@ module ctrl_tmr (
         .y_base          (),
         .y_len           (),
         .scrub_ptr       (),
-        .epc             ()
+        .epc             (),
+        .port_pc         (port_pc[1]),
+        .port_x_ptr      (port_x_ptr[1]),
+        .port_x_ahead    (port_x_ahead[1]),
+        .port_y_ptr      (port_y_ptr[1]),
+        .port_y_ahead    (port_y_ahead[1]),
+        .port_scrub_ptr  (port_scrub_ptr[1]),
+        .port_clear_addr (port_clear_addr[1])
     );
 
     ctrl_copy u_copy_c (
@@ -269,6 +294,7 @@ module ctrl_tmr (
         .count_event     (count_event),
         .mismatch        (mismatch),
         .agu_advance     (agu_advance),
+        .agu_ahead       (agu_ahead),
         .scrub_advance   (scrub_advance),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
@@ -303,7 +329,14 @@ module ctrl_tmr (
         .y_base          (),
         .y_len           (),
         .scrub_ptr       (),
-        .epc             ()
+        .epc             (),
+        .port_pc         (port_pc[2]),
+        .port_x_ptr      (port_x_ptr[2]),
+        .port_x_ahead    (port_x_ahead[2]),
+        .port_y_ptr      (port_y_ptr[2]),
+        .port_y_ahead    (port_y_ahead[2]),
+        .port_scrub_ptr  (port_scrub_ptr[2]),
+        .port_clear_addr (port_clear_addr[2])
     );
     // verilator lint_on PINCONNECTEMPTY
 
@@ -344,7 +377,7 @@ module ctrl_tmr (
         end
     end
 
-    assign mismatch    = settle[1] & (|((state_a ^ state_b) | (state_a ^ state_c)));
+    assign mismatch    = settle[1] & ((|((state_a ^ state_b) | (state_a ^ state_c))) | port_mismatch);
     assign count_event = corr_valid | mismatch;
 
     // CSR READS

@@ -14,6 +14,13 @@ module dual_mac #(
     input  logic        issue_sub,        // S: subtract
     input  logic [31:0] x_word,
     input  logic [31:0] y_word,
+
+    // flags of the last issue's words, a cycle after it
+    input  logic        redo_x,           // multiply again with the corrected X word
+    input  logic        redo_y,
+    input  logic [31:0] redo_x_word,
+    input  logic [31:0] redo_y_word,
+    input  logic        cancel,           // uncorrectable word: drop the product
     output logic        busy,             // a dual MAC is in MUL or ACC
 
     // operations executed at the edge that ends EX
@@ -70,25 +77,35 @@ module dual_mac #(
             mul_valid <= 1'b0;
             acc_valid <= 1'b0;
         end else begin
-            mul_valid <= issue & ~clear_all;
-            acc_valid <= mul_valid & ~clear_all;
+            mul_valid <= (issue | redo_x | redo_y) & ~clear_all;
+            acc_valid <= mul_valid & ~redo_x & ~redo_y & ~cancel & ~clear_all;
         end
     end
 
     // OPERAND REGISTERS
     clock_gate u_mul_gate (
         .clk         (clk),
-        .enable      (issue),
+        .enable      (issue | redo_x | redo_y),
         .test_enable (test_enable),
         .gclk        (mul_clk)
     );
 
+    // A redo keeps the operation and reloads the flagged operand.
     always_ff @(posedge mul_clk) begin
-        mul_x    <= x_word;
-        mul_y    <= y_word;
-        mul_acc  <= issue_acc;
-        mul_load <= issue_load;
-        mul_sub  <= issue_sub;
+        if (issue) begin
+            mul_x    <= x_word;
+            mul_y    <= y_word;
+            mul_acc  <= issue_acc;
+            mul_load <= issue_load;
+            mul_sub  <= issue_sub;
+        end else begin
+            if (redo_x) begin
+                mul_x <= redo_x_word;
+            end
+            if (redo_y) begin
+                mul_y <= redo_y_word;
+            end
+        end
     end
 
     // PRODUCT REGISTERS

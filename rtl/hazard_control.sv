@@ -2,7 +2,6 @@
 module hazard_control (
     // ID
     input  logic       id_valid,
-    input  logic       id_fetch_single,   // instruction word corrected this cycle
     input  logic [4:0] id_rs1,
     input  logic [4:0] id_rs2,
     input  logic       id_uses_rs1,
@@ -30,15 +29,13 @@ module hazard_control (
 
     // stalls of the later stages
     input  logic       hold_all,          // register-file correction
-    input  logic       hold_m2,           // RAM word error in M2
-    input  logic       store_failed,      // uncorrectable old word of a sub-word store, holds M1 and M2 only
+    input  logic       word_hold,         // an X or Y word that left M2 is corrected
     input  logic       hold_ex,           // stream wait or sub-word store
-    input  logic       ex_lost,           // a RAM port is taken from the EX access
+    input  logic       ex_port_wait,      // a load or store in its first EX cycle, or an access without its slot
     input  logic       halt_wait,         // ECALL, EBREAK or illegal waits for M1 and M2 to drain
 
     output logic       id_wait,
-    output logic       ex_free,           // EX leaves unless it loses a RAM port
-    output logic       en_front,          // IF1, IF2 and ID move on
+    output logic       ex_free,           // EX leaves unless it waits for a RAM slot
     output logic       en_id,             // ID moves into EX
     output logic       en_ex,
     output logic       en_m,
@@ -61,16 +58,13 @@ module hazard_control (
     assign acc_wait  = id_acc_op & ((ex_valid & ex_dmac) | (m1_valid & m1_dmac) | (m2_valid & m2_dmac) | mac_busy);
     assign dmac_wait = id_dmac & ((ex_valid & ex_subword_store) | ram_busy);
 
-    assign id_wait = id_valid & (id_fetch_single | load_use | csr_wait | acc_wait | dmac_wait);
+    assign id_wait = id_valid & (load_use | csr_wait | acc_wait | dmac_wait);
 
     // STAGE ENABLES
-    // A halting instruction waits alone in EX. The front may keep moving meanwhile, because the
-    // words behind it are discarded when the core stops.
-    assign en_wb    = ~hold_all;
-    assign en_m     = ~(hold_all | hold_m2 | store_failed);
-    assign ex_free  = ~(hold_all | hold_m2 | hold_ex);
-    assign en_ex    = ex_free & ~ex_lost & ~halt_wait;
-    assign en_front = ex_free & ~ex_lost & ~id_wait;
-    assign en_id    = en_ex & ~id_wait;
+    assign en_wb   = ~(hold_all | word_hold);
+    assign en_m    = ~(hold_all | word_hold);
+    assign ex_free = ~(hold_all | word_hold | hold_ex);
+    assign en_ex   = ex_free & ~ex_port_wait & ~halt_wait;
+    assign en_id   = en_ex & ~id_wait;
 
 endmodule

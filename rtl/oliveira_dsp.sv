@@ -51,7 +51,6 @@ module oliveira_dsp #(
     logic        test_enable;
 
     // control block
-    logic [8:0]  pc;
     logic        pc_hold;
     logic        pc_redirect;
     logic [8:0]  pc_target;
@@ -69,10 +68,16 @@ module oliveira_dsp #(
     logic [31:0] csr_wdata;
     logic [31:0] csr_rdata;
     logic        agu_advance;
-    logic [8:0]  x_ptr;
-    logic [8:0]  y_ptr;
+    logic        agu_ahead;
+    logic [8:0]  port_pc [3];
+    logic [8:0]  port_x_ptr [3];
+    logic [8:0]  port_x_ahead [3];
+    logic [8:0]  port_y_ptr [3];
+    logic [8:0]  port_y_ahead [3];
+    logic [8:0]  port_scrub_ptr [3];
+    logic [8:0]  port_clear_addr [3];
+    logic [1:0]  fault_copy;
     logic        clear_active;
-    logic [8:0]  clear_addr;
     logic        clear_busy;
     logic        scrub_enable;
     logic        scrub_advance;
@@ -114,29 +119,32 @@ module oliveira_dsp #(
 
     // RAM core ports, index as above
     logic [2:0]  ram_req;
-    logic [8:0]  ram_addr [3];
-    logic [2:0]  ram_grant;
+    logic [2:0]  ram_write;
+    logic [8:0]  ram_addr [3][3];         // [RAM][copy]
+    logic [2:0]  ram_cancel;
+    logic [2:0]  ram_slot;
     logic [2:0]  ram_busy;
-    logic [2:0]  ram_valid;
-    logic [31:0] ram_rdata [3];
-    logic [2:0]  ram_single;
-    logic [2:0]  ram_double;
-    logic [2:0]  ram_error;
-    logic [2:0]  ram_store_double;
-    logic [8:0]  ram_word_addr [3];
-    logic [2:0]  ram_tag;
-    logic [31:0] ram_next_rdata [3];
+    logic [2:0]  ram_room;
     logic [2:0]  ram_advance;
     logic [2:0]  ram_flush;
-    logic [2:0]  ram_write;
+    logic [2:0]  ram_valid;
+    logic [31:0] ram_rdata [3];
+    logic [8:0]  ram_word_addr [3];
+    logic [2:0]  ram_tag;
+    logic [2:0]  ram_single;
+    logic [2:0]  ram_double;
+    logic [31:0] ram_fixed [3];
+    logic [8:0]  ram_fixed_addr [3];
+    logic [2:0]  ram_fixed_tag;
+    logic [2:0]  ram_store_double;
+    logic [8:0]  ram_store_addr [3];
     logic [31:0] ram_wdata [3];
     logic [6:0]  ram_wcheck [3];
     logic [3:0]  ram_wmask [3];
-    logic        data_write;
+    logic [2:0]  ram_port_mismatch;
     logic [31:0] data_wdata;
     logic [6:0]  data_wcheck;
     logic [3:0]  data_wmask;
-    logic        data_advance;
     logic        data_flush;
 
     // RAM side ports and events
@@ -157,6 +165,9 @@ module oliveira_dsp #(
     logic [1:0]  mac_issue_acc;
     logic        mac_issue_load;
     logic        mac_issue_sub;
+    logic        mac_redo_x;
+    logic        mac_redo_y;
+    logic        mac_cancel;
     logic        mac_busy;
     logic [1:0]  mac_acc;
     logic        mac_clear;
@@ -180,7 +191,6 @@ module oliveira_dsp #(
         .pc_hold         (pc_hold),
         .pc_redirect     (pc_redirect),
         .pc_target       (pc_target),
-        .pc              (pc),
         .running         (running),
         .start           (start),
         .halt_valid      (halt_valid),
@@ -204,10 +214,16 @@ module oliveira_dsp #(
         .apb_csr_rdata   (apb_csr_rdata),
         .apb_csr_err     (apb_csr_err),
         .agu_advance     (agu_advance),
-        .x_ptr           (x_ptr),
-        .y_ptr           (y_ptr),
+        .agu_ahead       (agu_ahead),
+        .port_pc         (port_pc),
+        .port_x_ptr      (port_x_ptr),
+        .port_x_ahead    (port_x_ahead),
+        .port_y_ptr      (port_y_ptr),
+        .port_y_ahead    (port_y_ahead),
+        .port_scrub_ptr  (port_scrub_ptr),
+        .port_clear_addr (port_clear_addr),
+        .port_mismatch   (|ram_port_mismatch),
         .clear_active    (clear_active),
-        .clear_addr      (clear_addr),
         .clear_busy      (clear_busy),
         .scrub_enable    (scrub_enable),
         .scrub_advance   (scrub_advance),
@@ -216,6 +232,7 @@ module oliveira_dsp #(
         .err_addr        (err_addr),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
+        .fault_copy      (fault_copy),
         .fault_target    (fault_target),
         .fault_mask      (fault_mask),
         .fault_taken     (fault_taken)
@@ -305,52 +322,69 @@ module oliveira_dsp #(
         .csr_wdata       (csr_wdata),
         .csr_rdata       (csr_rdata),
         .agu_advance     (agu_advance),
-        .x_ptr           (x_ptr),
-        .y_ptr           (y_ptr),
+        .agu_ahead       (agu_ahead),
+        .x_ptr           (port_x_ptr),
+        .x_ahead         (port_x_ahead),
+        .y_ptr           (port_y_ptr),
+        .y_ahead         (port_y_ahead),
         .fault_arm       (fault_target == 3'd4),
         .fault_mask      (fault_mask),
         .fault_taken     (core_fault_taken),
-        .fetch_req       (ram_req[PRAM]),
-        .fetch_grant     (ram_grant[PRAM]),
-        .fetch_advance   (ram_advance[PRAM]),
-        .fetch_flush     (ram_flush[PRAM]),
-        .fetch_valid     (ram_valid[PRAM]),
-        .fetch_rdata     (ram_rdata[PRAM]),
-        .fetch_next      (ram_next_rdata[PRAM]),
-        .fetch_single    (ram_single[PRAM]),
-        .fetch_double    (ram_double[PRAM]),
-        .fetch_word_addr (ram_word_addr[PRAM]),
-        .fetch_dmac      (ram_tag[PRAM]),
-        .data_write      (data_write),
-        .data_wdata      (data_wdata),
-        .data_wcheck     (data_wcheck),
-        .data_wmask      (data_wmask),
-        .data_advance    (data_advance),
-        .data_flush      (data_flush),
-        .x_req           (ram_req[XRAM]),
-        .x_addr          (ram_addr[XRAM]),
-        .x_grant         (ram_grant[XRAM]),
-        .x_busy          (ram_busy[XRAM]),
-        .x_valid         (ram_valid[XRAM]),
-        .x_rdata         (ram_rdata[XRAM]),
-        .x_double        (ram_double[XRAM]),
-        .x_error         (ram_error[XRAM]),
-        .x_store_double  (ram_store_double[XRAM]),
-        .x_word_addr     (ram_word_addr[XRAM]),
-        .y_req           (ram_req[YRAM]),
-        .y_addr          (ram_addr[YRAM]),
-        .y_grant         (ram_grant[YRAM]),
-        .y_busy          (ram_busy[YRAM]),
-        .y_valid         (ram_valid[YRAM]),
-        .y_rdata         (ram_rdata[YRAM]),
-        .y_double        (ram_double[YRAM]),
-        .y_error         (ram_error[YRAM]),
-        .y_store_double  (ram_store_double[YRAM]),
-        .y_word_addr     (ram_word_addr[YRAM]),
+        .fetch_req        (ram_req[PRAM]),
+        .fetch_slot       (ram_slot[PRAM]),
+        .fetch_room       (ram_room[PRAM]),
+        .fetch_advance    (ram_advance[PRAM]),
+        .fetch_flush      (ram_flush[PRAM]),
+        .fetch_valid      (ram_valid[PRAM]),
+        .fetch_rdata      (ram_rdata[PRAM]),
+        .fetch_word_addr  (ram_word_addr[PRAM]),
+        .fetch_dmac       (ram_tag[PRAM]),
+        .fetch_single     (ram_single[PRAM]),
+        .fetch_double     (ram_double[PRAM]),
+        .fetch_fixed      (ram_fixed[PRAM]),
+        .fetch_fixed_addr (ram_fixed_addr[PRAM]),
+        .fetch_fixed_dmac (ram_fixed_tag[PRAM]),
+        .data_wdata       (data_wdata),
+        .data_wcheck      (data_wcheck),
+        .data_wmask       (data_wmask),
+        .data_flush       (data_flush),
+        .x_req            (ram_req[XRAM]),
+        .x_write          (ram_write[XRAM]),
+        .x_addr           (ram_addr[XRAM]),
+        .x_cancel         (ram_cancel[XRAM]),
+        .x_slot           (ram_slot[XRAM]),
+        .x_busy           (ram_busy[XRAM]),
+        .x_advance        (ram_advance[XRAM]),
+        .x_valid          (ram_valid[XRAM]),
+        .x_rdata          (ram_rdata[XRAM]),
+        .x_single         (ram_single[XRAM]),
+        .x_double         (ram_double[XRAM]),
+        .x_fixed          (ram_fixed[XRAM]),
+        .x_fixed_addr     (ram_fixed_addr[XRAM]),
+        .x_store_double   (ram_store_double[XRAM]),
+        .x_store_addr     (ram_store_addr[XRAM]),
+        .y_req            (ram_req[YRAM]),
+        .y_write          (ram_write[YRAM]),
+        .y_addr           (ram_addr[YRAM]),
+        .y_cancel         (ram_cancel[YRAM]),
+        .y_slot           (ram_slot[YRAM]),
+        .y_busy           (ram_busy[YRAM]),
+        .y_advance        (ram_advance[YRAM]),
+        .y_valid          (ram_valid[YRAM]),
+        .y_rdata          (ram_rdata[YRAM]),
+        .y_single         (ram_single[YRAM]),
+        .y_double         (ram_double[YRAM]),
+        .y_fixed          (ram_fixed[YRAM]),
+        .y_fixed_addr     (ram_fixed_addr[YRAM]),
+        .y_store_double   (ram_store_double[YRAM]),
+        .y_store_addr     (ram_store_addr[YRAM]),
         .mac_issue       (mac_issue),
         .mac_issue_acc   (mac_issue_acc),
         .mac_issue_load  (mac_issue_load),
         .mac_issue_sub   (mac_issue_sub),
+        .mac_redo_x      (mac_redo_x),
+        .mac_redo_y      (mac_redo_y),
+        .mac_cancel      (mac_cancel),
         .mac_busy        (mac_busy),
         .mac_acc         (mac_acc),
         .mac_clear       (mac_clear),
@@ -382,6 +416,11 @@ module oliveira_dsp #(
         .issue_sub    (mac_issue_sub),
         .x_word       (ram_rdata[XRAM]),
         .y_word       (ram_rdata[YRAM]),
+        .redo_x       (mac_redo_x),
+        .redo_y       (mac_redo_y),
+        .redo_x_word  (ram_fixed[XRAM]),
+        .redo_y_word  (ram_fixed[YRAM]),
+        .cancel       (mac_cancel),
         .busy         (mac_busy),
         .ex_acc       (mac_acc),
         .ex_clear     (mac_clear),
@@ -393,74 +432,80 @@ module oliveira_dsp #(
     );
 
     // MEMORIES
-    // The program RAM is read-only to the core and is addressed by the voted PC.
-    assign ram_addr[PRAM]  = pc;
-    assign ram_write       = {data_write, data_write, 1'b0};
-    assign ram_wdata[PRAM] = 32'd0;
-    assign ram_wdata[XRAM] = data_wdata;
-    assign ram_wdata[YRAM] = data_wdata;
+    // The program RAM is read-only to the core. Its port copies take the PC copies' next state.
+    assign ram_addr[PRAM]   = port_pc;
+    assign ram_write[PRAM]  = 1'b0;
+    assign ram_cancel[PRAM] = 1'b0;
+    assign ram_wdata[PRAM]  = 32'd0;
+    assign ram_wdata[XRAM]  = data_wdata;
+    assign ram_wdata[YRAM]  = data_wdata;
     assign ram_wcheck[PRAM] = 7'd0;
     assign ram_wcheck[XRAM] = data_wcheck;
     assign ram_wcheck[YRAM] = data_wcheck;
-    assign ram_wmask[PRAM] = 4'b1111;
-    assign ram_wmask[XRAM] = data_wmask;
-    assign ram_wmask[YRAM] = data_wmask;
-    assign ram_advance[XRAM] = data_advance;
-    assign ram_advance[YRAM] = data_advance;
-    assign ram_flush[XRAM]   = data_flush;
-    assign ram_flush[YRAM]   = data_flush;
+    assign ram_wmask[PRAM]  = 4'b1111;
+    assign ram_wmask[XRAM]  = data_wmask;
+    assign ram_wmask[YRAM]  = data_wmask;
+    assign ram_flush[XRAM]  = data_flush;
+    assign ram_flush[YRAM]  = data_flush;
 
     for (genvar r = 0; r < 3; r++) begin : g_ram
         assign ram_fault_arm[r] = fault_target == 3'(r + 1);
 
-        // The program RAM flags a dual-MAC encoding as it registers the word, which keeps the
-        // decode out of the forced-slot path. The core checks the accumulator index.
+        // The program RAM flags a dual-MAC encoding of its queued words, which keeps the decode
+        // out of the forced-slot path. The core checks the accumulator index.
         ram_unit #(
             .TAG_MASK  (r == PRAM ? 32'hf9cf_ffff : 32'd0),
             .TAG_VALUE (r == PRAM ? 32'h0000_000b : 32'd0)
         ) u_ram (
-            .clk             (core_clk),
-            .rst_n           (rst_sync_n),
-            .core_req        (ram_req[r]),
-            .core_write      (ram_write[r]),
-            .core_addr       (ram_addr[r]),
-            .core_wdata      (ram_wdata[r]),
-            .core_wcheck     (ram_wcheck[r]),
-            .core_wmask      (ram_wmask[r]),
-            .core_grant      (ram_grant[r]),
-            .core_busy       (ram_busy[r]),
-            .advance         (ram_advance[r]),
-            .flush           (ram_flush[r]),
-            .core_valid      (ram_valid[r]),
-            .core_rdata      (ram_rdata[r]),
-            .core_next_rdata (ram_next_rdata[r]),
-            .core_single     (ram_single[r]),
-            .core_double     (ram_double[r]),
-            .core_error      (ram_error[r]),
-            .store_double    (ram_store_double[r]),
-            .core_word_addr  (ram_word_addr[r]),
-            .core_tag        (ram_tag[r]),
-            .apb_req         (apb_ram_req[r]),
-            .apb_write       (apb_ram_write),
-            .apb_addr        (apb_ram_addr),
-            .apb_wdata       (apb_ram_wdata),
-            .apb_wcheck      (apb_ram_wcheck),
-            .apb_done        (apb_ram_done[r]),
-            .apb_rdata       (apb_ram_rdata[r]),
-            .apb_err         (apb_ram_err[r]),
-            .scrub_req       (scrub_req[r]),
-            .scrub_force     (scrub_force),
-            .scrub_addr      (scrub_ptr),
-            .scrub_done      (scrub_done[r]),
-            .scrub_double    (scrub_double[r]),
-            .clear_active    (clear_active),
-            .clear_addr      (clear_addr),
-            .fault_arm       (ram_fault_arm[r]),
-            .fault_mask      (fault_mask),
-            .fault_taken     (ram_fault_taken[r]),
-            .corr_event      (ram_corr_event[r]),
-            .wr_valid        (ram_wr_valid[r]),
-            .wr_addr         (ram_wr_addr[r])
+            .clk            (core_clk),
+            .rst_n          (rst_sync_n),
+            .test_mode      (test_mode),
+            .fault_copy     (fault_copy),
+            .core_req       (ram_req[r]),
+            .core_write     (ram_write[r]),
+            .core_addr      (ram_addr[r]),
+            .core_wdata     (ram_wdata[r]),
+            .core_wcheck    (ram_wcheck[r]),
+            .core_wmask     (ram_wmask[r]),
+            .core_cancel    (ram_cancel[r]),
+            .core_slot      (ram_slot[r]),
+            .core_busy      (ram_busy[r]),
+            .core_room      (ram_room[r]),
+            .advance        (ram_advance[r]),
+            .flush          (ram_flush[r]),
+            .core_valid     (ram_valid[r]),
+            .core_rdata     (ram_rdata[r]),
+            .core_word_addr (ram_word_addr[r]),
+            .core_tag       (ram_tag[r]),
+            .flag_single    (ram_single[r]),
+            .flag_double    (ram_double[r]),
+            .fixed_data     (ram_fixed[r]),
+            .fixed_addr     (ram_fixed_addr[r]),
+            .fixed_tag      (ram_fixed_tag[r]),
+            .store_double   (ram_store_double[r]),
+            .store_addr     (ram_store_addr[r]),
+            .apb_req        (apb_ram_req[r]),
+            .apb_write      (apb_ram_write),
+            .apb_addr       (apb_ram_addr),
+            .apb_wdata      (apb_ram_wdata),
+            .apb_wcheck     (apb_ram_wcheck),
+            .apb_done       (apb_ram_done[r]),
+            .apb_rdata      (apb_ram_rdata[r]),
+            .apb_err        (apb_ram_err[r]),
+            .scrub_req      (scrub_req[r]),
+            .scrub_force    (scrub_force),
+            .scrub_addr     (port_scrub_ptr),
+            .scrub_done     (scrub_done[r]),
+            .scrub_double   (scrub_double[r]),
+            .clear_active   (clear_active),
+            .clear_addr     (port_clear_addr),
+            .fault_arm      (ram_fault_arm[r]),
+            .fault_mask     (fault_mask),
+            .fault_taken    (ram_fault_taken[r]),
+            .corr_event     (ram_corr_event[r]),
+            .wr_valid       (ram_wr_valid[r]),
+            .wr_addr        (ram_wr_addr[r]),
+            .port_mismatch  (ram_port_mismatch[r])
         );
     end
 

@@ -1,25 +1,65 @@
-// One 512 x 39 single-port RAM built from a 512x32 and a 512x16 macro.
+// One 512 x 39 single-port RAM built from a 512x32 and a 512x16 macro, with the registers at their pins.
 module ram_macros (
     input  logic        clk,
-    input  logic        enable,
-    input  logic        write,
-    input  logic [8:0]  addr,
-    input  logic [38:0] wdata,          // {check[6:0], data[31:0]}
-    output logic [38:0] rdata           // last word read, held until the next read
+    input  logic        test_mode,
+    input  logic [1:0]  fault_copy,
+    input  logic [8:0]  addr_next [3],    // slot of the next edge, one copy per voted copy
+    input  logic [2:0]  enable_next,
+    input  logic [2:0]  write_next,
+    input  logic [38:0] wdata_next,       // {check[6:0], data[31:0]}
+    input  logic        capture,          // the last slot read a word that is kept
+    output logic [38:0] rdata,            // captured word
+    output logic        mismatch
 );
 
-    logic [8:0] unused_check_bits;
+    logic [8:0]  data_addr;
+    logic        data_enable;
+    logic        data_write;
+    logic        data_read;
+    logic [31:0] data_din;
+    logic [31:0] data_dout;
+    logic        data_mismatch;
+    logic [8:0]  check_addr;
+    logic        check_enable;
+    logic        check_write;
+    logic        check_read;
+    logic [6:0]  check_din;
+    logic [15:0] check_dout;
+    logic        check_mismatch;
+
+    assign mismatch = data_mismatch | check_mismatch;
 
     // DATA BITS
+    macro_port #(
+        .WIDTH (32)
+    ) u_data_port (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .fault_copy  (fault_copy),
+        .addr_next   (addr_next),
+        .enable_next (enable_next),
+        .write_next  (write_next),
+        .din_next    (wdata_next[31:0]),
+        .capture     (capture),
+        .pin_addr    (data_addr),
+        .pin_enable  (data_enable),
+        .pin_write   (data_write),
+        .pin_read    (data_read),
+        .pin_din     (data_din),
+        .pin_dout    (data_dout),
+        .dout        (rdata[31:0]),
+        .mismatch    (data_mismatch)
+    );
+
     RM_IHPSG13_1P_512x32_c2_bm_bist u_data (
         .A_CLK       (clk),
-        .A_MEN       (enable),
-        .A_WEN       (write),
-        .A_REN       (~write),
-        .A_ADDR      (addr),
-        .A_DIN       (wdata[31:0]),
+        .A_MEN       (data_enable),
+        .A_WEN       (data_write),
+        .A_REN       (data_read),
+        .A_ADDR      (data_addr),
+        .A_DIN       (data_din),
         .A_DLY       (1'b1),
-        .A_DOUT      (rdata[31:0]),
+        .A_DOUT      (data_dout),
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
@@ -33,15 +73,36 @@ module ram_macros (
 
     // CHECK BITS
     // Bits 15:7 are never written (bit mask low) and their outputs are left unused.
+    macro_port #(
+        .WIDTH (7)
+    ) u_check_port (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .fault_copy  (fault_copy),
+        .addr_next   (addr_next),
+        .enable_next (enable_next),
+        .write_next  (write_next),
+        .din_next    (wdata_next[38:32]),
+        .capture     (capture),
+        .pin_addr    (check_addr),
+        .pin_enable  (check_enable),
+        .pin_write   (check_write),
+        .pin_read    (check_read),
+        .pin_din     (check_din),
+        .pin_dout    (check_dout[6:0]),
+        .dout        (rdata[38:32]),
+        .mismatch    (check_mismatch)
+    );
+
     RM_IHPSG13_1P_512x16_c2_bm_bist u_check (
         .A_CLK       (clk),
-        .A_MEN       (enable),
-        .A_WEN       (write),
-        .A_REN       (~write),
-        .A_ADDR      (addr),
-        .A_DIN       ({9'd0, wdata[38:32]}),
+        .A_MEN       (check_enable),
+        .A_WEN       (check_write),
+        .A_REN       (check_read),
+        .A_ADDR      (check_addr),
+        .A_DIN       ({9'd0, check_din}),
         .A_DLY       (1'b1),
-        .A_DOUT      ({unused_check_bits, rdata[38:32]}),
+        .A_DOUT      (check_dout),
         .A_BM        ({9'd0, 7'h7F}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),

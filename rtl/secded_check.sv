@@ -3,7 +3,8 @@ module secded_check (
     input  logic [38:0] word,      // {check[6:0], data[31:0]}
     output logic        single,
     output logic        double,
-    output logic        error      // not a codeword, ahead of the single and double flags
+    output logic        error,     // not a codeword, ahead of the single and double flags
+    output logic [6:0]  syndrome
 );
 
     // Data bit columns: the weight-3 values in increasing order, seven bits each, bit 31 first
@@ -28,7 +29,6 @@ module secded_check (
     localparam logic [127:0] CORRECTABLE = correctable_set();
 
     logic [6:0] recomputed;
-    logic [6:0] syndrome;
 
     secded_encode u_recompute (
         .data  (word[31:0]),

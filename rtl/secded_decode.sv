@@ -7,48 +7,24 @@ module secded_decode (
     output logic [6:0]  syndrome
 );
 
-    // Data bit columns: the weight-3 values in increasing order, seven bits each, bit 31 first
-    localparam logic [223:0] COLUMN = {
-        7'd98, 7'd97, 7'd88, 7'd84, 7'd82, 7'd81, 7'd76, 7'd74,
-        7'd73, 7'd70, 7'd69, 7'd67, 7'd56, 7'd52, 7'd50, 7'd49,
-        7'd44, 7'd42, 7'd41, 7'd38, 7'd37, 7'd35, 7'd28, 7'd26,
-        7'd25, 7'd22, 7'd21, 7'd19, 7'd14, 7'd13, 7'd11, 7'd7
-    };
+    logic [38:0] fixed;
 
-    // Syndromes equal to one of the 39 columns. The flag is taken from this table rather than
-    // from the column matches, which keeps it a shallow function of the syndrome.
-    function automatic logic [127:0] correctable_set();
-        logic [127:0] set = '0;
-        for (int i = 0; i < 32; i++) begin
-            set[COLUMN[7*i +: 7]] = 1'b1;
-        end
-        for (int j = 0; j < 7; j++) begin
-            set[1 << j] = 1'b1;
-        end
-        return set;
-    endfunction
+    // verilator lint_off PINCONNECTEMPTY
+    secded_check u_flags (
+        .word     (word),
+        .single   (single),
+        .double   (double),
+        .error    (),
+        .syndrome (syndrome)
+    );
+    // verilator lint_on PINCONNECTEMPTY
 
-    localparam logic [127:0] CORRECTABLE = correctable_set();
-
-    logic [6:0]  recomputed;
-    logic [31:0] flip;
-
-    secded_encode u_recompute (
-        .data  (word[31:0]),
-        .check (recomputed)
+    secded_fix u_fix (
+        .word     (word),
+        .syndrome (syndrome),
+        .fixed    (fixed)
     );
 
-    assign syndrome = word[38:32] ^ recomputed;
-
-    // Column match
-    always_comb begin
-        for (int i = 0; i < 32; i++) begin
-            flip[i] = (syndrome == COLUMN[7*i +: 7]);
-        end
-    end
-
-    assign data   = word[31:0] ^ flip;
-    assign single = CORRECTABLE[syndrome];
-    assign double = (|syndrome) & ~single;
+    assign data = fixed[31:0];
 
 endmodule
