@@ -5,13 +5,33 @@ The plan was reviewed before design work against the requirements and the
 plan alone. Each finding gives a case that
 fails, worked through the plan step by step. DR-1 to DR-15 come from the
 first round. DR-16 to DR-21 come from a second round of cases read from the
-plan, with nothing run. The table keeps the result.
+plan, with nothing run. DR-22 to DR-26 come from the review of the change to
+the RAM word path after release 1.0, which read the requirements, the amended
+plan, the specification and the path groups of the release run. DR-27 to
+DR-31 come from a third round, read from the amended specification against
+the requirements with nothing run. It looked for ordering faults at limits,
+errors and mode changes, took the cases in order of how often they occur, and
+stopped at five serious findings. The other cases it worked follow the
+specification's rules without a fault:
+
+* a corrected fetch in the cycle of an APB win;
+* a read of, or an APB write or core store to, a word whose write-back is
+  pending;
+* a double-bit error during a pending write-back;
+* a restart or an APB reset with a write-back in flight;
+* a forced scrub slot beside a write-back.
+
+The table keeps the result.
 
 "Covered by" names the runs that show the case: a bench run (``+test=NAME``),
-a sign-off check by its name, or an own check by its make target. The final
-design is release 1.0 (commit b38ff24) with the layout of run r14, and a row is
-met when its covering runs passed there. A row whose covering run fails on the
-final design, or was not run on it, is marked open.
+a sign-off check by its name, or an own check by its make target. For DR-1 to
+DR-21 the final design is release 1.0 (commit b38ff24) with the layout of run
+r14, and a row is met when its covering runs passed there. The change to the
+RAM word path replaced the fixes of DR-16 (the hold register) and DR-17 (three
+port edges), and the specification gives the present rules. DR-22 to DR-31
+concern the changed design and stay open until their covering runs pass on
+it. A row whose covering run fails on the final design, or was not run on it,
+is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +231,157 @@ final design, or was not run on it, is marked open.
        its port, so only one APB access can follow issue.
      - The RTL assertion on load-to-operand latency; ``subword``. Passed in
        r14.
+   * - DR-22
+     - ``sw t0, 0(t1)`` in EX with bit 4 of t1's stored word flipped. The
+       address enters the X port registers at the end of EX from the raw word,
+       and a stall from flags registered a cycle later comes too late, so the
+       macro writes a valid codeword four words too high.
+     - serious
+     - The register file keeps its check and its stall in EX in the same
+       cycle, inside the core, and that stall also cancels the request
+       entering the port registers. No RAM request, branch, CSR write or AGU
+       step commits from an unchecked register word.
+     - ``+test=regfile_store_base``, a flipped address bit in a store's base
+       register, checked against the model's memory image. Open, not yet run.
+   * - DR-23
+     - An X word with an error. Its syndrome needs the check bits from across
+       the central column and then selects the write-back into the port
+       registers of both macros, which is the failing structure of release 1.0
+       again. A byte store's correction, merge and encode sit on the same
+       path.
+     - serious
+     - The syndrome ends in the error-flag registers alone. A held-word
+       register keeps the word, and the registered flags place the write-back
+       (the held word with the flagged bit inverted) and the byte-store merge
+       in the next slot.
+     - ``+test=ram_word_flags``; the path groups of the first routed run after
+       the change, under sign-off ``slack``. Open, not yet run.
+   * - DR-24
+     - With the AGU address still formed in EX, it reaches the pins one edge
+       later, so the operands load 4 cycles after issue, and 5 when APB wins
+       the slot, against the requirements' bound of 4.
+     - serious
+     - A dual MAC's X and Y addresses are chosen in ID from each AGU copy's
+       pointer, so the macros still sample them at the end of EX. Integer
+       loads and stores take one more cycle, given in the stall table.
+     - The RTL assertion on load-to-operand latency in every bench run;
+       ``workload``'s ``FIGURE fir_mmacs`` at 230.0. Open, not yet run.
+   * - DR-25
+     - A single flip-flop at a macro's address or write enable is an unvoted
+       copy of voted state. An upset in bit 3 of the program RAM's address
+       register fetches word 72 for word 64, a valid codeword, with no
+       syndrome and no error output. An upset in A_WEN overwrites a word with
+       a valid codeword.
+     - serious
+     - The address and enable pins of all six macros (72 pins) take three
+       copies each, loaded from the three copies' own next state, with one
+       voter at the pin, spaced and counted like every voted bit. The single
+       pin voter is the one exception to the voter rule.
+     - ``+test=port_copy_fault``, which inverts one copy of the port
+       registers through FAULT.COPY; own check ``check-tmr`` on the routed
+       layout. Open, not yet run.
+   * - DR-26
+     - The corrected planned size reads as relaxing the requirements' 31,000
+       placed cells.
+     - minor
+     - Not adopted: the requirements give that figure as an estimate, the
+       design holds its whole function with ``ACCUMULATORS`` at 1, and the
+       size is corrected to the measured count without padding or cutting.
+       Adopted: the unit counts are named with their run, and the constant
+       macro pins (A_BM, A_DLY, the BIST port) stay tied instead of
+       registered.
+     - The specification's Size table at the final run, with the placed cells
+       by kind. Open until that run.
+   * - DR-27
+     - ``jal x0, loop`` in EX in cycle c and the word after it (here
+       ``sw a0, 4(s0)``) in ID with a single-bit error. At the end of c the
+       jump flushes ID, and the same edge registers the word's flags and its
+       held copy. In c + 1 the flags act, EX (now empty) is squashed and ID
+       decodes the held word with the bit inverted. The flushed store enters
+       EX at the end of c + 1 and writes the stream output on the wrong path,
+       once in every iteration of the loop.
+     - serious
+     - The flags of an instruction word act only if its instruction entered
+       EX at the edge that registered them, as for a double-bit error. A word
+       that a branch or a flush removed is not replayed, written back or
+       counted, and a restart in the replay cycle wins over the replay.
+     - ``+test=fetch_fix_flush``: single-bit errors planted in the words after
+       a taken branch, a jump and a halting instruction, checked against the
+       model's memory image and stream output. Open, not yet run.
+   * - DR-28
+     - A single-bit error in the word of a ``dmac 0`` in an unrolled tap loop
+       (X_STEP 2, Y_STEP 1). In c the raw word decodes as a dual MAC in ID,
+       chooses X[p] and Y[q] for the next slot and enters EX. In c + 1 EX is
+       squashed, so neither pointer steps, and the corrected word in ID
+       chooses X[p] and Y[q] again. Both reads land in the queues and nothing discards the first.
+       The corrected dual MAC takes the squashed read's words in M2, the next
+       one takes X[p] and Y[q] instead of X[p + 2] and Y[q + 1], and every
+       later product uses its predecessor's operands, with no error reported.
+       The extra word then stays queued for the next read of that RAM.
+     - serious
+     - The squash treats a raw dual MAC like one that never entered EX: its
+       X and Y reads are discarded when they land, their flags are dropped,
+       and neither pointer steps or passes on a stepped value. The squash
+       also cancels a request that a raw load or store places at the end of
+       its first EX cycle.
+     - ``+test=fetch_fix_dmac``: single-bit errors planted in dual-MAC words
+       of the FIR tap loop, with outputs bit-exact against the model and a
+       load of X and Y RAM after the loop. Open, not yet run.
+   * - DR-29
+     - ``lw t0, 0(a0)`` with a single-bit error in X word a, then
+       ``sb t1, 4(a0)``. The load's slot is s, its word is captured at the
+       end of s + 1 and leaves M2 at the end of s + 2 with its flags. The
+       store's first EX cycle is s + 1 and its read slot s + 2, so XRAM is
+       reserved for slots s + 2 to s + 6. In s + 3 the write-back is chosen
+       for slot s + 4, which the reservation holds at a higher priority, and
+       no later slot is given to it. At the end of s + 4 the flag registers
+       take the store's old word. The corrected word is never written back,
+       and a write-back that waited would invert the store's flagged bit
+       position in word a.
+     - serious
+     - A core write-back may take a reserved slot in which the store neither
+       reads nor writes (the three slots between its read and its merged
+       write). The store corrects its own copy of the old word and writes
+       last, so the order holds when both reach one word.
+     - ``+test=writeback_reserved``: a load and a dual MAC with a planted
+       single-bit error, each followed by SB and SH to the same word and to
+       another word of that RAM, with the memory image and ERR_CCOUNT
+       checked after an APB read of each word. Open, not yet run.
+   * - DR-30
+     - A ``sw`` to X word 5 is in the port registers for the slot that ends at
+       edge E, and ``core_rst_n`` falls 0.2 ns before E. Each copy of the port
+       registers resets with its copy's synchronizer, which asserts
+       asynchronously, so A_MEN and A_WEN fall inside the macro's setup time
+       before E. The macro's write at E is then undefined, and word 5 can hold
+       any mix of old and new bits, an uncorrectable word or a valid word
+       that no agent wrote, although a core reset keeps the RAM contents.
+     - serious
+     - The port registers have no asynchronous reset. Each copy loads the
+       idle request through its data input while its copy is in reset, so
+       the macro pins change only at clock edges and a write already in the
+       port registers is written whole.
+     - ``+test=reset_in_write``: ``core_rst_n`` asserted at random offsets in
+       store, merged-write and write-back slots, with a bench assertion that
+       no macro input changes between core_clk edges, and every word read
+       back after the reset. Open, not yet run.
+   * - DR-31
+     - In ``shift`` the port copies are in the scan chains. At every shift
+       edge the three copies of A_MEN and A_WEN at each macro take shifted
+       bits, and the voters pass a 1 where two copies hold one. The macros
+       are clocked in shift, so about one edge in four writes the shifted
+       A_DIN bits into the word on A_ADDR, and most such words are
+       uncorrectable. The interface specification lists what test mode loses
+       (register file, accumulators, stream input word) and leaves out the
+       RAMs, so a host that keeps its program across a scan window meets
+       restarts or wrong results.
+     - serious
+     - A_MEN of every macro is held at 0 while ``scan_en`` is 1, by one
+       gate after the pin voter. ``scan_en`` is constant in each mode, so
+       the gate lies on no timed path of ``func``. Gating on ``test_mode``
+       instead would also stop the fetch of a program that runs in test
+       mode (the ``resets`` run), so the capture cycles of a scan test may
+       still write a word, and the RAMs are reloaded after a scan test.
+     - ``+test=scan_keeps_ram``: the RAMs loaded, a shift window with
+       ``test_mode`` and ``scan_en`` at 1 and random ``scan_in``, then every
+       word read back over APB. It shows the case on the scan-stitched
+       netlists under sign-off ``gatesim``. Open, not yet run.

@@ -115,8 +115,13 @@ Error and restart outputs
 ``err_corrected`` is high for one cycle after each cycle in which at least
 one of these occurs: a single-bit error corrected in a word read by the core,
 the scrubber or APB, a register-file correction, or a disagreement between
-the copies of a voted register. ``err_uncorrected`` follows STATUS.ERR_UNCORR.
-``restart_event`` is high for one cycle when a restart begins.
+the copies of a voted register (the macro port copies included). An error in
+a RAM word counts in the cycle in which its registered error flags act, the
+cycle after the word left its checking stage, which is one cycle later than
+in release 1.0. An instruction word that a branch or a flush removed
+before EX is not corrected and gives no pulse. ``err_uncorrected`` follows
+STATUS.ERR_UNCORR. ``restart_event`` is high for one cycle when a restart
+begins, in the cycle after the uncorrectable word left its checking stage.
 
 APB
 ---
@@ -124,7 +129,9 @@ APB
 The target follows APB3 (the AMBA 3 APB protocol). Every transfer that reaches
 the core domain holds ``apb_pready`` low until the core has acknowledged it
 over the four-phase handshake, which takes about 2 apb_clk and 3 core_clk
-cycles each way. Reads return the corrected 32-bit word.
+cycles each way. Reads return the corrected 32-bit word. A RAM read spends
+two more core_clk cycles in the core domain than in release 1.0, one for the
+macro's port registers and one for the registered error flags.
 
 APB address map
 ~~~~~~~~~~~~~~~
@@ -219,7 +226,8 @@ Bit    Name       Function
                   register file and accumulators cleared, and clears
                   STATUS.HALT_CAUSE and EPC. Writing 0 stops the core: the
                   instructions in IF1 to EX are discarded and those past EX
-                  complete. A halt sets RUN to 0.
+                  complete, and a store whose write is already in the
+                  macro's port registers is written. A halt sets RUN to 0.
 1      SCRUB_EN   1 lets the scrubber run.
 2      CLEAR      Writing 1 while RUN is 0 writes the zero codeword to every
                   word of the three RAMs and clears ERR_ADDR.VALID. Reads 1
@@ -278,49 +286,89 @@ FAULT and FAULT_MASK
 Bits     Name        Function
 =======  ==========  ========================================================
 1:0      COPY        1, 2 or 3: in the next cycle copy A, B or C of every
-                     voted register takes its inverted next value. The field
-                     returns to 0 in all copies after that cycle.
+                     voted register and of every macro port register takes
+                     its inverted next value. The field returns to 0 in all
+                     copies after that cycle.
 4:2      TARGET      0 none, 1 PRAM, 2 XRAM, 3 YRAM, 4 register file. The next
                      codeword written to the target by any agent is XORed
                      with {CHECK_MASK, FAULT_MASK}, and TARGET returns to 0.
+                     For a RAM the mask enters the macro's A_DIN register
+                     when the write is chosen, a cycle before the macro
+                     writes, and TARGET returns to 0 at the edge at which
+                     the macro writes the masked word.
 22:16    CHECK_MASK  check-bit mask for TARGET
 =======  ==========  ========================================================
 
 FAULT_MASK holds the 32 data-bit mask. An injection with COPY never changes
 the voted value, only one copy for one cycle, and is seen as a TMR mismatch.
+The port copies disagree in the same cycle as the other voted registers, so
+one injection still gives one ``err_corrected`` pulse. A second RAM write to
+the target chosen in the cycle before TARGET returns to 0 is not masked. A
+write of FAULT wins over TARGET's return to 0 at the same edge, as a write
+of a counter wins over its increment.
 
 Requests that meet
 ------------------
 
+Every RAM slot is chosen in the cycle before the macro samples it, so the
+outcomes below are decided a cycle ahead. The priorities are given in the
+specification (Memories and arbitration).
+
 ==============================================  ===============================
 Case                                            Outcome
 ==============================================  ===============================
-APB and core access the same RAM in one cycle   APB first; the core's access is
-                                                replayed in the next cycle
+APB and the core request the same RAM slot      APB first; the core requests
+                                                the next slot
 APB write and core store to the same word in    APB's data is written first,
-one cycle                                       then the core's (the core's
+one slot                                        then the core's (the core's
                                                 data remains)
-Byte or halfword store and an APB access to     The store's three port cycles
-the same RAM                                    are not interrupted; APB waits,
-                                                and its write lands before or
+Byte or halfword store and an APB access to     The store's reservation, from
+the same RAM                                    its read to its write four
+                                                slots later, is not
+                                                interrupted; APB waits, and
+                                                its write lands before or
                                                 after the whole store
-Core read with a single-bit error, then a       The write-back is dropped and
-write to that word before its write-back        the later writer's data
-                                                remains
+Byte or halfword store and a core write-back    The write-back takes a slot
+in the same RAM                                 between the store's read and
+                                                its merged write, which may
+                                                then wait a slot; the
+                                                store's data remains
+Core read with a single-bit error, then a       The write-back is dropped if
+store, an APB write or the clear to that word   the write reaches the word in
+                                                any slot from the read to the
+                                                write-back; the later writer's
+                                                data remains
+Write requested in the cycle in which a         The write-back goes first and
+write-back to the same RAM is chosen            the write after it, so a
+                                                writer of the same word keeps
+                                                its data
+Read of a word whose write-back is pending      The reader gets the corrected
+                                                word; a write-back of its own
+                                                is dropped, because the first
+                                                one reached the word after the
+                                                read
 Scrubber read with a single-bit error, then     The scrubber's write-back is
 another write to that word                      dropped
 Scrubber and any other user of the same RAM     The other user first; the
                                                 scrubber waits for an idle
-                                                cycle. A forced slot goes
+                                                slot. A forced slot goes
                                                 after APB and before the core
+Forced scrub slot and a core write-back in one  The write-back takes its RAM;
+slot                                            the forced read of that RAM
+                                                takes the next free slot
+Two writes to the FAULT target chosen in        Only the first is masked
+consecutive cycles
 Core and APB write the same CSR in one cycle    APB's value remains
 Core CSR write and an APB write to another      Both take effect
 CSR in one cycle
 Core and APB access the streams                 APB cannot reach the streams
 Clear command and any other access              The core is stopped; APB waits
                                                 until the clear ends (pready)
-A double-bit error in the old word of a          The store is cancelled and the
-byte or halfword store                           core restarts
+A double-bit error in the old word of a         The store is cancelled and the
+byte or halfword store                          core restarts
+Restart with a store or write-back in the       It is written; the discarded
+port registers                                  instructions make no new
+                                                request
 Two uncorrectable errors in one cycle           One restart; ERR_ADDR holds the
                                                 core's, else the scrubber's
 ==============================================  ===============================
@@ -335,7 +383,11 @@ core_rst_n alone           The core domain resets: core stopped (RUN = 0,
                            SCRUB_EN = 0), every CSR 0, register file and
                            accumulators zero, streams empty with
                            smp_in_ready and smp_out_valid at 0, error outputs
-                           0. The RAM contents are kept. The passing bus keeps
+                           0. The RAM contents are kept. A store or
+                           write-back already in the macro's port registers
+                           is written whole, because the port registers have
+                           no asynchronous reset, and a write-back not yet
+                           chosen is dropped. The passing bus keeps
                            flowing. APB transfers end with PSLVERR from the
                            apb_clk edge after the reset reaches the APB domain
                            (at most 4 apb_clk cycles after assertion) until
@@ -368,5 +420,7 @@ carries no meaning.
 
 While ``test_mode`` is 1 with the clocks running, the register file, the
 accumulators and the stream input word do not keep their contents, and APB
-must be idle. The specification gives what each register holds then (Modes
-and scan).
+must be idle. Scan shift writes no RAM word, because every macro's A_MEN is
+held at 0 while ``scan_en`` is 1, but a capture cycle with ``scan_en`` at 0
+may write one, so the RAMs are loaded again after a scan test. The
+specification gives what each register holds then (Modes and scan).

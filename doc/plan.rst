@@ -12,7 +12,7 @@ so nothing in the layout depends on which copy it is.
 We close it at the slow corner (slow_1p08V_125C) with a core clock period of
 8.695 ns (115.01 MHz), 250 ps setup and 50 ps hold uncertainty and 5% on-chip
 variation. The port-level behaviour, the address maps and the registers are
-given in the interface specification (doc/interface.rst). This document gives
+given in the OLIVEIRA-DSP interface specification. This document gives
 the architecture, the arithmetic, the protection scheme, the clocking, the
 floorplan and the sizes that follow from them.
 
@@ -23,7 +23,7 @@ Units
 Unit               Function
 =================  ==========================================================
 Fetch              Voted PC (9-bit word address), program RAM read, word
-                   registered at the macro
+                   queue
 Decode             Instruction SEC-DED, RV32I, Zicsr and custom-0 decode,
                    register read with the raw rs fields, hazards and stalls
 Register file      31 x 39 flip-flops, two read ports and one write port,
@@ -36,7 +36,9 @@ X and Y AGU        Pointer, step, base and length per AGU, post-increment
 Dual MAC           Two 16 x 16 signed multipliers, ``ACCUMULATORS`` 40-bit
                    accumulators per MAC, read-out to 16 bits
 RAM wrapper (3)    One 512x32 and one 512x16 macro per 39-bit word, port
-                   arbitration, SEC-DED, corrected-word write-back
+                   and capture registers beside each macro, arbitration a
+                   cycle ahead, SEC-DED into registered error flags,
+                   write-back from the held word
 Scrubber           Walks the three RAMs in idle port cycles
 Control and CSRs   Three copies of the PC, core state, CSRs and scrub pointer,
                    each with its own voters and next-state logic; restart
@@ -54,33 +56,72 @@ Pipeline
 --------
 
 The integer pipeline has seven stages. A dual-MAC operation shares the first
-six and then passes through MUL and ACC.
+six and then passes through MUL and ACC. Loads and stores spend two cycles in
+EX.
 
 =====  ==============================================  =========================
 Stage  Integer                                         Dual MAC
 =====  ==============================================  =========================
-IF1    voted PC drives the program RAM address
-IF2    program RAM read, word registered at the macro
-ID     decode of the raw word, its syndrome, register  issue
-       read and check
-EX     register-word stall, ALU, branch, address       AGU addresses, increment
-M1     RAM read, word registered at the macro          X and Y words read
-M2     SEC-DED correction, load alignment              operand registers loaded
+IF1    address in the PC and the program RAM port
+       copies, sampled by the macro at the end
+IF2    word on A_DOUT, captured beside the macro
+ID     decode of the oldest queued word, its           issue, X and Y addresses
+       syndrome, register read                         chosen into the ports
+EX     register-word stall, ALU, branch, load and      macros sample X and Y,
+       store address and request (first EX cycle),     pointer increment
+       slot (second EX cycle)
+M1     X or Y word captured beside the macro           both words captured
+M2     syndrome into the error flags, load alignment   operand registers loaded
 WB     register write                                  MUL: two products
                                                        ACC: select, add, saturate
 =====  ==============================================  =========================
 
-The RAM macros sample address, data and enables at the edge that ends EX, and
-the read word is registered at the macro pins at the edge that ends M1. Only
-the register's input select (macro pins, hold register, corrected word) lies
-between A_DOUT and that register, because the macro's clock to output takes
-6.38 to 6.55 ns at the slow corner.
+Every RAM slot is chosen a cycle before the macro samples it. The request
+that wins the slot ending cycle c is placed in the macro's port registers at
+the end of c - 1, and the macro samples them at the end of c. The word is on
+A_DOUT in c + 1 and is captured at the end of c + 1 by one flip-flop per
+used A_DOUT pin, with nothing but wire in between, because the macro's clock
+to output takes 6.38 to 6.55 ns at the slow corner.
 
-The register file is read in ID with the raw rs fields of the registered
-instruction word, in parallel with the instruction check. Each read word is
+The core's words of each RAM form an in-order queue of up to three words,
+held in the capture register and three hold registers. A word still queued
+in the capture register moves into a hold register when the next word
+arrives, so the capture register is always free for the next read, an APB
+or scrubber word included. The checking stage (ID for the program RAM, M2
+for X and Y) reads the oldest word. A side word (an APB or scrubber read, or
+the old word of a byte or halfword store) moves from the capture register
+into the side register at the next edge.
+
+The PC copies and the program RAM's port copies load the same next state at
+the same edge. The PC advances at the end of a cycle only if the queue will
+then hold at most two words, counting the word on A_DOUT, so the queue never
+overflows and a stall never needs a word fetched again. The fetch requests a
+slot only if it will advance. A taken branch loads its target into the PC
+copies and the port copies at the end of EX, and discards every program word
+queued or in flight.
+
+A dual MAC's X and Y addresses are chosen in ID from each AGU copy's pointer
+(the stepped pointer when a dual MAC leaves EX at that edge). The macros
+sample them at the end of EX, and the operands are loaded at the end of M2,
+3 cycles after issue, or 4 when APB takes one of the two slots. A dual MAC
+that does not enter EX at the end of its ID cycle (stalled, or flushed by a
+branch) has its reads discarded when they land and their flags dropped. One
+that lost a slot requests it again from EX with its own unstepped pointer,
+and a word already read waits in the queue.
+
+Every load and store (X, Y, stream or status) takes two EX cycles. The
+first forms the address and places the request in the port registers, and
+the second is the slot. A load's result reaches an instruction in EX 3
+cycles after the load's second EX cycle.
+
+The register file is read in ID with the raw rs fields of the oldest queued
+program word, in parallel with the instruction check. Each read word is
 checked in ID and registered as corrected data with its error flags, and the
 stall acts in EX. The instruction's own correction never lies on this path
-(review finding DR-8).
+(review finding DR-8). The register-word stall in EX also cancels the request
+that would enter the port registers at the end of EX, so no RAM request,
+branch, CSR write or AGU step commits from a register word that EX has not
+checked (review finding DR-22).
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
@@ -94,23 +135,31 @@ Case                                             Cost
 ===============================================  ===========================
 ALU or CSR result used by the next instruction   none (bypass from M1, M2,
                                                  WB)
-Load result used by the next instruction         2 cycles
-Load result used by the instruction after next   1 cycle
+Load or store (X, Y, stream or status)           1 cycle (second EX cycle)
+Load result used by the next instruction         2 cycles after the load's
+                                                 second EX cycle
+Load result used by the instruction after next   1 cycle after the load's
+                                                 second EX cycle
 Taken branch, JAL, JALR                          3 cycles (IF1, IF2 and ID
                                                  flushed; resolved in EX)
 CSR instruction that writes                      waits in ID until EX, M1 and
                                                  M2 are empty
 ACLR, ACOMB, ARD                                 wait in ID until no dual MAC
                                                  is in EX, M1, M2, MUL or ACC
-Dual MAC behind a byte or halfword store         waits in ID until the store
-                                                 has released its RAM port
-Byte or halfword store to X or Y RAM             2 cycles
-Dual MAC right behind such a store               3 cycles
-Single-bit error in an instruction word          1 cycle
-Single-bit error in a RAM word read by the core  1 cycle
+Byte or halfword store to X or Y RAM             3 cycles more than a word
+                                                 store
+Dual MAC behind a byte or halfword store         waits in ID until the cycle
+                                                 of the store's merged write
+Dual MAC right behind such a store               1 cycle more than another
+                                                 instruction
+Single-bit error in an instruction word          1 cycle (EX squashed, ID
+                                                 decodes the corrected word)
+Single-bit error in a RAM word read by the core  1 cycle (every stage held),
+                                                 also when both words of a
+                                                 dual MAC have one
 Single-bit error in one register-file operand    1 cycle
 Single-bit errors in both operands               2 cycles
-Core access that loses a RAM to APB              1 cycle per lost cycle; a
+Core access that loses a RAM slot to APB         1 cycle per lost slot; a
                                                  forced scrub slot counts
                                                  alike, and a load, store
                                                  or dual MAC waits for both
@@ -123,39 +172,51 @@ Store to a full stream output                    until the word is taken,
 
 A CSR read that does not write (for example ``csrr rd, cycle``) does not wait,
 and reads the counter in EX. A CSR write takes effect at the edge that ends
-the instruction's last EX cycle, after any stall that holds it there. ECALL,
-EBREAK and an illegal instruction wait in EX until M1 and M2 are empty, so
-that an older load's uncorrectable word restarts the core first. A restart
-and a halt in the same cycle give the restart. A register-file word is
-checked only when the instruction uses it and no bypass supplies the value.
-Two back-to-back dual-MAC operations never stall each other, so an unrolled
-tap loop issues one dual MAC per cycle.
+the instruction's last EX cycle, after any stall that holds it there. A dual
+MAC right behind a write of its pointer does not wait, because the written
+value goes straight to the port copies. ECALL, EBREAK and an illegal instruction wait in
+EX until M1 and M2 are empty, so that an older load's uncorrectable word
+restarts the core first. A restart and a halt in the same cycle give the
+restart. A register-file word is checked only when the instruction uses it
+and no bypass supplies the value. Two back-to-back dual-MAC operations never
+stall each other, so an unrolled tap loop issues one dual MAC per cycle.
 
 Error stalls
 ~~~~~~~~~~~~
 
-A single-bit error is found from the syndrome of a registered word: the
-instruction word in ID, the RAM words in M2, the register words in ID (acting
-in EX). The syndrome, the any-error reduction and the stall reach every
-pipeline enable in the same cycle. Decode, load alignment and the dual MAC
-use the raw registered word. At the edge that ends the one-cycle stall the
-register is reloaded with the corrected codeword, so the raw word is correct
-from then on, and the corrected word is written back through the free port
-cycle (RAM) or the write port (register file). The syndrome tree that raises
-the stall is separate from the one that drives the correction, to keep the
-stall path short.
+The syndrome of a RAM word ends in the error-flag registers beside it (none,
+single with its syndrome, double) at the edge at which the word leaves its
+checking stage, and at the same edge the word is copied into the held-word
+register. A word that stays in its stage is checked again in the next cycle.
+Decode, load alignment and the dual MAC use the raw word. Every pipeline
+enable, the voted PC, the fault target, the error record, the write-back and
+a sub-word store's merge act on the registered flags one cycle later, so no
+syndrome reaches a pipeline enable in its own cycle.
 
-The program RAM registers a dual-MAC flag with each word, from the raw opcode
-and funct3 bits, so that the scrubber's forced slot can wait for a dual MAC in
-ID without waiting for decode. The M2 stall starts from an any-error flag of
-the registered word, and whether the error is single or double decides what
-the stalled cycle does.
+A single-bit error in an instruction word is squashed and replayed. The
+instruction entered EX raw, so in the next cycle EX is squashed with no side
+effect, and ID decodes the held word with the flagged bit inverted, with its
+own hazards, register read and bypass. The squash also cancels a request that
+the raw instruction would place in the port registers at the end of its
+first EX cycle. A raw dual MAC is treated like one that never entered EX:
+its X and Y reads are discarded when they land, their flags are dropped, and
+neither pointer steps or passes on a stepped value (review finding DR-28).
+The flags of an instruction word act only if its instruction entered EX at
+the edge that registered them. A word that a branch or a flush removed is
+not replayed, written back or counted (review finding DR-27), and a restart
+in the replay cycle wins over the replay. The dual-MAC flag that the forced
+scrub slot waits on is decoded from the word in ID.
 
-When a stall freezes a RAM's word register, the access of the instruction
-behind it has already been made. Its word is captured at the next edge in a
-second register at the macro pins (the hold register), so the port is free
-for write-back, APB or the scrubber. When the stage advances, the held word
-moves into the word register.
+A single-bit error in an X or Y word read by the core holds every stage for
+one cycle. The word left M2 raw, so in that cycle WB takes the corrected,
+aligned word instead of writing, and the dual MAC drops the product of the
+raw operands and reloads the corrected operand. Both words of one dual MAC
+are corrected in the same cycle.
+
+Either correction is written back a slot later from the held word with the
+flagged bit inverted, so the write-back needs no encoder. It is chosen into
+the port registers in the stall cycle, which the held core leaves free of
+its own requests, and the macro writes it at the end of the next cycle.
 
 Instruction set
 ---------------
@@ -260,8 +321,8 @@ Address generators
 ------------------
 
 Each AGU has a pointer, a signed step, a base and a length (X_PTR, X_STEP,
-X_BASE, X_LEN and the Y set). A dual MAC in EX uses the pointer as its word
-address and replaces it with::
+X_BASE, X_LEN and the Y set). A dual MAC takes the pointer as its word
+address in ID, and replaces it in EX with::
 
     t = PTR + STEP                      (integers)
     if LEN != 0 and t >= BASE + LEN:  t = t - LEN
@@ -270,8 +331,8 @@ address and replaces it with::
 
 With LEN = 0 the pointer moves linearly modulo 512. The wrap is exact when
 ``abs(STEP) <= LEN`` and the pointer lies in [BASE, BASE + LEN). A dual MAC that is
-discarded by a branch before EX leaves the pointers unchanged, and one whose
-RAM access is replayed increments them once.
+discarded by a branch before EX, or squashed in EX, leaves the pointers
+unchanged, and one that requests a lost slot again increments them once.
 
 FIR kernel and throughput
 -------------------------
@@ -332,11 +393,12 @@ s6::
           jal  x0, loop
 
 The output word on the stream is the read-out sign-extended to 32 bits. With
-the stall rules above, one iteration takes 2K + 32 instructions and 17 stall
-cycles: 3 for each of the two CSR writes and for the jump, and 4 for each
-ACOMB, which waits for the last dual MAC to leave ACC. The overhead outside
-the K dual MACs is therefore 24.5 cycles per output, and the kernel rate is
-``2K x 1000 / ((K + 24.5) x 8.695)`` M MACs per second. The bench prints this
+the stall rules above, one iteration takes 2K + 32 instructions and 22 stall
+cycles: 3 for each of the two CSR writes and for the jump, 4 for each ACOMB,
+which waits for the last dual MAC to leave ACC, and 1 for each of the five
+loads and stores. No load result is used before it is ready. The overhead
+outside the K dual MACs is therefore 27 cycles per output, and the kernel
+rate is ``2K x 1000 / ((K + 27) x 8.695)`` M MACs per second. The bench prints this
 prediction beside the measured ``fir_kernel_mmacs``.
 
 The stated throughput is measured on the tap loop alone. The bench brackets
@@ -386,38 +448,94 @@ Memories and arbitration
 
 Each of the three RAMs (PRAM, XRAM, YRAM) is 512 words of 39 bits behind one
 port. Its users are the core, APB, the scrubber, the corrected-word write-back
-and the clear command. In each cycle the port goes to the first of:
+and the clear command. The slot at the end of each cycle is chosen in the
+cycle before, and goes to the first of:
 
 1. the clear command, while it runs (the core is stopped then);
-2. the second and third cycle of a byte or halfword store's reservation;
-3. a corrected-word write-back of the core's own read, in its stall cycle;
+2. a write-back of the core's own read, chosen from the registered error
+   flags in the stall cycle;
+3. a byte or halfword store's merged write, and its reservation, which
+   keeps the port from every user below from the cycle in which its read is
+   chosen until its merged write is chosen;
 4. an APB access;
 5. the scrubber's forced slot, which waits while a core access is being
    replayed or a dual MAC is in ID or EX;
 6. the core's access (a core access that loses to APB or to a forced slot is
-   replayed in the next cycle, with the pipeline stalled);
-7. a queued scrubber or APB write-back, then a scrubber read, in an idle
-   cycle.
+   replayed in the next slot, with the pipeline held);
+7. a queued APB or scrubber write-back;
+8. a scrubber read.
 
-A byte or halfword store to X or Y RAM reads the old word at the edge that
-ends EX, registers and corrects it in the next cycle, and writes the merged,
-encoded word at the edge after that. It holds the port for these three
-consecutive edges, so no APB write can land between its read and its write,
-and stalls the pipeline two cycles. A double-bit error in the old word cancels
-the write and restarts the core. A dual MAC waits in ID until such a store has
-released its port, so one APB access is the most that can delay a dual MAC
-after issue. A dual MAC's operands then reach the operand registers 3 cycles
-after issue, or 4 with one lost cycle. An RTL assertion in the dual-MAC unit
-checks the 4-cycle bound in every bench run.
+A byte or halfword store to X or Y RAM reads the old word in its slot e. The
+word is captured at the end of e + 1 and its flags are registered at the end
+of e + 2. In e + 3 the merge and encode work from the registered flags (the
+corrected old word is the side word with the flagged bit inverted), and the
+macro writes the merged word in slot e + 4. The port is reserved from e to
+e + 4, so no APB write can land between the read and the write, and EX holds
+the next instruction while the port is reserved. A double-bit error in the
+old word cancels the write and restarts the core. A core write-back may take
+any of slots e + 1 to e + 4, and the merged write then waits for the next
+slot. The store corrects
+its own copy of the old word and writes last, so the order holds when both
+reach the same word (review finding DR-29).
 
-A word that the core reads is registered one edge after its read and checked
-in the next cycle, and its corrected word is written back at the end of that
-stall cycle. Another write can reach the word at the edge in between (a store
-right behind the load). Any write-back, of the core, the scrubber or an APB
-read, is therefore dropped if another write reached the same word between the
-read and the write-back, and the later writer's data remains. Each RAM queues
-at most one deferred write-back. A correction that finds the queue full is
-dropped and repaired on the scrubber's next pass.
+A dual MAC behind such a store waits in ID until the cycle of the store's
+merged write, so its first slot follows the write and one APB access is the
+most that can delay it after issue. Its operands then reach the operand
+registers 3 cycles after issue, or 4 with one lost slot. An RTL assertion in
+the dual-MAC unit checks the 4-cycle bound in every bench run.
+
+A core write-back is dropped if a store, an APB write or the clear reaches
+the same word in any slot from the read to the write-back, and the later
+writer's data remains. A write requested in the cycle in which the write-back
+is chosen loses the slot to it and lands afterwards. APB and scrubber
+corrections are queued, one per RAM, go in an idle slot and are dropped by
+the same rule. A correction that finds the queue full is dropped and
+repaired on the scrubber's next pass.
+
+Macro ports
+~~~~~~~~~~~
+
+Each of the six macros has its own port block beside its pins
+(``g_ram[r].u_ram/u_macros/u_data_port`` and ``u_check_port``). Only the pin
+voter lies between a port register and its pin, and only wire between an
+A_DOUT pin and its capture flip-flop.
+
+============================  ================================================
+Pins                          Driven by
+============================  ================================================
+A_ADDR (9 bits), A_MEN,       three copies (``u_copy_a``, ``u_copy_b``,
+A_WEN, A_REN                  ``u_copy_c``) and one 2-of-3 voter per pin
+A_DIN, used bits              one flip-flop per pin (32 on the 512x32 macro,
+                              7 on the 512x16)
+A_DOUT, used bits             one capture flip-flop per pin (32 and 7)
+A_BM                          tied: all ones on the 512x32 macro, 7'h7F in
+                              bits 6:0 of the 512x16 macro and 0 above
+A_DIN[15:7] of the 512x16     tied low
+macro, BIST port
+A_DLY                         tied high
+============================  ================================================
+
+Copy k loads the arbitration's outcome for the next slot from copy k's own
+source where that source is voted (the PC's next state for a fetch, the AGU
+pointer for a dual MAC, the scrub pointer, the clear counter), and from the
+shared source otherwise (the EX load and store address, the APB address, the
+write-back address). A single address or enable flip-flop would read or
+overwrite a valid word after one upset, with no syndrome (review finding
+DR-25). A data flip-flop has no copies, because the code catches its upset at
+the next read. The copies are loaded at every edge and never clock-gated, so
+an upset in one lasts one cycle. They have no asynchronous reset. Each copy
+loads the idle request through its data input while its copy is in reset, so
+the macro pins change only at clock edges (review finding DR-30). While
+``scan_en`` is 1, A_MEN is held at 0 by one gate after its voter, so scan
+shift never writes a RAM (review finding DR-31).
+
+The copies of the 72 address and enable pins are placed at least 10 um
+apart, and the TMR spacing report counts them with the voted registers. The
+single voter at each pin is the one exception to the rule that each copy has
+its own voter. FAULT.COPY inverts the port copies like every voted register,
+and the comparison that sets STATUS.TMR_MISMATCH includes them. The port and
+capture registers are placed at their macro's pins before global placement
+and held there.
 
 Protection and restart
 ----------------------
@@ -426,9 +544,15 @@ Protection and restart
   the corrected word back, counts in ERR_CCOUNT and pulses ``err_corrected``.
   The register file corrects the same way.
 * A double-bit error read by the core, or by the scrubber, records ERR_ADDR,
-  counts in ERR_UCOUNT, sets ``err_uncorrected`` and restarts the core. A
-  double-bit error in a fetched word acts only if its instruction reaches EX.
-* A store that has reached its RAM port when a restart begins completes.
+  counts in ERR_UCOUNT, sets ``err_uncorrected`` and restarts the core. It
+  acts in the cycle after the word left its checking stage. A load's register
+  write and a dual MAC's accumulation are cancelled then, and every younger
+  instruction is flushed. A double-bit error in a fetched word acts only if
+  its instruction entered EX and was not flushed.
+* A store, merged write or write-back that is in the port registers when a
+  restart begins is written, and so is a write-back chosen in the restart's
+  first cycle. The discarded instructions place no new request, and their
+  words are discarded when they land.
 * A restart discards every instruction in the pipeline, clears the register
   file and every accumulator to zero, and starts fetching at word 0. It
   pulses ``restart_event`` and sets STATUS.RESTARTED. The CSRs (AGU
@@ -511,18 +635,23 @@ Synthesis keeps the three copies, their voters and their synchronizers apart.
 On the layout the copies stand in interleaved vertical stripes (A, B and C,
 18 um wide with 12 um gaps), with each copy's voters and next-state logic in
 its own stripe (review finding DR-6). The TMR spacing report counts three
-copies of every voted bit in the routed netlist and measures every pair of
-copies and every pair of voters at 10 um or more.
+copies of every voted bit and of every macro port pin (Macro ports) in the
+routed netlist, and measures every pair of copies and every pair of voters
+at 10 um or more.
 
 Fault injection
 ~~~~~~~~~~~~~~~
 
 The FAULT CSR lets the bench reach the voters and the SEC-DED paths. A write
 of a copy number (1 to 3) to FAULT.COPY makes that copy of every voted
-register take its inverted next value in the next cycle. A write of a target
-to FAULT.TARGET XORs FAULT_MASK (data bits) and FAULT.CHECK_MASK (check bits)
-into the next codeword written to that target by any agent, after which the
-target returns to none.
+register, the macro port copies included, take its inverted next value in the
+next cycle. A write of a target to FAULT.TARGET XORs FAULT_MASK (data bits)
+and FAULT.CHECK_MASK (check bits) into the next codeword written to that
+target by any agent, after which the target returns to none. For a RAM the
+mask enters the A_DIN register when the write is chosen, a cycle before the
+macro writes. TARGET returns to none from a registered flag at the edge at
+which the macro writes the masked word, so a second write chosen in the cycle
+before that edge is not masked.
 
 Clocks and resets
 -----------------
@@ -567,9 +696,10 @@ In the mode ``func`` both clocks run at their periods, and ``scan_en`` and
 and ``scan_en`` and ``test_mode`` are 1, so the reset synchronizers are
 bypassed and every clock gate is open.
 
-Every flip-flop is scanned, the SRAMs aside. Eight chains run by location,
-seven on core_clk and one on apb_clk (``scan_in[7]`` to ``scan_out[7]``). No
-chain mixes clocks, and none ends on a synchronizer's first stage. Clock gates
+Every flip-flop is scanned, the macro port and capture registers included.
+Eight chains run by location, seven on core_clk and one on apb_clk
+(``scan_in[7]`` to ``scan_out[7]``). No chain mixes clocks, and none ends on
+a synchronizer's first stage. Clock gates
 (sg13g2_slgcp_1 behind a wrapper, test enable on ``test_mode`` or
 ``scan_en``) gate the register-file words, the pipeline registers from EX to
 WB, the stream input word, the dual-MAC operand, product and accumulator
@@ -581,7 +711,8 @@ word on the write port, so x1 to x31 all hold the same value when the window
 ends. The other gated registers then hold undefined values, so the following
 are lost: an instruction that a stall holds in the window, the accumulators,
 a word waiting in the stream input register and an APB transfer in flight.
-APB must therefore stay idle in the window.
+APB must therefore stay idle in the window. Scan shift keeps the RAM
+contents, because A_MEN is held at 0 while ``scan_en`` is 1 (Macro ports).
 
 Floorplan
 ---------
@@ -677,6 +808,23 @@ write address and valid) already come from flip-flops and are unchanged.
 Neither change keeps equivalence with the frozen netlist, because both change
 the cycle timing. In run r14 the error-address loop
 met its timing and both stream outputs met their 3.5 ns budget.
+
+The RAM word path was changed after release 1.0. Run r14, the release run,
+missed setup at the slow corner by 1.780 ns on 439 of 8,087 endpoints, and its
+failing path groups shared one structure: a registered RAM word, its syndrome
+and a decision in the same cycle. The corrected and side words reached A_DIN
+of the 512x16 macros through the codeword multiplexer, the fault XOR and the
+central column (-1.780 ns). The error address reached a macro enable
+(-1.526 ns), an APB write reached the program RAM's check macro (-1.273 ns),
+and the program RAM word's syndrome reached the fetch stall, the decode
+copies, the voted PC and the fault target (-0.828 to -1.229 ns). The budget
+of one cycle from a syndrome to every pipeline enable was wrong, and so was
+the assumption that the macro inputs had time to spare once the macro clocks
+lead. Runs r12 to r15 changed the floorplan, the clock tree and the
+global-route margins, and none of them changed this structure. The macro
+inputs are therefore registered beside the macros, the outputs captured
+there, and the error flags act a cycle after the check (Pipeline, Error
+stalls and Macro ports, review findings DR-22 to DR-26). The outline is kept.
 
 Power grid
 ----------

@@ -3,7 +3,7 @@ module macro_port #(
     parameter int WIDTH = 32
 ) (
     input  logic             clk,
-    input  logic             test_mode,       // holds the macro disabled, so scan shift writes no word
+    input  logic             scan_en,         // holds the macro disabled, so scan shift writes no word
     input  logic [1:0]       fault_copy,      // copy that takes its inverted next value, 0 for none
     input  logic [8:0]       addr_next [3],
     input  logic [2:0]       enable_next,     // one bit per copy
@@ -64,7 +64,7 @@ module macro_port #(
 
     assign voted      = (copy_pins[0] & copy_pins[1]) | (copy_pins[0] & copy_pins[2]) | (copy_pins[1] & copy_pins[2]);
     assign pin_addr   = voted[8:0];
-    assign pin_enable = voted[9] & ~test_mode;
+    assign pin_enable = voted[9] & ~scan_en;
     assign pin_write  = voted[10];
     assign pin_read   = voted[11];
     assign mismatch   = |((copy_pins[0] ^ copy_pins[1]) | (copy_pins[0] ^ copy_pins[2]));

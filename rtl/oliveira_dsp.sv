@@ -455,11 +455,12 @@ module oliveira_dsp #(
         // out of the forced-slot path. The core checks the accumulator index.
         ram_unit #(
             .TAG_MASK  (r == PRAM ? 32'hf9cf_ffff : 32'd0),
-            .TAG_VALUE (r == PRAM ? 32'h0000_000b : 32'd0)
+            .TAG_VALUE (r == PRAM ? 32'h0000_000b : 32'd0),
+            .HOLDS     (r == PRAM ? 4 : 3)
         ) u_ram (
             .clk            (core_clk),
             .rst_n          (rst_sync_n),
-            .test_mode      (test_mode),
+            .scan_en        (scan_en),
             .fault_copy     (fault_copy),
             .core_req       (ram_req[r]),
             .core_write     (ram_write[r]),

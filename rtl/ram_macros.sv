@@ -1,7 +1,7 @@
 // One 512 x 39 single-port RAM built from a 512x32 and a 512x16 macro, with the registers at their pins.
 module ram_macros (
     input  logic        clk,
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic [1:0]  fault_copy,
     input  logic [8:0]  addr_next [3],    // slot of the next edge, one copy per voted copy
     input  logic [2:0]  enable_next,
@@ -34,7 +34,7 @@ module ram_macros (
         .WIDTH (32)
     ) u_data_port (
         .clk         (clk),
-        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .fault_copy  (fault_copy),
         .addr_next   (addr_next),
         .enable_next (enable_next),
@@ -77,7 +77,7 @@ module ram_macros (
         .WIDTH (7)
     ) u_check_port (
         .clk         (clk),
-        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .fault_copy  (fault_copy),
         .addr_next   (addr_next),
         .enable_next (enable_next),

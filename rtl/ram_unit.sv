@@ -1,11 +1,12 @@
 // One 512 x 39 protected RAM: slot choice a cycle ahead, registered macro pins, word queue, error flags and write-back.
 module ram_unit #(
     parameter logic [31:0] TAG_MASK  = 32'd0,   // data bits compared for core_tag
-    parameter logic [31:0] TAG_VALUE = 32'd0
+    parameter logic [31:0] TAG_VALUE = 32'd0,
+    parameter int          HOLDS     = 3        // core words the queue takes besides a side word
 ) (
     input  logic        clk,
     input  logic        rst_n,            // voted core reset, synchronous
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic [1:0]  fault_copy,       // voted copy that takes its inverted next value
 
     // core request for the slot at the next edge
@@ -91,21 +92,23 @@ module ram_unit #(
 
     // capture register and core word queue: entry 0 is the capture register, a higher entry holds an
     // older word
+    localparam int ENTRIES = HOLDS + 1;
+
     logic [38:0] captured;
     logic        capture;
     logic [8:0]  c_addr;
     logic        c_stale;
-    logic [38:0] entry [4];
-    logic [8:0]  entry_addr [4];
-    logic        entry_stale [4];
-    logic [38:0] hold [1:3];
-    logic [8:0]  hold_addr [1:3];
-    logic        hold_stale [1:3];
-    logic [3:0]  entry_valid;
-    logic [3:0]  head_at;                 // one-hot
-    logic [3:0]  kept;
-    logic [3:0]  kept_next;
-    logic [1:0]  rank [4];                // kept entries older than this one
+    logic [38:0] entry [ENTRIES];
+    logic [8:0]  entry_addr [ENTRIES];
+    logic        entry_stale [ENTRIES];
+    logic [38:0] hold [1:HOLDS];
+    logic [8:0]  hold_addr [1:HOLDS];
+    logic        hold_stale [1:HOLDS];
+    logic [ENTRIES-1:0] entry_valid;
+    logic [ENTRIES-1:0] head_at;          // one-hot, registered
+    logic [ENTRIES-1:0] moved_valid;
+    logic [ENTRIES-1:0] valid_next;
+    logic [2:0]  rank [ENTRIES];          // queued words older than this one
     logic [2:0]  queued;
     logic [38:0] head;
     logic [8:0]  head_addr;
@@ -188,10 +191,17 @@ module ram_unit #(
     assign store_hold = slot_store_read | pins_store | fresh_store;
     assign blocked    = clear_active | fix_want | merge_want | store_hold;
 
-    // The core keeps at most three words queued or in flight, so an APB or scrubber word always
-    // finds the capture register free.
-    assign queued    = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3]);
-    assign core_room = flush | (queued + 3'(pins_core) + 3'(slot_core_read) - 3'(pop) <= 3'd2);
+    // The core keeps at most HOLDS words queued or in flight, so an APB or scrubber word always finds
+    // the capture register free. The fetch counts no word leaving, which keeps ID's stall out of its
+    // request.
+    always_comb begin
+        queued = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            queued = queued + 3'(entry_valid[e]);
+        end
+    end
+
+    assign core_room = flush | (queued + 3'(pins_core) + 3'(slot_core_read) < 3'(HOLDS));
 
     assign apb_busy    = slot_apb_read | slot_apb_write | pins_apb | fresh_apb | side_apb | apb_done;
     assign apb_wins    = apb_req & ~apb_busy & ~blocked;
@@ -260,7 +270,7 @@ module ram_unit #(
 
     ram_macros u_macros (
         .clk         (clk),
-        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .fault_copy  (fault_copy),
         .addr_next   (addr_next),
         .enable_next ({3{rst_n & (write_next | read_next)}}),
@@ -322,13 +332,14 @@ module ram_unit #(
     assign capture    = (pins_core & ~flush) | pins_apb | pins_scrub | pins_store;
 
     // CORE WORD QUEUE
-    // A word enters at the capture register. When the next word arrives, the words still queued move
-    // up into the hold registers, the oldest highest, so the queue stays in order.
+    // A word enters at the capture register. When the next word arrives, every queued word moves up
+    // into the hold registers, the oldest highest, so the queue stays in order. The moves leave out
+    // the word that leaves at the same edge, which only clears its valid bit.
     always_comb begin
         entry[0]       = captured;
         entry_addr[0]  = c_addr;
         entry_stale[0] = c_stale;
-        for (int h = 1; h < 4; h++) begin
+        for (int h = 1; h < ENTRIES; h++) begin
             entry[h]       = hold[h];
             entry_addr[h]  = hold_addr[h];
             entry_stale[h] = hold_stale[h];
@@ -336,19 +347,10 @@ module ram_unit #(
     end
 
     always_comb begin
-        head_at = '0;
-        for (int e = 0; e < 4; e++) begin
-            if (entry_valid[e]) begin
-                head_at = 4'(1 << e);
-            end
-        end
-    end
-
-    always_comb begin
         head       = '0;
         head_addr  = '0;
         head_stale = 1'b0;
-        for (int e = 0; e < 4; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
             head       = head | (entry[e] & {39{head_at[e]}});
             head_addr  = head_addr | (entry_addr[e] & {9{head_at[e]}});
             head_stale = head_stale | (entry_stale[e] & head_at[e]);
@@ -359,33 +361,43 @@ module ram_unit #(
     assign core_rdata     = head[31:0];
     assign core_word_addr = head_addr;
     assign core_tag       = (head[31:0] & TAG_MASK) == TAG_VALUE;
+    assign pop            = advance & core_valid;
 
-    assign pop  = advance & core_valid;
-    assign kept = entry_valid & ~(head_at & {4{pop}});
-
-    // Rank of each kept word among the kept words, oldest first, and the hold entry it moves to
+    // Hold entry of each queued word after a move
     always_comb begin
-        for (int e = 0; e < 4; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
             rank[e] = '0;
-            for (int older = e + 1; older < 4; older++) begin
-                rank[e] = rank[e] + 2'(kept[older]);
+            for (int older = e + 1; older < ENTRIES; older++) begin
+                rank[e] = rank[e] + 3'(entry_valid[older]);
             end
         end
-        kept_next = '0;
-        for (int e = 0; e < 4; e++) begin
-            if (kept[e]) begin
-                kept_next[3 - rank[e]] = 1'b1;
+        moved_valid = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (entry_valid[e]) begin
+                moved_valid[HOLDS - int'(rank[e])] = 1'b1;
             end
+        end
+        moved_valid[0] = pins_core;
+        if (capture) begin
+            valid_next = moved_valid;
+            if (pop) begin
+                valid_next[HOLDS] = 1'b0;
+            end
+        end else begin
+            valid_next = entry_valid & ~(head_at & {ENTRIES{pop}});
+        end
+        if (!rst_n || flush) begin
+            valid_next = '0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || flush) begin
-            entry_valid <= '0;
-        end else if (capture) begin
-            entry_valid <= {kept_next[3:1], pins_core};
-        end else begin
-            entry_valid <= kept;
+        entry_valid <= valid_next;
+        head_at     <= '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (valid_next[e]) begin
+                head_at <= ENTRIES'(1 << e);
+            end
         end
     end
 
@@ -396,10 +408,10 @@ module ram_unit #(
         end else begin
             c_stale <= c_stale | written(c_addr);
         end
-        for (int h = 1; h < 4; h++) begin
+        for (int h = 1; h < ENTRIES; h++) begin
             hold_stale[h] <= hold_stale[h] | written(hold_addr[h]);
-            for (int e = 0; e < 4; e++) begin
-                if (capture && kept[e] && 3 - int'(rank[e]) == h) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (capture && entry_valid[e] && HOLDS - int'(rank[e]) == h) begin
                     hold[h]       <= entry[e];
                     hold_addr[h]  <= entry_addr[e];
                     hold_stale[h] <= entry_stale[e] | written(entry_addr[e]);
@@ -565,8 +577,8 @@ module ram_unit #(
     // ASSERTIONS
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(capture && (&kept)));
-            assert (!((pins_apb || pins_scrub || pins_store) && queued > 3'd3));
+            assert (!(capture && queued > 3'(HOLDS)));
+            assert (!((pins_apb || pins_scrub || pins_store) && queued > 3'(HOLDS)));
             assert (!(pins_core && (pins_apb || pins_scrub || pins_store)));
         end
     end
