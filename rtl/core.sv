@@ -29,10 +29,8 @@ module core #(
     input  logic [31:0] csr_rdata,
     output logic        agu_advance,
     output logic        agu_ahead,        // a dual MAC in EX, whose step the address of one in ID reads
-    input  logic [8:0]  x_ptr [3],        // one per voted copy
-    input  logic [8:0]  x_ahead [3],
-    input  logic [8:0]  y_ptr [3],
-    input  logic [8:0]  y_ahead [3],
+    output logic        x_port_now,       // the X request is a dual MAC's in EX, at its own pointer
+    output logic        y_port_now,
     input  logic        fault_arm,        // the register file is the fault target
     input  logic [38:0] fault_mask,
     output logic        fault_taken,
@@ -60,7 +58,8 @@ module core #(
     output logic        data_flush,
     output logic        x_req,
     output logic        x_write,
-    output logic [8:0]  x_addr [3],
+    output logic [8:0]  x_addr,
+    output logic        x_own,            // the X request reads the AGU pointer
     output logic        x_cancel,         // the read in this cycle's slot is void
     input  logic        x_slot,           // this cycle's slot is the core's
     input  logic        x_busy,
@@ -75,7 +74,8 @@ module core #(
     input  logic [8:0]  x_store_addr,
     output logic        y_req,
     output logic        y_write,
-    output logic [8:0]  y_addr [3],
+    output logic [8:0]  y_addr,
+    output logic        y_own,
     output logic        y_cancel,
     input  logic        y_slot,
     input  logic        y_busy,
@@ -767,10 +767,12 @@ module core #(
     assign x_cancel = ~ex_asked_x | ex_squash;
     assign y_cancel = ~ex_asked_y | ex_squash;
 
-    for (genvar k = 0; k < 3; k++) begin : g_port_addr
-        assign x_addr[k] = x_req_ex ? (ex_dmac ? x_ptr[k] : mem_word_address) : x_ahead[k];
-        assign y_addr[k] = y_req_ex ? (ex_dmac ? y_ptr[k] : mem_word_address) : y_ahead[k];
-    end
+    assign x_addr     = mem_word_address;
+    assign y_addr     = mem_word_address;
+    assign x_own      = ~x_req_ex | ex_dmac;
+    assign y_own      = ~y_req_ex | ex_dmac;
+    assign x_port_now = x_req_ex & ex_dmac;
+    assign y_port_now = y_req_ex & ex_dmac;
 
     always_ff @(posedge clk) begin
         if (!rst_n || kill_ex) begin

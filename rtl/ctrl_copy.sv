@@ -29,6 +29,8 @@ module ctrl_copy (
     input  logic         mismatch,
     input  logic         agu_advance,
     input  logic         agu_ahead,        // a dual MAC in EX, whose step a dual MAC in ID reads
+    input  logic         x_port_now,       // the X port takes the pointer itself, for a dual MAC in EX
+    input  logic         y_port_now,
     input  logic         scrub_advance,
     input  logic [2:0]   ram_wr_valid,
     input  logic [8:0]   ram_wr_addr [3],
@@ -71,12 +73,8 @@ module ctrl_copy (
 
     // this copy's sources of the RAM port copies
     output logic [8:0]   port_pc,          // next PC
-    output logic [8:0]   port_x_ptr,
-    output logic [8:0]   port_x_ahead,
-    output logic [8:0]   port_y_ptr,
-    output logic [8:0]   port_y_ahead,
-    output logic [8:0]   port_scrub_ptr,
-    output logic [8:0]   port_clear_addr
+    output logic [8:0]   port_x,           // X pointer for the next slot
+    output logic [8:0]   port_y
 );
 
     typedef struct packed {
@@ -413,12 +411,23 @@ module ctrl_copy (
     assign epc            = vote.epc;
 
     // RAM PORT SOURCES
-    assign port_pc         = next.pc;
-    assign port_x_ptr      = vote.x_ptr;
-    assign port_x_ahead    = write_enable[X_PTR] ? write_data[X_PTR][8:0] : (agu_ahead ? x_stepped : vote.x_ptr);
-    assign port_y_ptr      = vote.y_ptr;
-    assign port_y_ahead    = write_enable[Y_PTR] ? write_data[Y_PTR][8:0] : (agu_ahead ? y_stepped : vote.y_ptr);
-    assign port_scrub_ptr  = vote.scrub_ptr;
-    assign port_clear_addr = vote.clear_count;
+    // A dual MAC in ID reads the pointer as the one in EX leaves it, a dual MAC in EX its own.
+    always_comb begin
+        port_pc = next.pc;
+        if (x_port_now || !(write_enable[X_PTR] || agu_ahead)) begin
+            port_x = vote.x_ptr;
+        end else if (write_enable[X_PTR]) begin
+            port_x = write_data[X_PTR][8:0];
+        end else begin
+            port_x = x_stepped;
+        end
+        if (y_port_now || !(write_enable[Y_PTR] || agu_ahead)) begin
+            port_y = vote.y_ptr;
+        end else if (write_enable[Y_PTR]) begin
+            port_y = write_data[Y_PTR][8:0];
+        end else begin
+            port_y = y_stepped;
+        end
+    end
 
 endmodule

@@ -41,19 +41,18 @@ module ctrl_tmr (
     // AGUs
     input  logic        agu_advance,      // a dual MAC leaves EX
     input  logic        agu_ahead,        // a dual MAC is in EX
+    input  logic        x_port_now,       // the X port takes the pointer itself
+    input  logic        y_port_now,
 
-    // sources of the RAM port copies, one per copy
+    // core addresses of the RAM port copies, one per copy
     output logic [8:0]  port_pc [3],
-    output logic [8:0]  port_x_ptr [3],
-    output logic [8:0]  port_x_ahead [3],
-    output logic [8:0]  port_y_ptr [3],
-    output logic [8:0]  port_y_ahead [3],
-    output logic [8:0]  port_scrub_ptr [3],
-    output logic [8:0]  port_clear_addr [3],
+    output logic [8:0]  port_x [3],
+    output logic [8:0]  port_y [3],
     input  logic        port_mismatch,    // the copies of a RAM port disagree
 
     // clear command
     output logic        clear_active,
+    output logic [8:0]  clear_addr,
     output logic        clear_busy,
 
     // scrubber
@@ -164,6 +163,8 @@ module ctrl_tmr (
         .mismatch        (mismatch),
         .agu_advance     (agu_advance),
         .agu_ahead       (agu_ahead),
+        .x_port_now      (x_port_now),
+        .y_port_now      (y_port_now),
         .scrub_advance   (scrub_advance),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
@@ -176,7 +177,7 @@ module ctrl_tmr (
         .restart         (restart),
         .scrub_enable    (scrub_enable),
         .clear_busy      (clear_busy),
-        .clear_addr      (),
+        .clear_addr      (clear_addr),
         .status_cause    (status_cause),
         .err_uncorr      (err_uncorr),
         .tmr_mismatch    (tmr_mismatch),
@@ -200,12 +201,8 @@ module ctrl_tmr (
         .scrub_ptr       (scrub_ptr),
         .epc             (epc),
         .port_pc         (port_pc[0]),
-        .port_x_ptr      (port_x_ptr[0]),
-        .port_x_ahead    (port_x_ahead[0]),
-        .port_y_ptr      (port_y_ptr[0]),
-        .port_y_ahead    (port_y_ahead[0]),
-        .port_scrub_ptr  (port_scrub_ptr[0]),
-        .port_clear_addr (port_clear_addr[0])
+        .port_x          (port_x[0]),
+        .port_y          (port_y[0])
     );
 
     // Copies B and C vote for themselves only, so their voted view stays open.
@@ -230,6 +227,8 @@ module ctrl_tmr (
         .mismatch        (mismatch),
         .agu_advance     (agu_advance),
         .agu_ahead       (agu_ahead),
+        .x_port_now      (x_port_now),
+        .y_port_now      (y_port_now),
         .scrub_advance   (scrub_advance),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
@@ -266,12 +265,8 @@ module ctrl_tmr (
         .scrub_ptr       (),
         .epc             (),
         .port_pc         (port_pc[1]),
-        .port_x_ptr      (port_x_ptr[1]),
-        .port_x_ahead    (port_x_ahead[1]),
-        .port_y_ptr      (port_y_ptr[1]),
-        .port_y_ahead    (port_y_ahead[1]),
-        .port_scrub_ptr  (port_scrub_ptr[1]),
-        .port_clear_addr (port_clear_addr[1])
+        .port_x          (port_x[1]),
+        .port_y          (port_y[1])
     );
 
     ctrl_copy u_copy_c (
@@ -295,6 +290,8 @@ module ctrl_tmr (
         .mismatch        (mismatch),
         .agu_advance     (agu_advance),
         .agu_ahead       (agu_ahead),
+        .x_port_now      (x_port_now),
+        .y_port_now      (y_port_now),
         .scrub_advance   (scrub_advance),
         .ram_wr_valid    (ram_wr_valid),
         .ram_wr_addr     (ram_wr_addr),
@@ -331,12 +328,8 @@ module ctrl_tmr (
         .scrub_ptr       (),
         .epc             (),
         .port_pc         (port_pc[2]),
-        .port_x_ptr      (port_x_ptr[2]),
-        .port_x_ahead    (port_x_ahead[2]),
-        .port_y_ptr      (port_y_ptr[2]),
-        .port_y_ahead    (port_y_ahead[2]),
-        .port_scrub_ptr  (port_scrub_ptr[2]),
-        .port_clear_addr (port_clear_addr[2])
+        .port_x          (port_x[2]),
+        .port_y          (port_y[2])
     );
     // verilator lint_on PINCONNECTEMPTY
 

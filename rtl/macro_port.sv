@@ -5,7 +5,9 @@ module macro_port #(
     input  logic             clk,
     input  logic             scan_en,         // holds the macro disabled, so scan shift writes no word
     input  logic [1:0]       fault_copy,      // copy that takes its inverted next value, 0 for none
-    input  logic [8:0]       addr_next [3],
+    input  logic [8:0]       own_addr [3],     // each copy's PC or pointer
+    input  logic [8:0]       shared_addr,
+    input  logic             own,             // the next slot takes own_addr
     input  logic [2:0]       enable_next,     // one bit per copy
     input  logic [2:0]       write_next,
     input  logic [WIDTH-1:0] din_next,
@@ -26,7 +28,9 @@ module macro_port #(
     port_copy u_copy_a (
         .clk         (clk),
         .invert      (fault_copy == 2'd1),
-        .addr_next   (addr_next[0]),
+        .own_addr    (own_addr[0]),
+        .shared_addr (shared_addr),
+        .own         (own),
         .enable_next (enable_next[0]),
         .write_next  (write_next[0]),
         .addr        (copy_pins[0][8:0]),
@@ -38,7 +42,9 @@ module macro_port #(
     port_copy u_copy_b (
         .clk         (clk),
         .invert      (fault_copy == 2'd2),
-        .addr_next   (addr_next[1]),
+        .own_addr    (own_addr[1]),
+        .shared_addr (shared_addr),
+        .own         (own),
         .enable_next (enable_next[1]),
         .write_next  (write_next[1]),
         .addr        (copy_pins[1][8:0]),
@@ -50,7 +56,9 @@ module macro_port #(
     port_copy u_copy_c (
         .clk         (clk),
         .invert      (fault_copy == 2'd3),
-        .addr_next   (addr_next[2]),
+        .own_addr    (own_addr[2]),
+        .shared_addr (shared_addr),
+        .own         (own),
         .enable_next (enable_next[2]),
         .write_next  (write_next[2]),
         .addr        (copy_pins[2][8:0]),

@@ -69,15 +69,12 @@ module oliveira_dsp #(
     logic [31:0] csr_rdata;
     logic        agu_advance;
     logic        agu_ahead;
-    logic [8:0]  port_pc [3];
-    logic [8:0]  port_x_ptr [3];
-    logic [8:0]  port_x_ahead [3];
-    logic [8:0]  port_y_ptr [3];
-    logic [8:0]  port_y_ahead [3];
-    logic [8:0]  port_scrub_ptr [3];
-    logic [8:0]  port_clear_addr [3];
+    logic        x_port_now;
+    logic        y_port_now;
+    logic [8:0]  port_own [3][3];         // [RAM][copy]
     logic [1:0]  fault_copy;
     logic        clear_active;
+    logic [8:0]  clear_addr;
     logic        clear_busy;
     logic        scrub_enable;
     logic        scrub_advance;
@@ -120,7 +117,8 @@ module oliveira_dsp #(
     // RAM core ports, index as above
     logic [2:0]  ram_req;
     logic [2:0]  ram_write;
-    logic [8:0]  ram_addr [3][3];         // [RAM][copy]
+    logic [8:0]  ram_addr [3];
+    logic [2:0]  ram_own;
     logic [2:0]  ram_cancel;
     logic [2:0]  ram_slot;
     logic [2:0]  ram_busy;
@@ -215,15 +213,14 @@ module oliveira_dsp #(
         .apb_csr_err     (apb_csr_err),
         .agu_advance     (agu_advance),
         .agu_ahead       (agu_ahead),
-        .port_pc         (port_pc),
-        .port_x_ptr      (port_x_ptr),
-        .port_x_ahead    (port_x_ahead),
-        .port_y_ptr      (port_y_ptr),
-        .port_y_ahead    (port_y_ahead),
-        .port_scrub_ptr  (port_scrub_ptr),
-        .port_clear_addr (port_clear_addr),
+        .x_port_now      (x_port_now),
+        .y_port_now      (y_port_now),
+        .port_pc         (port_own[PRAM]),
+        .port_x          (port_own[XRAM]),
+        .port_y          (port_own[YRAM]),
         .port_mismatch   (|ram_port_mismatch),
         .clear_active    (clear_active),
+        .clear_addr      (clear_addr),
         .clear_busy      (clear_busy),
         .scrub_enable    (scrub_enable),
         .scrub_advance   (scrub_advance),
@@ -323,10 +320,8 @@ module oliveira_dsp #(
         .csr_rdata       (csr_rdata),
         .agu_advance     (agu_advance),
         .agu_ahead       (agu_ahead),
-        .x_ptr           (port_x_ptr),
-        .x_ahead         (port_x_ahead),
-        .y_ptr           (port_y_ptr),
-        .y_ahead         (port_y_ahead),
+        .x_port_now      (x_port_now),
+        .y_port_now      (y_port_now),
         .fault_arm       (fault_target == 3'd4),
         .fault_mask      (fault_mask),
         .fault_taken     (core_fault_taken),
@@ -351,6 +346,7 @@ module oliveira_dsp #(
         .x_req            (ram_req[XRAM]),
         .x_write          (ram_write[XRAM]),
         .x_addr           (ram_addr[XRAM]),
+        .x_own            (ram_own[XRAM]),
         .x_cancel         (ram_cancel[XRAM]),
         .x_slot           (ram_slot[XRAM]),
         .x_busy           (ram_busy[XRAM]),
@@ -366,6 +362,7 @@ module oliveira_dsp #(
         .y_req            (ram_req[YRAM]),
         .y_write          (ram_write[YRAM]),
         .y_addr           (ram_addr[YRAM]),
+        .y_own            (ram_own[YRAM]),
         .y_cancel         (ram_cancel[YRAM]),
         .y_slot           (ram_slot[YRAM]),
         .y_busy           (ram_busy[YRAM]),
@@ -433,7 +430,8 @@ module oliveira_dsp #(
 
     // MEMORIES
     // The program RAM is read-only to the core. Its port copies take the PC copies' next state.
-    assign ram_addr[PRAM]   = port_pc;
+    assign ram_addr[PRAM]   = 9'd0;
+    assign ram_own[PRAM]    = 1'b1;
     assign ram_write[PRAM]  = 1'b0;
     assign ram_cancel[PRAM] = 1'b0;
     assign ram_wdata[PRAM]  = 32'd0;
@@ -465,6 +463,8 @@ module oliveira_dsp #(
             .core_req       (ram_req[r]),
             .core_write     (ram_write[r]),
             .core_addr      (ram_addr[r]),
+            .core_own       (ram_own[r]),
+            .own_addr       (port_own[r]),
             .core_wdata     (ram_wdata[r]),
             .core_wcheck    (ram_wcheck[r]),
             .core_wmask     (ram_wmask[r]),
@@ -495,11 +495,11 @@ module oliveira_dsp #(
             .apb_err        (apb_ram_err[r]),
             .scrub_req      (scrub_req[r]),
             .scrub_force    (scrub_force),
-            .scrub_addr     (port_scrub_ptr),
+            .scrub_addr     (scrub_ptr),
             .scrub_done     (scrub_done[r]),
             .scrub_double   (scrub_double[r]),
             .clear_active   (clear_active),
-            .clear_addr     (port_clear_addr),
+            .clear_addr     (clear_addr),
             .fault_arm      (ram_fault_arm[r]),
             .fault_mask     (fault_mask),
             .fault_taken    (ram_fault_taken[r]),

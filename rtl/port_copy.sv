@@ -5,7 +5,9 @@
 module port_copy (
     input  logic       clk,
     input  logic       invert,            // fault injection: take the inverted next value
-    input  logic [8:0] addr_next,
+    input  logic [8:0] own_addr,          // this copy's PC or pointer
+    input  logic [8:0] shared_addr,
+    input  logic       own,               // the next slot takes own_addr
     input  logic       enable_next,
     input  logic       write_next,
     output logic [8:0] addr,
@@ -13,6 +15,10 @@ module port_copy (
     output logic       write,
     output logic       read
 );
+
+    logic [8:0] addr_next;
+
+    assign addr_next = own ? own_addr : shared_addr;
 
     always_ff @(posedge clk) begin
         addr   <= invert ? ~addr_next : addr_next;

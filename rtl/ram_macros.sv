@@ -3,7 +3,9 @@ module ram_macros (
     input  logic        clk,
     input  logic        scan_en,
     input  logic [1:0]  fault_copy,
-    input  logic [8:0]  addr_next [3],    // slot of the next edge, one copy per voted copy
+    input  logic [8:0]  own_addr [3],     // slot of the next edge: each copy's PC or pointer,
+    input  logic [8:0]  shared_addr,      // or the address of any other request
+    input  logic        own,
     input  logic [2:0]  enable_next,
     input  logic [2:0]  write_next,
     input  logic [38:0] wdata_next,       // {check[6:0], data[31:0]}
@@ -36,7 +38,9 @@ module ram_macros (
         .clk         (clk),
         .scan_en     (scan_en),
         .fault_copy  (fault_copy),
-        .addr_next   (addr_next),
+        .own_addr    (own_addr),
+        .shared_addr (shared_addr),
+        .own         (own),
         .enable_next (enable_next),
         .write_next  (write_next),
         .din_next    (wdata_next[31:0]),
@@ -79,7 +83,9 @@ module ram_macros (
         .clk         (clk),
         .scan_en     (scan_en),
         .fault_copy  (fault_copy),
-        .addr_next   (addr_next),
+        .own_addr    (own_addr),
+        .shared_addr (shared_addr),
+        .own         (own),
         .enable_next (enable_next),
         .write_next  (write_next),
         .din_next    (wdata_next[38:32]),

@@ -12,7 +12,9 @@ module ram_unit #(
     // core request for the slot at the next edge
     input  logic        core_req,
     input  logic        core_write,
-    input  logic [8:0]  core_addr [3],    // one per voted copy
+    input  logic [8:0]  core_addr,
+    input  logic        core_own,         // the request reads own_addr, the PC or AGU pointer of each copy
+    input  logic [8:0]  own_addr [3],
     input  logic [31:0] core_wdata,
     input  logic [6:0]  core_wcheck,      // check bits of core_wdata, for a full-word store
     input  logic [3:0]  core_wmask,       // byte enables; not all ones: read, merge, write
@@ -51,13 +53,13 @@ module ram_unit #(
     // scrubber port
     input  logic        scrub_req,        // read scrub_addr in an idle cycle
     input  logic        scrub_force,      // take the port this cycle (forced slot)
-    input  logic [8:0]  scrub_addr [3],
+    input  logic [8:0]  scrub_addr,
     output logic        scrub_done,       // one-cycle pulse: word checked, any write-back queued
     output logic        scrub_double,     // valid with scrub_done
 
     // clear command
     input  logic        clear_active,
-    input  logic [8:0]  clear_addr [3],
+    input  logic [8:0]  clear_addr,
 
     // fault injection
     input  logic        fault_arm,
@@ -175,7 +177,8 @@ module ram_unit #(
     logic        write_next;
     logic        read_next;
     logic [38:0] word_next;
-    logic [8:0]  addr_next [3];
+    logic [8:0]  shared_next;
+    logic        own_next;
     logic        fault_apply;
 
     // a write to this word at the edge that ends this cycle
@@ -240,26 +243,28 @@ module ram_unit #(
         end
     end
 
-    // Address by priority, one per copy
+    // Address by priority
+    // The PC or AGU pointer of a core request comes to each copy from its own voted copy. The choice
+    // between it and the shared address is made in the port copies.
+    assign own_next = ~clear_active & ~fix_want & ~merge_want & ~apb_wins & ~force_wins & core_req & core_own;
+
     always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            if (clear_active) begin
-                addr_next[k] = clear_addr[k];
-            end else if (fix_want) begin
-                addr_next[k] = held_addr;
-            end else if (merge_want) begin
-                addr_next[k] = side_addr;
-            end else if (apb_wins) begin
-                addr_next[k] = apb_addr;
-            end else if (force_wins) begin
-                addr_next[k] = scrub_addr[k];
-            end else if (core_req) begin
-                addr_next[k] = core_addr[k];
-            end else if (deferred_valid) begin
-                addr_next[k] = deferred_addr;
-            end else begin
-                addr_next[k] = scrub_addr[k];
-            end
+        if (clear_active) begin
+            shared_next = clear_addr;
+        end else if (fix_want) begin
+            shared_next = held_addr;
+        end else if (merge_want) begin
+            shared_next = side_addr;
+        end else if (apb_wins) begin
+            shared_next = apb_addr;
+        end else if (force_wins) begin
+            shared_next = scrub_addr;
+        end else if (core_req) begin
+            shared_next = core_addr;
+        end else if (deferred_valid) begin
+            shared_next = deferred_addr;
+        end else begin
+            shared_next = scrub_addr;
         end
     end
 
@@ -272,7 +277,9 @@ module ram_unit #(
         .clk         (clk),
         .scan_en     (scan_en),
         .fault_copy  (fault_copy),
-        .addr_next   (addr_next),
+        .own_addr    (own_addr),
+        .shared_addr (shared_next),
+        .own         (own_next),
         .enable_next ({3{rst_n & (write_next | read_next)}}),
         .write_next  ({3{rst_n & write_next}}),
         .wdata_next  (word_next ^ (fault_apply ? fault_mask : 39'd0)),
@@ -306,7 +313,7 @@ module ram_unit #(
             fault_taken     <= fault_apply;
             wr_valid        <= slot_write;
         end
-        slot_addr <= addr_next[0];
+        slot_addr <= own_next ? own_addr[0] : shared_next;
         wr_addr   <= slot_addr;
     end
 
