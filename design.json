@@ -14,7 +14,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=isa", "+test=mac", "+test=workload", "+test=ecc", "+test=scrub", "+test=subword",
-                 "+test=tmr", "+test=resets", "+test=stream", "+test=powerup", "+test=apbrace"]
+                 "+test=tmr", "+test=resets", "+test=stream", "+test=powerup", "+test=apbrace",
+                 "+test=wordpath"]
   },
   "spec": "doc/plan.rst",
   "model": "model/oliveira_model.py",

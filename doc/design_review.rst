@@ -241,7 +241,7 @@ is marked open.
        cycle, inside the core, and that stall also cancels the request
        entering the port registers. No RAM request, branch, CSR write or AGU
        step commits from an unchecked register word.
-     - ``+test=regfile_store_base``, a flipped address bit in a store's base
+     - the ``regfile_store_base`` test of ``+test=wordpath``, a flipped address bit in a store's base
        register, checked against the model's memory image. Open, not yet run.
    * - DR-23
      - An X word with an error. Its syndrome needs the check bits from across
@@ -254,7 +254,7 @@ is marked open.
        register keeps the word, and the registered flags place the write-back
        (the held word with the flagged bit inverted) and the byte-store merge
        in the next slot.
-     - ``+test=ram_word_flags``; the path groups of the first routed run after
+     - the ``ram_word_flags`` test of ``+test=wordpath``; the path groups of the first routed run after
        the change, under sign-off ``slack``. Open, not yet run.
    * - DR-24
      - With the AGU address still formed in EX, it reaches the pins one edge
@@ -277,7 +277,7 @@ is marked open.
        copies each, loaded from the three copies' own next state, with one
        voter at the pin, spaced and counted like every voted bit. The single
        pin voter is the one exception to the voter rule.
-     - ``+test=port_copy_fault``, which inverts one copy of the port
+     - the ``port_copy_fault`` test of ``+test=wordpath``, which inverts one copy of the port
        registers through FAULT.COPY; own check ``check-tmr`` on the routed
        layout. Open, not yet run.
    * - DR-26
@@ -305,7 +305,7 @@ is marked open.
        EX at the edge that registered them, as for a double-bit error. A word
        that a branch or a flush removed is not replayed, written back or
        counted, and a restart in the replay cycle wins over the replay.
-     - ``+test=fetch_fix_flush``: single-bit errors planted in the words after
+     - the ``fetch_fix_flush`` test of ``+test=wordpath``: single-bit errors planted in the words after
        a taken branch, a jump and a halting instruction, checked against the
        model's memory image and stream output. Open, not yet run.
    * - DR-28
@@ -324,7 +324,7 @@ is marked open.
        and neither pointer steps or passes on a stepped value. The squash
        also cancels a request that a raw load or store places at the end of
        its first EX cycle.
-     - ``+test=fetch_fix_dmac``: single-bit errors planted in dual-MAC words
+     - the ``fetch_fix_dmac`` test of ``+test=wordpath``: single-bit errors planted in dual-MAC words
        of the FIR tap loop, with outputs bit-exact against the model and a
        load of X and Y RAM after the loop. Open, not yet run.
    * - DR-29
@@ -343,7 +343,7 @@ is marked open.
        reads nor writes (the three slots between its read and its merged
        write). The store corrects its own copy of the old word and writes
        last, so the order holds when both reach one word.
-     - ``+test=writeback_reserved``: a load and a dual MAC with a planted
+     - the ``writeback_reserved`` test of ``+test=wordpath``: a load and a dual MAC with a planted
        single-bit error, each followed by SB and SH to the same word and to
        another word of that RAM, with the memory image and ERR_CCOUNT
        checked after an APB read of each word. Open, not yet run.
@@ -360,10 +360,9 @@ is marked open.
        idle request through its data input while its copy is in reset, so
        the macro pins change only at clock edges and a write already in the
        port registers is written whole.
-     - ``+test=reset_in_write``: ``core_rst_n`` asserted at random offsets in
-       store, merged-write and write-back slots, with a bench assertion that
-       no macro input changes between core_clk edges, and every word read
-       back after the reset. Open, not yet run.
+     - Not covered by a test. The bench cannot see the macro pins between
+       clock edges, and a test of a reset in a write slot needs that view.
+       The RTL shows the fix (the port copies take no reset pin). Open.
    * - DR-31
      - In ``shift`` the port copies are in the scan chains. At every shift
        edge the three copies of A_MEN and A_WEN at each macro take shifted
@@ -381,7 +380,5 @@ is marked open.
        instead would also stop the fetch of a program that runs in test
        mode (the ``resets`` run), so the capture cycles of a scan test may
        still write a word, and the RAMs are reloaded after a scan test.
-     - ``+test=scan_keeps_ram``: the RAMs loaded, a shift window with
-       ``test_mode`` and ``scan_en`` at 1 and random ``scan_in``, then every
-       word read back over APB. It shows the case on the scan-stitched
-       netlists under sign-off ``gatesim``. Open, not yet run.
+     - Not covered by a test. The case needs a shift window on the
+       scan-stitched netlist, which the bench does not drive. Open.

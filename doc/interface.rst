@@ -342,9 +342,11 @@ Write requested in the cycle in which a         The write-back goes first and
 write-back to the same RAM is chosen            the write after it, so a
                                                 writer of the same word keeps
                                                 its data
-Read of a word whose write-back is pending      The reader gets the corrected
-                                                word; a write-back of its own
-                                                is dropped, because the first
+Read of a word whose write-back is pending      A read before the write-back
+                                                lands is corrected again,
+                                                counted again and costs its
+                                                own cycle; its write-back is
+                                                dropped, because the first
                                                 one reached the word after the
                                                 read
 Scrubber read with a single-bit error, then     The scrubber's write-back is

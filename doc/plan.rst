@@ -153,7 +153,11 @@ Dual MAC behind a byte or halfword store         waits in ID until the cycle
 Dual MAC right behind such a store               1 cycle more than another
                                                  instruction
 Single-bit error in an instruction word          1 cycle (EX squashed, ID
-                                                 decodes the corrected word)
+                                                 decodes the corrected word),
+                                                 after any ID wait that the
+                                                 raw word's decode raised
+Single-bit error in the old word of a byte or    none (the merge corrects
+halfword store                                   it)
 Single-bit error in a RAM word read by the core  1 cycle (every stage held),
                                                  also when both words of a
                                                  dual MAC have one
@@ -203,7 +207,9 @@ its X and Y reads are discarded when they land, their flags are dropped, and
 neither pointer steps or passes on a stepped value (review finding DR-28).
 The flags of an instruction word act only if its instruction entered EX at
 the edge that registered them. A word that a branch or a flush removed is
-not replayed, written back or counted (review finding DR-27), and a restart
+not replayed, written back or counted (review finding DR-27). A halt removes
+nothing, so a word that enters EX behind a halting instruction is still
+corrected, counted and written back before the core stops. A restart
 in the replay cycle wins over the replay. The dual-MAC flag that the forced
 scrub slot waits on is decoded from the word in ID.
 
@@ -515,11 +521,11 @@ macro, BIST port
 A_DLY                         tied high
 ============================  ================================================
 
-Copy k loads the arbitration's outcome for the next slot from copy k's own
-source where that source is voted (the PC's next state for a fetch, the AGU
-pointer for a dual MAC, the scrub pointer, the clear counter), and from the
-shared source otherwise (the EX load and store address, the APB address, the
-write-back address). A single address or enable flip-flop would read or
+Copy k takes the address of a fetch or a dual MAC from copy k of the voted
+PC or AGU pointer (the PC's next state, or the pointer as the dual MAC ahead
+leaves it), and every other address (load and store, APB, scrubber, clear,
+write-back) from one shared source. The choice between the two is made in
+each copy, so the copy keeps its next-state logic at the macro. A single address or enable flip-flop would read or
 overwrite a valid word after one upset, with no syndrome (review finding
 DR-25). A data flip-flop has no copies, because the code catches its upset at
 the next read. The copies are loaded at every edge and never clock-gated, so

@@ -12,6 +12,7 @@ OPS = {
     "SOUT": 7, "SMODE": 8, "SDRAIN": 9, "SFLUSH": 10, "CCOUNT": 11, "RESTARTS": 12,
     "UNCORR": 13, "RESET": 14, "JOIN": 15, "STORM": 16, "LAST": 17, "FIR": 18,
     "WAITOUT": 19, "NOTE": 20, "POLLWIN": 21, "TESTMODE": 22, "IDLE": 23,
+    "TEXT": 24, "INFO": 25, "COST": 26,
 }
 
 SCRIPT_MAGIC = 0x0D5B0001
@@ -101,6 +102,30 @@ class Case:
 
     def wait(self, cycles):
         self.emit("WAIT", cycles)
+
+    # BENCH LOG
+
+    def text(self, line):
+        """Line text for the bench log, sixteen characters to each operation."""
+        data = line.encode("ascii")
+        chunks = [data[start:start + 16] for start in range(0, len(data), 16)] or [b""]
+        return [[int.from_bytes(chunk.ljust(16, b"\0")[4 * i:4 * i + 4], "big") for i in range(4)]
+                for chunk in chunks]
+
+    def info(self, line):
+        chunks = self.text(line)
+        for chunk in chunks[:-1]:
+            self.emit("TEXT", *chunk)
+        self.emit("INFO", *chunks[-1])
+
+    def test(self, name, summary):
+        self.info("test %s: %s" % (name, summary))
+
+    def cost(self, label, reference_address, measured_address, cycles):
+        """The bench prints the difference of two result words and holds it to cycles."""
+        for chunk in self.text(label):
+            self.emit("TEXT", *chunk)
+        self.emit("COST", reference_address, measured_address, cycles)
 
     # ERROR OUTPUTS
 

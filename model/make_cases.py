@@ -1269,8 +1269,218 @@ def run_apbrace():
     return c
 
 
+# RAM WORD PATH
+
+ORDER_GROUP = 10
+
+
+def run_wordpath():
+    c = Case("wordpath", 1212)
+    boot(c)
+    rng = c.random
+
+    c.test("regfile_store_base", "stores and loads with bit 4 of the base register flipped")
+    source = programs.store_base_program()
+    words, _ = source.assemble()
+    c.load(PRAM, words)
+    base = programs.STORE_BASE_WORD
+    c.load(XRAM, {word: rng.getrandbits(32) for word in range(base, base + 16)})
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    c.check_words(XRAM, range(base, base + 16))
+    c.check_words(XRAM, range(64, 64 + source.results))
+    c.settle_ccount()
+
+    c.test("ram_word_flags", "the cost of each kind of corrected read, measured twice")
+    source = programs.fix_timing_program()
+    words, symbols = source.assemble()
+    c.load(PRAM, words)
+    c.load(XRAM, {0: rng.getrandbits(32)})
+    c.load(YRAM, {0: rng.getrandbits(32)})
+    planted = []
+    for number, (_, _, _, plant, _) in enumerate(programs.FIX_COSTS):
+        for copy in (0, 1):
+            word = programs.FIX_DATA_WORD + 2 * number + copy
+            for ram in (XRAM, YRAM):
+                c.write(RAM_ADDRESS[ram](word), rng.getrandbits(32))
+            if not copy:
+                continue
+            if plant == "pram":
+                fetch_word = symbols["fix%d_1" % number] // 4
+                c.plant(PRAM, fetch_word, words[fetch_word], 1 << rng.randrange(32))
+                planted.append((PRAM, fetch_word))
+            for ram, letter in ((XRAM, "x"), (YRAM, "y")):
+                if letter in plant:
+                    c.plant(ram, word, rng.getrandbits(32), 1 << rng.randrange(32))
+                    planted.append((ram, word))
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    if not c.m.exact:
+        raise ModelError("the corrected reads ran with an unknown delay")
+    for number, (label, _, _, _, cost) in enumerate(programs.FIX_COSTS):
+        clean = programs.FIX_RESULT_WORD + 2 * number
+        measured = [decode(c.m.ram[XRAM][clean + copy])[1] for copy in (0, 1)]
+        if measured[1] - measured[0] != cost:
+            raise ModelError("a corrected read of %s costs %d cycles in the model" % (label, measured[1] - measured[0]))
+        c.cost(label, xram(clean), xram(clean + 1), cost)
+    c.check_words(XRAM, range(programs.FIX_RESULT_WORD, programs.FIX_RESULT_WORD + source.results))
+    c.check_ccount()
+    for ram, word in planted:
+        c.check_words(ram, (word,))
+    c.settle_ccount()
+
+    c.test("ram_word_flags", "a byte store onto a word with a double-bit error")
+    bad_word = 60
+    source = programs.double_store_program(bad_word)
+    words, _ = source.assemble()
+    c.load(PRAM, words)
+    c.plant(XRAM, bad_word, 0x2468ACE0, 1 << 9 | 1 << 26)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    if c.m.halt_cause != 7:
+        raise ModelError("the byte store onto a double-bit error gives cause %d" % c.m.halt_cause)
+    c.check_status()
+    c.read_csr(ERR_ADDR)
+    c.check_restarts()
+    c.read_expect(xram(bad_word), 0, 0, SLVERR)
+    c.write(xram(bad_word), 0)
+    c.write(csr(STATUS), 1 << 8 | 1 << 10)
+    c.expect_uncorrected(0)
+    c.read_csr(STATUS)
+
+    c.test("fetch_fix_flush", "single-bit errors after a taken branch, a jump and ECALL")
+    source = programs.flush_fix_program(12)
+    words, symbols = source.assemble()
+    c.load(PRAM, words)
+    c.load(XRAM, {90: 0x90909090, 91: 0x91919191})
+    flushed = [symbols[name] // 4 for name in ("after_branch", "after_jump", "after_ecall")]
+    for fetch_word in flushed:
+        c.plant(PRAM, fetch_word, words[fetch_word], 1 << rng.randrange(32))
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    c.check_ccount()
+    c.check_words(XRAM, (90, 91))
+    c.check_words(PRAM, flushed)
+    c.settle_ccount()
+
+    c.test("fetch_fix_dmac", "single-bit errors in dual-MAC words of unrolled tap loops")
+    c.load(XRAM, {word: rng.getrandbits(32) for word in range(32)})
+    c.load(YRAM, {word: rng.getrandbits(32) for word in range(40, 80)})
+    source = programs.dmac_fix_program(8, 3)
+    words, symbols = source.assemble()
+    c.load(PRAM, words)
+    # A check-bit error leaves the raw word a dual MAC, whose reads must be discarded
+    for rep, tap, data_mask, check_mask in ((0, 0, 1 << rng.randrange(32), 0), (1, 3, 0, 1 << rng.randrange(7)),
+                                            (2, 6, 0, 1 << rng.randrange(7)), (2, 7, 1 << rng.randrange(32), 0)):
+        fetch_word = symbols["tap%d_%d" % (rep, tap)] // 4
+        c.plant(PRAM, fetch_word, words[fetch_word], data_mask, check_mask)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    c.check_status()
+    if not c.m.exact:
+        raise ModelError("the tap loops ran with an unknown delay")
+    c.check_words(XRAM, range(256, 256 + source.results))
+    c.check_ccount()
+    c.settle_ccount()
+
+    summaries = {
+        "writeback_reserved": "a corrected read followed by a byte or halfword store to its RAM",
+        "ordering": "write-backs beside other reads and writes of the same word",
+    }
+    shown = set()
+    for first in range(0, len(programs.ORDER_CASES), ORDER_GROUP):
+        group = programs.ORDER_CASES[first:first + ORDER_GROUP]
+        source = programs.order_program(group, first)
+        words, _ = source.assemble()
+        c.load(PRAM, words)
+        case_words = []
+        for number, (name, description, _, plants, _) in enumerate(group, first):
+            base_word = programs.ORDER_WORD + 8 * number
+            for ram in (XRAM, YRAM):
+                c.load(ram, {base_word + offset: rng.getrandbits(32) for offset in range(8)})
+            for letter, offset in plants:
+                if letter == "r":
+                    continue
+                ram = XRAM if letter == "x" else YRAM
+                word = (base_word + offset) % WORDS
+                c.plant(ram, word, rng.getrandbits(32), 1 << rng.randrange(32))
+                case_words.append(word)
+            case_words.extend(range(base_word, base_word + 8))
+        c.write(csr(FAULT_MASK), 0)
+        for name, description, _, _, _ in group:
+            if name not in shown:
+                c.test(name, summaries[name])
+                shown.add(name)
+            c.info("case %s: %s" % (name, description))
+        c.start()
+        c.wait_halt()
+        c.check_status()
+        if not c.m.exact:
+            raise ModelError("the ordering cases ran with an unknown delay")
+        c.check_words(XRAM, range(64, 64 + source.results))
+        c.check_ccount()
+        c.check_words(XRAM, sorted(set(case_words)))
+        c.check_words(YRAM, sorted(set(case_words)))
+        c.check_ccount()
+        c.settle_ccount()
+
+    c.test("ordering", "an uncorrectable load right behind a corrected one")
+    single_word, double_word = 30, 31
+    source = programs.double_beside_program(single_word, double_word)
+    words, _ = source.assemble()
+    c.load(PRAM, words)
+    c.load(XRAM, {255: 0})
+    c.plant(XRAM, single_word, 0x13572468, 1 << 17)
+    c.plant(XRAM, double_word, 0x7531ECA8, 1 << 2 | 1 << 3)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    if c.m.halt_cause != 7:
+        raise ModelError("the uncorrectable load gives cause %d" % c.m.halt_cause)
+    c.check_status()
+    c.read_csr(ERR_ADDR)
+    c.check_restarts()
+    c.check_words(XRAM, (single_word, 255))
+    c.check_ccount()
+    c.read_expect(xram(double_word), 0, 0, SLVERR)
+    c.write(xram(double_word), 0)
+    c.write(csr(STATUS), 1 << 8 | 1 << 10)
+    c.expect_uncorrected(0)
+    c.read_csr(STATUS)
+    c.settle_ccount()
+
+    c.test("port_copy_fault", "FAULT.COPY on each copy while the tap loop runs")
+    taps_pairs = 8
+    coefficients = fir_data(rng, 2 * taps_pairs, 9000)
+    samples = fir_data(rng, 2 * 64, 20000)
+    inputs = sample_words(samples)
+    fir_setup(c, taps_pairs, 8, coefficients)
+    c.start()
+    c.send(inputs[:24])
+    for copy in (1, 2, 3, 1, 2, 3):
+        c.write(csr(STATUS), 1 << 9)
+        c.write(csr(FAULT), copy)
+        c.read_csr(STATUS)
+        c.check_ccount()
+    c.send(inputs[24:])
+    c.wait_outputs()
+    check_fir_outputs(c, samples, coefficients)
+    c.check_ccount()
+    c.stop()
+    c.m.stop()
+    c.end()
+    return c
+
+
 RUNS = [run_isa, run_mac, run_workload, run_ecc, run_scrub, run_subword, run_tmr,
-        run_resets, run_stream, run_powerup, run_apbrace]
+        run_resets, run_stream, run_powerup, run_apbrace, run_wordpath]
 
 
 # SELF-CHECK OF THE MODEL AGAINST HAND-COMPUTED VALUES

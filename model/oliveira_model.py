@@ -161,14 +161,64 @@ class Partition:
     def timing_reset(self):
         self.cycle_base = 1000
         self.t = 0
-        self.next_min = 0
+        self.next_min = []
         self.ex_done = -100
-        self.ready_at = [0] * 32
+        self.ready_at = [(-100, 0)] * 32
         self.last_dmac = -100
         self.subword_store_at = -100
         self.err_valid_through = -100
         self.icount = 0
         self.exact = True
+        self.holds = set()
+        self.replay = False
+        self.pending_fixes = {}
+
+    # Cycle arithmetic with holds. A hold stops every stage for one cycle, so
+    # a result that moves through the pipeline arrives one cycle later for
+    # each hold on its way. The refill after a redirect is a fetch, which
+    # only a hold of its ID cycle delays, and a sub-word store's merged write
+    # follows the port, which no hold delays.
+
+    def after(self, base, cycles, frozen_from=1):
+        end = base + cycles
+        for cycle in sorted(self.holds):
+            if base + frozen_from <= cycle <= end:
+                end += 1
+        return end
+
+    def skip_holds(self, cycle):
+        while cycle in self.holds:
+            cycle += 1
+        return cycle
+
+    def constraint(self, kind, base, cycles):
+        if kind == "pipe":
+            return self.after(base, cycles)
+        if kind == "fetch":
+            return self.after(base, cycles, cycles - 1)
+        return base + cycles
+
+    def fix_stall(self, cycle):
+        """Every stage holds in this cycle for a corrected RAM word or register operand."""
+        self.holds.add(cycle)
+
+    def core_read(self, ram, word, edge):
+        """A core read in the slot ending at edge. The corrected word of an
+        earlier read reaches the RAM a slot after its stall, so a read before
+        that gets the word as it was."""
+        pending = self.pending_fixes.get((ram, word))
+        if pending is not None and edge < pending[0]:
+            codeword = pending[1]
+            return decode(codeword)
+        return self.read_ram(ram, word)
+
+    def write_back(self, ram, word, data, stall):
+        if (ram, word) in self.pending_fixes:
+            # The earlier write-back reaches the word after this read, so this one is dropped
+            return
+        codeword = self.ram[ram][word]
+        self.write_ram(ram, word, data)
+        self.pending_fixes[(ram, word)] = (stall + 1, codeword)
 
     def unknown_delay(self):
         self.cycle_base += 1000000 + self.random.randrange(1000)
@@ -240,6 +290,14 @@ class Partition:
         self.halt_cause = cause
         self.epc = self.pc
         self.run_flag = 0
+        if cause != CAUSE_SECOND_ERROR and self.in_program:
+            # The word behind the halting instruction enters EX at the halt, so a
+            # single-bit error in it is corrected and counted
+            behind = (self.pc + 1) % WORDS
+            codeword = self.ram[PRAM][behind]
+            if codeword is not None and decode(codeword)[0] == CORRECTED:
+                self.write_ram(PRAM, behind, decode(codeword)[1])
+                self.count_corrected()
 
     # STORAGE WITH FAULT INJECTION
 
@@ -251,6 +309,7 @@ class Partition:
 
     def write_ram(self, ram, word, data, edge=None):
         self.ram[ram][word] = self.inject(encode(data), ram + 1)
+        self.pending_fixes.pop((ram, word), None)
         if self.in_program:
             self.core_writes.add((ram, word))
         if self.err_addr_valid() and self.err_addr & 0x7FF == ram << 9 | word:
@@ -464,6 +523,7 @@ class Partition:
 
     def step(self):
         pc = self.pc
+        self.ram_before_fix = self.ram[PRAM][pc]
         state, word = self.read_ram(PRAM, pc)
         if state == UNCORRECTABLE:
             self.uncorrectable(PRAM, pc, "core")
@@ -471,7 +531,9 @@ class Partition:
         if state == CORRECTED:
             self.write_ram(PRAM, pc, word)
             self.count_corrected()
-            self.unknown_delay()
+            # The raw word waits in ID under its own decode before EX drops it
+            self.replay = True
+            self.raw_word = self.ram_before_fix & MASK32
         self.execute(word)
         self.icount += 1
 
@@ -496,6 +558,23 @@ class Partition:
             return self.halt(CAUSE_ILLEGAL)
         # A field that the instruction does not use is never checked
         fields = (rs1, rs2)
+
+        # Issue time: the first EX cycle. A corrected instruction word entered
+        # EX raw and is replayed from ID a cycle later.
+        t = self.issue_time(word, uses)
+        if self.replay:
+            try:
+                raw_uses = self.operands_used(self.raw_word & 0x7F, self.raw_word >> 12 & 7, self.raw_word)
+            except ModelError:
+                raw_uses = None
+            raw_t = self.skip_holds(self.issue_time(self.raw_word, raw_uses))
+            t = max(raw_t + 1, t)
+            self.replay = False
+        # A dual MAC chooses its slot in ID, so it reads at the end of the cycle in
+        # which it entered EX, even if a hold keeps it there
+        self.entered = t
+        t = self.skip_holds(t)
+
         states = []
         values = []
         for index, number in enumerate(fields):
@@ -521,27 +600,19 @@ class Partition:
                 self.count_corrected(1, 2)
             else:
                 self.count_corrected()
-            self.unknown_delay()
+            # Each corrected operand holds every stage in EX, one write-back each
+            for extra in range(len(set(corrected))):
+                self.fix_stall(t + extra)
+            t = self.skip_holds(t)
         a, b = values
 
-        # Issue time
-        t = max(self.t + 1, self.next_min)
-        for index, number in enumerate(fields):
-            if uses[index] and number:
-                t = max(t, self.ready_at[number])
-        if opcode == 0x73 and funct3 and self.csr_writes(funct3, rs1):
-            t = max(t, self.ex_done + 4)
-        if opcode == 0x0B and funct3 in (1, 2, 3):
-            t = max(t, self.last_dmac + 6)
-        if opcode == 0x0B and funct3 == 0:
-            # The dual MAC waits in ID until the store's merged write is in its slot
-            t = max(t, self.subword_store_at + 6)
         self.t = t
         self.ex_done = t
+        self.next_min = []
         if opcode in (0x03, 0x23):
             # A load or store spends two cycles in EX, the first for its request
-            self.ex_done = t + 1
-            self.next_min = max(self.next_min, t + 2)
+            self.ex_done = self.after(t, 1)
+            self.next_min.append(("pipe", t, 2))
         next_pc = (self.pc + 1) % WORDS
         result = None
 
@@ -555,14 +626,14 @@ class Partition:
                 return self.halt(CAUSE_TARGET)
             result = byte_pc + 4
             next_pc = target >> 2
-            self.next_min = t + 4
+            self.next_min.append(("fetch", t, 4))
         elif opcode == 0x67:
             target = (a + imm_i) & MASK32 & ~1
             if not self.valid_target(target):
                 return self.halt(CAUSE_TARGET)
             result = byte_pc + 4
             next_pc = target >> 2
-            self.next_min = t + 4
+            self.next_min.append(("fetch", t, 4))
         elif opcode == 0x63:
             taken = self.branch(funct3, a, b)
             if taken:
@@ -570,7 +641,7 @@ class Partition:
                 if not self.valid_target(target):
                     return self.halt(CAUSE_TARGET)
                 next_pc = target >> 2
-                self.next_min = t + 4
+                self.next_min.append(("fetch", t, 4))
         elif opcode == 0x03:
             address = (a + imm_i) & MASK32
             size = {0: 1, 1: 2, 2: 4, 4: 1, 5: 2}[funct3]
@@ -578,7 +649,7 @@ class Partition:
             if outcome is None:
                 return
             result = outcome
-            self.ready_at[rd] = t + 4
+            self.ready_at[rd] = (t, 4)
         elif opcode == 0x23:
             address = (a + imm_s) & MASK32
             size = {0: 1, 1: 2, 2: 4}[funct3]
@@ -606,10 +677,30 @@ class Partition:
         if result is not None and rd:
             self.write_reg(rd, result & MASK32)
             if opcode != 0x03:
-                self.ready_at[rd] = t + 1
+                self.ready_at[rd] = (t, 1)
         if opcode == 0x0B and funct3 == 0:
             self.last_dmac = t
         self.pc = next_pc
+
+    def issue_time(self, word, uses):
+        """The earliest first EX cycle of an instruction word decoded in ID."""
+        opcode = word & 0x7F
+        funct3 = word >> 12 & 7
+        fields = (word >> 15 & 0x1F, word >> 20 & 0x1F)
+        t = max([self.t + 1] + [self.constraint(*limit) for limit in self.next_min])
+        if uses is None:
+            return t
+        for index, number in enumerate(fields):
+            if uses[index] and number:
+                t = max(t, self.after(*self.ready_at[number]))
+        if opcode == 0x73 and funct3 and self.csr_writes(funct3, fields[0]):
+            t = max(t, self.after(self.ex_done, 4))
+        if opcode == 0x0B and funct3 in (1, 2, 3):
+            t = max(t, self.after(self.last_dmac, 6))
+        if opcode == 0x0B and funct3 == 0:
+            # The dual MAC waits in ID until the store's merged write is in its slot
+            t = max(t, self.subword_store_at + 6)
+        return t
 
     def operands_used(self, opcode, funct3, word):
         """Return (rs1 used, rs2 used), or None for an illegal instruction."""
@@ -762,14 +853,16 @@ class Partition:
                     return None
             return int(bool(self.stream_in)) | int(self.output_full) << 1
         word_index = address >> 2 & 0x1FF
-        state, data = self.read_ram(region, word_index)
+        state, data = self.core_read(region, word_index, self.t + 1)
         if state == UNCORRECTABLE:
             self.uncorrectable(region, word_index, "core")
             return None
         if state == CORRECTED:
-            self.write_ram(region, word_index, data)
+            # Every stage holds in the cycle after the word left M2
+            stall = self.after(self.ex_done, 3)
+            self.fix_stall(stall)
+            self.write_back(region, word_index, data, stall)
             self.count_corrected()
-            self.unknown_delay()
         shift = (address & 3) * 8
         value = data >> shift & ((1 << size * 8) - 1)
         if not unsigned and size < 4:
@@ -793,19 +886,19 @@ class Partition:
         if size == 4:
             self.write_ram(region, word_index, value, edge=t + 1)
             return True
-        state, old = self.read_ram(region, word_index)
+        state, old = self.core_read(region, word_index, t + 1)
         if state == UNCORRECTABLE:
             self.uncorrectable(region, word_index, "core")
             return None
         if state == CORRECTED:
+            # The merge takes the corrected old word in its own cycle, with no stall
             self.count_corrected()
-            self.unknown_delay()
         shift = (address & 3) * 8
         lane = ((1 << size * 8) - 1) << shift
         merged = (old & ~lane | (value << shift) & lane) & MASK32
         # Read in the slot of the second EX cycle, written four edges later. EX holds meanwhile.
         self.write_ram(region, word_index, merged, edge=t + 5)
-        self.next_min = t + 5
+        self.next_min.append(("port", t, 5))
         self.subword_store_at = t
         return True
 
@@ -857,8 +950,8 @@ class Partition:
         y_word_index = self.agu[Y_PTR]
         self.agu[X_PTR] = agu_next(x_word_index, self.agu[X_STEP], self.agu[X_BASE], self.agu[X_LEN])
         self.agu[Y_PTR] = agu_next(y_word_index, self.agu[Y_STEP], self.agu[Y_BASE], self.agu[Y_LEN])
-        x_state, x_word = self.read_ram(XRAM, x_word_index)
-        y_state, y_word = self.read_ram(YRAM, y_word_index)
+        x_state, x_word = self.core_read(XRAM, x_word_index, self.entered)
+        y_state, y_word = self.core_read(YRAM, y_word_index, self.entered)
         if UNCORRECTABLE in (x_state, y_state):
             if x_state == y_state:
                 raise ModelError("uncorrectable words in both dual-MAC operands")
@@ -868,16 +961,18 @@ class Partition:
             else:
                 self.uncorrectable(YRAM, y_word_index, "core")
             return None
+        # One hold, three cycles after EX, takes both corrected words
+        stall = self.after(t, 3)
         fixed = 0
         if x_state == CORRECTED:
-            self.write_ram(XRAM, x_word_index, x_word)
+            self.write_back(XRAM, x_word_index, x_word, stall)
             fixed += 1
         if y_state == CORRECTED:
-            self.write_ram(YRAM, y_word_index, y_word)
+            self.write_back(YRAM, y_word_index, y_word, stall)
             fixed += 1
         if fixed:
+            self.fix_stall(stall)
             self.count_corrected(1, fixed)
-            self.unknown_delay()
         for mac, product in enumerate(products(x_word, y_word)):
             base = 0 if load else self.acc[mac][index]
             self.acc[mac][index] = sat40(base - product if subtract else base + product)

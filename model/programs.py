@@ -499,6 +499,11 @@ TIMING_SEQUENCES = [
     "sb a0, 49(s0)\nnop\ndmac 0",
     "sb a0, 50(s0)\nlw a1, 0(s1)",
     "sw a0, 48(s0)\nnop",
+    "sb a0, 48(s0)\ndmac 0\ndmac 0\nard a0, 0",
+    "sh a0, 52(s1)\ndmac 0\ndmac 0\ndmac 0\nard a0, 0",
+    "sw a0, 48(s0)\nsb a0, 49(s0)\ndmac 0\nnop\nard a0, 0",
+    "csrw x_ptr, x0\ndmac 0",
+    "csrw y_ptr, x0\nnop\ndmac 0",
 ]
 
 
@@ -1624,3 +1629,290 @@ def reload_program():
     """)
     return p
 
+
+
+# CORRECTED READS
+
+FIX_DATA_WORD = 100
+FIX_RESULT_WORD = 64
+REGISTER_FLIP = 1 << 4
+NOPS = "nop\nnop\nnop\nnop"
+
+# Kind, setup with WORD for this copy's data word, body with FIX at the
+# planted instruction, what is planted, and the cost the specification gives
+FIX_COSTS = [
+    ("an instruction word", "", "FIX:\nadd a1, a0, a0\n" + NOPS, "pram", 1),
+    ("the instruction word of a load", "", "FIX:\nlw a1, 0(s0)\n" + NOPS, "pram", 1),
+    ("the instruction word of a dual MAC", "", "FIX:\ndmac 0\n" + NOPS, "pram", 1),
+    ("an X word of a load", "addi a4, s0, 4 * WORD", "lw a1, 0(a4)\n" + NOPS, "x", 1),
+    ("a Y word of a load", "addi a4, s1, 4 * WORD", "lw a1, 0(a4)\n" + NOPS, "y", 1),
+    ("an X word of a dual MAC", "li t0, WORD\ncsrw x_ptr, t0\ncsrw y_ptr, t0", "dmac 0\n" + NOPS, "x", 1),
+    ("a Y word of a dual MAC", "li t0, WORD\ncsrw x_ptr, t0\ncsrw y_ptr, t0", "dmac 0\n" + NOPS, "y", 1),
+    ("both words of a dual MAC", "li t0, WORD\ncsrw x_ptr, t0\ncsrw y_ptr, t0", "dmac 0\n" + NOPS, "xy", 1),
+    ("one register operand", "INJECT a2\naddi a2, x0, 77", "add a1, a2, a0\nnop", "", 1),
+    ("both register operands", "INJECT a2\naddi a2, x0, 77\nINJECT a0\naddi a0, x0, 21",
+     "add a1, a2, a0\nnop", "", 2),
+    ("the old word of a byte store", "addi a4, s0, 4 * WORD", "sb a0, 1(a4)\n" + NOPS, "x", 0),
+]
+
+
+def inject_register(mask):
+    """The next register write takes the mask, through the register-file fault target."""
+    return "li t0, %d\ncsrw fault_mask, t0\nli t0, %d\ncsrw fault, t0" % (mask, 4 << 2)
+
+
+def fix_timing_program():
+    """Each kind of corrected read twice, first clean and then planted, each
+    bracketed by two reads of the cycle counter. Results go to X from word 64."""
+    p = Source()
+    p.add("""
+        lui  s0, 1
+        lui  s1, 2
+        addi s3, s0, %d
+        addi a0, x0, 5
+    """ % (4 * FIX_RESULT_WORD))
+    for number, (_, setup, body, _, _) in enumerate(FIX_COSTS):
+        for copy in (0, 1):
+            word = FIX_DATA_WORD + 2 * number + copy
+            for line in setup.replace("WORD", str(word)).splitlines():
+                if line.startswith("INJECT"):
+                    p.add(inject_register(REGISTER_FLIP) if copy else "nop")
+                else:
+                    p.add(line)
+            p.add(NOPS)
+            p.add("csrr t3, cycle")
+            p.add(body.replace("FIX", "fix%d_%d" % (number, copy)))
+            p.add("csrr t4, cycle")
+            p.add("sub t5, t4, t3")
+            p.result("t5")
+    p.add("ecall")
+    return p
+
+
+STORE_BASE_WORD = 40
+
+
+def store_base_program():
+    """Loads and stores whose base register holds a word with bit 4 flipped,
+    read from the register file and through its write port. A mask that is a
+    codeword is no error, and the access goes four words higher. Results go
+    to X from word 64."""
+    from oliveira_model import check_bits
+    p = Source()
+    p.add("""
+        lui  s4, 1
+        addi s3, s4, 256
+        li   t1, 0x5EED1234
+        li   t2, 0x00C0FFEE
+    """)
+    base = 4 * STORE_BASE_WORD
+    p.add(inject_register(REGISTER_FLIP))
+    p.add("addi a1, s4, %d" % base)
+    p.add(NOPS)
+    p.add("sw t1, 0(a1)")
+    p.add(inject_register(REGISTER_FLIP))
+    p.add("addi a2, s4, %d" % (base + 8))
+    p.add(NOPS)
+    p.add("lw a3, 0(a2)")
+    p.add("sb t2, 1(a2)")
+    p.result("a3")
+
+    # Read through the write port, in the cycle of the masked write
+    p.add(inject_register(REGISTER_FLIP))
+    p.add("addi a4, s4, %d" % (base + 16))
+    p.add("nop\nnop\nnop")
+    p.add("sw t2, 0(a4)")
+
+    # A codeword mask changes the value without an error
+    p.add("li t0, %d\ncsrw fault_mask, t0" % REGISTER_FLIP)
+    p.add("li t0, %d\ncsrw fault, t0" % (4 << 2 | check_bits(REGISTER_FLIP) << 16))
+    p.add("addi a5, s4, %d" % (base + 24))
+    p.add("nop\nnop\nnop")
+    p.add("sw t1, 0(a5)")
+    p.add("li t0, 0\ncsrw fault_mask, t0")
+    p.add("li t0, %d\ncsrw fault, t0" % (4 << 2))
+    p.add("addi a6, s4, %d" % (base + 32))
+    p.add("nop\nnop\nnop")
+    p.add("sw t2, 0(a6)")
+    p.add("sw a6, 4(a6)")
+    p.add("ecall")
+    return p
+
+
+def flush_fix_program(iterations):
+    """A loop whose words after a taken branch and after its jump, and the
+    word after the final ECALL, are never executed. Each would store to the
+    stream output or to X word 90."""
+    p = Source()
+    p.add("""
+        li   s0, 0x3800
+        lui  s4, 1
+        li   s1, %d
+        li   s2, 0
+    loop:
+        addi s1, s1, -1
+        beq  x0, x0, skip
+    after_branch:
+        sw   s1, 4(s0)
+    skip:
+        addi s2, s2, 3
+        beq  s1, x0, out
+        jal  x0, loop
+    after_jump:
+        sw   s2, 360(s4)
+    out:
+        sw   s2, 364(s4)
+        ecall
+    after_ecall:
+        sw   s2, 4(s0)
+    """ % iterations)
+    return p
+
+
+def dmac_fix_program(taps, reps):
+    """Unrolled tap loops whose dual-MAC words the host plants, each with its
+    read-out, the pointers after it and the cycles it took. Loads of X and Y
+    follow. Results go to X from word 256."""
+    p = Source()
+    p.add("""
+        lui  s4, 1
+        addi s3, s4, 1024
+        li   t0, 1
+        csrw x_step, t0
+        li   t0, 3
+        csrw y_step, t0
+    """)
+    for rep in range(reps):
+        p.add("li t0, %d\ncsrw x_ptr, t0\nli t0, %d\ncsrw y_ptr, t0" % (8 * rep, 40 + 2 * rep))
+        p.add("csrr t3, cycle")
+        for tap in range(taps):
+            p.add("tap%d_%d:" % (rep, tap))
+            p.add("dmac.l 0" if tap == 0 else "dmac 0")
+        p.add("csrr t4, cycle")
+        p.add("ard.p a0, 0")
+        p.add("sub t5, t4, t3")
+        p.result("a0")
+        p.result("t5")
+        p.add("csrr a1, x_ptr\ncsrr a2, y_ptr")
+        p.result("a1")
+        p.result("a2")
+    p.add("""
+        lw   a3, 20(s4)
+        lui  t1, 2
+        lw   a4, 172(t1)
+    """)
+    p.result("a3")
+    p.result("a4")
+    p.add("ecall")
+    return p
+
+
+ORDER_WORD = 200
+
+# Corrected reads beside another access of the same RAM: test, case, body,
+# planted words (RAM and offset from the case's word) and the AGU step. Each
+# body finds X word ORDER_WORD + 8 n in a4, Y word ORDER_WORD + 8 n in a5,
+# both pointers at that word, and store data in t1.
+ORDER_CASES = [
+    ("writeback_reserved", "load, then SB to the same word", "lw a0, 0(a4)\nsb t1, 1(a4)", [("x", 0)], 1),
+    ("writeback_reserved", "load, then SH to another word", "lw a0, 0(a4)\nsh t1, 6(a4)", [("x", 0)], 1),
+    ("writeback_reserved", "load, then SH to the same word", "lw a0, 0(a4)\nsh t1, 2(a4)", [("x", 0)], 1),
+    ("writeback_reserved", "load, then SB to another word", "lw a0, 0(a4)\nsb t1, 4(a4)", [("x", 0)], 1),
+    ("writeback_reserved", "dual MAC, then SB to the same Y word", "dmac 0\nsb t1, 3(a5)", [("y", 0)], 1),
+    ("writeback_reserved", "dual MAC, then SH to another Y word", "dmac 0\nsh t1, 4(a5)", [("y", 0)], 1),
+    ("writeback_reserved", "dual MAC, then SH to the same X word", "dmac 0\nsh t1, 0(a4)", [("x", 0)], 1),
+    ("writeback_reserved", "dual MAC, then SB to another X word", "dmac 0\nsb t1, 5(a4)", [("x", 0)], 1),
+    ("ordering", "a second corrected load while a write-back is pending", "lw a0, 0(a4)\nlw a1, 4(a4)",
+     [("x", 0), ("x", 1)], 1),
+    ("ordering", "a load of the word whose write-back is pending", "lw a0, 0(a4)\nlw a1, 0(a4)", [("x", 0)], 1),
+    ("ordering", "a store to the word whose write-back is pending", "lw a0, 0(a4)\nsw t1, 0(a4)", [("x", 0)], 1),
+    ("ordering", "dual MACs reading the Y word whose write-back is pending",
+     "dmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0", [("y", 0)], 0),
+    ("ordering", "corrected Y words in three of five dual MACs",
+     "dmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0", [("y", 0), ("y", 1), ("y", 3)], 1),
+    ("ordering", "corrected Y words in four dual MACs in a row",
+     "dmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0", [("y", 0), ("y", 1), ("y", 2), ("y", 3)], 1),
+    ("ordering", "corrected X and Y words in turn",
+     "dmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0", [("x", 0), ("y", 1), ("x", 2), ("y", 3), ("x", 4)], 1),
+    ("ordering", "a corrected X load, then a corrected Y load", "lw a0, 0(a4)\nlw a1, 0(a5)",
+     [("x", 0), ("y", 0)], 1),
+    ("ordering", "a corrected register operand behind dual MACs with corrected Y words",
+     "dmac 0\ndmac 0\ndmac 0\nadd a1, a2, a3\ndmac 0\ndmac 0", [("y", 1), ("y", 2), ("r", 0)], 1),
+    ("ordering", "a Y write-back landing while a word 256 apart waits behind it",
+     "dmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0", [("y", 0), ("y", 256), ("y", 128)], 128),
+]
+
+
+def order_program(cases, first=0):
+    """Each case with its words and pointers set, bracketed by the cycle
+    counter, then its loaded registers and the read-out stored. Case n of
+    the list uses the words of case first + n. Results go to X from word 64."""
+    p = Source()
+    p.add("""
+        lui  s4, 1
+        lui  s5, 2
+        addi s3, s4, 256
+        li   t1, 0x6B5A4938
+    """)
+    for number, (_, _, body, _, step) in enumerate(cases, first):
+        word = ORDER_WORD + 8 * number
+        p.add("""
+            li   t0, %d
+            csrw x_ptr, t0
+            csrw y_ptr, t0
+            li   t0, %d
+            csrw x_step, t0
+            csrw y_step, t0
+            addi a4, s4, %d
+            addi a5, s5, %d
+            li   a0, 0
+            li   a1, 0
+        """ % (word, step, 4 * word, 4 * word))
+        if ("r", 0) in cases[number - first][3]:
+            p.add(inject_register(REGISTER_FLIP))
+            p.add("addi a3, x0, 99")
+        p.add(NOPS)
+        p.add("csrr t3, cycle")
+        p.add(body)
+        p.add(NOPS)
+        p.add("csrr t4, cycle")
+        p.add("sub t5, t4, t3")
+        p.add("ard.p a2, 0")
+        for register in ("t5", "a0", "a1", "a2"):
+            p.result(register)
+    p.add("ecall")
+    return p
+
+
+def double_beside_program(single_word, double_word):
+    """A corrected load and an uncorrectable one right behind it: the first
+    word's write-back lands before the restart, and the repeated run halts
+    with cause 7. A store right behind the second load would reach its port
+    before the restart and complete, so it is kept further away."""
+    p = Source()
+    p.add("""
+        lui  s4, 1
+        lw   a0, %d(s4)
+        lw   a1, %d(s4)
+        nop
+        nop
+        nop
+        nop
+        sw   a0, 1020(s4)
+        ecall
+    """ % (4 * single_word, 4 * double_word))
+    return p
+
+
+def double_store_program(double_word):
+    """A byte store onto an uncorrectable word restarts the core, and the
+    repeated run halts with cause 7."""
+    p = Source()
+    p.add("""
+        lui  s4, 1
+        li   t1, 0x77
+        sb   t1, %d(s4)
+        sw   t1, 1020(s4)
+        ecall
+    """ % (4 * double_word + 2))
+    return p

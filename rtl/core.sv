@@ -46,6 +46,7 @@ module core #(
     input  logic [8:0]  fetch_word_addr,
     input  logic        fetch_dmac,       // the word has the dual-MAC fields apart from the accumulator index
     input  logic        fetch_single,     // flags of the word that entered EX at the last edge
+    input  logic        fetch_single_next,
     input  logic        fetch_double,
     input  logic [31:0] fetch_fixed,      // that word corrected
     input  logic [8:0]  fetch_fixed_addr,
@@ -60,6 +61,8 @@ module core #(
     output logic        x_write,
     output logic [8:0]  x_addr,
     output logic        x_own,            // the X request reads the AGU pointer
+    output logic        x_may_ask,        // registered: a load or store in EX may ask for X now
+    output logic        x_may_write,      // registered: a store in EX may ask for X now
     output logic        x_cancel,         // the read in this cycle's slot is void
     input  logic        x_slot,           // this cycle's slot is the core's
     input  logic        x_busy,
@@ -76,6 +79,8 @@ module core #(
     output logic        y_write,
     output logic [8:0]  y_addr,
     output logic        y_own,
+    output logic        y_may_ask,
+    output logic        y_may_write,
     output logic        y_cancel,
     input  logic        y_slot,
     input  logic        y_busy,
@@ -181,7 +186,6 @@ module core #(
     logic        id_mode_low;
     logic [1:0]  id_halt_code;
     logic        replay;                  // ID holds the corrected word of the squashed EX
-    logic        replay_stuck;
     logic [31:0] id_word;
     logic [8:0]  id_pc;
     logic        id_enters;               // ID moves into EX at this edge
@@ -362,7 +366,7 @@ module core #(
     // FETCH
     // The PC is read in the slot at the next edge when the word queue will have room for it. The
     // PC moves on exactly when its slot is taken, so the queue never loses a word.
-    assign fetch_req     = live & (fetch_room | redirect);
+    assign fetch_req     = live & fetch_room;
     assign pc_hold       = ~fetch_slot;
     assign fetch_advance = en_id & ~replay;
     assign fetch_flush   = kill_front;
@@ -372,13 +376,12 @@ module core #(
     // decodes the corrected word in its place. The queued words wait behind it.
     always_ff @(posedge clk) begin
         if (!rst_n || kill_front) begin
-            replay_stuck <= 1'b0;
+            replay <= 1'b0;
         end else begin
-            replay_stuck <= replay & ~en_id;
+            replay <= fetch_single_next | (replay & ~en_id);
         end
     end
 
-    assign replay   = fetch_single | replay_stuck;
     assign id_valid = fetch_valid | replay;
     assign id_word  = replay ? fetch_fixed : fetch_rdata;
     assign id_pc    = replay ? fetch_fixed_addr : fetch_word_addr;
@@ -767,6 +770,12 @@ module core #(
     assign x_cancel = ~ex_asked_x | ex_squash;
     assign y_cancel = ~ex_asked_y | ex_squash;
 
+    // Hints from registers alone for the RAM units, which give an idle slot away only when EX cannot ask
+    // for it: in a load or store's first cycle for either RAM, later for its own.
+    assign x_may_ask   = ex_valid & (ex_load | ex_store) & (~ex_sent | ex_need_x);
+    assign y_may_ask   = ex_valid & (ex_load | ex_store) & (~ex_sent | ex_need_y);
+    assign x_may_write = x_may_ask & ex_store;
+    assign y_may_write = y_may_ask & ex_store;
     assign x_addr     = mem_word_address;
     assign y_addr     = mem_word_address;
     assign x_own      = ~x_req_ex | ex_dmac;

@@ -130,6 +130,9 @@ module oliveira_dsp #(
     logic [8:0]  ram_word_addr [3];
     logic [2:0]  ram_tag;
     logic [2:0]  ram_single;
+    logic [2:0]  ram_single_next;
+    logic [2:0]  ram_may_ask;
+    logic [2:0]  ram_may_write;
     logic [2:0]  ram_double;
     logic [31:0] ram_fixed [3];
     logic [8:0]  ram_fixed_addr [3];
@@ -335,6 +338,7 @@ module oliveira_dsp #(
         .fetch_word_addr  (ram_word_addr[PRAM]),
         .fetch_dmac       (ram_tag[PRAM]),
         .fetch_single     (ram_single[PRAM]),
+        .fetch_single_next (ram_single_next[PRAM]),
         .fetch_double     (ram_double[PRAM]),
         .fetch_fixed      (ram_fixed[PRAM]),
         .fetch_fixed_addr (ram_fixed_addr[PRAM]),
@@ -347,6 +351,8 @@ module oliveira_dsp #(
         .x_write          (ram_write[XRAM]),
         .x_addr           (ram_addr[XRAM]),
         .x_own            (ram_own[XRAM]),
+        .x_may_ask        (ram_may_ask[XRAM]),
+        .x_may_write      (ram_may_write[XRAM]),
         .x_cancel         (ram_cancel[XRAM]),
         .x_slot           (ram_slot[XRAM]),
         .x_busy           (ram_busy[XRAM]),
@@ -363,6 +369,8 @@ module oliveira_dsp #(
         .y_write          (ram_write[YRAM]),
         .y_addr           (ram_addr[YRAM]),
         .y_own            (ram_own[YRAM]),
+        .y_may_ask        (ram_may_ask[YRAM]),
+        .y_may_write      (ram_may_write[YRAM]),
         .y_cancel         (ram_cancel[YRAM]),
         .y_slot           (ram_slot[YRAM]),
         .y_busy           (ram_busy[YRAM]),
@@ -434,6 +442,8 @@ module oliveira_dsp #(
     assign ram_own[PRAM]    = 1'b1;
     assign ram_write[PRAM]  = 1'b0;
     assign ram_cancel[PRAM] = 1'b0;
+    assign ram_may_ask[PRAM]   = 1'b0;
+    assign ram_may_write[PRAM] = 1'b0;
     assign ram_wdata[PRAM]  = 32'd0;
     assign ram_wdata[XRAM]  = data_wdata;
     assign ram_wdata[YRAM]  = data_wdata;
@@ -469,6 +479,8 @@ module oliveira_dsp #(
             .core_wcheck    (ram_wcheck[r]),
             .core_wmask     (ram_wmask[r]),
             .core_cancel    (ram_cancel[r]),
+            .core_may_ask   (ram_may_ask[r]),
+            .core_may_write (ram_may_write[r]),
             .core_slot      (ram_slot[r]),
             .core_busy      (ram_busy[r]),
             .core_room      (ram_room[r]),
@@ -479,6 +491,7 @@ module oliveira_dsp #(
             .core_word_addr (ram_word_addr[r]),
             .core_tag       (ram_tag[r]),
             .flag_single    (ram_single[r]),
+            .flag_single_next (ram_single_next[r]),
             .flag_double    (ram_double[r]),
             .fixed_data     (ram_fixed[r]),
             .fixed_addr     (ram_fixed_addr[r]),

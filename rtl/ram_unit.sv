@@ -19,6 +19,8 @@ module ram_unit #(
     input  logic [6:0]  core_wcheck,      // check bits of core_wdata, for a full-word store
     input  logic [3:0]  core_wmask,       // byte enables; not all ones: read, merge, write
     input  logic        core_cancel,      // the core's read in this cycle's slot is void
+    input  logic        core_may_ask,     // registered: the core may request the shared address now
+    input  logic        core_may_write,   // registered: the core may request a write now
     output logic        core_slot,        // this cycle's slot is the core's
     output logic        core_busy,        // a sub-word store holds the port
     output logic        core_room,        // a read chosen now still fits the word queue
@@ -33,6 +35,7 @@ module ram_unit #(
 
     // error flags of the word that left the checking stage at the last edge
     output logic        flag_single,
+    output logic        flag_single_next, // flag_single at the next edge
     output logic        flag_double,
     output logic [31:0] fixed_data,       // that word with the flagged bit inverted
     output logic [8:0]  fixed_addr,
@@ -204,7 +207,7 @@ module ram_unit #(
         end
     end
 
-    assign core_room = flush | (queued + 3'(pins_core) + 3'(slot_core_read) < 3'(HOLDS));
+    assign core_room = queued + 3'(pins_core) + 3'(slot_core_read) < 3'(HOLDS);
 
     assign apb_busy    = slot_apb_read | slot_apb_write | pins_apb | fresh_apb | side_apb | apb_done;
     assign apb_wins    = apb_req & ~apb_busy & ~blocked;
@@ -212,8 +215,8 @@ module ram_unit #(
     assign force_wins  = scrub_force & scrub_req & ~scrub_busy & ~blocked & ~apb_wins;
     assign core_go     = core_req & ~blocked & ~apb_wins & ~force_wins;
     assign idle        = ~blocked & ~apb_wins & ~force_wins & ~core_req;
-    assign deferred_go = idle & deferred_valid & ~written(deferred_addr);
-    assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy;
+    assign deferred_go = idle & deferred_valid & ~written(deferred_addr) & ~core_may_ask;
+    assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy & ~core_may_ask;
 
     assign write_next = clear_active
                       | (~clear_active & (fix_want | merge_want))
@@ -236,7 +239,7 @@ module ram_unit #(
             word_next = {merged_check, merged_data};
         end else if (apb_wins) begin
             word_next = {apb_wcheck, apb_wdata};
-        end else if (core_req) begin
+        end else if (core_may_write) begin
             word_next = {core_wcheck, core_wdata};
         end else begin
             word_next = deferred_word;
@@ -259,7 +262,7 @@ module ram_unit #(
             shared_next = apb_addr;
         end else if (force_wins) begin
             shared_next = scrub_addr;
-        end else if (core_req) begin
+        end else if (core_may_ask) begin
             shared_next = core_addr;
         end else if (deferred_valid) begin
             shared_next = deferred_addr;
@@ -269,9 +272,10 @@ module ram_unit #(
     end
 
     // Fault injection
-    // The mask goes into the next write chosen. The control block sees fault_taken a cycle later,
-    // so a write chosen in that cycle is left alone.
-    assign fault_apply = fault_arm & ~fault_taken & write_next;
+    // The mask goes into the data of every slot chosen while armed, so the choice stays off the data
+    // path, and the write that takes it ends the injection. The control block sees fault_taken a
+    // cycle later, so a write chosen in that cycle is left alone.
+    assign fault_apply = fault_arm & ~fault_taken;
 
     ram_macros u_macros (
         .clk         (clk),
@@ -310,7 +314,7 @@ module ram_unit #(
             slot_apb_write  <= apb_wins & apb_write;
             slot_scrub_read <= force_wins | scrub_go;
             slot_deferred   <= deferred_go;
-            fault_taken     <= fault_apply;
+            fault_taken     <= fault_apply & write_next;
             wr_valid        <= slot_write;
         end
         slot_addr <= own_next ? own_addr[0] : shared_next;
@@ -430,6 +434,8 @@ module ram_unit #(
     // ERROR FLAGS
     // The syndrome of the oldest word ends in these registers. Everything that acts on an error
     // takes them a cycle later.
+    assign flag_single_next = pop & ~flush & head_single;
+
     // verilator lint_off PINCONNECTEMPTY
     secded_check u_head_check (
         .word     (head),
@@ -445,7 +451,7 @@ module ram_unit #(
             flag_single <= 1'b0;
             flag_double <= 1'b0;
         end else begin
-            flag_single <= pop & ~flush & head_single;
+            flag_single <= flag_single_next;
             flag_double <= pop & ~flush & head_double;
         end
         if (pop) begin

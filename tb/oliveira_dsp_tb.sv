@@ -27,6 +27,9 @@ module oliveira_dsp_tb;
   localparam int OP_POLLWIN = 21;
   localparam int OP_TESTMODE = 22;
   localparam int OP_IDLE = 23;
+  localparam int OP_TEXT = 24;
+  localparam int OP_INFO = 25;
+  localparam int OP_COST = 26;
 
   localparam logic [31:0] SCRIPT_MAGIC = 32'h0D5B_0001;
   localparam int SCRIPT_ENTRIES = 32768;
@@ -43,6 +46,9 @@ module oliveira_dsp_tb;
   localparam int APB_TIMEOUT_CYCLES = 1000;
   localparam int WAIT_LIMIT_CYCLES = 400000;
   localparam logic [13:0] ERR_CCOUNT_ADDRESS = 14'h3008;
+
+  // Cycles per output outside the K dual MACs, from the stall table of the specification
+  localparam real FIR_OVERHEAD_CYCLES = 27.0;
 
   // CLOCKS, RESETS AND PORTS
   real period_ns = 8.695;
@@ -162,6 +168,8 @@ module oliveira_dsp_tb;
   bit idle_fixed = 1'b0;                 // drive a fixed write between transfers
   logic [13:0] idle_address = '0;
   logic [31:0] idle_data = '0;
+
+  string info_line = "";
 
   real transfer_start_ns = 0.0;
   real transfer_done_ns = 0.0;
@@ -542,6 +550,18 @@ module oliveira_dsp_tb;
     end
   endtask
 
+  // Script text: four words of ASCII, first character in the top byte, NUL padded
+  function automatic string script_text(input logic [127:0] packed_text);
+    string text;
+    text = "";
+    for (int i = 15; i >= 0; i--) begin
+      if (packed_text[8*i +: 8] != 8'd0) begin
+        text = {text, string'(packed_text[8*i +: 8])};
+      end
+    end
+    return text;
+  endfunction
+
   // SCRIPT
   task automatic run_script();
     logic [31:0] op, a, b, c, d;
@@ -549,6 +569,7 @@ module oliveira_dsp_tb;
     bit slverr, abandoned;
     int count, tries, expected;
     real bracket, empty, per_iteration, measured, predicted, kernel;
+    logic [31:0] reference;
     forever begin
       if (script_index >= script_length) begin
         fail("script ends without END");
@@ -718,11 +739,11 @@ module oliveira_dsp_tb;
           measured = 2.0 * real'(a) * real'(b) * 1000.0 / ((bracket - real'(b) * empty) * period_ns);
           per_iteration = real'(output_edges[2 * (d - 1)] - output_edges[2]) / real'(d - 2);
           kernel = 2.0 * real'(a) * 1000.0 / (per_iteration / 2.0 * period_ns);
-          predicted = 2.0 * real'(a) * 1000.0 / ((real'(a) + 24.5) * period_ns);
+          predicted = 2.0 * real'(a) * 1000.0 / ((real'(a) + FIR_OVERHEAD_CYCLES) * period_ns);
           $display("FIGURE fir_mmacs %.1f", measured);
           $display("FIGURE fir_kernel_mmacs %.1f", kernel);
           $display("fir_kernel_mmacs predicted %.1f from %0d taps at %.1f cycles per output, measured %.1f",
-                   predicted, 2 * a, real'(a) + 24.5, per_iteration / 2.0);
+                   predicted, 2 * a, real'(a) + FIR_OVERHEAD_CYCLES, per_iteration / 2.0);
         end
         OP_WAITOUT: begin
           count = 0;
@@ -735,6 +756,23 @@ module oliveira_dsp_tb;
           end
         end
         OP_NOTE: begin
+        end
+        OP_TEXT: begin
+          info_line = {info_line, script_text({a, b, c, d})};
+        end
+        OP_INFO: begin
+          $display("INFO %s%s", info_line, script_text({a, b, c, d}));
+          info_line = "";
+        end
+        OP_COST: begin
+          apb_checked(1'b0, a[13:0], '0, RESPONSE_NORMAL, read_data, slverr, abandoned);
+          reference = read_data;
+          apb_checked(1'b0, b[13:0], '0, RESPONSE_NORMAL, read_data, slverr, abandoned);
+          $display("INFO cost of %s: %0d cycles", info_line, int'(read_data - reference));
+          if (read_data - reference !== c) begin
+            fail($sformatf("%s costs %0d cycles, expected %0d", info_line, int'(read_data - reference), c));
+          end
+          info_line = "";
         end
         OP_TESTMODE: begin
           test_mode = a[0];

@@ -61,10 +61,14 @@ proc check_constraints {report} {
 
 # TMR STRIPES
 # Cells that a repair or the clock tree adds join a copy's stripes when they sit inside the copy, or when their
-# outputs reach that copy alone, as a clock leaf buffer or a hold buffer can. A strike on such a cell upsets its copy
+# outputs reach that copy alone, as a clock leaf buffer or a hold buffer can. The copies of the macro ports stand
+# beside their macros instead, so their cells and the cells that feed them join no stripe. A strike on such a cell upsets its copy
 # only, so it must keep the copies' spacing too. Logic is followed forward to a copy, a register, a macro or a port,
 # and scan data pins are left out, since they matter only while shifting.
 proc tmr_copy {inst} {
+  if {[regexp {_port/u_copy_} [$inst getName]]} {
+    return ""
+  }
   if {[regexp {(^|/)u_(copy|hs)_([abc])/} [$inst getName] -> _ _ copy]} {
     return $copy
   }
