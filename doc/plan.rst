@@ -144,6 +144,7 @@ Taken branch, JAL, JALR                          3 cycles (IF1, IF2 and ID
                                                  flushed; resolved in EX)
 CSR instruction that writes                      waits in ID until EX, M1 and
                                                  M2 are empty
+Dual MAC right behind a CSR write               1 cycle
 ACLR, ACOMB, ARD                                 wait in ID until no dual MAC
                                                  is in EX, M1, M2, MUL or ACC
 Byte or halfword store to X or Y RAM             3 cycles more than a word
@@ -177,8 +178,8 @@ Store to a full stream output                    until the word is taken,
 A CSR read that does not write (for example ``csrr rd, cycle``) does not wait,
 and reads the counter in EX. A CSR write takes effect at the edge that ends
 the instruction's last EX cycle, after any stall that holds it there. A dual
-MAC right behind a write of its pointer does not wait, because the written
-value goes straight to the port copies. ECALL, EBREAK and an illegal instruction wait in
+MAC waits in ID while a CSR write is in EX, because it chooses its addresses
+there from the pointers as they stand. ECALL, EBREAK and an illegal instruction wait in
 EX until M1 and M2 are empty, so that an older load's uncorrectable word
 restarts the core first. A restart and a halt in the same cycle give the
 restart. A register-file word is checked only when the instruction uses it

@@ -166,6 +166,7 @@ class Partition:
         self.ready_at = [(-100, 0)] * 32
         self.last_dmac = -100
         self.subword_store_at = -100
+        self.csr_write_at = -100
         self.err_valid_through = -100
         self.icount = 0
         self.exact = True
@@ -613,6 +614,8 @@ class Partition:
             # A load or store spends two cycles in EX, the first for its request
             self.ex_done = self.after(t, 1)
             self.next_min.append(("pipe", t, 2))
+        if opcode == 0x73 and funct3 and self.csr_writes(funct3, rs1):
+            self.csr_write_at = t
         next_pc = (self.pc + 1) % WORDS
         result = None
 
@@ -698,8 +701,9 @@ class Partition:
         if opcode == 0x0B and funct3 in (1, 2, 3):
             t = max(t, self.after(self.last_dmac, 6))
         if opcode == 0x0B and funct3 == 0:
-            # The dual MAC waits in ID until the store's merged write is in its slot
-            t = max(t, self.subword_store_at + 6)
+            # The dual MAC waits in ID until the store's merged write is in its slot, and while a CSR
+            # write is in EX
+            t = max(t, self.subword_store_at + 6, self.after(self.csr_write_at, 2))
         return t
 
     def operands_used(self, opcode, funct3, word):

@@ -465,6 +465,7 @@ module core #(
         .ex_rd            (ex_rd),
         .ex_dmac          (ex_dmac),
         .ex_subword_store (ex_store & (ex_funct3[1:0] != 2'b10)),
+        .ex_csr_write     (ex_csr & ex_csr_writes),
         .m1_valid         (m1_valid),
         .m1_load          (m1_load),
         .m1_writes_rd     (m1_writes_rd),

@@ -411,23 +411,10 @@ module ctrl_copy (
     assign epc            = vote.epc;
 
     // RAM PORT SOURCES
-    // A dual MAC in ID reads the pointer as the one in EX leaves it, a dual MAC in EX its own.
-    always_comb begin
-        port_pc = next.pc;
-        if (x_port_now || !(write_enable[X_PTR] || agu_ahead)) begin
-            port_x = vote.x_ptr;
-        end else if (write_enable[X_PTR]) begin
-            port_x = write_data[X_PTR][8:0];
-        end else begin
-            port_x = x_stepped;
-        end
-        if (y_port_now || !(write_enable[Y_PTR] || agu_ahead)) begin
-            port_y = vote.y_ptr;
-        end else if (write_enable[Y_PTR]) begin
-            port_y = write_data[Y_PTR][8:0];
-        end else begin
-            port_y = y_stepped;
-        end
-    end
+    // A dual MAC in ID reads the pointer as the one in EX leaves it, a dual MAC in EX its own. A CSR
+    // write in EX holds a dual MAC in ID, which keeps the CSR data off these paths.
+    assign port_pc = next.pc;
+    assign port_x  = (agu_ahead && !x_port_now) ? x_stepped : vote.x_ptr;
+    assign port_y  = (agu_ahead && !y_port_now) ? y_stepped : vote.y_ptr;
 
 endmodule

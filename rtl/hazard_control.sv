@@ -17,6 +17,7 @@ module hazard_control (
     input  logic [4:0] ex_rd,
     input  logic       ex_dmac,
     input  logic       ex_subword_store,
+    input  logic       ex_csr_write,
     input  logic       m1_valid,
     input  logic       m1_load,
     input  logic       m1_writes_rd,
@@ -56,7 +57,7 @@ module hazard_control (
 
     assign csr_wait  = id_csr_write & (ex_valid | m1_valid | m2_valid);
     assign acc_wait  = id_acc_op & ((ex_valid & ex_dmac) | (m1_valid & m1_dmac) | (m2_valid & m2_dmac) | mac_busy);
-    assign dmac_wait = id_dmac & ((ex_valid & ex_subword_store) | ram_busy);
+    assign dmac_wait = id_dmac & ((ex_valid & (ex_subword_store | ex_csr_write)) | ram_busy);
 
     assign id_wait = id_valid & (load_use | csr_wait | acc_wait | dmac_wait);
 
