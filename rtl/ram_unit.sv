@@ -340,7 +340,9 @@ module ram_unit #(
     end
 
     assign pins_stale = written(pins_addr);
-    assign capture    = (pins_core & ~flush) | pins_apb | pins_scrub | pins_store;
+    // A flushed word is still captured and only its valid bit cleared, which keeps a branch off the
+    // capture enables.
+    assign capture    = pins_core | pins_apb | pins_scrub | pins_store;
 
     // CORE WORD QUEUE
     // A word enters at the capture register. When the next word arrives, every queued word moves up
@@ -397,17 +399,19 @@ module ram_unit #(
         end else begin
             valid_next = entry_valid & ~(head_at & {ENTRIES{pop}});
         end
-        if (!rst_n || flush) begin
-            valid_next = '0;
-        end
     end
 
     always_ff @(posedge clk) begin
-        entry_valid <= valid_next;
-        head_at     <= '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            if (valid_next[e]) begin
-                head_at <= ENTRIES'(1 << e);
+        if (!rst_n || flush) begin
+            entry_valid <= '0;
+            head_at     <= '0;
+        end else begin
+            entry_valid <= valid_next;
+            head_at     <= '0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (valid_next[e]) begin
+                    head_at <= ENTRIES'(1 << e);
+                end
             end
         end
     end
