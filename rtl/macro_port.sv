@@ -25,9 +25,11 @@ module macro_port #(
     logic [11:0] copy_pins [3];
 
     // VOTED COPIES
-    port_copy u_copy_a (
+    port_copy #(
+        .COPY        (2'd1)
+    ) u_copy_a (
         .clk         (clk),
-        .invert      (fault_copy == 2'd1),
+        .fault_copy  (fault_copy),
         .own_addr    (own_addr[0]),
         .shared_addr (shared_addr),
         .own         (own),
@@ -39,9 +41,11 @@ module macro_port #(
         .read        (copy_pins[0][11])
     );
 
-    port_copy u_copy_b (
+    port_copy #(
+        .COPY        (2'd2)
+    ) u_copy_b (
         .clk         (clk),
-        .invert      (fault_copy == 2'd2),
+        .fault_copy  (fault_copy),
         .own_addr    (own_addr[1]),
         .shared_addr (shared_addr),
         .own         (own),
@@ -53,9 +57,11 @@ module macro_port #(
         .read        (copy_pins[1][11])
     );
 
-    port_copy u_copy_c (
+    port_copy #(
+        .COPY        (2'd3)
+    ) u_copy_c (
         .clk         (clk),
-        .invert      (fault_copy == 2'd3),
+        .fault_copy  (fault_copy),
         .own_addr    (own_addr[2]),
         .shared_addr (shared_addr),
         .own         (own),

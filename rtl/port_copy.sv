@@ -2,9 +2,11 @@
 
 // Kept as its own module in synthesis, so the three copies are never merged.
 (* keep_hierarchy *)
-module port_copy (
+module port_copy #(
+    parameter logic [1:0] COPY = 2'd1     // 1, 2 or 3, as FAULT.COPY names it
+) (
     input  logic       clk,
-    input  logic       invert,            // fault injection: take the inverted next value
+    input  logic [1:0] fault_copy,        // this copy takes its inverted next value when it names COPY
     input  logic [8:0] own_addr,          // this copy's PC or pointer
     input  logic [8:0] shared_addr,
     input  logic       own,               // the next slot takes own_addr
@@ -17,8 +19,10 @@ module port_copy (
 );
 
     logic [8:0] addr_next;
+    logic       invert;
 
     assign addr_next = own ? own_addr : shared_addr;
+    assign invert    = fault_copy == COPY;
 
     always_ff @(posedge clk) begin
         addr   <= invert ? ~addr_next : addr_next;

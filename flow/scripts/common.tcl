@@ -60,21 +60,23 @@ proc check_constraints {report} {
 }
 
 # TMR STRIPES
-# Cells that a repair or the clock tree adds join a copy's stripes when they sit inside the copy, or when their
-# outputs reach that copy alone, as a clock leaf buffer or a hold buffer can. The copies of the macro ports stand
-# beside their macros instead, so their cells and the cells that feed them join no stripe. A strike on such a cell upsets its copy
-# only, so it must keep the copies' spacing too. Logic is followed forward to a copy, a register, a macro or a port,
-# and scan data pins are left out, since they matter only while shifting.
-proc tmr_copy {inst} {
-  if {[regexp {_port/u_copy_} [$inst getName]]} {
-    return ""
-  }
-  if {[regexp {(^|/)u_(copy|hs)_([abc])/} [$inst getName] -> _ _ copy]} {
-    return $copy
-  }
+# Cells that a repair or the clock tree adds join a copy's placement group when they sit inside the copy, or when
+# their outputs reach that copy alone, as a clock leaf buffer or a hold buffer can. A strike on such a cell upsets
+# its copy only, so it must keep the copies' spacing too. The control and handshake copies have their stripes
+# (groups tmr_a to tmr_c), and each copy of a macro port its block beside the macro (group tmr_<port>_<copy>).
+# Logic is followed forward to a copy, a register, a macro or a port, and scan data pins are left out, since they
+# matter only while shifting.
+proc tmr_group {inst} {
   set group [$inst getGroup]
-  if {$group ne "NULL" && [regexp {^tmr_([abc])$} [$group getName] -> copy]} {
-    return $copy
+  if {$group ne "NULL" && [regexp {^tmr_} [$group getName]]} {
+    return [$group getName]
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_ram\[([0-2])\]\.u_ram/u_macros/u_(data|check)_port/u_copy_([abc])/} $name -> ram macro copy]} {
+    return tmr_${ram}${macro}_$copy
+  }
+  if {[regexp {(^|/)u_(copy|hs)_([abc])/} $name -> _ _ copy]} {
+    return tmr_$copy
   }
   return ""
 }
@@ -100,9 +102,9 @@ proc tmr_reach {inst} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
       set cell [$load getInst]
-      set copy [tmr_copy $cell]
-      if {$copy ne ""} {
-        lappend found $copy
+      set group [tmr_group $cell]
+      if {$group ne ""} {
+        lappend found $group
       } elseif {[sequential $cell]} {
         lappend found shared
       } else {
@@ -114,6 +116,7 @@ proc tmr_reach {inst} {
   return $::tmr_reached($name)
 }
 
+# A cell that reaches groups of one copy only joins its stripes if it reaches them, else the first port block.
 proc join_stripes {} {
   set block [ord::get_db_block]
   array unset ::tmr_reached
@@ -121,13 +124,22 @@ proc join_stripes {} {
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [sequential $inst]} continue
-    set copy [tmr_copy $inst]
-    if {$copy eq ""} {
-      set copies [tmr_reach $inst]
-      if {[llength $copies] != 1 || $copies eq "shared"} continue
-      set copy $copies
+    set group [tmr_group $inst]
+    if {$group eq ""} {
+      set groups [tmr_reach $inst]
+      if {[llength $groups] == 0 || "shared" in $groups} continue
+      set copies [lsort -unique [lmap reached $groups {string index $reached end}]]
+      if {[llength $copies] != 1} continue
+      set group [lindex $groups 0]
+      if {"tmr_$copies" in $groups} {
+        set group tmr_$copies
+      }
     }
-    [$block findGroup tmr_$copy] addInst $inst
+    set target [$block findGroup $group]
+    if {$target eq "NULL"} {
+      error "[$inst getName] belongs to copy group $group, which the placement has not made"
+    }
+    $target addInst $inst
     incr joined
   }
   return $joined
