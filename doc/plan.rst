@@ -832,6 +832,10 @@ global-route margins, and none of them changed this structure. The macro
 inputs are therefore registered beside the macros, the outputs captured
 there, and the error flags act a cycle after the check (Pipeline, Error
 stalls and Macro ports, review findings DR-22 to DR-26). The outline is kept.
+The port and capture registers, the word queues and the held and side words
+add about 1,000 flip-flops, and the synthesis of commit 2f107e8 gives
+637,230 um2 of cells, 56.69% of the frozen core, which the floorplan check
+now holds to 56.7 +- 1%.
 
 Power grid
 ----------

@@ -175,7 +175,7 @@ RUN ?= r14
 SIGNOFF_OUT ?= build/signoff/oliveira_dsp
 LATENCY_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: cell-kinds unit-cells picture pin-table clock-latency
+.PHONY: cell-kinds unit-cells wrapper-sides picture pin-table clock-latency
 
 cell-kinds:
 	$(call REQUIRE,$(FLOW_DIR)/6_final.odb)
@@ -187,6 +187,13 @@ cell-kinds:
 unit-cells:
 	$(call REQUIRE,$(ORFS_WORK)/reports/ihp-sg13g2/oliveira_dsp/base/synth_stat.txt)
 	python3 scripts/unit_cells.py $(ORFS_WORK)/reports/ihp-sg13g2/oliveira_dsp/base/synth_stat.txt --depth 2
+
+# RAM wrapper cells that stand across a macro row from the band their macros face, on CHECK_DB
+wrapper-sides:
+	$(call REQUIRE,$(CHECK_DB))
+	mkdir -p $(DOC_DIR)
+	$(call LOGGED,$(DOC_DIR)/wrapper_sides.log,300,SIDES_DB=$(CHECK_DB) openroad -no_init -exit scripts/wrapper_sides.tcl)
+	sed -n '/^database/,$$p' $(DOC_DIR)/wrapper_sides.log
 
 picture: cell-kinds
 	$(PYTHON_EXE) scripts/unit_picture.py $(DOC_DIR)/cells.tsv runs/$(RUN)_units.png --title "run $(RUN), final database"

@@ -58,7 +58,7 @@ $(eval $(call inputs,1_synth.odb,$(wildcard rtl/*.sv) flow/config.mk flow/script
 $(eval $(call inputs,2_1_floorplan.odb,$(FLOW_DIR)/1_synth.odb flow/scripts/floorplan.tcl))
 $(eval $(call inputs,2_2_scan.odb,$(FLOW_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl))
 $(eval $(call inputs,3_pdn.odb,$(FLOW_DIR)/2_2_scan.odb flow/scripts/pdn.tcl))
-$(eval $(call inputs,4_place.odb,$(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl $(COMMON)))
+$(eval $(call inputs,4_place.odb,$(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/macro_ports.tcl $(COMMON)))
 $(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON)))
 $(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
 $(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/scripts/route.tcl))

@@ -64,6 +64,8 @@ for {set stripe 0} {$stripe < 3 * $stripes} {incr stripe} {
   dict lappend boxes [lindex {a b c} [expr {$stripe % 3}]] [list $left $zone_bottom [expr {$left + $stripe_width}] $zone_top]
 }
 
+source flow/scripts/macro_ports.tcl
+
 # GLOBAL PLACEMENT
 # The placer reads a region of several boxes as its bounding box, so the copies are first placed freely.
 # They are then drawn into their stripes in the same order and fixed there, and the rest is placed again.
@@ -157,6 +159,18 @@ dict for {copy stripe_boxes} $boxes {
 global_placement -density $density -skip_initial_place -timing_driven -keep_resize_below_overflow 0
 foreach blockage $stripe_blockages {
   odb::dbBlockage_destroy $blockage
+}
+foreach inst $port_cells {
+  $inst setPlacementStatus PLACED
+}
+dict for {name box} $port_blocks {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lrange $box 0 3]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [lindex $box 4] {
+    $group addInst $inst
+  }
 }
 
 dict for {copy insts} $copies {
