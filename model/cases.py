@@ -12,7 +12,7 @@ OPS = {
     "SOUT": 7, "SMODE": 8, "SDRAIN": 9, "SFLUSH": 10, "CCOUNT": 11, "RESTARTS": 12,
     "UNCORR": 13, "RESET": 14, "JOIN": 15, "STORM": 16, "LAST": 17, "FIR": 18,
     "WAITOUT": 19, "NOTE": 20, "POLLWIN": 21, "TESTMODE": 22, "IDLE": 23,
-    "TEXT": 24, "INFO": 25, "COST": 26,
+    "TEXT": 24, "INFO": 25, "COST": 26, "SCAN": 27,
 }
 
 SCRIPT_MAGIC = 0x0D5B0001

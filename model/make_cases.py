@@ -622,6 +622,9 @@ def run_ecc():
 
 # SCRUBBER
 
+SCRUB_GAPS = 6
+
+
 def run_scrub():
     c = Case("scrub", 505)
     boot(c)
@@ -725,6 +728,29 @@ def run_scrub():
     c.write(csr(FAULT_MASK), 0)
     c.write(csr(CTRL), 0)
     c.settle_ccount()
+
+    # Core store meeting a pending scrubber correction. After a core reset the
+    # scrubber waits at word 0 for an idle Y slot, which the dual MACs hold
+    # back until it is enabled. Each gap moves the store one slot later
+    # against the scrubber's read, and the store's data must remain in every
+    # case. The scrubber counts the error only if it reads before the store.
+    c.test("scrub_store", "a core store to the word whose scrubber correction is pending")
+    for gap in range(SCRUB_GAPS):
+        c.emit("RESET", CORE_RESET, 0, RESET_NS, 0)
+        c.emit("JOIN", 8)
+        c.core_reset_model()
+        c.plant(YRAM, 0, rng.getrandbits(32), 1 << rng.randrange(32))
+        c.write(csr(FAULT_MASK), 0)
+        value = rng.getrandbits(32)
+        words, _ = programs.scrub_gap_program(gap, value).assemble()
+        c.load(PRAM, words)
+        c.start()
+        c.write_open(csr(CTRL), 3, NORMAL)
+        c.wait_halt()
+        c.write(csr(CTRL), 0)
+        c.m.ccount[1] += 1
+        c.check_words(YRAM, (0,))
+        c.settle_ccount()
 
     # A tap loop longer than the forced-slot interval loses no cycle to it
     source = programs.forced_slot_program(1800)
@@ -907,6 +933,10 @@ def run_tmr():
 
 
 # RESETS
+
+# Long enough for an enabled scrubber to pass word 47 of every RAM
+SCAN_WINDOW_CYCLES = 800
+
 
 def run_resets():
     c = Case("resets", 808)
@@ -1101,6 +1131,29 @@ def run_resets():
     c.check_status()
     c.check_words(XRAM, (programs.TEST_MODE_RESULT_WORD,))
     c.check_ccount()
+
+    # Scan_en window with the scrubber running and APB idle. After the core
+    # reset the scrubber starts at word 0 and is a few words on when scan_en
+    # rises, so it meets the planted words inside the window, where no macro
+    # is enabled. The host's reads must still find every error. The count in
+    # the window is left open, because the scrubber reads no real word there.
+    c.test("scan_enable", "a scan_en window while the scrubber runs and APB is idle")
+    c.emit("RESET", CORE_RESET, 50, RESET_NS, 40)
+    c.emit("JOIN", 8)
+    c.core_reset_model()
+    c.clear()
+    planted = [(ram, word) for ram in (PRAM, XRAM, YRAM) for word in range(40, 48)]
+    for ram, word in planted:
+        c.plant(ram, word, rng.getrandbits(32), 1 << rng.randrange(32))
+    c.write(csr(FAULT_MASK), 0)
+    c.write(csr(CTRL), 2)
+    c.emit("SCAN", SCAN_WINDOW_CYCLES)
+    c.write(csr(CTRL), 0)
+    c.m.ccount[1] = 65535
+    c.settle_ccount()
+    for ram, word in planted:
+        c.read(RAM_ADDRESS[ram](word))
+    c.check_ccount()
     c.end()
     return c
 
@@ -1271,7 +1324,7 @@ def run_apbrace():
 
 # RAM WORD PATH
 
-ORDER_GROUP = 10
+ORDER_GROUP = 11
 
 
 def run_wordpath():

@@ -1486,6 +1486,25 @@ def forced_slot_program(iterations):
     return p
 
 
+def scrub_gap_program(gap, value):
+    """Dual MACs hold X and Y until the scrubber is enabled, then leave both
+    ports idle for gap cycles before a word store to Y word 0."""
+    p = Source()
+    p.add("""
+        lui  a5, 2
+        li   t1, %d
+        li   t0, 64
+        csrw x_ptr, t0
+        csrw y_ptr, t0
+    """ % value)
+    p.add("dmac 0\n" * 80)
+    p.add("nop\n" * gap)
+    p.add("sw t1, 0(a5)")
+    p.add(NOPS)
+    p.add("ecall")
+    return p
+
+
 COLUMN_ROWS = 39
 COLUMN_TABLE_WORD = 300
 
@@ -1840,6 +1859,14 @@ ORDER_CASES = [
      "dmac 0\ndmac 0\ndmac 0\nadd a1, a2, a3\ndmac 0\ndmac 0", [("y", 1), ("y", 2), ("r", 0)], 1),
     ("ordering", "a Y write-back landing while a word 256 apart waits behind it",
      "dmac 0\ndmac 0\ndmac 0\ndmac 0\ndmac 0", [("y", 0), ("y", 256), ("y", 128)], 128),
+    ("ordering", "a corrected load leaving M2 as a store to another X word lands", "lw a0, 0(a4)\nsw t1, 4(a4)",
+     [("x", 0)], 1),
+    ("ordering", "a corrected load leaving M2 as a store to another Y word lands", "lw a0, 0(a5)\nsw t1, 4(a5)",
+     [("y", 0)], 1),
+    ("ordering", "a store to another Y word while a corrected Y word waits out the stall",
+     "dmac 0\ndmac 0\nsw t1, 16(a5)", [("y", 0), ("y", 1)], 1),
+    ("ordering", "a store to another X word while a corrected X word waits out the stall",
+     "dmac 0\ndmac 0\nsw t1, 16(a4)", [("x", 0), ("x", 1)], 1),
 ]
 
 

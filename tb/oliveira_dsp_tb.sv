@@ -30,6 +30,7 @@ module oliveira_dsp_tb;
   localparam int OP_TEXT = 24;
   localparam int OP_INFO = 25;
   localparam int OP_COST = 26;
+  localparam int OP_SCAN = 27;
 
   localparam logic [31:0] SCRIPT_MAGIC = 32'h0D5B_0001;
   localparam int SCRIPT_ENTRIES = 32768;
@@ -776,6 +777,11 @@ module oliveira_dsp_tb;
         end
         OP_TESTMODE: begin
           test_mode = a[0];
+        end
+        OP_SCAN: begin
+          scan_en = 1'b1;
+          repeat (a) @(negedge core_clk);
+          scan_en = 1'b0;
         end
         OP_IDLE: begin
           idle_fixed = a[0];
