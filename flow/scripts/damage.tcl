@@ -21,7 +21,7 @@ switch $damage {
   }
   macro {
     foreach inst [$block getInsts] {
-      if {[string map {\\ {}} [$inst getName]] eq {g_ram[1].u_ram/u_ram/u_data}} {
+      if {[string map {\\ {}} [$inst getName]] eq {g_ram[1].u_ram/u_macros/u_data}} {
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + 20000}] $y
