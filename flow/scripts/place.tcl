@@ -303,12 +303,16 @@ detailed_placement
 
 # SETUP REPAIR
 # Legalization spreads the cells that a repair stacked on one spot, so a second round repairs the paths that the
-# first legalization broke.
+# first legalization broke. Rebuffering puts each new buffer on its driver's pin, and on a net with one critical
+# load it isolated the other load again and again. In r14's second round it stacked 29 sg13g2_buf_1 on one point
+# of g_ram[0]'s syndrome net, 2.7 ns at no wire and 3.9 ns once legalization spread them. The last round therefore
+# starts without chains and only sizes, as the tree stage does, so that the stage ends on a legal placement's figure.
 estimate_parasitics -placement
 report_slack "before setup repair"
-foreach round {1 2} {
+foreach round {1 2 3} {
   puts "[remove_buffer_chains] chained repair buffers removed"
-  repair_timing -setup -repair_tns 100 -match_cell_footprint
+  set buffering [expr {$round < 3 ? {} : {-skip_buffering}}]
+  repair_timing -setup -repair_tns 100 -match_cell_footprint {*}$buffering
   puts "[join_stripes] repair cells joined the TMR stripes"
   detailed_placement
   estimate_parasitics -placement

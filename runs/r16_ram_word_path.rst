@@ -1,0 +1,100 @@
+Run r16: the RAM word path change at placement
+==============================================
+
+Run r16 is a series of placements (``make place`` in one build folder) of the
+RAM word path change, from its first RTL (4bdc4eb) to the anchored macro ports
+(3a5175e). It judged each step at placement, where the path groups of release
+1.0 (run r14) showed the failing structure: a registered RAM word, its
+syndrome and a decision in the same cycle.
+
+Change
+------
+
+* Every macro input that changes is driven from flip-flops beside its macro:
+  three copies of A_ADDR, A_MEN, A_WEN and A_REN with one voter at each pin,
+  and one flop per used A_DIN bit. The slot of each edge is chosen a cycle
+  ahead. Every A_DOUT pin drives one capture flop, and the core's words of a
+  RAM queue behind it in order.
+* The syndrome of the oldest queued word ends in the error-flag registers. A
+  corrected instruction word is replayed in ID while EX drops the raw one; a
+  corrected X or Y word holds every stage for one cycle while WB and the dual
+  MAC take it; the write-back is the held word with the flagged bit inverted.
+* Loads and stores spend two cycles in EX; dual-MAC addresses are chosen in ID
+  from each AGU copy (doc/plan.rst, Pipeline, Error stalls, Macro ports).
+* flow/scripts/macro_ports.tcl places each port's cells beside its pins before
+  global placement and holds them there. The copies of the address and
+  enables stand in blocks 12 um apart, each an exclusive region after global
+  placement, whose group takes the copy's repair cells.
+
+Placements
+----------
+
+Each row is one ``make place``; the figures are the placement stage's own
+lines (``before setup repair`` after repair_design, then the rounds of
+repair_timing) and the worst class read from the placed database with
+``find_timing_paths`` grouped by start and end.
+
+======  =========  ========  =======  =======  =========================================================
+Start   RTL        before    round 1  round 2  worst class and what followed
+======  =========  ========  =======  =======  =========================================================
+17:27   06cd5a6    -14.463   -9.098   stopped  DPL-0017 in the TMR stripes: the stripe join had pulled
+                                               the port copies' logic into the control stripes
+17:43   bc03466    -11.345   -3.936   -3.079   branch compare to the program RAM's data-in and address
+                                               copies through the fetch request and the idle choice
+18:04   6119840    -12.078   -1.751   -1.730   branch to the program RAM's capture and queue enables
+                                               through the queue flush (156 hold endpoints); 713 pairs
+                                               of cells of different copies under 10 um
+18:29   3fc4671    -7.639    -1.802   -2.969   store data to the X and Y check ports' A_DIN register
+                                               through a chain of 48 sg13g2_buf_1 (6.5 ns); TMR spacing
+                                               PASS, floorplan check and early sign-off PASS
+======  =========  ========  =======  =======  =========================================================
+
+The run of 18:29 (flow of 3a5175e; its commit message calls that flow
+f054479, the hash before an amended message) read, from its placed database::
+
+      3  -2.969  u_core/ex_bypass_2[0] -> g_ram[2].u_ram/u_check_port/pin_din
+      9  -1.383  u_core/ex_bypass_2[0] -> g_ram[0].u_ram/u_data_port/u_copy_c/addr
+     22  -1.018  u_core/ex_bypass_2[0] -> u_ctrl/u_copy_a
+      1  -0.814  g_ram[0].u_ram/held_syndrome -> u_core/ex_error_2
+      9  -0.748  u_ctrl/u_copy_c -> g_ram[1].u_ram/u_data_port/u_copy_a/addr
+     54  -0.659  g_ram[1].u_ram/pins_store -> g_ram[1].u_ram/hold
+
+and the spacing report::
+
+    voted flip-flops with three copies: 325
+    closest B-C: 12.00 um (g_ram[0]...u_data_port/u_copy_b/rebuffer36262, ...u_copy_c/_40_)
+    pairs of cells in different copies under 10 um: 0
+    TMR SPACING PASS
+
+The worst two classes of that run are the placement stage's repair chains
+(48 and 13 sg13g2_buf_1 in a row on one net), not the RAM word path: without
+the chain, the store-data path to the check ports and the branch to the
+program RAM's address copies read about -0.2 ns. The classes of r14 (the
+syndrome into A_DIN, the stall and the PC) are gone: no path from a RAM word
+register's syndrome reaches a macro input, a pipeline enable or the voted PC.
+
+What was read and not changed
+-----------------------------
+
+* The branch compare still reaches the program RAM's address copies through
+  the PC copies' next state and the port copies' own-address select, and the
+  register read in ID starts from the queue's head and the replay select.
+  Both are about a nanosecond longer than in r14 and stand at -0.2 to
+  -0.8 ns once the chains are gone.
+* The four surviving mutants of the function check (6, 23, 31 and 92 of the
+  check on 2f107e8) are argued equivalent rather than killed:
+  92 (``wb_valid <= 1'b0`` stuck at 1) sits in a branch that needs ``en_wb``
+  high and ``en_m`` low, and the two are one signal; 23 (the A_REN pin
+  voter) differs only when copy B alone reads 1 in a write slot under
+  FAULT.COPY, where no capture follows; 31 (bit 1 of the queue rank) needs
+  three queued X or Y words, which the pipeline never holds (traces of all
+  twelve runs show at most two); 6 (a hold-entry stale compare) needs a word
+  that waits in the fourth entry through two captures, which the pipeline
+  never makes. These are arguments, not proofs.
+* The model and the RTL differ by one cycle when a correction's hold falls
+  inside a byte store's reservation (``dmac 0; nop; sb t1, 9(a5)`` with a
+  corrected Y word: 13 cycles in the RTL, 12 in the model). No bench case
+  holds it, and the specification does not yet say which is meant.
+* A core write-back that takes the slot of a byte store's merged write (the
+  merge then waits a slot) cannot be reached in this RTL: every older word
+  leaves M2 before the merge is chosen. No test shows it.
