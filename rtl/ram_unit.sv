@@ -123,12 +123,11 @@ module ram_unit #(
     logic        head_double;
     logic [6:0]  head_syndrome;
 
-    // held word
-    logic [38:0] held;
-    logic [8:0]  held_addr;
-    logic [6:0]  held_syndrome;
-    logic        held_stale;
+    // held word, with the bit that its syndrome names inverted
+    logic [38:0] head_fixed;
     logic [38:0] held_fixed;
+    logic [8:0]  held_addr;
+    logic        held_stale;
 
     // side word: fresh in the capture register, then in the side register
     logic        fresh_apb;
@@ -436,8 +435,8 @@ module ram_unit #(
     end
 
     // ERROR FLAGS
-    // The syndrome of the oldest word ends in these registers. Everything that acts on an error
-    // takes them a cycle later.
+    // The syndrome of the oldest word ends in these registers, the flags and the held word with the
+    // flagged bit inverted. Everything that acts on an error takes them a cycle later.
     assign flag_single_next = pop & ~flush & head_single;
 
     // verilator lint_off PINCONNECTEMPTY
@@ -459,19 +458,18 @@ module ram_unit #(
             flag_double <= pop & ~flush & head_double;
         end
         if (pop) begin
-            held          <= head;
+            held_fixed    <= head_fixed;
             held_addr     <= head_addr;
-            held_syndrome <= head_syndrome;
             held_stale    <= head_stale | written(head_addr);
         end else begin
             held_stale    <= held_stale | written(held_addr);
         end
     end
 
-    secded_fix u_held_fix (
-        .word     (held),
-        .syndrome (held_syndrome),
-        .fixed    (held_fixed)
+    secded_fix u_head_fix (
+        .word     (head),
+        .syndrome (head_syndrome),
+        .fixed    (head_fixed)
     );
 
     assign fixed_data = held_fixed[31:0];

@@ -92,7 +92,8 @@ set macro_rows [expr {int(ceil($macro_height / $row_height))}]
 set free_rows [expr {int(round($height / $row_height)) - 3 * $macro_rows}]
 
 # The free rows are shared between the fetch band and the MAC channel in proportion to the cell area of the
-# units that each holds. The TMR copies count at their stripe area, since they fill their stripes to 60%.
+# units that each holds. The TMR copies count at their stripe area, since they fill their stripes to 60%, and the
+# macro port cells alike, since their rows and copy blocks are filled to 60 to 70%.
 set fetch_area 0.0
 set channel_area 0.0
 foreach inst [$block getInsts] {
@@ -100,8 +101,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set name [string map {\\ {}} [$inst getName]]
-  if {[string match u_ctrl/u_copy_* $name]} {
+  if {[string match u_ctrl/u_copy_* $name] || [regexp {^g_ram\[0\]\.u_ram/u_macros/u_\w+_port/} $name]} {
     set fetch_area [expr {$fetch_area + $area / 0.6}]
+  } elseif {[regexp {^g_ram\[[12]\]\.u_ram/u_macros/u_\w+_port/} $name]} {
+    set channel_area [expr {$channel_area + $area / 0.6}]
   } elseif {[regexp {^(u_core|u_ctrl|g_ram\[0\]\.u_ram)/} $name]} {
     set fetch_area [expr {$fetch_area + $area}]
   } elseif {[regexp {^(u_dual_mac|u_passing_bus|g_ram\[[12]\]\.u_ram)/} $name]} {
