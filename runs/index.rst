@@ -23,6 +23,8 @@ r12    3068b41   sign-off      -2.313    -280.1     -0.039    0         0       
 r13    e619379   sign-off      -1.284    -212.6     +0.014    0         0         48,713   757,833 (sign-off)
 r14    b38ff24   sign-off      -1.780    -140.6     +0.009    0         0         48,932   761,954 (sign-off)
 r15    db05939   sign-off      -1.536    -314.6     +0.033    0         0         48,206   752,470 (sign-off)
+r16    3fc4671   global route  -3.932    -1189.5    +0.001    0         not run   n/a      n/a
+r17    c6213c1   placement     -0.271    -1.8       n/a       not run   not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -36,6 +38,10 @@ scratch trial whose script differs from 3068b41's only in comments. Run r13
 ran under make from placement to sign-off in a clone of e619379. Run r14
 is make signoff in one invocation on a clean checkout of b38ff24, release 1.0.
 Run r15 is the same on db05939, whose band split was not kept.
+Run r16 is the series of placements of the RAM word path change; its row is
+the global route of its last placement (RTL of 3fc4671, flow of 3a5175e).
+Run r17 is a set of scratch runs from release 1.0's databases; its row is its
+trial p4, the placement that ends on a sizing-only round.
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a
 scratch clone of c27216f whose changes were not landed.

@@ -73,6 +73,32 @@ program RAM's address copies read about -0.2 ns. The classes of r14 (the
 syndrome into A_DIN, the stall and the PC) are gone: no path from a RAM word
 register's syndrome reaches a macro input, a pipeline enable or the voted PC.
 
+Tree and global route
+---------------------
+
+The last placement went on through the tree and global route (``make grt``
+with the scripts of 3a5175e). The tree stage ended at -1.970 ns (TNS
+-212.3 ns, hold +0.031 ns). Global route read -9.521 ns on its first route,
+-6.112 ns after the first repair round and a fresh route, and -3.932 ns (TNS
+-1189.5 ns, hold +0.001 ns, no overflow) after the second. Read from its
+database with the route's parasitics, grouped by start and end::
+
+      1  -4.242  g_ram[0].u_ram/held_syndrome -> u_core/ex_error_2
+      1  -4.058  u_dual_mac/mul_y[13] -> u_dual_mac/product[0][31]
+      6  -2.748  u_core/ex_bypass_2[2] -> g_ram[0].u_ram/u_check_port/u_copy_b/addr
+      1  -2.730  u_core/csr_index[1] -> g_ram[0].u_ram/u_data_port/u_copy_c/addr
+      3  -2.717  u_ctrl/u_copy_a -> u_ctrl/u_copy_c
+
+The replay of a corrected instruction word ran from the held word and its
+syndrome through the column decode and the XOR into ID's register read. In
+the multiplier path the operand register stood at (556.8, 453.6) um in the
+MAC channel and the product register at (279.8, 740.9) um north of the XRAM
+row, with nets of 0.36 to 0.55 pF: 1,067 dual-MAC cells had been placed
+north of the XRAM row, and 2,938 core cells in the channel. 0032674 registers
+the held word already corrected and counts the port cells at their rows' fill
+in the band split (MAC channel 347.8 um against 336.4 um); run r18 is its
+first sign-off.
+
 What was read and not changed
 -----------------------------
 

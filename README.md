@@ -27,6 +27,24 @@ with --record, it said SIGNOFF OPEN, with 27 checks passed and slack and
 electrical open on signoff/pending. Every figure below is from r14 on
 b38ff24 unless the row names another run.
 
+Since release 1.0 the RAM word path has changed (commits 4bdc4eb to
+0032674, doc/plan.rst, Pipeline, Error stalls and Macro ports). Every macro
+input that changes is driven from flip-flops beside its macro, the address and
+enables in three copies with one voter at each pin; every macro output drives
+one capture flip-flop; the syndrome of a RAM word ends in registered error
+flags, and every stall, write-back and correction acts on them a cycle later.
+Loads and stores take two cycles in EX, and a dual MAC chooses its X and Y
+addresses in ID, so the tap loop still runs at 230 M MAC/s. The bench has a
+twelfth run (wordpath) with the review's new cases, and the model times every
+correction exactly. The port registers are placed beside their pins before
+global placement (flow/scripts/macro_ports.tcl). This changed design has been
+placed and routed globally (runs/r16_ram_word_path.rst) but has not yet been
+through sign-off: its first `make signoff` on a clean checkout of 0032674 is
+run r18. In r16 the failing classes of r14 are gone, and the worst paths at
+global route were the replay of a corrected instruction word into the register
+read and dual-MAC cells spilled north of the XRAM row (-4.2 and -4.1 ns), which
+0032674 addresses. The table below therefore still gives release 1.0.
+
 Run r15 (runs/r15_band_split.rst) tried a taller MAC channel, so that the X
 and Y wrappers' cells stay on their macros' side of the XRAM row. Its worst
 slack was better (-1.536 ns), but 897 endpoints failed (TNS -314.6 ns), one
@@ -55,6 +73,7 @@ registers every macro input beside its macro.
 | TMR spacing | three copies of every voted bit, 10 um apart | 253 voted bits, closest pair 12.96 um on the routed layout; 27 tree and repair cells that serve one copy measured with it | r14, b38ff24 | met |
 | LVS, antennas | clean | clean, 0 nets | r14, b38ff24 | met |
 | Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; every drawn mutant caught, 20 of 20 control mutants | r14, b38ff24 | met |
+| Function, changed RTL | bench, coverage, mutants | 12 runs pass, coverage passes, mutants pass with four survivors argued equivalent in runs/r16_ram_word_path.rst | CI on 6f1b44e | met, not yet at sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.25 ns of the block at three corners | r14, b38ff24 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (after --record; FAIL before it on the record of r13); slack and electrical open | r14, b38ff24 | open |
 
@@ -62,7 +81,8 @@ Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
 flow to GDS with the hand-off views and their read-backs, the integration
 notes, and every sign-off check except setup and the slew and capacitance
-limits. Open: those (signoff/pending), and the size over plan. The RTL was
+limits. Open: those (signoff/pending), the size over plan, and the sign-off of
+the changed RAM word path (run r18). The RTL was
 frozen at c27216f with the outline above; three changes were made after the
 freeze for timing (doc/plan.rst, RTL freeze). The placement stage of r14 read
 -1.354 ns after its last legalization, which misses the 5% of the period
