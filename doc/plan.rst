@@ -93,12 +93,14 @@ the old word of a byte or halfword store) moves from the capture register
 into the side register at the next edge.
 
 The PC copies and the program RAM's port copies load the same next state at
-the same edge. The PC advances at the end of a cycle only if the queue will
-then hold at most two words, counting the word on A_DOUT, so the queue never
-overflows and a stall never needs a word fetched again. The fetch requests a
-slot only if it will advance. A taken branch loads its target into the PC
-copies and the port copies at the end of EX, and discards every program word
-queued or in flight.
+the same edge. The program RAM's queue holds four words, and the fetch asks
+for a slot only when the words queued and in flight, counted from registers,
+leave room for one more, so the queue never overflows and a stall never needs
+a word fetched again. A taken branch is resolved in EX and registered. In the
+next cycle its target goes into the PC copies and the port copies, the
+instruction that followed it into EX is dropped, and every program word
+queued or in flight is discarded, so the branch compare reaches no PC or port
+register in its own cycle.
 
 A dual MAC's X and Y addresses are chosen in ID from each AGU copy's pointer
 (the stepped pointer when a dual MAC leaves EX at that edge). The macros
@@ -140,8 +142,10 @@ Load result used by the next instruction         2 cycles after the load's
                                                  second EX cycle
 Load result used by the instruction after next   1 cycle after the load's
                                                  second EX cycle
-Taken branch, JAL, JALR                          3 cycles (IF1, IF2 and ID
-                                                 flushed; resolved in EX)
+Taken branch, JAL, JALR                          4 cycles (resolved in EX,
+                                                 acting a cycle later: the
+                                                 instruction behind it in EX
+                                                 and IF1 to ID dropped)
 CSR instruction that writes                      waits in ID until EX, M1 and
                                                  M2 are empty
 Dual MAC right behind a CSR write               1 cycle
@@ -400,12 +404,12 @@ s6::
           jal  x0, loop
 
 The output word on the stream is the read-out sign-extended to 32 bits. With
-the stall rules above, one iteration takes 2K + 32 instructions and 22 stall
-cycles: 3 for each of the two CSR writes and for the jump, 4 for each ACOMB,
+the stall rules above, one iteration takes 2K + 32 instructions and 23 stall
+cycles: 3 for each of the two CSR writes, 4 for the jump and for each ACOMB,
 which waits for the last dual MAC to leave ACC, and 1 for each of the five
 loads and stores. No load result is used before it is ready. The overhead
-outside the K dual MACs is therefore 27 cycles per output, and the kernel
-rate is ``2K x 1000 / ((K + 27) x 8.695)`` M MACs per second. The bench prints this
+outside the K dual MACs is therefore 27.5 cycles per output, and the kernel
+rate is ``2K x 1000 / ((K + 27.5) x 8.695)`` M MACs per second. The bench prints this
 prediction beside the measured ``fir_kernel_mmacs``.
 
 The stated throughput is measured on the tap loop alone. The bench brackets

@@ -629,14 +629,14 @@ class Partition:
                 return self.halt(CAUSE_TARGET)
             result = byte_pc + 4
             next_pc = target >> 2
-            self.next_min.append(("fetch", t, 4))
+            self.next_min.append(("fetch", t, 5))
         elif opcode == 0x67:
             target = (a + imm_i) & MASK32 & ~1
             if not self.valid_target(target):
                 return self.halt(CAUSE_TARGET)
             result = byte_pc + 4
             next_pc = target >> 2
-            self.next_min.append(("fetch", t, 4))
+            self.next_min.append(("fetch", t, 5))
         elif opcode == 0x63:
             taken = self.branch(funct3, a, b)
             if taken:
@@ -644,7 +644,7 @@ class Partition:
                 if not self.valid_target(target):
                     return self.halt(CAUSE_TARGET)
                 next_pc = target >> 2
-                self.next_min.append(("fetch", t, 4))
+                self.next_min.append(("fetch", t, 5))
         elif opcode == 0x03:
             address = (a + imm_i) & MASK32
             size = {0: 1, 1: 2, 2: 4, 4: 1, 5: 2}[funct3]

@@ -45,6 +45,7 @@ module core #(
     input  logic [31:0] fetch_rdata,      // oldest word, as read
     input  logic [8:0]  fetch_word_addr,
     input  logic        fetch_dmac,       // the word has the dual-MAC fields apart from the accumulator index
+    output logic        fetch_drop,       // the word that entered EX at the last edge is dropped
     input  logic        fetch_single,     // flags of the word that entered EX at the last edge
     input  logic        fetch_single_next,
     input  logic        fetch_double,
@@ -290,7 +291,10 @@ module core #(
     logic [8:0]  mem_word_address;
     logic [3:0]  ex_halt_cause;
     logic        halt_now;
-    logic        redirect;
+    logic        redirect;                // a taken branch or jump leaves EX at this edge
+    logic        redirect_q;              // it acts on the front and the PC in this cycle
+    logic [8:0]  target_q;
+    logic [8:0]  branch_target;
     logic        stream_wait;
     logic        halt_wait;
     logic [31:0] csr_operand;
@@ -370,6 +374,7 @@ module core #(
     assign pc_hold       = ~fetch_slot;
     assign fetch_advance = en_id & ~replay;
     assign fetch_flush   = kill_front;
+    assign fetch_drop    = redirect_q;
 
     // ID WORD
     // After an instruction word with a single-bit error has entered EX, EX drops it and ID
@@ -513,7 +518,7 @@ module core #(
         end
     end
 
-    assign ex_squash = fetch_single | fetch_double;
+    assign ex_squash = fetch_single | fetch_double | redirect_q;
     assign ex_real   = ex_valid & ~ex_squash;
 
     always_ff @(posedge clk) begin
@@ -679,11 +684,11 @@ module core #(
 
     always_comb begin
         if (ex_jalr) begin
-            target_ok = mem_in_program & ~mem_address[1];
-            pc_target = mem_address[10:2];
+            target_ok     = mem_in_program & ~mem_address[1];
+            branch_target = mem_address[10:2];
         end else begin
-            target_ok = branch_in_program & (ex_immediate[1:0] == 2'b00);
-            pc_target = branch_sum[8:0];
+            target_ok     = branch_in_program & (ex_immediate[1:0] == 2'b00);
+            branch_target = branch_sum[8:0];
         end
     end
 
@@ -746,8 +751,21 @@ module core #(
     assign halt_cause = ex_halt_cause;
     assign halt_pc    = ded_from_core ? ded_pc : ex_pc;
 
-    assign redirect    = ex_live & taken & target_ok & ~ex_blocked;
-    assign pc_redirect = redirect;
+    // A taken branch acts a cycle after it leaves EX, from registers, which keeps the compare off the
+    // PC copies and the program RAM's ports. The instruction that followed it into EX is dropped then.
+    assign redirect = ex_live & taken & target_ok & ~ex_blocked;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || kill_ex) begin
+            redirect_q <= 1'b0;
+        end else begin
+            redirect_q <= redirect;
+        end
+        target_q <= branch_target;
+    end
+
+    assign pc_redirect = redirect_q;
+    assign pc_target   = target_q;
 
     // RAM REQUESTS
     // A load or store spends two cycles in EX. The first registers its request at the macros, and
@@ -948,7 +966,7 @@ module core #(
     // The flags of an X or Y word act a cycle after the word left M2, with the failing load or dual
     // MAC in WB. An instruction word's flags act on the squashed instruction in EX.
     assign ded_m2   = (x_double | y_double | store_failed) & ~start;
-    assign ded_ex   = (ex_valid & live & fetch_double) | (ex_live & reg_double);
+    assign ded_ex   = (ex_valid & live & fetch_double & ~redirect_q) | (ex_live & reg_double);
     assign ded_core = ded_m2 | ded_ex;
 
     always_comb begin
@@ -1003,7 +1021,7 @@ module core #(
 
     // A halt needs no flush of its own. The control block stops or restarts the core at the next
     // edge, and that drops the younger instructions before any of them reaches a side effect.
-    assign kill_front = ~live | redirect | ded_core;
+    assign kill_front = ~live | redirect_q | ded_core;
     assign kill_ex    = ~live | ded_core;
     assign kill_m     = start | ded_m2;
 

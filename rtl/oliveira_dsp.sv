@@ -130,6 +130,7 @@ module oliveira_dsp #(
     logic [8:0]  ram_word_addr [3];
     logic [2:0]  ram_tag;
     logic [2:0]  ram_single;
+    logic [2:0]  ram_drop;
     logic [2:0]  ram_single_next;
     logic [2:0]  ram_may_ask;
     logic [2:0]  ram_may_write;
@@ -337,6 +338,7 @@ module oliveira_dsp #(
         .fetch_rdata      (ram_rdata[PRAM]),
         .fetch_word_addr  (ram_word_addr[PRAM]),
         .fetch_dmac       (ram_tag[PRAM]),
+        .fetch_drop       (ram_drop[PRAM]),
         .fetch_single     (ram_single[PRAM]),
         .fetch_single_next (ram_single_next[PRAM]),
         .fetch_double     (ram_double[PRAM]),
@@ -454,6 +456,8 @@ module oliveira_dsp #(
     assign ram_wmask[XRAM]  = data_wmask;
     assign ram_wmask[YRAM]  = data_wmask;
     assign ram_flush[XRAM]  = data_flush;
+    assign ram_drop[XRAM]   = 1'b0;
+    assign ram_drop[YRAM]   = 1'b0;
     assign ram_flush[YRAM]  = data_flush;
 
     for (genvar r = 0; r < 3; r++) begin : g_ram
@@ -486,6 +490,7 @@ module oliveira_dsp #(
             .core_room      (ram_room[r]),
             .advance        (ram_advance[r]),
             .flush          (ram_flush[r]),
+            .drop           (ram_drop[r]),
             .core_valid     (ram_valid[r]),
             .core_rdata     (ram_rdata[r]),
             .core_word_addr (ram_word_addr[r]),

@@ -28,6 +28,7 @@ module ram_unit #(
     // core words, oldest first
     input  logic        advance,          // the checking stage takes the oldest word at this edge
     input  logic        flush,            // discard the core's words, queued and in flight
+    input  logic        drop,             // the word that left the checking stage at the last edge is discarded
     output logic        core_valid,
     output logic [31:0] core_rdata,       // as read
     output logic [8:0]  core_word_addr,
@@ -191,7 +192,7 @@ module ram_unit #(
     assign full_word = &core_wmask;
 
     // The write-back of a core word goes in the slot after its flags, which the held core leaves free.
-    assign fix_want   = flag_single & ~held_stale & ~(slot_write & (slot_addr == held_addr));
+    assign fix_want   = flag_single & ~drop & ~held_stale & ~(slot_write & (slot_addr == held_addr));
     assign merge_want = (side_store & ~side_double) | merge_pending;
     assign store_hold = slot_store_read | pins_store | fresh_store;
     assign blocked    = clear_active | fix_want | merge_want | store_hold;
@@ -587,7 +588,7 @@ module ram_unit #(
     end
 
     // EVENTS
-    assign corr_event = flag_single | ((side_apb | side_scrub | side_store) & side_single);
+    assign corr_event = (flag_single & ~drop) | ((side_apb | side_scrub | side_store) & side_single);
 
     // ASSERTIONS
     always_ff @(posedge clk) begin

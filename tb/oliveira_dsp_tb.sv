@@ -49,7 +49,7 @@ module oliveira_dsp_tb;
   localparam logic [13:0] ERR_CCOUNT_ADDRESS = 14'h3008;
 
   // Cycles per output outside the K dual MACs, from the stall table of the specification
-  localparam real FIR_OVERHEAD_CYCLES = 27.0;
+  localparam real FIR_OVERHEAD_CYCLES = 27.5;
 
   // CLOCKS, RESETS AND PORTS
   real period_ns = 8.695;
