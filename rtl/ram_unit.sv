@@ -137,7 +137,7 @@ module ram_unit #(
     logic        fresh_single;
     logic        fresh_double;
     logic [6:0]  fresh_syndrome;
-    logic [38:0] side;
+    logic [38:0] fresh_fixed;
     logic [8:0]  side_addr;
     logic        side_stale;
     logic        side_apb;
@@ -145,8 +145,7 @@ module ram_unit #(
     logic        side_store;
     logic        side_single;
     logic        side_double;
-    logic [6:0]  side_syndrome;
-    logic [38:0] side_fixed;
+    logic [38:0] side_fixed;             // the side word with the bit its syndrome names inverted
 
     // sub-word store
     logic [31:0] store_data;
@@ -507,21 +506,20 @@ module ram_unit #(
             apb_done    <= slot_apb_write | fresh_apb;
         end
         if (fresh_apb || fresh_scrub || fresh_store) begin
-            side          <= captured;
+            side_fixed    <= fresh_fixed;
             side_addr     <= c_addr;
             side_stale    <= c_stale | written(c_addr);
             side_single   <= fresh_single;
             side_double   <= fresh_double;
-            side_syndrome <= fresh_syndrome;
         end else begin
             side_stale    <= side_stale | written(side_addr);
         end
     end
 
-    secded_fix u_side_fix (
-        .word     (side),
-        .syndrome (side_syndrome),
-        .fixed    (side_fixed)
+    secded_fix u_fresh_fix (
+        .word     (captured),
+        .syndrome (fresh_syndrome),
+        .fixed    (fresh_fixed)
     );
 
     // APB response
