@@ -99,6 +99,51 @@ the held word already corrected and counts the port cells at their rows' fill
 in the band split (MAC channel 347.8 um against 336.4 um); run r18 is its
 first sign-off.
 
+Runs r18 and r19
+----------------
+
+Run r18 is ``make signoff`` on a clean checkout of 0032674. Its stages read:
+placement -1.138 ns (TNS -37.7 ns) after the sizing-only third round, the tree
+-1.417 ns (TNS -74.3 ns, hold +0.035 ns), global route -2.932 ns on its first
+route and -2.346 ns (TNS -283.3 ns) after two repair rounds. Its global route
+was led by the branch compare, through the PC copies' next state to the program
+RAM's address copies (-2.392 ns) and through the queue flush to the queue and
+flags (-2.06 ns)::
+
+      9  -2.392  u_core/ex_alu_a_zero -> g_ram[0].u_ram/u_data_port/u_copy_b/addr
+      2  -2.205  u_ctrl/u_copy_c -> g_ram[0].u_ram/u_data_port/u_copy_a/addr
+      4  -2.060  u_core/ex_alu_a_zero -> g_ram[0].u_ram/head_at
+     23  -2.019  u_core/ex_alu_a_zero -> u_ctrl/u_copy_b
+
+84125b4 registers the taken branch, which then acts a cycle later (a taken
+branch costs 4 cycles). Run r19 is its placement and global route in the
+working build folder:
+
+============  ========  ========  =========
+Stage         r14       r18       r19
+============  ========  ========  =========
+placement     -1.354    -1.138    -0.220
+              -21.8     -37.7     -1.3
+tree          -0.388    -1.417    -0.355
+              -7.2      -74.3     -4.8
+global route  -1.441    -2.346    -1.598
+              -214.0    -283.3    -79.8
+============  ========  ========  =========
+
+(WNS over TNS, ns.) The classes at r19's global route, read with ideal clocks
+from its database and route parasitics::
+
+      1  -2.298  g_ram[0].u_ram/side_syndrome -> u_apb_bridge/resp_data_q[27]
+      1  -1.786  g_ram[0].u_ram/head_at -> u_core/ex_data_1[18]
+      1  -1.213  g_ram[0].u_ram/u_check_port/u_copy_a/addr -> u_ctrl/err_corrected
+      3  -1.157  g_ram[1].u_ram/side_syndrome -> g_ram[1].u_ram/u_check_port/pin_din
+
+The side word is registered corrected in the following commit, not yet placed.
+The register read from the queue head (-1.8 ns) and the comparison of the port
+copies into the error counters (-1.2 ns) remain. At r19's placement 2,178 X and
+Y wrapper cells stand across a macro row from the MAC channel (r14: 1,954 by
+the same count, make wrapper-sides), so the wrappers' side is not yet held.
+
 What was read and not changed
 -----------------------------
 
