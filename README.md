@@ -38,12 +38,16 @@ addresses in ID, so the tap loop still runs at 230 M MAC/s. The bench has a
 twelfth run (wordpath) with the review's new cases, and the model times every
 correction exactly. The port registers are placed beside their pins before
 global placement (flow/scripts/macro_ports.tcl). This changed design has been
-placed and routed globally (runs/r16_ram_word_path.rst) but has not yet been
-through sign-off: its first `make signoff` on a clean checkout of 0032674 is
-run r18. In r16 the failing classes of r14 are gone, and the worst paths at
-global route were the replay of a corrected instruction word into the register
-read and dual-MAC cells spilled north of the XRAM row (-4.2 and -4.1 ns), which
-0032674 addresses. The table below therefore still gives release 1.0.
+placed and routed globally (runs/r16_ram_word_path.rst) but not signed off:
+its first `make signoff` on a clean checkout of 0032674 is run r18. The failing
+classes of r14 are gone. Run r19 (84125b4, which also registers a taken branch,
+so that it costs 4 cycles) reads -0.220 ns at placement, -0.355 ns after the
+tree and -1.598 ns (TNS -79.8 ns) at global route, against r14's -1.354,
+-0.388 and -1.441 ns (TNS -214.0 ns); its worst paths are the register read
+from the program RAM's word queue and the APB read data from the side
+syndrome, the second registered in e7b0401. The X and Y wrappers still place
+2,178 cells across a macro row (r14: 1,954). Release 1.1 is not made, and the
+table below still gives release 1.0.
 
 Run r15 (runs/r15_band_split.rst) tried a taller MAC channel, so that the X
 and Y wrappers' cells stay on their macros' side of the XRAM row. Its worst
