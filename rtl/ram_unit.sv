@@ -191,7 +191,7 @@ module ram_unit #(
     assign full_word = &core_wmask;
 
     // The write-back of a core word goes in the slot after its flags, which the held core leaves free.
-    assign fix_want   = flag_single & ~drop & ~held_stale & ~(slot_write & (slot_addr == held_addr));
+    assign fix_want   = flag_single & ~drop & ~held_stale & ~written(held_addr);
     assign merge_want = (side_store & ~side_double) | merge_pending;
     assign store_hold = slot_store_read | pins_store | fresh_store;
     assign blocked    = clear_active | fix_want | merge_want | store_hold;
@@ -218,7 +218,8 @@ module ram_unit #(
     assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy & ~core_may_ask;
 
     assign write_next = clear_active
-                      | (~clear_active & (fix_want | merge_want))
+                      | fix_want
+                      | merge_want
                       | (apb_wins & apb_write)
                       | (core_go & core_write & full_word)
                       | deferred_go;
