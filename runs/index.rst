@@ -25,6 +25,7 @@ r14    b38ff24   sign-off      -1.780    -140.6     +0.009    0         0       
 r15    db05939   sign-off      -1.536    -314.6     +0.033    0         0         48,206   752,470 (sign-off)
 r16    3fc4671   global route  -3.932    -1189.5    +0.001    0         not run   n/a      n/a
 r17    c6213c1   placement     -0.271    -1.8       n/a       not run   not run   n/a      n/a
+r18    0032674   routed        -2.190    -259.7     +0.012    0         0         n/a      n/a
 r19    84125b4   global route  -1.598    -79.8      +0.019    0         not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
@@ -44,7 +45,8 @@ the global route of its last placement (RTL of 3fc4671, flow of 3a5175e).
 Run r17 is a set of scratch runs from release 1.0's databases; its row is its
 trial p4, the placement that ends on a sizing-only round.
 Run r18 is make signoff in one invocation on a clean checkout of 0032674,
-still running when this table was written. Run r19 is make place and make
+stopped in its ECO stage; its row is the flow's reading of the routed
+database. Run r19 is make place and make
 grt of 84125b4 in the working build folder.
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a

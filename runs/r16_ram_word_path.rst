@@ -115,6 +115,15 @@ flags (-2.06 ns)::
       4  -2.060  u_core/ex_alu_a_zero -> g_ram[0].u_ram/head_at
      23  -2.019  u_core/ex_alu_a_zero -> u_ctrl/u_copy_b
 
+Its detailed route ended with no violation (``[INFO DRT-0199] Number of
+violations = 0.``, no antenna violation), and the ECO stage read the routed
+database at::
+
+    routed: WNS -2.190 ns, TNS -259.662 ns, worst hold slack 0.012 ns
+
+The run was stopped in its ECO stage, before the final stage and sign-off,
+because the session that started it ended; r18 has no sign-off figures.
+
 84125b4 registers the taken branch, which then acts a cycle later (a taken
 branch costs 4 cycles). Run r19 is its placement and global route in the
 working build folder:

@@ -38,8 +38,10 @@ addresses in ID, so the tap loop still runs at 230 M MAC/s. The bench has a
 twelfth run (wordpath) with the review's new cases, and the model times every
 correction exactly. The port registers are placed beside their pins before
 global placement (flow/scripts/macro_ports.tcl). This changed design has been
-placed and routed globally (runs/r16_ram_word_path.rst) but not signed off:
-its first `make signoff` on a clean checkout of 0032674 is run r18. The failing
+placed and routed (runs/r16_ram_word_path.rst) but not signed off: its first
+`make signoff` on a clean checkout of 0032674, run r18, routed with no DRC or
+antenna violation (flow reading -2.190 ns, TNS -259.7 ns, hold +0.012 ns) and
+was stopped in its ECO stage, before sign-off. The failing
 classes of r14 are gone. Run r19 (84125b4, which also registers a taken branch,
 so that it costs 4 cycles) reads -0.220 ns at placement, -0.355 ns after the
 tree and -1.598 ns (TNS -79.8 ns) at global route, against r14's -1.354,
@@ -86,7 +88,7 @@ bench with coverage and mutants in CI, constraints for both modes, the whole
 flow to GDS with the hand-off views and their read-backs, the integration
 notes, and every sign-off check except setup and the slew and capacitance
 limits. Open: those (signoff/pending), the size over plan, and the sign-off of
-the changed RAM word path (run r18). The RTL was
+the changed RAM word path (release 1.1). The RTL was
 frozen at c27216f with the outline above; three changes were made after the
 freeze for timing (doc/plan.rst, RTL freeze). The placement stage of r14 read
 -1.354 ns after its last legalization, which misses the 5% of the period
