@@ -121,6 +121,13 @@ database at::
 
     routed: WNS -2.190 ns, TNS -259.662 ns, worst hold slack 0.012 ns
 
+runs/r18_units.png draws its routed database by unit (scripts/cell_kinds.tcl
+and scripts/unit_picture.py on 6_2_route.odb). It holds 52,920 placed cells
+(r14: 48,932): 32,598 logic, 4,820 scan flip-flops, 7,362 repair buffers,
+5,274 ties, 1,568 clock buffers, 1,100 antenna diodes and 155 hold buffers.
+The fetch, decode and execute logic stands in the central column and reaches
+into the MAC channel, and RAM wrapper cells line the west of the fetch band.
+
 The run was stopped in its ECO stage, before the final stage and sign-off,
 because the session that started it ended; r18 has no sign-off figures.
 
