@@ -177,7 +177,12 @@ What was read and not changed
   three queued X or Y words, which the pipeline never holds (traces of all
   twelve runs show at most two); 6 (a hold-entry stale compare) needs a word
   that waits in the fourth entry through two captures, which the pipeline
-  never makes. These are arguments, not proofs.
+  never makes. These are arguments, not proofs. The check on df0fc05 (CI)
+  draws a new pair, 92 and 99 (the side register's load enable stuck at 1 in
+  the program and X RAMs): the register then also loads core words, but it is
+  read only in the cycle after an APB, scrubber or store read, which loads it
+  at the edge before, and by a merged write that waits a slot, which this RTL
+  cannot reach (below). They are argued equivalent too, not killed.
 * The model and the RTL differ by one cycle when a correction's hold falls
   inside a byte store's reservation (``dmac 0; nop; sb t1, 9(a5)`` with a
   corrected Y word: 13 cycles in the RTL, 12 in the model). No bench case
