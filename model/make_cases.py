@@ -70,6 +70,18 @@ def check_fir_outputs(case, samples, coefficients, first=0):
 
 # ISA
 
+def run_to_second_uncorrectable(c, source, word, data, flips, what):
+    """Runs source with a double-bit error planted in X word WORD, to the halt of the second error."""
+    words, _ = source.assemble()
+    c.load(PRAM, words)
+    c.plant(XRAM, word, data, flips)
+    c.write(csr(FAULT_MASK), 0)
+    c.start()
+    c.wait_halt()
+    if c.m.halt_cause != 7:
+        raise ModelError("%s gives cause %d" % (what, c.m.halt_cause))
+
+
 def run_isa():
     c = Case("isa", 101)
     boot(c)
@@ -462,14 +474,8 @@ def run_ecc():
     # Uncorrectable in the register file restarts, a second one halts
     bad_word = 60
     source = programs.ecc_restart_program(bad_word)
-    words, _ = source.assemble()
-    c.load(PRAM, words)
-    c.plant(XRAM, bad_word, 0x600DF00D, 1 << 1 | 1 << 2)
-    c.write(csr(FAULT_MASK), 0)
-    c.start()
-    c.wait_halt()
-    if c.m.halt_cause != 7:
-        raise ModelError("the second uncorrectable error gives cause %d" % c.m.halt_cause)
+    run_to_second_uncorrectable(c, source, bad_word, 0x600DF00D, 1 << 1 | 1 << 2,
+                                "the second uncorrectable error")
     c.check_status()
     c.check_words(XRAM, range(64, 64 + source.results))
     c.check_words(XRAM, (509, 510, 508, 507))
@@ -1388,14 +1394,8 @@ def run_wordpath():
     c.test("ram_word_flags", "a byte store onto a word with a double-bit error")
     bad_word = 60
     source = programs.double_store_program(bad_word)
-    words, _ = source.assemble()
-    c.load(PRAM, words)
-    c.plant(XRAM, bad_word, 0x2468ACE0, 1 << 9 | 1 << 26)
-    c.write(csr(FAULT_MASK), 0)
-    c.start()
-    c.wait_halt()
-    if c.m.halt_cause != 7:
-        raise ModelError("the byte store onto a double-bit error gives cause %d" % c.m.halt_cause)
+    run_to_second_uncorrectable(c, source, bad_word, 0x2468ACE0, 1 << 9 | 1 << 26,
+                                "the byte store onto a double-bit error")
     c.check_status()
     c.read_csr(ERR_ADDR)
     c.check_restarts()
