@@ -115,11 +115,12 @@ Error and restart outputs
 ``err_corrected`` is high for one cycle after each cycle in which at least
 one of these occurs: a single-bit error corrected in a word read by the core,
 the scrubber or APB, a register-file correction, or a disagreement between
-the copies of a voted register (the macro port copies included). An error in
-a RAM word counts in the cycle in which its registered error flags act, the
-cycle after the word left its checking stage, which is one cycle later than
-in release 1.0. An instruction word that a branch or a flush removed
-before EX is not corrected and gives no pulse. ``err_uncorrected`` follows
+the copies of a voted register (the macro port copies included). A
+disagreement pulses one cycle later than the other causes, because its
+comparison is registered. An error in a RAM word counts in the cycle in which
+its registered error flags act, the cycle after the word left its checking
+stage, which is one cycle later than in release 1.0. An instruction word that
+a branch or a flush removed before EX is not corrected and gives no pulse. ``err_uncorrected`` follows
 STATUS.ERR_UNCORR. ``restart_event`` is high for one cycle when a restart
 begins, in the cycle after the uncorrectable word left its checking stage.
 

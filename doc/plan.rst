@@ -118,8 +118,10 @@ cycles after the load's second EX cycle.
 
 The register file is read in ID with the raw rs fields of the oldest queued
 program word, in parallel with the instruction check. Each read word is
-checked in ID and registered as corrected data with its error flags, and the
-stall acts in EX. The instruction's own correction never lies on this path
+checked in ID and registered as read, with its syndrome and error flags, and
+the stall acts in EX. The correction is made in EX during the stall that the
+error causes: the held EX captures the corrected word and the write-back
+takes it, so the syndrome decode lies on no ID path. The instruction's own correction never lies on this path
 (review finding DR-8). The register-word stall in EX also cancels the request
 that would enter the port registers at the end of EX, so no RAM request,
 branch, CSR write or AGU step commits from a register word that EX has not
@@ -624,9 +626,11 @@ matches in the cycle in which a new error is recorded compared the old
 address, and is dropped.
 
 Any disagreement between the copies of a voted register pulses
-``err_corrected`` and sets STATUS.TMR_MISMATCH. The comparison is masked for
-two cycles after reset release, because the three reset synchronizers may
-release a cycle apart.
+``err_corrected`` and sets STATUS.TMR_MISMATCH. The comparison is registered,
+the port copies' beside each macro and the control copies' in the control
+block, so the pulse starts two cycles after the edge at which the copies
+disagree. The comparison is masked for two cycles after reset release,
+because the three reset synchronizers may release a cycle apart.
 
 ``core_rst_n`` enters through three synchronizers, one per copy, each placed
 with its copy and resetting only that copy (review finding DR-7). The rest of

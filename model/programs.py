@@ -941,6 +941,26 @@ def ecc_single_program():
     for register in ("a0", "a1", "a2", "a3"):
         p.result(register)
 
+    # A data bit in a second operand alone, read again after its write-back
+    p.add("""
+        li   t0, 0x100000
+        csrw fault_mask, t0
+        li   t0, 16
+        csrw fault, t0
+        addi s10, x0, 0x6B1
+        nop
+        nop
+        nop
+        nop
+        nop
+        add  a4, x0, s10
+        nop
+        add  a5, x0, s10
+        csrw fault_mask, x0
+    """)
+    for register in ("a4", "a5"):
+        p.result(register)
+
     # Injected register write in WB while a load stalls in M2. The word must
     # keep its error until the add reads and corrects it
     p.add("""

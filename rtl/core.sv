@@ -196,6 +196,8 @@ module core #(
     logic        read_error_2;
     logic        read_double_1;
     logic        read_double_2;
+    logic [6:0]  read_syndrome_1;
+    logic [6:0]  read_syndrome_2;
 
     // EX registers
     logic        ex_clk;
@@ -244,8 +246,12 @@ module core #(
     logic        y_req_id;
     logic        ports_done;
     logic [8:0]  store_pc;
-    logic [31:0] ex_data_1;               // corrected register words, or values captured during a hold
+    logic [31:0] ex_data_1;               // register words as read, or values captured during a hold
     logic [31:0] ex_data_2;
+    logic [6:0]  ex_syndrome_1;
+    logic [6:0]  ex_syndrome_2;
+    logic [38:0] ex_fixed_1;              // the register words corrected
+    logic [38:0] ex_fixed_2;
     logic        ex_error_1;              // the register word read in ID was not a codeword
     logic        ex_error_2;
     logic        ex_double_1;
@@ -435,24 +441,26 @@ module core #(
     end
 
     regfile u_regfile (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .test_enable   (test_enable),
-        .clear         (start),
-        .read_addr_1   (read_addr_1),
-        .read_addr_2   (read_addr_2),
-        .read_data_1   (read_data_1),
-        .read_data_2   (read_data_2),
-        .read_error_1  (read_error_1),
-        .read_error_2  (read_error_2),
-        .read_double_1 (read_double_1),
-        .read_double_2 (read_double_2),
-        .write_enable  (rf_write),
-        .write_addr    (rf_write_addr),
-        .write_data    (rf_write_data),
-        .fault_arm     (fault_arm),
-        .fault_mask    (fault_mask),
-        .fault_taken   (fault_taken)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_enable     (test_enable),
+        .clear           (start),
+        .read_addr_1     (read_addr_1),
+        .read_addr_2     (read_addr_2),
+        .read_data_1     (read_data_1),
+        .read_data_2     (read_data_2),
+        .read_error_1    (read_error_1),
+        .read_error_2    (read_error_2),
+        .read_double_1   (read_double_1),
+        .read_double_2   (read_double_2),
+        .read_syndrome_1 (read_syndrome_1),
+        .read_syndrome_2 (read_syndrome_2),
+        .write_enable    (rf_write),
+        .write_addr      (rf_write_addr),
+        .write_data      (rf_write_data),
+        .fault_arm       (fault_arm),
+        .fault_mask      (fault_mask),
+        .fault_taken     (fault_taken)
     );
 
     hazard_control u_hazard (
@@ -573,12 +581,15 @@ module core #(
     end
 
     // A held EX keeps the values it has bypassed, because the producers in WB retire while it
-    // waits. The error flags are cleared then, as the captured values are correct. While a load
-    // word is corrected in WB nothing retires, and WB's raw value must not be captured.
+    // waits. A register word with an error is corrected in the hold that the error causes. The
+    // error flags are cleared then, as the captured values are correct. While a load word is
+    // corrected in WB nothing retires, and WB's raw value must not be captured.
     always_ff @(posedge ex_clk) begin
         if (en_id) begin
             ex_data_1          <= read_data_1;
             ex_data_2          <= read_data_2;
+            ex_syndrome_1      <= read_syndrome_1;
+            ex_syndrome_2      <= read_syndrome_2;
             ex_error_1         <= read_error_1;
             ex_error_2         <= read_error_2;
             ex_double_1        <= read_double_1;
@@ -588,8 +599,10 @@ module core #(
             ex_direct_1        <= ~(|id_bypass_1);
             ex_direct_2        <= ~(|id_bypass_2);
         end else if (!en_ex && !word_hold) begin
-            ex_data_1          <= op1_value;
-            ex_data_2          <= op2_value;
+            ex_data_1          <= op1_error ? ex_fixed_1[31:0] : op1_value;
+            ex_data_2          <= op2_error ? ex_fixed_2[31:0] : op2_value;
+            ex_syndrome_1      <= '0;
+            ex_syndrome_2      <= '0;
             ex_error_1         <= 1'b0;
             ex_error_2         <= 1'b0;
             ex_double_1        <= 1'b0;
@@ -605,6 +618,19 @@ module core #(
 
     // EXECUTE
     assign ex_live = ex_real & live;
+
+    // Register-word correction
+    secded_fix u_fix_1 (
+        .word     ({7'd0, ex_data_1}),
+        .syndrome (ex_syndrome_1),
+        .fixed    (ex_fixed_1)
+    );
+
+    secded_fix u_fix_2 (
+        .word     ({7'd0, ex_data_2}),
+        .syndrome (ex_syndrome_2),
+        .fixed    (ex_fixed_2)
+    );
 
     // Operands
     operand_select u_operand_1 (
@@ -939,7 +965,8 @@ module core #(
         end
     end
 
-    // A corrected operand is never a bypassed one, so its register already holds the corrected value.
+    // A corrected operand is never a bypassed one. The second write of two takes the word that the
+    // first cycle of the hold corrected in EX.
     always_comb begin
         if (correction_pending) begin
             rf_write      = 1'b1;
@@ -948,11 +975,11 @@ module core #(
         end else if (fix_1) begin
             rf_write      = 1'b1;
             rf_write_addr = ex_rs1;
-            rf_write_data = ex_data_1;
+            rf_write_data = ex_fixed_1[31:0];
         end else if (fix_2) begin
             rf_write      = 1'b1;
             rf_write_addr = ex_rs2;
-            rf_write_data = ex_data_2;
+            rf_write_data = ex_fixed_2[31:0];
         end else begin
             rf_write      = wb_valid & wb_writes_rd & en_wb & ~start & ~ded_m2;
             rf_write_addr = wb_rd;

@@ -359,18 +359,21 @@ module ctrl_tmr (
     assign rst_sync_n = (rst_n_a & rst_n_b) | (rst_n_a & rst_n_c) | (rst_n_b & rst_n_c);
 
     // COPY COMPARISON
-    // Compare only from the third cycle after release, because the three synchronizers may release a cycle apart.
-    logic [1:0] settle;
+    // Compare only from the third cycle after release, because the three synchronizers may release a
+    // cycle apart. The comparison is registered like the port copies' own, which arrives a cycle late.
+    logic [2:0] settle;
+    logic       state_differ;
 
     always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
-            settle <= 2'b00;
+            settle <= 3'b000;
         end else begin
-            settle <= {settle[0], 1'b1};
+            settle <= {settle[1:0], 1'b1};
         end
+        state_differ <= |((state_a ^ state_b) | (state_a ^ state_c));
     end
 
-    assign mismatch    = settle[1] & ((|((state_a ^ state_b) | (state_a ^ state_c))) | port_mismatch);
+    assign mismatch    = settle[2] & (state_differ | port_mismatch);
     assign count_event = corr_valid | mismatch;
 
     // CSR READS

@@ -19,7 +19,7 @@ module macro_port #(
     output logic [WIDTH-1:0] pin_din,
     input  logic [WIDTH-1:0] pin_dout,
     output logic [WIDTH-1:0] dout,            // captured word
-    output logic             mismatch         // the copies disagreed at the last edge
+    output logic             mismatch         // the copies disagreed in the last cycle
 );
 
     logic [11:0] copy_pins [3];
@@ -81,7 +81,11 @@ module macro_port #(
     assign pin_enable = voted[9] & ~scan_en;
     assign pin_write  = voted[10];
     assign pin_read   = voted[11];
-    assign mismatch   = |((copy_pins[0] ^ copy_pins[1]) | (copy_pins[0] ^ copy_pins[2]));
+
+    // The comparison is registered beside the macro, since the error counters lie across the die.
+    always_ff @(posedge clk) begin
+        mismatch <= |((copy_pins[0] ^ copy_pins[1]) | (copy_pins[0] ^ copy_pins[2]));
+    end
 
     // DATA
     always_ff @(posedge clk) begin

@@ -6,8 +6,10 @@ module regfile (
     input  logic        clear,            // start: every word to the zero codeword
     input  logic [4:0]  read_addr_1 [4],  // equal copies, each selects a quarter of the word
     input  logic [4:0]  read_addr_2 [4],
-    output logic [31:0] read_data_1,      // corrected
+    output logic [31:0] read_data_1,      // as stored, corrected in EX
     output logic [31:0] read_data_2,
+    output logic [6:0]  read_syndrome_1,
+    output logic [6:0]  read_syndrome_2,
     output logic        read_error_1,     // the word is not a codeword
     output logic        read_error_2,
     output logic        read_double_1,    // uncorrectable
@@ -60,9 +62,10 @@ module regfile (
     end
 
     // READ CHECK
-    // The words are checked as they are read, and the results are registered for EX.
-    logic [31:0] stored_data_1;
-    logic [31:0] stored_data_2;
+    // The words are checked as they are read, and the flags are registered for EX. The correction
+    // waits for EX, which stalls for it anyway, so the syndrome decode stays off the read path.
+    logic [6:0]  stored_syndrome_1;
+    logic [6:0]  stored_syndrome_2;
     logic        stored_single_1;
     logic        stored_single_2;
     logic        stored_double_1;
@@ -79,54 +82,58 @@ module regfile (
     end
 
     // verilator lint_off PINCONNECTEMPTY
-    secded_decode u_check_1 (
+    secded_check u_check_1 (
         .word     (read_word_1),
-        .data     (stored_data_1),
         .single   (stored_single_1),
         .double   (stored_double_1),
-        .syndrome ()
+        .error    (),
+        .syndrome (stored_syndrome_1)
     );
 
-    secded_decode u_check_2 (
+    secded_check u_check_2 (
         .word     (read_word_2),
-        .data     (stored_data_2),
         .single   (stored_single_2),
         .double   (stored_double_2),
-        .syndrome ()
+        .error    (),
+        .syndrome (stored_syndrome_2)
     );
 
     // Pass-through of the word written at this edge. The code is linear, so that word has the
-    // syndrome of the injected mask alone, and its correction is the mask's own correction.
-    logic [31:0] mask_fix;
+    // syndrome of the injected mask alone.
+    logic [6:0]  mask_syndrome;
     logic        mask_single;
     logic        mask_double;
     logic [31:0] through_data;
+    logic [6:0]  through_syndrome;
     logic        through_error;
     logic        through_double;
     logic        through_1;
     logic        through_2;
 
-    secded_decode u_mask_check (
+    secded_check u_mask_check (
         .word     (fault_mask),
-        .data     (mask_fix),
         .single   (mask_single),
         .double   (mask_double),
-        .syndrome ()
+        .error    (),
+        .syndrome (mask_syndrome)
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    assign through_data   = write_data ^ (fault_arm ? mask_fix : 32'd0);
-    assign through_error  = fault_arm & (mask_single | mask_double);
-    assign through_double = fault_arm & mask_double;
-    assign through_1      = write_enable & (write_addr == read_addr_1[0]) & (read_addr_1[0] != 5'd0);
-    assign through_2      = write_enable & (write_addr == read_addr_2[0]) & (read_addr_2[0] != 5'd0);
+    assign through_data     = write_word[31:0];
+    assign through_syndrome = fault_arm ? mask_syndrome : 7'd0;
+    assign through_error    = fault_arm & (mask_single | mask_double);
+    assign through_double   = fault_arm & mask_double;
+    assign through_1        = write_enable & (write_addr == read_addr_1[0]) & (read_addr_1[0] != 5'd0);
+    assign through_2        = write_enable & (write_addr == read_addr_2[0]) & (read_addr_2[0] != 5'd0);
 
     // READ PORTS
-    assign read_data_1   = through_1 ? through_data : stored_data_1;
-    assign read_error_1  = through_1 ? through_error : (stored_single_1 | stored_double_1);
-    assign read_double_1 = through_1 ? through_double : stored_double_1;
-    assign read_data_2   = through_2 ? through_data : stored_data_2;
-    assign read_error_2  = through_2 ? through_error : (stored_single_2 | stored_double_2);
-    assign read_double_2 = through_2 ? through_double : stored_double_2;
+    assign read_data_1     = through_1 ? through_data : read_word_1[31:0];
+    assign read_syndrome_1 = through_1 ? through_syndrome : stored_syndrome_1;
+    assign read_error_1    = through_1 ? through_error : (stored_single_1 | stored_double_1);
+    assign read_double_1   = through_1 ? through_double : stored_double_1;
+    assign read_data_2     = through_2 ? through_data : read_word_2[31:0];
+    assign read_syndrome_2 = through_2 ? through_syndrome : stored_syndrome_2;
+    assign read_error_2    = through_2 ? through_error : (stored_single_2 | stored_double_2);
+    assign read_double_2   = through_2 ? through_double : stored_double_2;
 
 endmodule

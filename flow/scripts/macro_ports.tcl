@@ -44,6 +44,7 @@ proc port_roles {macro prefix} {
   if {[llength $cells] == 0} {
     error "no cells under $prefix"
   }
+  set address_x [expr {([pin_x $macro {A_ADDR[0]}] + [pin_x $macro {A_ADDR[8]}]) / 2}]
   set roles {}
   set flop_role {}
   foreach inst $cells {
@@ -56,13 +57,14 @@ proc port_roles {macro prefix} {
     } elseif {[flop $inst] && [string match *dout* $name]} {
       dict lappend roles dout [list [pin_x $macro "A_DOUT\[[port_bit $name]\]"] $inst]
       dict set flop_role $name dout
+    } elseif {[flop $inst] && [string match *mismatch* $name]} {
+      dict lappend roles voter [list $address_x $inst]
     } elseif {[flop $inst]} {
       error "port flop $name has no role"
     }
   }
 
   # Logic in front of a data flop goes with it, the rest (pin voters, copy comparison) under the address pins.
-  set address_x [expr {([pin_x $macro {A_ADDR[0]}] + [pin_x $macro {A_ADDR[8]}]) / 2}]
   foreach inst $cells {
     set name [port_name $inst]
     if {[flop $inst] || [regexp {/u_copy_[abc]/} $name]} continue
