@@ -27,10 +27,10 @@ HANDOFF_CHECKS := build/checks/handoff
 export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
-# The timing model's setup and hold arcs are nominal, while the partition's own figures carry the 5% OCV derate on
-# the internal path and the clock latency, and the model gives each clock one insertion delay. In r13 the two left
-# port paths at most 0.21 ns apart at the slow corner (0.13 ns of it on apb_clk), 0.13 ns at typical and 0.08 ns fast.
-MODEL_TOLERANCE_NS := 0.25
+# The timing model's arcs are nominal, while the partition's own figures carry the 5% OCV derate on every delay inside
+# it. A core_clk port path that meets its budget spends at most the period less the port's external budget inside the
+# partition, 5.195 ns for the sample streams (8.695 - 3.5 ns), the largest share, so the two may differ by 5% of it.
+MODEL_TOLERANCE_NS := 0.26
 
 # Runs every read-back on a folder of views and shows their verdicts; $(1) views folder, $(2) report folder
 define HANDOFF_READBACK

@@ -27,6 +27,8 @@ r16    3fc4671   global route  -3.932    -1189.5    +0.001    0         not run 
 r17    c6213c1   placement     -0.271    -1.8       n/a       not run   not run   n/a      n/a
 r18    0032674   routed        -2.190    -259.7     +0.012    0         0         n/a      n/a
 r19    84125b4   global route  -1.598    -79.8      +0.019    0         not run   n/a      n/a
+r22    7fa0676   placement     -1.146    -22.2      n/a       not run   not run   n/a      n/a
+r23    7fa0676   global route  -1.827    -65.1      +0.017    0         not run   105,155  n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -48,6 +50,10 @@ Run r18 is make signoff in one invocation on a clean checkout of 0032674,
 stopped in its ECO stage; its row is the flow's reading of the routed
 database. Run r19 is make place and make
 grt of 84125b4 in the working build folder.
+Run r22 is a set of scratch trials on the databases of 7fa0676 that hold the
+X and Y wrappers below the XRAM row; its row is trial c, the only one that
+placed. Run r23 is a scratch placement, tree and global route of 7fa0676 with
+shared tie cells, not kept; its cell count includes 55,496 fill cells.
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a
 scratch clone of c27216f whose changes were not landed.

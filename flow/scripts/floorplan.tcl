@@ -21,12 +21,13 @@ foreach group {u_ctrl/u_copy_ */u_hs_} {
   }
 }
 
-# SYNTHESIS BUFFERS
+# SYNTHESIS BUFFERS AND TIES
+# The buffers go first, so that no tie is left driving a buffer's loads in all three TMR copies.
+remove_buffers
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [get_lib_cells $cell] library]]
   repair_tie_fanout $library/$cell/$port
 }
-remove_buffers
 
 # OUTLINE
 set cell_area 0.0
