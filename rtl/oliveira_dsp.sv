@@ -71,7 +71,9 @@ module oliveira_dsp #(
     logic        agu_ahead;
     logic        x_port_now;
     logic        y_port_now;
-    logic [8:0]  port_own [3][3];         // [RAM][copy]
+    logic [8:0]  port_pc [3];             // each copy's next PC and pointers, for the port copies
+    logic [8:0]  port_x [3];
+    logic [8:0]  port_y [3];
     logic [1:0]  fault_copy;
     logic        clear_active;
     logic [8:0]  clear_addr;
@@ -219,9 +221,9 @@ module oliveira_dsp #(
         .agu_ahead       (agu_ahead),
         .x_port_now      (x_port_now),
         .y_port_now      (y_port_now),
-        .port_pc         (port_own[PRAM]),
-        .port_x          (port_own[XRAM]),
-        .port_y          (port_own[YRAM]),
+        .port_pc         (port_pc),
+        .port_x          (port_x),
+        .port_y          (port_y),
         .port_mismatch   (|ram_port_mismatch),
         .clear_active    (clear_active),
         .clear_addr      (clear_addr),
@@ -461,7 +463,13 @@ module oliveira_dsp #(
     assign ram_flush[YRAM]  = data_flush;
 
     for (genvar r = 0; r < 3; r++) begin : g_ram
+        logic [8:0] own [3];
+
         assign ram_fault_arm[r] = fault_target == 3'(r + 1);
+
+        for (genvar c = 0; c < 3; c++) begin : g_own
+            assign own[c] = (r == PRAM) ? port_pc[c] : (r == XRAM) ? port_x[c] : port_y[c];
+        end
 
         // The program RAM flags a dual-MAC encoding of its queued words, which keeps the decode
         // out of the forced-slot path. The core checks the accumulator index.
@@ -478,7 +486,7 @@ module oliveira_dsp #(
             .core_write     (ram_write[r]),
             .core_addr      (ram_addr[r]),
             .core_own       (ram_own[r]),
-            .own_addr       (port_own[r]),
+            .own_addr       (own),
             .core_wdata     (ram_wdata[r]),
             .core_wcheck    (ram_wcheck[r]),
             .core_wmask     (ram_wmask[r]),
