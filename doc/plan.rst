@@ -858,59 +858,65 @@ partition takes 2.0% and leaves 1.0% to the top's TopMetal2 grid.
 Size
 ----
 
-The planned size is about 31,000 placed cells. The estimate at synthesis is
-23,000 to 25,000 logic cells, and the clock tree and repair bring it to about
-31,000. The count per unit at the first synthesis, and the value of
+The planned size is 37,228 logic cells at synthesis and 53,267 placed cells,
+the counts of run r21 below. The first estimate was 23,000 to 25,000 logic
+cells at synthesis and about 31,000 placed cells after the clock tree and
+repair. The count per unit at the first synthesis, and the value of
 ``ACCUMULATORS`` chosen from it, are recorded in runs/.
 
-The design is larger than planned, at the lowest ``ACCUMULATORS`` (1). Its
-synthesis in run r13 gives 34,735 logic cells (buffers, ties and macros
-aside) and 534,581 um2 of standard cells, counted per unit by
-scripts/unit_cells.py from the synthesis statistics (``make unit-cells``).
-These counts replace the estimate for the outline and the bands. The voted
-control block is the largest excess (review finding DR-15): each of the
-three copies takes 3,152 cells with its own voters, next-state logic and AGU
-step.
+The design is larger than that estimate, at the lowest ``ACCUMULATORS`` (1),
+without padding and with its whole function. Synthesis of 7fa0676 in run r21
+gives 37,228 logic cells
+(buffers, ties and macros aside) and 596,651 um2 of standard cells, counted
+per unit by scripts/unit_cells.py from the synthesis statistics (``make
+unit-cells``). These counts replace the estimate for the outline and the
+bands. The voted control block is the largest excess (review finding DR-15):
+each of the three copies takes 3,145 cells with its own voters, next-state
+logic and AGU step. The RAM word path (see Macro ports) added
+about 1,500 cells to the RAM wrappers against release 1.0's r13 count, for
+the port registers, the word queues and their flags.
 
 =============================  ======  ==========  ==========
 Unit                           Cells   Flip-flops  Area (um2)
 =============================  ======  ==========  ==========
-Control and CSRs, 3 copies     9,456   735         124,111
-Voters and shared control      1,386   5           17,396
-RAM wrappers (3)               8,359   793         122,058
-Register file                  3,844   1,209       102,962
+Control and CSRs, 3 copies     9,435   741         123,141
+Voters and shared control      1,329   7           17,435
+RAM wrappers (3)               9,881   1,680       175,009
+Register file                  3,892   1,209       101,891
 ALU                            1,158   0           12,100
-Fetch, decode, execute,        2,972   463         49,554
+Fetch, decode, execute,        3,679   481         58,290
 load/store, streams
-Dual MAC                       6,464   217         75,122
-APB interface                  657     193         14,977
+Dual MAC                       6,757   217         77,496
+APB interface                  657     193         14,976
 Passing bus                    272     272         13,307
 Scrubber                       157     31          2,826
-Top level                      10      0           167
-Total                          34,735  3,918       534,581
+Top level                      11      0           180
+Total                          37,228  4,831       596,651
 =============================  ======  ==========  ==========
 
-The final database of r14 (release 1.0) holds 48,932 placed cells,
-counted by kind from their masters and instance names by
-scripts/cell_kinds.tcl (``make cell-kinds``). The first three kinds are the
-34,602 cells of r14's synthesis, 133 fewer than r13's after the RTL changes
-after the freeze. The 36 tie cells of the synthesis are split by the
-floorplan stage into one per tied pin. A tie cell shared by the pins of one
-row could recover about 4,000 of them, which was not tried.
+The final database of r21 holds 53,267 placed cells, counted by kind from
+their masters and instance names by scripts/cell_kinds.tcl (``make
+cell-kinds``). The first three kinds are the 37,228 cells of the synthesis.
+The floorplan
+stage splits the synthesis's tie cells into one per tied pin, and 4,042 of
+the 5,316 ties hold the RESET_B pin of a flip-flop without reset high,
+because the library has no scan flip-flop without that pin. Sharing them
+between nearby pins cut them to 1,849 in run r23, but also shared one tie
+between bits of one SEC-DED word, so it was not kept.
 
 =========================  ======
 Kind                       Cells
 =========================  ======
-logic                      30,631
-scan flip-flops            3,928
+logic                      32,354
+scan flip-flops            4,831
 clock gates                43
-clock tree buffers         1,460
-hold buffers               168
-repair buffers             7,161
-tie cells                  4,145
-antenna diodes             1,396
-placed                     48,932
+clock tree buffers         1,774
+hold buffers               389
+repair buffers             7,386
+tie cells                  5,316
+antenna diodes             1,174
+placed                     53,267
 =========================  ======
 
-Fillers (60,960 cells) and the six SRAM macros are not counted as placed.
+Fillers (54,393 cells) and the six SRAM macros are not counted as placed.
 The design has no tap cells.

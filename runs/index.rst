@@ -27,7 +27,10 @@ r16    3fc4671   global route  -3.932    -1189.5    +0.001    0         not run 
 r17    c6213c1   placement     -0.271    -1.8       n/a       not run   not run   n/a      n/a
 r18    0032674   routed        -2.190    -259.7     +0.012    0         0         n/a      n/a
 r19    84125b4   global route  -1.598    -79.8      +0.019    0         not run   n/a      n/a
+r20    db0992f   routed        -2.991    -322.9     -0.052    0         0         n/a      n/a
+r21    7fa0676   sign-off      -1.273    -57.2      see text  0         see text  53,267   596,651 (synthesis)
 r22    7fa0676   placement     -1.146    -22.2      n/a       not run   not run   n/a      n/a
+r24    7fa0676   global route  -1.316    -95.7      +0.015    0         not run   n/a      n/a
 r23    7fa0676   global route  -1.827    -65.1      +0.017    0         not run   105,155  n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
@@ -50,10 +53,15 @@ Run r18 is make signoff in one invocation on a clean checkout of 0032674,
 stopped in its ECO stage; its row is the flow's reading of the routed
 database. Run r19 is make place and make
 grt of 84125b4 in the working build folder.
-Run r22 is a set of scratch trials on the databases of 7fa0676 that hold the
+Runs r20 and r21 are make signoff in one invocation on clean checkouts of
+db0992f and 7fa0676; both stopped at the four-state reset check, and r21's
+sign-off command was then run by hand on its build. Run r20's row is the
+flow's reading of its routed database. Run r22 is a set of scratch trials on the databases of 7fa0676 that hold the
 X and Y wrappers below the XRAM row; its row is trial c, the only one that
 placed. Run r23 is a scratch placement, tree and global route of 7fa0676 with
-shared tie cells, not kept; its cell count includes 55,496 fill cells.
+shared tie cells, not kept; its cell count includes 55,496 fill cells. Run
+r24 is two scratch placements of 7fa0676 repaired on global-route estimates;
+its row is trial e4.
 Run r03 used the flow scripts of e16a14d on a working-tree RTL on the way to
 9baefca, not on a commit of its own. Run r05 was a
 scratch clone of c27216f whose changes were not landed.
