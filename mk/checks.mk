@@ -171,7 +171,7 @@ check-final-floorplan:
 # Tables and pictures of the integration notes, the specification and the README, from the final database.
 # RUN names the run in the picture's file and caption; SIGNOFF_OUT is the sign-off folder of the same layout.
 DOC_DIR := build/doc
-RUN ?= r14
+RUN ?= r21
 SIGNOFF_OUT ?= build/signoff/oliveira_dsp
 LATENCY_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 

@@ -28,7 +28,7 @@ r17    c6213c1   placement     -0.271    -1.8       n/a       not run   not run 
 r18    0032674   routed        -2.190    -259.7     +0.012    0         0         n/a      n/a
 r19    84125b4   global route  -1.598    -79.8      +0.019    0         not run   n/a      n/a
 r20    db0992f   routed        -2.991    -322.9     -0.052    0         0         n/a      n/a
-r21    7fa0676   sign-off      -1.273    -57.2      see text  0         see text  53,267   596,651 (synthesis)
+r21    7fa0676   sign-off      -1.273    -57.2      +0.021    0         0         53,267   866,679 (sign-off)
 r22    7fa0676   placement     -1.146    -22.2      n/a       not run   not run   n/a      n/a
 r24    7fa0676   global route  -1.316    -95.7      +0.015    0         not run   n/a      n/a
 r23    7fa0676   global route  -1.827    -65.1      +0.017    0         not run   105,155  n/a

@@ -100,10 +100,45 @@ Damaged inputs           every read-back and check rejected its damaged input,
                          except the reset check's, which did not build
 =======================  ==========================================================
 
+Sign-off failures of r21
+------------------------
+
+The command's own lines::
+
+    FAIL  gatesim      22 of 24 items passed, 357 s
+      fail synth/test=resets: fails from seed2: BENCH FAIL resets at 57563.7 ns, operation 1486:
+        APB outputs not zero during apb_rst_n
+      fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL resets at 381650.0 ns,
+        operation 3277: passing bus d0b3bc08..., expected 14c0064b..., after: INFO test scan_enable
+    FAIL  rtl          5 of 6 items passed, 424 s
+      fail registers: 781 of 4818 registers' next states differ from the RTL: g_ram[0].u_ram.deferred_valid,
+        g_ram[0].u_ram.entry_valid[0], ...
+      note: 27 registers of the RTL have no partner: g_ram[1].u_ram.wr_addr[8], ...
+
+The final netlist's failure comes in the scan_enable test that r16 added
+(review finding DR-31), which holds ``scan_en`` at 1 for a window in
+functional mode. The RTL has no scan chains, so its passing bus flows on,
+while in the netlist every flip-flop, the passing-bus stages included,
+shifts its chain during the window; the bench's passing-bus check does not
+allow for that. The synthesized netlist's failure under one random start
+state was not explained.
+
+The proof lists 778 registers as different and 103 as undecided, mostly in
+the RAM wrappers (queue valid bits, held and side words, store data, slot
+and port addresses) and the registers they feed (ID to EX, the dual MAC's
+operands). The RAM wrapper's wr_addr is loaded exactly as pins_addr is, and
+synthesis merged the two, so the RTL's copy has no partner; the control
+copies' err_word_written, which compares against it, is unmatched. Release
+1.0's proof had no open point. Whether the merge is the whole cause was not
+found, so the failure stays open; gate-level simulation of the other 22
+runs on both netlists passes.
+
 What was not done
 -----------------
 
 ``make signoff`` did not run in one invocation to its end on either commit.
-The sign-off command's verdict on r21 is in the README and signoff/pending.
+The sign-off command said SIGNOFF FAIL on r21: 25 checks passed; gatesim
+(the resets run), rtl (778 registers differ, cause not found) and record
+failed; slack and electrical stayed open. The README gives each figure.
 r20 reached no sign-off figure; its routed database missed hold by 0.052 ns
 in the flow's extraction.

@@ -8,110 +8,91 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r14_units.png" alt="placed cells by unit, run r14" width="420">
+<img src="runs/r21_units.png" alt="placed cells by unit, run r21" width="420">
 
-The picture shows the placed cells of release 1.0 by unit (`make picture`):
-the six SRAM macros, the three TMR copies in their stripes in the fetch band,
+The picture shows the placed cells of run r21 by unit (`make picture`): the
+six SRAM macros, the three TMR copies in their stripes in the fetch band,
 and the units around them.
 
-The design is **not signed off**. Release 1.0 is commit b38ff24, and run r14
-is `make signoff` on a clean checkout of it with an empty build folder
-(runs/r14_release.rst). It routes to a GDS that passes DRC, LVS, antennas,
-IR drop, clock slew, hold, every port budget, TMR spacing and every function
-and logic check, and its hand-off views are built and read back. Setup at
-the slow corner misses by 1.780 ns on 439 endpoints, 10 pins are over the
-slew limit and one SRAM output pin is over its capacitance limit. The sign-off
-command at the end of that run said SIGNOFF FAIL on its record check alone,
-because runs/signoff.csv still held r13's figures; run again on the same build
-with --record, it said SIGNOFF OPEN, with 27 checks passed and slack and
-electrical open on signoff/pending. Every figure below is from r14 on
-b38ff24 unless the row names another run.
+The design is **not signed off**, and release 1.1 is not made. Release 1.0
+(b38ff24, run r14) is still the last hand-off; its record is below. Since
+then the RAM word path has changed (commits 4bdc4eb to bc52cc5; doc/plan.rst,
+Pipeline, Error stalls and Macro ports): every macro input that changes is
+driven from flip-flops beside its macro, the address and enables in three
+copies with one voter at each pin, every macro output drives one capture
+flip-flop, and the syndrome of a RAM word ends in registered error flags on
+which every stall, write-back and correction acts a cycle later. A register
+word is corrected in EX during the stall that its error causes. The tap loop
+still runs at 230 M MAC/s.
 
-Since release 1.0 the RAM word path has changed (commits 4bdc4eb to
-0032674, doc/plan.rst, Pipeline, Error stalls and Macro ports). Every macro
-input that changes is driven from flip-flops beside its macro, the address and
-enables in three copies with one voter at each pin; every macro output drives
-one capture flip-flop; the syndrome of a RAM word ends in registered error
-flags, and every stall, write-back and correction acts on them a cycle later.
-Loads and stores take two cycles in EX, and a dual MAC chooses its X and Y
-addresses in ID, so the tap loop still runs at 230 M MAC/s. The bench has a
-twelfth run (wordpath) with the review's new cases, and the model times every
-correction exactly. The port registers are placed beside their pins before
-global placement (flow/scripts/macro_ports.tcl). This changed design has been
-placed and routed (runs/r16_ram_word_path.rst) but not signed off: its first
-`make signoff` on a clean checkout of 0032674, run r18, routed with no DRC or
-antenna violation (flow reading -2.190 ns, TNS -259.7 ns, hold +0.012 ns) and
-was stopped in its ECO stage, before sign-off. The failing
-classes of r14 are gone. Run r19 (84125b4, which also registers a taken branch,
-so that it costs 4 cycles) reads -0.220 ns at placement, -0.355 ns after the
-tree and -1.598 ns (TNS -79.8 ns) at global route, against r14's -1.354,
--0.388 and -1.441 ns (TNS -214.0 ns); its worst paths are the register read
-from the program RAM's word queue and the APB read data from the side
-syndrome, the second registered in e7b0401. The X and Y wrappers still place
-2,178 cells across a macro row (r14: 1,954). Release 1.1 is not made, and the
-table below still gives release 1.0.
-
-Run r15 (runs/r15_band_split.rst) tried a taller MAC channel, so that the X
-and Y wrappers' cells stay on their macros' side of the XRAM row. Its worst
-slack was better (-1.536 ns), but 897 endpoints failed (TNS -314.6 ns), one
-clock pin went over the clock-slew limit and seven passing-bus outputs over
-their capacitance limit, so it was not kept, and release 1.0 stays the
-hand-off database. That is the fourth attempt at the setup miss after r12,
-r13 and r14. The remaining miss comes from the RTL: the syndrome of the
-registered PRAM word decides the stall and the corrected-word write at the
-macro pins in one cycle, and the next step is the architecture change that
-registers every macro input beside its macro.
+Run r21 is `make signoff` on a clean checkout of 7fa0676 with an empty build
+folder (runs/r21_word_path_signoff.rst). It routed to a GDS with no DRC or
+antenna violation and stopped at the four-state reset check, whose Icarus
+could not elaborate the top level (fixed in bc52cc5). The rest of the recipe
+and the sign-off command were then run by hand on that build, and the command
+said SIGNOFF FAIL: 25 checks pass; setup misses by 1.273 ns on 307 of 9,892
+endpoints (TNS -57.2 ns, against release 1.0's -1.780 ns and -140.6 ns), 3
+pins are over the slew limit and 2 over the capacitance limit; gatesim and
+rtl fail (below); and the record check failed on release 1.0's figures, after
+which runs/signoff.csv was recorded from r21. Every figure in the table is
+from r21 on 7fa0676 unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.780 ns, 439 of 8,087 endpoints, TNS -140.6 ns | r14, b38ff24 | open |
-| Output and input budgets | per port, from the mean clock arrival | all met (r13: smp_in_ready -0.300 ns) | r14, b38ff24 | met |
-| apb_clk | 20 ns | met | r14, b38ff24 | met |
-| Hold, fast corner | 0.05 ns uncertainty, both modes | +0.009 ns | r14, b38ff24 | met |
-| Slew and capacitance | Liberty limits | 10 pins over 2.507 ns slew on three nets of the X and Y wrappers; one SRAM output pin at 64.87 fF against 64 fF | r14, b38ff24 | open |
-| Clock slew | sign-off's 150 ps at the typical corner | 71.1 ps worst, no pin over | r14, b38ff24 | met |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 90.9 against 90.9 predicted | r14 sign-off bench | met |
-| Size | about 31,000 placed cells | 48,932 placed cells, 34,602 logic cells at synthesis (ACCUMULATORS 1) | r14, b38ff24 | over, see DR-15 and doc/plan.rst (Size) |
-| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked | r14, b38ff24 | met |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r14, b38ff24 | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r14, b38ff24 | met |
-| Static IR drop | 2.0% per rail for the partition | 0.79% at the top's TopMetal2 crossings | r14, b38ff24 | met |
-| TMR spacing | three copies of every voted bit, 10 um apart | 253 voted bits, closest pair 12.96 um on the routed layout; 27 tree and repair cells that serve one copy measured with it | r14, b38ff24 | met |
-| LVS, antennas | clean | clean, 0 nets | r14, b38ff24 | met |
-| Function | bench, coverage, mutants | 11 runs pass; lines and branches 100%; every drawn mutant caught, 20 of 20 control mutants | r14, b38ff24 | met |
-| Function, changed RTL | bench, coverage, mutants | 12 runs pass, coverage passes, mutants pass with four survivors argued equivalent in runs/r16_ram_word_path.rst | CI on 6f1b44e | met, not yet at sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.25 ns of the block at three corners | r14, b38ff24 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (after --record; FAIL before it on the record of r13); slack and electrical open | r14, b38ff24 | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns | r21, 7fa0676 | open |
+| Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
+| apb_clk | 20 ns | met | r21, 7fa0676 | met |
+| Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
+| Slew and capacitance | Liberty limits | 3 pins over 2.507 ns slew on one APB dispatch net (2.93 ns); 2 pins over 300 fF (308.8 fF) | r21, 7fa0676 | open |
+| Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | r21 sign-off bench | met |
+| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1) | r21, 7fa0676 | over the first estimate of 31,000, see DR-15 |
+| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked | r21, 7fa0676 | met |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r21, 7fa0676 | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
+| Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
+| Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
+| TMR spacing | three copies of every voted bit, 10 um apart | 325 voted bits, closest pair 12.00 um on the routed layout | r21, 7fa0676 | met |
+| LVS, antennas | clean | clean | r21, 7fa0676 | met |
+| Function | bench, coverage, mutants | 12 runs pass; mutants pass with the survivors argued equivalent in runs/r16_ram_word_path.rst | r21, 7fa0676 | met |
+| Gate-level simulation | the bench on both netlists | 22 of 24 pass; the resets run fails on the final netlist, where the scan chains shift the passing-bus stages during its scan_en window, and with one seed on the synthesized netlist (APB outputs not zero during apb_rst_n, cause not found) | r21, 7fa0676 | fail |
+| Netlist against RTL | proved register by register | 778 registers differ and 103 are undecided; 27 RTL registers (wr_addr, a copy of pins_addr that synthesis merged) have no partner; release 1.0 proved every point; cause not found | r21, 7fa0676 | fail |
+| Four-state reset, scan shift, TopMetal2, floorplan | own checks | scan shift, TopMetal2 and floorplan pass; the reset check did not build on 7fa0676 and passes on bc52cc5 | r21; bc52cc5 | met on bc52cc5 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, rtl, and record before --record); slack and electrical open | r21, 7fa0676 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
 flow to GDS with the hand-off views and their read-backs, the integration
-notes, and every sign-off check except setup and the slew and capacitance
-limits. Open: those (signoff/pending), the size over plan, and the sign-off of
-the changed RAM word path (release 1.1). The RTL was
-frozen at c27216f with the outline above; three changes were made after the
-freeze for timing (doc/plan.rst, RTL freeze). The placement stage of r14 read
--1.354 ns after its last legalization, which misses the 5% of the period
-that r12 and r13 met there (-0.158 ns), because its last repair round strung
-29 buffers in one chain (runs/r14_release.rst).
+notes, and the sign-off checks above that are met. Open: setup and the slew
+and capacitance limits (signoff/pending), the gate-level resets run and the
+netlist-against-RTL proof of the changed design, and the X and Y wrappers'
+cells across the XRAM row (2,271 at r21's placement; runs/r22_xram_row_crossings.rst).
+
+Commits after 7fa0676 and not yet run end to end: 29bfcb7 makes the ties
+after the synthesis buffers go, so that no tie drives two TMR copies, and
+derives the model read-back tolerance (0.26 ns); bc52cc5 passes the copy
+pointers as whole arrays for Icarus. CI passed on bc52cc5 with an empty HOME
+(777 s). Runs r22 to r24 are scratch trials on 7fa0676's databases: holding
+the X and Y wrappers south of the XRAM row (not kept), shared tie cells (not
+kept, because one tie reset bits of one SEC-DED word), and a placement repair
+on global-route estimates (TNS at global route -196 to -96 ns, not kept yet).
 
 ## Release 1.0
 
 Release 1.0 is commit b38ff24, made by run r14 (`make signoff` on a clean
-checkout, 9,622 s). Its hand-off files are built by `make handoff` into
-build/flow/handoff: oliveira_dsp.gds, oliveira_dsp.lef,
+checkout, 9,622 s; runs/r14_release.rst). Its hand-off files are built by
+`make handoff` into build/flow/handoff: oliveira_dsp.gds, oliveira_dsp.lef,
 oliveira_dsp_{slow,typ,fast}.lib and .spef, oliveira_dsp.v,
 oliveira_dsp_lvs.v, oliveira_dsp_func.sdc, oliveira_dsp_shift.sdc and
-tmr_spacing.rpt; doc/integration.rst describes them. It is not signed off:
-the open items are the setup miss, the slew and capacitance pins, and the
-size over plan, with their figures and causes in signoff/pending and
-runs/r14_release.rst. Later commits change records, documents, analysis
-scripts and bench tests, and move the 10% global-route capacitance margin
-into flow/scripts/rc.tcl with the same values. The flow at HEAD has not been
-run end to end since; its placement (in CI on 284edbd), and its tree and
-global route run on r14's placement in a scratch folder, repeat r14's
-figures exactly (global route -1.441 ns, TNS -213.993 ns). The band split of
-db05939 was run as r15 and taken back.
+tmr_spacing.rpt; doc/integration.rst describes them. It is not signed off.
+Its sign-off said SIGNOFF OPEN after --record, with 27 checks passed: setup
+-1.780 ns on 439 of 8,087 endpoints (TNS -140.6 ns), hold +0.009 ns, 10 pins
+over the slew limit and one SRAM output pin over its capacitance limit, IR
+drop 0.79%, power 48.2 mW, 48,932 placed cells, 253 voted bits at 12.96 um,
+and every function, logic, DRC and LVS check passing. Run r15 tried a taller
+MAC channel on db05939 and was taken back. The integration notes give the
+figures of r14 where r21 has not replaced them.
 
 ## Using it
 
@@ -140,7 +121,7 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make handoff-bad` | the same read-backs on damaged views, which each must reject |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
 | `make power-sources` | writes the IR-drop feed points from the power grid |
-| `make picture` | draws the placed cells of the final database by unit into runs/RUN_units.png (RUN=r14) |
+| `make picture` | draws the placed cells of the final database by unit into runs/RUN_units.png (for example RUN=r21) |
 | `make pin-table`, `make clock-latency` | the pin table and the clock insertion delay of the integration notes |
 | `make unit-cells`, `make cell-kinds` | cells per unit at synthesis and placed cells by kind |
 | `make path-groups`, `make estimate-vs-routed` | failing setup endpoints of a sign-off run by start and end unit (BEFORE names an earlier table), and the global-route estimate against the extraction on the worst paths |
