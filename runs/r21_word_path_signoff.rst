@@ -129,8 +129,12 @@ and port addresses) and the registers they feed (ID to EX, the dual MAC's
 operands). The RAM wrapper's wr_addr is loaded exactly as pins_addr is, and
 synthesis merged the two, so the RTL's copy has no partner; the control
 copies' err_word_written, which compares against it, is unmatched. Release
-1.0's proof had no open point. Whether the merge is the whole cause was not
-found, so the failure stays open; gate-level simulation of the other 22
+1.0's proof had no open point. The merge is not the cause: with wr_addr
+written as a copy of pins_addr in a scratch checkout, ``signoff run --only
+rtl`` on r21's layout still finds 776 registers different and 110
+undecided, with every register matched. The synthesis log shows no state
+machine extracted, so no recoding explains it either. The cause was not
+found, and the failure stays open; gate-level simulation of the other 22
 runs on both netlists passes.
 
 What was not done

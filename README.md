@@ -33,8 +33,10 @@ and the sign-off command were then run by hand on that build, and the command
 said SIGNOFF FAIL: 25 checks pass; setup misses by 1.273 ns on 307 of 9,892
 endpoints (TNS -57.2 ns, against release 1.0's -1.780 ns and -140.6 ns), 3
 pins are over the slew limit and 2 over the capacitance limit; gatesim and
-rtl fail (below); and the record check failed on release 1.0's figures, after
-which runs/signoff.csv was recorded from r21. Every figure in the table is
+rtl fail (below); and the record check failed on release 1.0's figures. Run
+again on the same build with --record, the command said SIGNOFF FAIL on
+gatesim and rtl alone, with slack and electrical open, and runs/signoff.csv
+now holds r21's figures. Every figure in the table is
 from r21 on 7fa0676 unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -59,7 +61,7 @@ from r21 on 7fa0676 unless its row names another run.
 | Netlist against RTL | proved register by register | 778 registers differ and 103 are undecided; 27 RTL registers (wr_addr, a copy of pins_addr that synthesis merged) have no partner; release 1.0 proved every point; cause not found | r21, 7fa0676 | fail |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | scan shift, TopMetal2 and floorplan pass; the reset check did not build on 7fa0676 and passes on bc52cc5 | r21; bc52cc5 | met on bc52cc5 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, rtl, and record before --record); slack and electrical open | r21, 7fa0676 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record; record failed before it on r14's figures); slack and electrical open | r21, 7fa0676 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
