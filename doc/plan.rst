@@ -150,7 +150,7 @@ Taken branch, JAL, JALR                          4 cycles (resolved in EX,
                                                  and IF1 to ID dropped)
 CSR instruction that writes                      waits in ID until EX, M1 and
                                                  M2 are empty
-Dual MAC right behind a CSR write               1 cycle
+Dual MAC right behind a CSR write                1 cycle
 ACLR, ACOMB, ARD                                 wait in ID until no dual MAC
                                                  is in EX, M1, M2, MUL or ACC
 Byte or halfword store to X or Y RAM             3 cycles more than a word
