@@ -66,9 +66,10 @@ from r21 on 7fa0676 unless its row names another run.
 Closed: the specification, the reference model, the full-size RTL and its
 bench with coverage and mutants in CI, constraints for both modes, the whole
 flow to GDS with the hand-off views and their read-backs, the integration
-notes, and the sign-off checks above that are met. Open: setup and the slew
-and capacitance limits (signoff/pending), the gate-level resets run and the
-netlist-against-RTL proof of the changed design, and the X and Y wrappers'
+notes, and the sign-off checks above that are met. Open: setup, the slew
+and capacitance limits, the gate-level resets run and the netlist-against-RTL
+proof of the changed design (each a row of signoff/pending, the last two
+added after r21's verdict), and the X and Y wrappers'
 cells across the XRAM row (2,271 at r21's placement; runs/r22_xram_row_crossings.rst).
 
 Commits after 7fa0676 and not yet run end to end: 29bfcb7 makes the ties
