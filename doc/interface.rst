@@ -189,6 +189,7 @@ Every CSR is a voted register. The core reaches CSR index i as CSR number
 0x7C0 + i with the Zicsr instructions, and APB reaches it at 0x3000 + 4i.
 CSR number 0xC00 (``cycle``) is a read-only alias of CYCLE. Any other CSR
 number, and a Zicsr write to 0xC00, is an illegal instruction (cause 3).
+A Zicsr write to a CSR that the Core column gives as read is ignored.
 Every field resets to 0.
 
 =====  ==========  ===========  ===========  ===================================
@@ -233,7 +234,8 @@ Bit    Name       Function
 2      CLEAR      Writing 1 while RUN is 0 writes the zero codeword to every
                   word of the three RAMs and clears ERR_ADDR.VALID. Reads 1
                   while the clear runs (512 cycles). A write of CLEAR = 1
-                  ignores the RUN bit of the same write.
+                  ignores the RUN bit of the same write and takes its
+                  SCRUB_EN bit.
 =====  =========  ============================================================
 
 STATUS
@@ -258,8 +260,8 @@ Each counts events up to 65,535 and then holds. ERR_CCOUNT counts the
 cycles with a corrected single-bit error (core, scrubber, APB and register
 file) or a TMR mismatch, one per cycle at most, so it equals the number of
 ``err_corrected`` pulses. Each count lands at the edge that ends its pulse.
-ERR_UCOUNT counts every uncorrectable error found by the core or the
-scrubber, also while the core is stopped. A write sets the counter to the
+ERR_UCOUNT counts the cycles with an uncorrectable error found by the core or
+the scrubber, one per cycle at most, also while the core is stopped. A write sets the counter to the
 written value, and wins over an increment at the same edge. In STATUS, a bit
 that is set in the same cycle as its write-one-to-clear stays set.
 
@@ -372,8 +374,10 @@ byte or halfword store                          core restarts
 Restart with a store or write-back in the       It is written; the discarded
 port registers                                  instructions make no new
                                                 request
-Two uncorrectable errors in one cycle           One restart; ERR_ADDR holds the
-                                                core's, else the scrubber's
+Two uncorrectable errors in one cycle           One restart and one count;
+                                                ERR_ADDR holds the core's (the
+                                                X word before the Y word), else
+                                                the scrubber's
 ==============================================  ===============================
 
 Resets

@@ -159,6 +159,10 @@ Dual MAC behind a byte or halfword store         waits in ID until the cycle
                                                  of the store's merged write
 Dual MAC right behind such a store               1 cycle more than another
                                                  instruction
+Instruction right behind such a store that       waits, as a dual MAC, until
+waits in ID for a rule of its own                the merged write: 1 cycle
+                                                 more than another
+                                                 instruction
 Single-bit error in an instruction word          1 cycle (EX squashed, ID
                                                  decodes the corrected word),
                                                  after any ID wait that the
@@ -167,7 +171,13 @@ Single-bit error in the old word of a byte or    none (the merge corrects
 halfword store                                   it)
 Single-bit error in a RAM word read by the core  1 cycle (every stage held),
                                                  also when both words of a
-                                                 dual MAC have one
+                                                 dual MAC have one; none
+                                                 when a taken branch, JAL or
+                                                 JALR behind the load has
+                                                 left EX before that cycle,
+                                                 because the fetch is not
+                                                 held and the refetch covers
+                                                 it
 Single-bit error in one register-file operand    1 cycle
 Single-bit errors in both operands               2 cycles
 Core access that loses a RAM slot to APB         1 cycle per lost slot; a
@@ -245,10 +255,11 @@ an illegal instruction.
 
 Every program address is a word address of the program RAM: the PC holds 9
 bits, and a byte address is ``{PC, 2'b00}``. Execution starts at word 0 and
-the PC wraps from 511 to 0.
+the PC wraps from 511 to 0. JAL and JALR link the next word address after the
+wrap, so one at word 511 links 0.
 
-ECALL, EBREAK, an illegal instruction, a jump or branch target that is not a
-word address below 0x800, a misaligned load or store, and a load or store to
+ECALL, EBREAK, an illegal instruction, the target of a jump or taken branch
+that is not a word address below 0x800, a misaligned load or store, and a load or store to
 an unmapped address halt the core. A misaligned address gives cause 5 even
 where it is also unmapped. The halting instruction has no effect, the
 older instructions complete and the younger ones are discarded. STATUS then
@@ -263,7 +274,8 @@ Code  Halt cause
 1     ECALL
 2     EBREAK
 3     illegal instruction, including a reserved custom-0 field
-4     jump or branch target not a word address below 0x800
+4     target of a jump or taken branch not a word address
+      below 0x800
 5     misaligned load or store
 6     load or store to an unmapped address, or of a size the
       address does not support
