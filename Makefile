@@ -100,6 +100,7 @@ handoff-bad:
 	$(call HANDOFF_READBACK,$(HANDOFF_BAD)/views,$(HANDOFF_BAD))
 	grep -q '^FAIL LEF and GDS differ at pass_out_data\[5\]' $(HANDOFF_BAD)/pins.rpt
 	grep -q '^FAIL LEF: pass_in_data\[5\] and its pass_out twin at different heights' $(HANDOFF_BAD)/pins.rpt
+	grep -q '^FAIL LEF: TopMetal1 open outside the supply straps' $(HANDOFF_BAD)/pins.rpt
 	grep -q '^FAIL west_pass_in_data\[5\] max: no path in the model' $(HANDOFF_BAD)/timing_slow.rpt
 	grep -q '^HANDOFF TIMING PASS' $(HANDOFF_BAD)/timing_typ.rpt
 	grep -q '^FAIL oliveira_dsp_func.sdc: .*pass_in_spare' $(HANDOFF_BAD)/netlist_func.rpt

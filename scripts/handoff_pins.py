@@ -8,6 +8,7 @@ import klayout.db as db
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLIES = ("VDD", "VSS")
+TOPMETAL1_SPACING = 1.64  # um, the kit's minimum TopMetal1 spacing
 
 
 def expected_edge(port):
@@ -110,6 +111,24 @@ def main():
         if blocked:
             failures.append(f"LEF: {len(blocked)} pins under obstructions on {layer}, the first: {blocked[0]}")
         print(f"LEF obstructions on {layer}: {100 * covered:.2f}% of the block")
+
+    # TopMetal1 is covered except for the supply straps and one spacing round them
+    straps = db.Region()
+    for supply in SUPPLIES:
+        for layer, box in lef_found.get(supply, []):
+            if layer == "TopMetal1":
+                straps.insert(box)
+    obstruction = db.Region(lef_cell.begin_shapes_rec(lef_layers["TopMetal1.OBS"])) \
+        if "TopMetal1.OBS" in lef_layers else db.Region()
+    clearance = round(TOPMETAL1_SPACING / lef.dbu) + 1
+    uncovered = (db.Region(outline) - obstruction - straps.sized(clearance)).merged().area() * lef.dbu ** 2
+    if uncovered > 0:
+        failures.append(f"LEF: TopMetal1 open outside the supply straps over {uncovered:.1f} um2")
+    blocked = (obstruction & straps).merged().count()
+    if blocked:
+        failures.append(f"LEF: supply straps under obstructions on TopMetal1 in {blocked} places")
+    covered = obstruction.merged().area() / die_area
+    print(f"LEF obstructions on TopMetal1: {100 * covered:.2f}% of the block, {uncovered:.1f} um2 open beside no strap")
 
     # GDS
     numbers = layer_numbers(arguments.map)

@@ -52,12 +52,17 @@ write_verilog -include_pwr_gnd $views/oliveira_dsp_lvs.v
 # ABSTRACT
 # write_abstract_lef covers each used layer whole, pins included, so its obstructions are replaced. Metal1 to Metal5
 # are covered except for a gap round each pin, as deep as the pin and one spacing wider, through which the top reaches
-# it from outside. TopMetal1 carries the supply straps and no obstruction.
+# it from outside. TopMetal1 is covered except for the supply straps, which are its pins, and one spacing round them.
 set lef $views/oliveira_dsp.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set input [open $lef]
 set text [read $input]
 close $input
+
+# One RECT line of the obstruction section, from database units
+proc lef_rect {rect dbu} {
+  return "     RECT [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ;\n"
+}
 
 # Piece of an edge band between two positions along the edge
 proc band_piece {band from to} {
@@ -125,7 +130,51 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
   append obstructions "    LAYER $layer_name ;\n"
   foreach rect $rects {
-    append obstructions "     RECT [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ;\n"
+    append obstructions [lef_rect $rect $dbu]
+  }
+}
+
+# TopMetal1 between the supply straps
+# The die is cut into vertical slabs at the strap edges, and each slab is covered outside the straps that cross it.
+set clearance [[[ord::get_db_tech] findLayer TopMetal1] getSpacing]
+set straps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      lappend straps [list [expr {max(0, [$box xMin] - $clearance)}] [expr {max(0, [$box yMin] - $clearance)}] \
+        [expr {min($width, [$box xMax] + $clearance)}] [expr {min($height, [$box yMax] + $clearance)}]]
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  error "no supply pin on TopMetal1"
+}
+set edges [list 0 $width]
+foreach strap $straps {
+  lappend edges [lindex $strap 0] [lindex $strap 2]
+}
+set edges [lsort -integer -unique $edges]
+append obstructions "    LAYER TopMetal1 ;\n"
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set spans {}
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {$x0 <= $left && $x1 >= $right} {
+      lappend spans [list $y0 $y1]
+    }
+  }
+  set bottom 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $bottom} {
+      append obstructions [lef_rect [list $left $bottom $right $low] $dbu]
+    }
+    set bottom [expr {max($bottom, $high)}]
+  }
+  if {$bottom < $height} {
+    append obstructions [lef_rect [list $left $bottom $right $height] $dbu]
   }
 }
 append obstructions "  END\n"

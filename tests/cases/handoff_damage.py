@@ -21,13 +21,14 @@ def write(name, text, old):
     print(f"damaged {name}")
 
 
-# LEF: pass_out_data[5] one pitch higher than pass_in_data[5] and than the GDS
+# LEF: pass_out_data[5] one pitch higher than pass_in_data[5] and than the GDS, and no TopMetal1 obstruction
 lef = read("oliveira_dsp.lef")
 pin = re.search(r"  PIN pass_out_data\[5\]\n.*?  END pass_out_data\[5\]\n", lef, re.S)
 moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;",
                lambda rect: f"RECT {rect[1]} {float(rect[2]) + 0.84:.3f} {rect[3]} {float(rect[4]) + 0.84:.3f} ;",
                pin[0])
-write("oliveira_dsp.lef", lef.replace(pin[0], moved), lef)
+damaged = re.sub(r"\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+", "\n", lef.replace(pin[0], moved))
+write("oliveira_dsp.lef", damaged, lef)
 
 # Liberty: the setup arc of pass_in_data[5] removed
 liberty = read("oliveira_dsp_slow.lib")
