@@ -431,3 +431,10 @@ must be idle. Scan shift writes no RAM word, because every macro's A_MEN is
 held at 0 while ``scan_en`` is 1, but a capture cycle with ``scan_en`` at 0
 may write one, so the RAMs are loaded again after a scan test. The
 specification gives what each register holds then (Modes and scan).
+
+While ``scan_en`` is 1 every flip-flop shifts, so the outputs carry no
+meaning, the reset values included. A ``scan_en`` window in ``func`` must
+therefore end under both resets, asserted before ``scan_en`` falls and held
+for their minimum lengths. The RAMs keep their contents through it when
+``scan_in`` is 0 for at least the longest chain before ``scan_en`` falls,
+because every port register then holds 0.

@@ -1141,9 +1141,10 @@ def run_resets():
     # Scan_en window with the scrubber running and APB idle. After the core
     # reset the scrubber starts at word 0 and is a few words on when scan_en
     # rises, so it meets the planted words inside the window, where no macro
-    # is enabled. The host's reads must still find every error. The count in
-    # the window is left open, because the scrubber reads no real word there.
-    c.test("scan_enable", "a scan_en window while the scrubber runs and APB is idle")
+    # is enabled. The window ends under both resets, and is longer than the
+    # longest chain, so the chains hold the zeros of scan_in when scan_en
+    # falls. The host's reads must then find every error.
+    c.test("scan_enable", "a scan_en window while the scrubber runs and APB is idle, ended by both resets")
     c.emit("RESET", CORE_RESET, 50, RESET_NS, 40)
     c.emit("JOIN", 8)
     c.core_reset_model()
@@ -1153,9 +1154,9 @@ def run_resets():
         c.plant(ram, word, rng.getrandbits(32), 1 << rng.randrange(32))
     c.write(csr(FAULT_MASK), 0)
     c.write(csr(CTRL), 2)
-    c.emit("SCAN", SCAN_WINDOW_CYCLES)
-    c.write(csr(CTRL), 0)
-    c.m.ccount[1] = 65535
+    c.emit("SCAN", SCAN_WINDOW_CYCLES, RESET_NS)
+    c.emit("JOIN", 8)
+    c.core_reset_model()
     c.settle_ccount()
     for ram, word in planted:
         c.read(RAM_ADDRESS[ram](word))

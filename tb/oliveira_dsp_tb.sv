@@ -158,6 +158,7 @@ module oliveira_dsp_tb;
   int core_reset_edges = 0;
   int core_release_edges = 0;
   bit reset_busy = 1'b0;
+  bit scan_window = 1'b0;                // scan_en has risen and the resets that end it have not
   bit reset_armed = 1'b0;
   bit reset_at_done = 1'b0;
   bit reset_keeps_input = 1'b0;          // the neighbour holds its word through the next core reset
@@ -226,7 +227,7 @@ module oliveira_dsp_tb;
   // PASSING BUS
   always @(negedge core_clk) begin
     logic [159:0] next_value;
-    if (pass_drives >= 2 && {pass_out_ctrl, pass_out_data} !== pass_driven[1]) begin
+    if (pass_drives >= 2 && !scan_window && {pass_out_ctrl, pass_out_data} !== pass_driven[1]) begin
       fail($sformatf("passing bus %h, expected %h", {pass_out_ctrl, pass_out_data}, pass_driven[1]));
     end
     next_value = {$urandom, $urandom, $urandom, $urandom, $urandom};
@@ -240,7 +241,7 @@ module oliveira_dsp_tb;
 
   // SAMPLE STREAMS
   always @(negedge core_clk) begin
-    if (started) begin
+    if (started && !scan_window) begin
       stream_step();
     end
   end
@@ -307,7 +308,7 @@ module oliveira_dsp_tb;
 
   // ERROR OUTPUTS
   always @(negedge core_clk) begin
-    if (started) begin
+    if (started && !scan_window) begin
       if (!core_rst_n) begin
         if (core_reset_edges >= 3 && (err_corrected !== 1'b0 || err_uncorrected !== 1'b0 || restart_event !== 1'b0)) begin
           fail("error output high during core reset");
@@ -343,21 +344,24 @@ module oliveira_dsp_tb;
   // the immediate checks start with the second assertion.
   always @(negedge core_rst_n) begin
     #0.01;
-    if (powered_up && (smp_in_ready !== 1'b0 || smp_out_valid !== 1'b0)) begin
+    if (powered_up && !scan_window && (smp_in_ready !== 1'b0 || smp_out_valid !== 1'b0)) begin
       fail("stream ready or valid did not fall at once with core_rst_n");
     end
   end
 
   always @(negedge apb_rst_n) begin
     #0.01;
-    if (powered_up && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
+    if (powered_up && !scan_window && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
       fail("APB outputs not cleared at once by apb_rst_n");
     end
   end
 
+  // Sampled just after the edge, because apb_rst_n may change in the same time step.
   always @(negedge apb_clk) begin
-    if (started && !apb_rst_n && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
-      fail("APB outputs not zero during apb_rst_n");
+    #0.01;
+    if (started && !scan_window && !apb_rst_n && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
+      fail($sformatf("APB outputs not zero during apb_rst_n: pready %b, pslverr %b, prdata %h", apb_pready, apb_pslverr,
+                     apb_prdata));
     end
   end
 
@@ -392,6 +396,9 @@ module oliveira_dsp_tb;
     end
     if (which[1]) begin
       apb_rst_n = 1'b1;
+    end
+    if (which == 3) begin
+      scan_window = 1'b0;
     end
     reset_busy = 1'b0;
     if (which[0]) begin
@@ -779,8 +786,15 @@ module oliveira_dsp_tb;
           test_mode = a[0];
         end
         OP_SCAN: begin
+          // Every flip-flop shifts while scan_en is 1, so the outputs are judged again only after
+          // both resets, which are asserted before scan_en falls and last b ns.
+          scan_window = 1'b1;
           scan_en = 1'b1;
           repeat (a) @(negedge core_clk);
+          fork
+            reset_pulse(3, 0.0, real'(b));
+          join_none
+          repeat (4) @(negedge core_clk);
           scan_en = 1'b0;
         end
         OP_IDLE: begin
