@@ -95,12 +95,12 @@ into the side register at the next edge.
 The PC copies and the program RAM's port copies load the same next state at
 the same edge. The program RAM's queue holds four words, and the fetch asks
 for a slot only when the words queued and in flight, counted from registers,
-leave room for one more, so the queue never overflows and a stall never needs
-a word fetched again. A taken branch is resolved in EX and registered. In the
-next cycle its target goes into the PC copies and the port copies, the
-instruction that followed it into EX is dropped, and every program word
-queued or in flight is discarded, so the branch compare reaches no PC or port
-register in its own cycle.
+leave room for one more or are all discarded by a flush at the same edge, so
+the queue never overflows and a stall never needs a word fetched again. A
+taken branch is resolved in EX and registered. In the next cycle its target
+goes into the PC copies and the port copies, the instruction that followed it
+into EX is dropped, and every program word queued or in flight is discarded,
+so the branch compare reaches no PC or port register in its own cycle.
 
 A dual MAC's X and Y addresses are chosen in ID from each AGU copy's pointer
 (the stepped pointer when a dual MAC leaves EX at that edge). The macros
@@ -195,9 +195,11 @@ A CSR read that does not write (for example ``csrr rd, cycle``) does not wait,
 and reads the counter in EX. A CSR write takes effect at the edge that ends
 the instruction's last EX cycle, after any stall that holds it there. A dual
 MAC waits in ID while a CSR write is in EX, because it chooses its addresses
-there from the pointers as they stand. ECALL, EBREAK and an illegal instruction wait in
-EX until M1 and M2 are empty, so that an older load's uncorrectable word
-restarts the core first. A restart and a halt in the same cycle give the
+there from the pointers as they stand. Every instruction that halts waits in
+EX until M1 and M2 are empty, so that an uncorrectable word read by an older
+instruction restarts the core first. The wait is decided without the branch
+compare, so a branch to a target that is not a word address below 0x800 also
+waits when it is not taken. A restart and a halt in the same cycle give the
 restart. A register-file word is checked only when the instruction uses it
 and no bypass supplies the value. Two back-to-back dual-MAC operations never
 stall each other, so an unrolled tap loop issues one dual MAC per cycle.
@@ -577,7 +579,9 @@ Protection and restart
 * A store, merged write or write-back that is in the port registers when a
   restart begins is written, and so is a write-back chosen in the restart's
   first cycle. The discarded instructions place no new request, and their
-  words are discarded when they land.
+  words are discarded when they land. A dual MAC in EX in the cycle in which
+  a restart or a cause-7 halt acts steps no pointer, and one that left EX
+  earlier keeps its step.
 * A restart discards every instruction in the pipeline, clears the register
   file and every accumulator to zero, and starts fetching at word 0. It
   pulses ``restart_event`` and sets STATUS.RESTARTED. The CSRs (AGU

@@ -189,14 +189,15 @@ def run_isa():
     c.emit("SDRAIN", 1000)
 
     # Stall costs
-    source = programs.timing_program()
-    words, _ = source.assemble()
-    c.load(PRAM, words)
-    c.start()
-    c.wait_halt()
-    if not c.m.exact:
-        raise ModelError("timing program ran with an unknown delay")
-    c.check_words(XRAM, range(64, 64 + source.results))
+    for first in range(0, len(programs.TIMING_SEQUENCES), programs.TIMING_GROUP):
+        source = programs.timing_program(first)
+        words, _ = source.assemble()
+        c.load(PRAM, words)
+        c.start()
+        c.wait_halt()
+        if not c.m.exact:
+            raise ModelError("timing program ran with an unknown delay")
+        c.check_words(XRAM, range(64, 64 + source.results))
 
     # Halt causes, one run each, and the PC wrap
     source, routines = programs.dispatch_program()
@@ -1333,6 +1334,73 @@ def run_apbrace():
 
 ORDER_GROUP = 11
 
+YOUNGER_SUMMARIES = {
+    "younger_request": "requests and pointer steps behind an uncorrectable read, in the restart and the cause-7 halt",
+    "younger_halt": "halts behind an uncorrectable read, which give the restart and then cause 7",
+}
+
+
+def run_younger(c):
+    """Each case runs twice: the first read of the word restarts the core and
+    the second halts with cause 7. Neither run may leave a trace of the
+    instructions behind the read."""
+    cases = programs.YOUNGER_CASES
+    words, _ = programs.younger_program(cases).assemble()
+    c.load(PRAM, words)
+    y_words = (programs.YOUNGER_Y_WORD, programs.YOUNGER_Y_WORD + 1, programs.YOUNGER_STORE_Y_WORD,
+               programs.YOUNGER_STORE_Y_WORD + 1, programs.YOUNGER_STREAM_Y_WORD)
+    shown = set()
+    for number, (name, description, read, body) in enumerate(cases):
+        if name not in shown:
+            c.test(name, YOUNGER_SUMMARIES[name])
+            shown.add(name)
+        c.info("case %s: %s" % (name, description))
+        c.write(xram(SELECT_WORD), number)
+        if read == "sb":
+            bad_word = programs.YOUNGER_STORE_X_WORD
+            c.plant(XRAM, bad_word, 0xA0B0C0D0, 1 << 0 | 1 << 16)
+        else:
+            bad_word = programs.YOUNGER_X_WORD
+            c.plant(XRAM, bad_word, 0xDEADBEEF, 1 << 0 | 1 << 8 if number % 2 else 1 << 8 | 1 << 9)
+        stepped = read == "lw" and "dmac" in body
+        if read == "dmac":
+            pointers = (bad_word, 0, 20, 0)
+        else:
+            pointers = (100, 1, 200, 1)
+        for index, value in zip((X_PTR, X_STEP, Y_PTR, Y_STEP), pointers):
+            c.write(csr(index), value)
+        stream = "0(s4)" in body
+        if stream:
+            c.send([0x5EA5ED00 + number])
+        c.start()
+        c.wait_halt()
+        if c.m.halt_cause != 7 or c.m.restarts[0] != c.m.restarts[1]:
+            raise ModelError("case %s gives cause %d" % (description, c.m.halt_cause))
+        c.check_status()
+        c.read_csr(ERR_ADDR)
+        c.read_csr(ERR_UCOUNT)
+        c.check_restarts()
+        c.check_ccount()
+        c.check_words(YRAM, y_words)
+        if stepped:
+            c.read_csr(X_PTR)
+            c.read_csr(Y_PTR)
+        c.write(xram(bad_word), 0)
+        c.write(csr(STATUS), 1 << 8 | 1 << 10)
+        c.expect_uncorrected(0)
+        c.read_csr(STATUS)
+
+        # The stream word must still be there for a load behind the halt
+        if stream:
+            c.write(xram(SELECT_WORD), len(cases))
+            c.start()
+            c.wait_halt()
+            c.check_status()
+            c.check_words(YRAM, (programs.YOUNGER_STREAM_Y_WORD,))
+    for index in (X_PTR, X_STEP, Y_PTR, Y_STEP, FAULT_MASK):
+        c.write(csr(index), 0)
+    c.check_ccount()
+
 
 def run_wordpath():
     c = Case("wordpath", 1212)
@@ -1509,6 +1577,8 @@ def run_wordpath():
     c.expect_uncorrected(0)
     c.read_csr(STATUS)
     c.settle_ccount()
+
+    run_younger(c)
 
     c.test("port_copy_fault", "FAULT.COPY on each copy while the tap loop runs")
     taps_pairs = 8

@@ -608,6 +608,7 @@ class Partition:
         a, b = values
 
         self.t = t
+        older_done = self.ex_done
         self.ex_done = t
         self.next_min = []
         if opcode in (0x03, 0x23):
@@ -639,12 +640,16 @@ class Partition:
             self.next_min.append(("fetch", t, 5))
         elif opcode == 0x63:
             taken = self.branch(funct3, a, b)
+            target = (byte_pc + imm_b) & MASK32
             if taken:
-                target = (byte_pc + imm_b) & MASK32
                 if not self.valid_target(target):
                     return self.halt(CAUSE_TARGET)
                 next_pc = target >> 2
                 self.next_min.append(("fetch", t, 5))
+            elif not self.valid_target(target):
+                # The halt wait holds a branch to a bad target in EX until M1 and M2 are empty, taken or not
+                self.ex_done = max(t, self.after(older_done, 3))
+                self.next_min.append(("pipe", self.ex_done, 1))
         elif opcode == 0x03:
             address = (a + imm_i) & MASK32
             size = {0: 1, 1: 2, 2: 4, 4: 1, 5: 2}[funct3]

@@ -504,18 +504,52 @@ TIMING_SEQUENCES = [
     "sw a0, 48(s0)\nsb a0, 49(s0)\ndmac 0\nnop\nard a0, 0",
     "csrw x_ptr, x0\ndmac 0",
     "csrw y_ptr, x0\nnop\ndmac 0",
+
+    # Taken branches and jumps with the instruction behind them waiting in ID
+    "beq x0, x0, NEXT\ncsrw x_step, x0\nNEXT:",
+    "jal x0, NEXT\ncsrw x_step, x0\nNEXT:",
+    "jalr x0, 0(s5)\ncsrw x_step, x0\nNEXT:",
+    "beq x0, x0, NEXT\ncsrw x_step, x0\nNEXT:\nnop",
+    "dmac 0\nbeq x0, x0, NEXT\nacomb 0\nNEXT:",
+    "dmac 0\njal x0, NEXT\nacomb 0\nNEXT:",
+    "dmac 0\njalr x0, 0(s5)\nacomb 0\nNEXT:",
+    "lw t0, 0(s0)\nbeq x0, x0, NEXT\nadd t1, t0, x0\nNEXT:",
+    "lw t0, 0(s0)\njal x0, NEXT\nadd t1, t0, x0\nNEXT:",
+    "lw t0, 0(s0)\njalr x0, 0(s5)\nadd t1, t0, x0\nNEXT:",
+    "beq x0, x0, NEXT\nNEXT:\ncsrw x_step, x0",
+    "dmac 0\njal x0, NEXT\nNEXT:\nacomb 0",
+    "lw t0, 0(s0)\njalr x0, 0(s5)\nNEXT:\nadd t1, t0, x0",
+    "li t1, 3\nNEXT:\naddi t1, t1, -1\nbnez t1, NEXT\ncsrw x_step, x0",
+
+    # Branches to a bad target that are not taken
+    "bne x0, x0, 0x800",
+    "nop\nblt x0, x0, -8",
+
+    # A load's register overwritten by the instruction behind it
+    "lbu a0, 6(s0)\nadd a0, t1, t2\nadd t1, t2, a0",
+    "lw a0, 0(s0)\naddi a0, x0, 1\nadd a1, a0, t2",
+    "lh a0, 2(s1)\nlui a0, 5\nadd a1, a0, a0",
+    "lw a0, 0(s0)\nard a0, 0\nadd a1, t2, a0",
+    "lw a0, 0(s0)\ncsrr a0, x_step\nadd a1, a0, a0",
+    "lw a0, 0(s0)\naddi a0, s0, 64\nsw t1, 0(a0)",
+    "lw a0, 0(s0)\naddi a0, x0, 1\nsw a0, 48(s0)",
+    "lw a0, 0(s0)\naddi a0, x0, 1\nbeq a0, x0, NEXT\nNEXT:",
 ]
 
 
-def timing_program():
-    """Cycle counts of the stall rules, results to X from word 64."""
+TIMING_GROUP = 30
+
+
+def timing_program(first=0):
+    """Cycle counts of the stall rules from sequence first on, as many as one
+    program holds. Results go to X from word 64."""
     p = Source()
     p.add("""
         lui  s0, 1
         lui  s1, 2
         addi s3, s0, 256
     """)
-    for number, sequence in enumerate(TIMING_SEQUENCES):
+    for number, sequence in enumerate(TIMING_SEQUENCES[first:first + TIMING_GROUP], first):
         after = "n%d" % number
         body = sequence.replace("NEXT", after)
         p.add("la s5, %s" % after)
@@ -1962,4 +1996,92 @@ def double_store_program(double_word):
         sw   t1, 1020(s4)
         ecall
     """ % (4 * double_word + 2))
+    return p
+
+
+# INSTRUCTIONS BEHIND AN UNCORRECTABLE READ
+
+YOUNGER_X_WORD = 8
+YOUNGER_STORE_X_WORD = 12
+YOUNGER_Y_WORD = 503
+YOUNGER_STORE_Y_WORD = 65
+YOUNGER_STREAM_Y_WORD = 500
+YOUNGER_JUMPS = ["jal x0, 2", "beq x0, x0, 6", "jalr x0, 0(x31)"]
+YOUNGER_Y_OFFSET = "%d(x30)" % (4 * YOUNGER_Y_WORD)
+
+# Test, case, the read that fails, and the instructions behind it. The load
+# and the byte store read X word 8 or 12, the dual MAC the X word at X_PTR.
+YOUNGER_CASES = [
+    ("younger_request", "SW of the loaded register right behind the load", "lw", "sw x9, " + YOUNGER_Y_OFFSET),
+    ("younger_request", "SW of the loaded register one NOP behind", "lw", "nop\nsw x9, " + YOUNGER_Y_OFFSET),
+    ("younger_request", "SW of the loaded register two NOPs behind", "lw", "nop\nnop\nsw x9, " + YOUNGER_Y_OFFSET),
+    ("younger_request", "SW two NOPs behind", "lw", "nop\nnop\nsw x5, " + YOUNGER_Y_OFFSET),
+    ("younger_request", "SB two NOPs behind", "lw", "nop\nnop\nsb x5, %d(x30)" % (4 * YOUNGER_Y_WORD + 1)),
+    ("younger_request", "SW two NOPs behind a dual MAC", "dmac", "nop\nnop\nsw x5, " + YOUNGER_Y_OFFSET),
+    ("younger_request", "SW right behind a byte store", "sb", "sw x5, %d(x30)" % (4 * YOUNGER_STORE_Y_WORD)),
+    ("younger_request", "stream store one NOP behind", "lw", "nop\nsw x5, 4(s4)"),
+    ("younger_request", "stream load one NOP behind", "lw", "nop\nlw x6, 0(s4)"),
+    ("younger_request", "dual MAC two NOPs behind, which must not step the pointers", "lw", "nop\nnop\ndmac 0"),
+    ("younger_request", "ADD of a corrected register two NOPs behind", "lw", "nop\nnop\nadd a1, a2, x0"),
+    ("younger_request", "ADD of two corrected registers two NOPs behind", "lw", "nop\nnop\nadd a1, a2, a3"),
+    ("younger_request", "ADD of a corrected register two NOPs behind a dual MAC", "dmac", "nop\nnop\nadd a1, a3, x0"),
+] + [
+    ("younger_halt", "%s right behind a %s" % (halt, read), read, halt)
+    for read in ("lw", "dmac") for halt in ("ecall", "ebreak", ".word 0")
+] + [
+    ("younger_halt", "%s %d NOPs behind a %s" % (jump, gap, read), read, "nop\n" * gap + jump)
+    for read in ("lw", "dmac") for jump in YOUNGER_JUMPS for gap in range(3)
+] + [
+    ("younger_halt", "%s right behind a %s" % (access, read), read, access)
+    for read in ("lw", "dmac") for access in ("lw x6, 2(x30)", "sw x6, 0(x0)")
+]
+
+YOUNGER_READS = {
+    "lw": "lw x9, %d(x31)" % (4 * YOUNGER_X_WORD),
+    "dmac": "dmac 0",
+    "sb": "sb x5, %d(x31)" % (4 * YOUNGER_STORE_X_WORD),
+}
+
+
+def younger_program(cases):
+    """Routine by X word 511: a read of an uncorrectable word and the
+    instructions behind it, which must have no effect. The repeated run after
+    the restart finds the word again and halts with cause 7, with x30 one Y
+    word higher. a2 and a3 hold single-bit errors that no routine corrects
+    before the read. The last routine stores the stream input word to Y word
+    500."""
+    p = Source()
+    p.add("""
+        csrr s1, status
+        andi s1, s1, 0x400
+        srli s1, s1, 8
+        lui  x31, 1
+        lui  x30, 2
+        add  x30, x30, s1
+        li   x5, 0x77
+        li   s4, 0x3800
+    """)
+    for register, flip, value in (("a2", 1 << 6, 0x155), ("a3", 1 << 27, 0x2AA)):
+        p.add(inject_register(flip).replace("t0", "a6"))
+        p.add("addi %s, x0, %d" % (register, value))
+    p.add("csrw fault_mask, x0")
+    p.add("""
+        lw   s2, %d(x31)
+        slli s2, s2, 2
+        jalr x0, table(s2)
+    table:
+    """ % (4 * SELECT_WORD))
+    for number in range(len(cases) + 1):
+        p.add("j y_%d" % number)
+    for number, (_, _, read, body) in enumerate(cases):
+        p.add("y_%d:" % number)
+        p.add(YOUNGER_READS[read])
+        p.add(body)
+        p.add("ecall")
+    p.add("""
+    y_%d:
+        lw   x6, 0(s4)
+        sw   x6, %d(x30)
+        ecall
+    """ % (len(cases), 4 * YOUNGER_STREAM_Y_WORD))
     return p

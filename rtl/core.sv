@@ -617,7 +617,9 @@ module core #(
     end
 
     // EXECUTE
-    assign ex_live = ex_real & live;
+    // The flags of an uncorrectable X or Y word flush EX only at the end of their cycle, so the
+    // instruction there must not act in that cycle.
+    assign ex_live = ex_real & live & ~ded_m2;
 
     // Register-word correction
     secded_fix u_fix_1 (
@@ -768,10 +770,12 @@ module core #(
     // which keeps the ALU and the address decode off these paths.
     assign ex_blocked = hold_all | word_hold | x_busy | y_busy;
 
-    // ECALL, EBREAK and illegal instructions wait until M1 and M2 are empty, so that an
-    // uncorrectable error of an older load still restarts the core before the halt stops it.
-    // Address and target halts do not wait, which keeps the adder out of the EX enable.
-    assign halt_wait  = ex_live & (ex_halt_code != 2'd0) & (m1_valid | m2_valid);
+    // Every halting instruction waits until M1 and M2 are empty, so that an uncorrectable word read by
+    // an older instruction restarts the core before the halt stops it. The wait leaves the branch
+    // compare out of the EX enable, so a branch to a bad target waits even when it is not taken.
+    assign halt_wait  = ex_live & (m1_valid | m2_valid)
+                      & ((ex_halt_code != 2'd0) | mem_misaligned | mem_unmapped
+                         | ((ex_jal | ex_jalr | ex_branch) & ~target_ok));
     assign halt_now   = ex_live & (ex_halt_cause != 4'd0);
     assign halt_valid = halt_now & ~ex_blocked & ~halt_wait & ~ex_port_wait;
     assign halt_cause = ex_halt_cause;

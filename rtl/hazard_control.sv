@@ -43,17 +43,23 @@ module hazard_control (
     output logic       en_wb
 );
 
+    logic ex_gives_rs1;                   // EX writes the register, so its value wins over M1's
+    logic ex_gives_rs2;
     logic load_use;
     logic csr_wait;
     logic acc_wait;
     logic dmac_wait;
 
     // ID WAITS
-    // A load result is bypassed from WB only. The next two instructions may wait for it.
-    assign load_use = (ex_valid & ex_load & ex_writes_rd
-                       & ((id_uses_rs1 & (id_rs1 == ex_rd)) | (id_uses_rs2 & (id_rs2 == ex_rd))))
+    // A load result is bypassed from WB only. The next two instructions may wait for it, the second
+    // only while the first does not write the same register.
+    assign ex_gives_rs1 = ex_valid & ex_writes_rd & (id_rs1 == ex_rd);
+    assign ex_gives_rs2 = ex_valid & ex_writes_rd & (id_rs2 == ex_rd);
+
+    assign load_use = (ex_load & ((id_uses_rs1 & ex_gives_rs1) | (id_uses_rs2 & ex_gives_rs2)))
                     | (m1_valid & m1_load & m1_writes_rd
-                       & ((id_uses_rs1 & (id_rs1 == m1_rd)) | (id_uses_rs2 & (id_rs2 == m1_rd))));
+                       & ((id_uses_rs1 & (id_rs1 == m1_rd) & ~ex_gives_rs1)
+                          | (id_uses_rs2 & (id_rs2 == m1_rd) & ~ex_gives_rs2)));
 
     assign csr_wait  = id_csr_write & (ex_valid | m1_valid | m2_valid);
     assign acc_wait  = id_acc_op & ((ex_valid & ex_dmac) | (m1_valid & m1_dmac) | (m2_valid & m2_dmac) | mac_busy);

@@ -198,7 +198,7 @@ module ram_unit #(
 
     // The core keeps at most HOLDS words queued or in flight, so an APB or scrubber word always finds
     // the capture register free. The fetch counts no word leaving, which keeps ID's stall out of its
-    // request.
+    // request. A flush discards every counted word at the coming edge, so the count is ignored then.
     always_comb begin
         queued = '0;
         for (int e = 0; e < ENTRIES; e++) begin
@@ -206,7 +206,7 @@ module ram_unit #(
         end
     end
 
-    assign core_room = queued + 3'(pins_core) + 3'(slot_core_read) < 3'(HOLDS);
+    assign core_room = flush | (queued + 3'(pins_core) + 3'(slot_core_read) < 3'(HOLDS));
 
     assign apb_busy    = slot_apb_read | slot_apb_write | pins_apb | fresh_apb | side_apb | apb_done;
     assign apb_wins    = apb_req & ~apb_busy & ~blocked;
