@@ -222,7 +222,10 @@ is marked open.
        triplicated and spaced like the other voted registers, and each side
        acts on the vote.
      - ``resets``; own check ``check-tmr``, which counts the handshake
-       copies among the voted bits. Both passed in r14.
+       copies among the voted bits. Both passed in r14. Own check
+       ``check-upset-apb``, which strikes one copy of either state machine,
+       the abandoned flag, ``apb_pready``, the APB views of both resets and
+       each dispatch register between two edges, not yet in a numbered run.
    * - DR-21
      - A byte store followed by an APB access delays a dual MAC by two
        cycles, so its operands arrive 5 cycles after issue.

@@ -130,7 +130,9 @@ APB
 The target follows APB3 (the AMBA 3 APB protocol). Every transfer that reaches
 the core domain holds ``apb_pready`` low until the core has acknowledged it
 over the four-phase handshake, which takes about 2 apb_clk and 3 core_clk
-cycles each way. Reads return the corrected 32-bit word. A RAM read spends
+cycles each way. Reads return the corrected 32-bit word. ``apb_prdata`` and
+``apb_pslverr`` change only in a cycle in which ``apb_pready`` is high, or at
+``apb_rst_n``, and ``apb_pslverr`` is 0 in every other cycle. A RAM read spends
 two more core_clk cycles in the core domain than in release 1.0, one for the
 macro's port registers and one for the registered error flags.
 

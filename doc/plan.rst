@@ -662,6 +662,21 @@ ready rise one cycle after the domain leaves reset. An upset in this
 synchronizer holds ready and valid low for up to two cycles, and no word is
 lost or taken twice.
 
+The APB bridge and dispatch vote their state in the same way. Each of the
+three handshake copies holds the APB state machine, ``apb_pready`` and the
+request flip-flop in apb_clk, the core-side state machine, its abandoned flag
+and the acknowledge flip-flop in core_clk, the synchronizers of request and
+acknowledge, and its own synchronizers of ``apb_rst_n`` and of the APB view of
+``core_rst_n``. Each of the three dispatch copies holds the RAM requests, the
+CSR access, the clear wait and the error answer. The APB outputs and the
+dispatch's consumers read copy A's voters. These copies are outside the
+comparison and FAULT.COPY, so an upset in one of them is repaired without an
+``err_corrected`` pulse. The holding registers, the dispatch's address and
+data registers, the response registers, ``apb_prdata`` and ``apb_pslverr``
+carry the address, direction and data of the one transfer in flight and are
+not voted. An upset in them can change that transfer, but cannot start,
+repeat or complete one.
+
 Synthesis keeps the three copies, their voters and their synchronizers apart.
 On the layout the copies stand in interleaved vertical stripes (A, B and C,
 18 um wide with 12 um gaps), with each copy's voters and next-state logic in
@@ -696,17 +711,21 @@ apb_clk   20 ns     40 ns      APB target and its holding registers
 
 The clocks are asynchronous to each other. APB accesses cross into core_clk
 with a four-phase request and acknowledge handshake, idle with both low. The
-request flip-flop in apb_clk and the acknowledge flip-flop in core_clk each
-have three copies, each copy has its own two-flop synchronizer in the other
-domain, and the receiver acts on the vote of the three synchronizer outputs.
-One upset therefore neither starts an access nor completes one. Address,
-write data and read data are held stable while they cross.
+state machines on both sides, the request and acknowledge flip-flops and the
+dispatch state behind them have three voted copies (TMR). Each copy of the
+request and of the acknowledge has its own two-flop synchronizer in the other
+domain, and each side acts on the vote of the three synchronizer outputs. One
+upset therefore cannot start, repeat or complete an access, nor stall the
+handshake. Address, write data and read data are held stable while they
+cross.
 
-Both resets are active low, asserted asynchronously and released through a
-synchronizer in their own domain. ``core_rst_n`` also reaches the APB domain
+Both resets are active low, asserted asynchronously and released through
+synchronizers in their own domain, one for each voted copy. ``apb_prdata``
+and ``apb_pslverr`` reset from the vote of the three ``apb_rst_n``
+synchronizers. ``core_rst_n`` also reaches each handshake copy in apb_clk
 through a synchronizer that asserts asynchronously, followed by two more
-apb_clk flip-flops, and the APB logic uses only the last of these. Its state
-machine therefore never sees the asynchronous edge.
+apb_clk flip-flops, and the APB state machine uses only the vote of the last
+of these. It therefore never sees the asynchronous edge.
 
 =============  ==============  ==============================================
 Reset          Minimum length  Reason

@@ -39,3 +39,34 @@ sim: $(SIM_BIN)
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(SIM_DIR)/$$name.log; then status=1; fi; \
 	done; \
 	exit $$status
+
+# APB UPSET CHECK
+# Single upsets in one copy of the APB bridge and dispatch state, struck in a simulation of the whole partition.
+.PHONY: check-upset-apb check-upset-apb-bad
+
+UPSET_DIR := build/upset_apb
+UPSET_BIN := $(UPSET_DIR)/obj/Vapb_upset_tb
+
+$(UPSET_BIN): tb/apb_upset_tb.sv design.json $(RTL_SOURCES)
+	mkdir -p $(UPSET_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		--timescale 1ns/1ps -DFUNCTIONAL --top-module apb_upset_tb \
+		-Mdir $(UPSET_DIR)/obj -o Vapb_upset_tb \
+		tb/apb_upset_tb.sv $(RTL_SOURCES) $(SIM_LIBRARY) > $(UPSET_DIR)/build.log 2>&1 \
+		|| { tail -30 $(UPSET_DIR)/build.log; exit 1; }
+
+check-upset-apb: $(UPSET_BIN)
+	timeout 600 $(UPSET_BIN) +period_ns=$(SIM_PERIOD_NS) > $(UPSET_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep -v '^- ' $(UPSET_DIR)/run.log; \
+	[ $$status = 0 ] && [ "$$(grep -v '^- ' $(UPSET_DIR)/run.log | tail -1)" = "UPSET APB PASS" ]
+
+# Two copies struck at once outvote the third, so every case must show its fault.
+UPSET_CASES := apb_state core_state_idle core_state_busy abandoned ram_req csr_q clear_wait_q error_q pready \
+  core_ready apb_reset_sync
+
+check-upset-apb-bad: $(UPSET_BIN)
+	timeout 600 $(UPSET_BIN) +period_ns=$(SIM_PERIOD_NS) +copies=2 > $(UPSET_DIR)/bad.log 2>&1; \
+	grep -v '^- ' $(UPSET_DIR)/bad.log
+	grep -qx 'cases failed: $(UPSET_CASES)' $(UPSET_DIR)/bad.log
+	grep -qx 'UPSET APB FAIL' $(UPSET_DIR)/bad.log

@@ -13,6 +13,7 @@ module apb_dispatch (
 
     // RAM ports, index 0 PRAM, 1 XRAM, 2 YRAM
     output logic [2:0]  ram_req,           // held until ram_done
+    output logic [2:0]  ram_req_copies [3], // copies A to C before the vote
     output logic        ram_write,
     output logic [8:0]  ram_addr,
     output logic [31:0] ram_wdata,
@@ -56,33 +57,77 @@ module apb_dispatch (
     assign ram_hit[2] = aligned & (req_addr[13:11] == 3'b100);
     assign csr_hit    = aligned & (req_addr[13:7] == 7'b1100000) & (req_addr[6:2] < 5'd18);
 
-    // STATE
-    logic ram_finished;
-    logic csr_q;                       // CSR access this cycle
-    logic clear_wait_q;                // CTRL write waits for the clear to end
-    logic error_q;                     // unmapped or misaligned, answered next cycle
-    logic starts_clear;
+    // STATE COPIES
+    logic [5:0] state_a;
+    logic [5:0] state_b;
+    logic [5:0] state_c;
+    logic       csr_access;            // CSR access this cycle
+    logic       clear_wait;            // CTRL write waits for the clear to end
+    logic       error_answer;          // unmapped or misaligned, answered this cycle
+    logic       starts_clear;
 
-    assign ram_finished   = |(ram_req & ram_done);
     assign starts_clear = csr_write & (csr_index == 5'd0) & csr_wdata[2] & ~csr_err;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            ram_req      <= 3'b000;
-            csr_q        <= 1'b0;
-            clear_wait_q <= 1'b0;
-            error_q      <= 1'b0;
-        end else begin
-            if (req_valid) begin
-                ram_req <= ram_hit;
-            end else if (ram_finished) begin
-                ram_req <= 3'b000;
-            end
-            csr_q        <= req_valid & csr_hit;
-            clear_wait_q <= (csr_q & starts_clear) | (clear_wait_q & clear_busy);
-            error_q      <= req_valid & ~csr_hit & ~(|ram_hit);
-        end
-    end
+    dispatch_copy u_copy_a (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .own_state       (state_a),
+        .peer_state_0    (state_b),
+        .peer_state_1    (state_c),
+        .req_valid       (req_valid),
+        .ram_hit         (ram_hit),
+        .csr_hit         (csr_hit),
+        .ram_done        (ram_done),
+        .starts_clear    (starts_clear),
+        .clear_busy      (clear_busy),
+        .ram_req_vote    (ram_req),
+        .csr_vote        (csr_access),
+        .clear_wait_vote (clear_wait),
+        .error_vote      (error_answer)
+    );
+
+    // Copies B and C vote for themselves only, so their voted view stays open.
+    // verilator lint_off PINCONNECTEMPTY
+    dispatch_copy u_copy_b (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .own_state       (state_b),
+        .peer_state_0    (state_a),
+        .peer_state_1    (state_c),
+        .req_valid       (req_valid),
+        .ram_hit         (ram_hit),
+        .csr_hit         (csr_hit),
+        .ram_done        (ram_done),
+        .starts_clear    (starts_clear),
+        .clear_busy      (clear_busy),
+        .ram_req_vote    (),
+        .csr_vote        (),
+        .clear_wait_vote (),
+        .error_vote      ()
+    );
+
+    dispatch_copy u_copy_c (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .own_state       (state_c),
+        .peer_state_0    (state_a),
+        .peer_state_1    (state_b),
+        .req_valid       (req_valid),
+        .ram_hit         (ram_hit),
+        .csr_hit         (csr_hit),
+        .ram_done        (ram_done),
+        .starts_clear    (starts_clear),
+        .clear_busy      (clear_busy),
+        .ram_req_vote    (),
+        .csr_vote        (),
+        .clear_wait_vote (),
+        .error_vote      ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    assign ram_req_copies[0] = state_a[2:0];
+    assign ram_req_copies[1] = state_b[2:0];
+    assign ram_req_copies[2] = state_c[2:0];
 
     // RAM PORT
     assign ram_write = write_q;
@@ -95,7 +140,7 @@ module apb_dispatch (
     );
 
     // CSR PORT
-    assign csr_valid = csr_q;
+    assign csr_valid = csr_access;
     assign csr_index = word_q[4:0];
     assign csr_write = write_q;
     assign csr_wdata = wdata_q;
@@ -112,17 +157,82 @@ module apb_dispatch (
                 resp_err   = ram_err[r];
             end
         end
-        if (csr_q && !starts_clear) begin
+        if (csr_access && !starts_clear) begin
             resp_valid = 1'b1;
             resp_rdata = csr_rdata;
             resp_err   = csr_err;
         end
-        if (clear_wait_q && !clear_busy) begin
+        if (clear_wait && !clear_busy) begin
             resp_valid = 1'b1;
         end
-        if (error_q) begin
+        if (error_answer) begin
             resp_valid = 1'b1;
             resp_err   = 1'b1;
+        end
+    end
+
+endmodule
+
+// One voted copy of the dispatch state: RAM requests, CSR access, clear wait and error answer.
+
+// Kept as its own module in synthesis, so the three copies and their voters are never merged.
+(* keep_hierarchy *)
+module dispatch_copy (
+    input  logic       clk,
+    input  logic       rst_n,
+
+    // state exchange between the copies
+    output logic [5:0] own_state,
+    input  logic [5:0] peer_state_0,
+    input  logic [5:0] peer_state_1,
+
+    input  logic       req_valid,
+    input  logic [2:0] ram_hit,
+    input  logic       csr_hit,
+    input  logic [2:0] ram_done,
+    input  logic       starts_clear,
+    input  logic       clear_busy,
+
+    // voted view
+    output logic [2:0] ram_req_vote,
+    output logic       csr_vote,
+    output logic       clear_wait_vote,
+    output logic       error_vote
+);
+
+    logic [2:0] ram_req;
+    logic       csr_q;
+    logic       clear_wait_q;
+    logic       error_q;
+    logic [5:0] vote;
+
+    // VOTER
+    assign own_state = {error_q, clear_wait_q, csr_q, ram_req};
+    assign vote      = (own_state & peer_state_0) | (own_state & peer_state_1) | (peer_state_0 & peer_state_1);
+
+    assign ram_req_vote    = vote[2:0];
+    assign csr_vote        = vote[3];
+    assign clear_wait_vote = vote[4];
+    assign error_vote      = vote[5];
+
+    // NEXT STATE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ram_req      <= 3'b000;
+            csr_q        <= 1'b0;
+            clear_wait_q <= 1'b0;
+            error_q      <= 1'b0;
+        end else begin
+            if (req_valid) begin
+                ram_req <= ram_hit;
+            end else if (|(ram_req_vote & ram_done)) begin
+                ram_req <= 3'b000;
+            end else begin
+                ram_req <= ram_req_vote;
+            end
+            csr_q        <= req_valid & csr_hit;
+            clear_wait_q <= (csr_vote & starts_clear) | (clear_wait_vote & clear_busy);
+            error_q      <= req_valid & ~csr_hit & ~(|ram_hit);
         end
     end
 

@@ -102,6 +102,7 @@ module oliveira_dsp #(
     logic [31:0] apb_resp_rdata;
     logic        apb_resp_err;
     logic [2:0]  apb_ram_req;
+    logic [2:0]  ram_req_copies [3];      // APB RAM request before the vote, one per dispatch copy
     logic        apb_ram_write;
     logic [8:0]  apb_ram_addr;
     logic [31:0] apb_ram_wdata;
@@ -271,30 +272,31 @@ module oliveira_dsp #(
     );
 
     apb_dispatch u_apb_dispatch (
-        .clk        (core_clk),
-        .rst_n      (rst_sync_n),
-        .req_valid  (apb_req_valid),
-        .req_addr   (apb_req_addr),
-        .req_write  (apb_req_write),
-        .req_wdata  (apb_req_wdata),
-        .resp_valid (apb_resp_valid),
-        .resp_rdata (apb_resp_rdata),
-        .resp_err   (apb_resp_err),
-        .ram_req    (apb_ram_req),
-        .ram_write  (apb_ram_write),
-        .ram_addr   (apb_ram_addr),
-        .ram_wdata  (apb_ram_wdata),
-        .ram_wcheck (apb_ram_wcheck),
-        .ram_done   (apb_ram_done),
-        .ram_rdata  (apb_ram_rdata),
-        .ram_err    (apb_ram_err),
-        .csr_valid  (apb_csr_valid),
-        .csr_index  (apb_csr_index),
-        .csr_write  (apb_csr_write),
-        .csr_wdata  (apb_csr_wdata),
-        .csr_rdata  (apb_csr_rdata),
-        .csr_err    (apb_csr_err),
-        .clear_busy (clear_busy)
+        .clk            (core_clk),
+        .rst_n          (rst_sync_n),
+        .req_valid      (apb_req_valid),
+        .req_addr       (apb_req_addr),
+        .req_write      (apb_req_write),
+        .req_wdata      (apb_req_wdata),
+        .resp_valid     (apb_resp_valid),
+        .resp_rdata     (apb_resp_rdata),
+        .resp_err       (apb_resp_err),
+        .ram_req        (apb_ram_req),
+        .ram_req_copies (ram_req_copies),
+        .ram_write      (apb_ram_write),
+        .ram_addr       (apb_ram_addr),
+        .ram_wdata      (apb_ram_wdata),
+        .ram_wcheck     (apb_ram_wcheck),
+        .ram_done       (apb_ram_done),
+        .ram_rdata      (apb_ram_rdata),
+        .ram_err        (apb_ram_err),
+        .csr_valid      (apb_csr_valid),
+        .csr_index      (apb_csr_index),
+        .csr_write      (apb_csr_write),
+        .csr_wdata      (apb_csr_wdata),
+        .csr_rdata      (apb_csr_rdata),
+        .csr_err        (apb_csr_err),
+        .clear_busy     (clear_busy)
     );
 
     // CORE PIPELINE

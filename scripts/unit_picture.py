@@ -13,9 +13,9 @@ import klayout.lay as lay
 # UNITS
 # The first pattern that matches the instance name decides. Cells that the flow added are drawn by kind.
 UNITS = [
-    ("TMR copy A", "#e41a1c", r"^(u_ctrl/u_copy_a|u_apb_bridge/u_hs_a)/"),
-    ("TMR copy B", "#4daf4a", r"^(u_ctrl/u_copy_b|u_apb_bridge/u_hs_b)/"),
-    ("TMR copy C", "#377eb8", r"^(u_ctrl/u_copy_c|u_apb_bridge/u_hs_c)/"),
+    ("TMR copy A", "#e41a1c", r"^(u_ctrl/u_copy_a|u_apb_dispatch/u_copy_a|u_apb_bridge/u_hs_a)/"),
+    ("TMR copy B", "#4daf4a", r"^(u_ctrl/u_copy_b|u_apb_dispatch/u_copy_b|u_apb_bridge/u_hs_b)/"),
+    ("TMR copy C", "#377eb8", r"^(u_ctrl/u_copy_c|u_apb_dispatch/u_copy_c|u_apb_bridge/u_hs_c)/"),
     ("voters, shared control", "#f781bf", r"^u_ctrl/"),
     ("register file", "#a65628", r"^u_core/u_regfile/"),
     ("load/store, streams", "#c7c72a", r"^u_core/(u_load_store|u_load_align|u_stream|u_store_encode)/"),

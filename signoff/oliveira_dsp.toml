@@ -46,13 +46,13 @@ reason = "the three copies of the four-phase request and acknowledge, each throu
 scheme = "reset"
 modes = ["func"]
 from = ["apb_rst_n"]
-reason = "asynchronous assertion, release through the APB domain's reset synchronizer"
+reason = "asynchronous assertion, release through one reset synchronizer per handshake copy in the APB domain"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "asynchronous assertion, release through one synchronizer per voted copy, one in the stream port and one in the APB domain"
+reason = "asynchronous assertion, release through one synchronizer per voted copy, one in the stream port and one per handshake copy in the APB domain"
 
 [[crossing]]
 scheme = "qualified"

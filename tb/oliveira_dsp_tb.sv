@@ -365,6 +365,22 @@ module oliveira_dsp_tb;
     end
   end
 
+  // APB outputs change only with apb_pready, apart from the clear at apb_rst_n
+  logic [31:0] prdata_last = '0;
+
+  always @(negedge apb_clk) begin
+    #0.01;
+    if (started && !scan_window && apb_rst_n && apb_pready === 1'b0) begin
+      if (apb_pslverr !== 1'b0) begin
+        fail("apb_pslverr high without apb_pready");
+      end
+      if (apb_prdata !== prdata_last) begin
+        fail($sformatf("apb_prdata changed to %h without apb_pready", apb_prdata));
+      end
+    end
+    prdata_last = apb_prdata;
+  end
+
   task automatic reset_pulse(input int which, input real delay_ns, input real length_ns);
     reset_busy = 1'b1;
     #(delay_ns);

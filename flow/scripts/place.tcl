@@ -16,8 +16,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Each copy, with its voters, next-state logic and reset synchronizer, keeps to its own stripes.
 set copies {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_ctrl/u_copy_([abc])/|/u_hs_([abc])/} [$inst getName] -> control handshake]} {
-    dict lappend copies $control$handshake $inst
+  if {[regexp {^u_(?:ctrl|apb_dispatch)/u_copy_([abc])/|/u_hs_([abc])/} [$inst getName] -> copy handshake]} {
+    dict lappend copies $copy$handshake $inst
   }
 }
 set stripe_width [expr {18 * $dbu}]
@@ -34,6 +34,8 @@ dict for {copy insts} $copies {
   set copy_area [expr {max($copy_area, $area)}]
 }
 
+source flow/scripts/macro_ports.tcl
+
 # The stripes fill a zone about as wide as high in the middle of the fetch band, with the cells at 60% of
 # the stripe area. A stripe pitch of 63 sites keeps the gaps at 12 um or more on the site grid.
 set stripe_pitch [expr {63 * $site_width}]
@@ -44,6 +46,14 @@ foreach inst [$block getInsts] {
     set halo [$inst getHalo]
     set edge($index) [expr {$index == 1 ? [$box yMax] + [$halo yMax] : [$box yMin] - [$halo yMin]}]
   }
+}
+
+# The band ends a port gap short of the macro port blocks that face it, whose copies would otherwise stand
+# beside cells of another copy in the top stripe rows.
+dict for {name box} $port_blocks {
+  if {![regexp {^tmr_([01])} $name -> index]} continue
+  set gap [expr {round($port_gap * $dbu)}]
+  set edge($index) [expr {$index == 1 ? max($edge(1), [lindex $box 3] + $gap) : min($edge(0), [lindex $box 1] - $gap)}]
 }
 set band_bottom [expr {[$core yMin] + int(ceil(double($edge(1) - [$core yMin]) / $row_height)) * $row_height}]
 set band_rows [expr {($edge(0) - $band_bottom) / $row_height}]
@@ -63,8 +73,6 @@ for {set stripe 0} {$stripe < 3 * $stripes} {incr stripe} {
   set left [expr {$zone_left + $stripe * $stripe_pitch}]
   dict lappend boxes [lindex {a b c} [expr {$stripe % 3}]] [list $left $zone_bottom [expr {$left + $stripe_width}] $zone_top]
 }
-
-source flow/scripts/macro_ports.tcl
 
 # GLOBAL PLACEMENT
 # The placer reads a region of several boxes as its bounding box, so the copies are first placed freely.
