@@ -777,7 +777,10 @@ module core #(
                       & ((ex_halt_code != 2'd0) | mem_misaligned | mem_unmapped
                          | ((ex_jal | ex_jalr | ex_branch) & ~target_ok));
     assign halt_now   = ex_live & (ex_halt_cause != 4'd0);
-    assign halt_valid = halt_now & ~ex_blocked & ~halt_wait & ~ex_port_wait;
+
+    // Every cause of halt_now also raises halt_wait while M1 or M2 is occupied, so the halt tests those
+    // two alone. This keeps the address and target adders of halt_wait off the control copies.
+    assign halt_valid = halt_now & ~ex_blocked & ~ex_port_wait & ~m1_valid & ~m2_valid;
     assign halt_cause = ex_halt_cause;
     assign halt_pc    = ded_from_core ? ded_pc : ex_pc;
 
@@ -1227,6 +1230,7 @@ module core #(
             assert (!(m2_valid && (m2_load_x || m2_dmac)) || x_valid);
             assert (!(m2_valid && (m2_load_y || m2_dmac)) || y_valid);
             assert (!mac_issue || m2_delayed || m2_age <= 3'd4);
+            assert (!(halt_now && (m1_valid || m2_valid)) || halt_wait);
         end
     end
 

@@ -402,16 +402,11 @@ module ram_unit #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || flush) begin
-            entry_valid <= '0;
-            head_at     <= '0;
-        end else begin
-            entry_valid <= valid_next;
-            head_at     <= '0;
-            for (int e = 0; e < ENTRIES; e++) begin
-                if (valid_next[e]) begin
-                    head_at <= ENTRIES'(1 << e);
-                end
+        entry_valid <= (!rst_n || flush) ? '0 : valid_next;
+        head_at     <= '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (valid_next[e] && rst_n && !flush) begin
+                head_at <= ENTRIES'(1 << e);
             end
         end
     end
