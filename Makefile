@@ -11,9 +11,11 @@ include mk/sim.mk
 include mk/flow.mk
 include mk/checks.mk
 
-# CI: lock, design, bench and coverage on the RTL, mutants, the flow through placement, early sign-off, the floorplan and TMR checks
+# CI: lock, design, bench and coverage on the RTL, mutants, the upset checks, the flow through placement, early sign-off,
+# the floorplan and TMR checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	$(MAKE) check-upset-apb check-upset-apb-bad
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 	$(MAKE) check-place-bad check-floorplan check-floorplan-bad check-tmr check-tmr-bad
