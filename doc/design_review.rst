@@ -279,10 +279,20 @@ is marked open.
      - The address and enable pins of all six macros (72 pins) take three
        copies each, loaded from the three copies' own next state, with one
        voter at the pin, spaced and counted like every voted bit. The single
-       pin voter is the one exception to the voter rule.
+       pin voter is the one exception to the voter rule. The enables of copy
+       k come from copy k of the RAM's slot choice, whose registers that can
+       start or repeat a write are voted: the core write-back's flag and held
+       stale bit, the queued write-back's valid bit, a store's slot, a byte
+       store's read, side word and merge state, the APB completion and the
+       slot's write bit. The EX stage's valid, store and access bits and the registered
+       branch are voted in the core, and the APB request reaches the slot
+       copies as the dispatch's three copies (specification, TMR).
      - the ``port_copy_fault`` test of ``+test=wordpath``, which inverts one copy of the port
-       registers through FAULT.COPY; own check ``check-tmr`` on the routed
-       layout. Open, not yet run.
+       registers through FAULT.COPY; own check ``check-upset-ram``, which
+       sets one copy of a queued write-back, a core write-back flag, a byte
+       store's side word, the APB request and the core's store request
+       between two edges and finds no write; own check ``check-tmr`` on the
+       routed layout. Open, not yet run.
    * - DR-26
      - The corrected planned size reads as relaxing the requirements' 31,000
        placed cells.

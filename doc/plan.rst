@@ -476,7 +476,7 @@ Memories and arbitration
 Each of the three RAMs (PRAM, XRAM, YRAM) is 512 words of 39 bits behind one
 port. Its users are the core, APB, the scrubber, the corrected-word write-back
 and the clear command. The slot at the end of each cycle is chosen in the
-cycle before, and goes to the first of:
+cycle before, in three voted copies (TMR), and goes to the first of:
 
 1. the clear command, while it runs (the core is stopped then);
 2. a write-back of the core's own read, chosen from the registered error
@@ -542,19 +542,22 @@ macro, BIST port
 A_DLY                         tied high
 ============================  ================================================
 
-Copy k takes the address of a fetch or a dual MAC from copy k of the voted
-PC or AGU pointer (the PC's next state, or the pointer as the dual MAC ahead
+Copy k takes the address of a fetch or a dual MAC from copy k of the voted PC
+or AGU pointer (the PC's next state, or the pointer as the dual MAC ahead
 leaves it), and every other address (load and store, APB, scrubber, clear,
-write-back) from one shared source. The choice between the two is made in
-each copy, so the copy keeps its next-state logic at the macro. A single address or enable flip-flop would read or
-overwrite a valid word after one upset, with no syndrome (review finding
-DR-25). A data flip-flop has no copies, because the code catches its upset at
-the next read. The copies are loaded at every edge and never clock-gated, so
-an upset in one lasts one cycle. They have no asynchronous reset. Each copy
-loads the idle request through its data input while its copy is in reset, so
-the macro pins change only at clock edges (review finding DR-30). While
-``scan_en`` is 1, A_MEN is held at 0 by one gate after its voter, so scan
-shift never writes a RAM (review finding DR-31).
+write-back) from one shared source. The choice between the two is made in each
+copy, so the copy keeps its next-state logic at the macro. Copy k takes A_MEN
+and A_WEN from copy k of the RAM's slot choice (TMR), and both macros of a RAM
+take the same three. A single address or enable flip-flop would read or
+overwrite a valid word after one upset, with no syndrome, and so would a
+single register that chooses a write (review finding DR-25). A data flip-flop
+has no copies, because the code catches its upset at the next read. The copies
+are loaded at every edge and never clock-gated, so an upset in one lasts one
+cycle. They have no asynchronous reset. Each copy loads the idle request
+through its data input while its copy is in reset, so the macro pins change
+only at clock edges (review finding DR-30). While ``scan_en`` is 1, A_MEN is
+held at 0 by one gate after its voter, so scan shift never writes a RAM
+(review finding DR-31).
 
 The copies of the 72 address and enable pins are placed at least 10 um
 apart, and the TMR spacing report counts them with the voted registers. The
@@ -623,30 +626,72 @@ TMR
 ~~~
 
 The voted registers are the PC, the core state (run, halt, restart and clear
-sequencing), every CSR and the scrub pointer. Each has three copies (A, B and
-C), and each copy has its own voter and its own next-state logic, which read
-the vote of the three copies and the shared inputs. A flipped copy is
-therefore repaired at the next edge. Voted registers are never clock-gated.
-Consumers outside the control block read copy A's voter.
+sequencing), every CSR, the scrub pointer, the registers of each RAM's slot
+choice that can start or repeat a macro write, and the EX stage's access
+state. Each has three copies (A, B and C), and each copy has its own voter and
+its own next-state logic, which read the vote of the three copies and the
+shared inputs. A flipped copy is therefore repaired at the next edge. Voted
+registers are never clock-gated. Consumers outside the control block read
+copy A's voter.
 
-Each copy also has two flip-flops of its own that are not voted. One holds
-that the RAM word recorded in ERR_ADDR was written in the last cycle, and the
-other holds the ERR_CCOUNT count event (a corrected error or a copy
-mismatch). Every cycle reloads them from the vote and the shared inputs, so
-an upset in one of them gives its copy one wrong next value, which the vote
+Each control copy also has two flip-flops of its own that are not voted. One
+holds that the RAM word recorded in ERR_ADDR was written in the last cycle,
+and the other holds the ERR_CCOUNT count event (a corrected error or a copy
+mismatch). Every cycle reloads them from the vote and the shared inputs, so an
+upset in one of them gives its copy one wrong next value, which the vote
 repairs like an upset in the copy itself. They keep the address compare and
 the count event out of the next-state paths at the cost of one cycle.
 ERR_ADDR.VALID clears at the second edge after the write, and ERR_CCOUNT
-counts at the edge that ends the ``err_corrected`` pulse. A write that
-matches in the cycle in which a new error is recorded compared the old
-address, and is dropped.
+counts at the edge that ends the ``err_corrected`` pulse. A write that matches
+in the cycle in which a new error is recorded compared the old address, and is
+dropped.
+
+Each RAM unit chooses its slot in three copies (``g_ram[r].u_ram/u_copy_a`` to
+``u_copy_c``). Copy k chooses from its own vote and loads A_MEN and A_WEN of
+copy k of both macros' port registers, so an upset in one copy is outvoted at
+the pins. The address and codeword multiplexers, the word queue and the side
+word follow copy A. The copies hold every register from which one upset could
+start a write or repeat one:
+
+=================================  ==========================================
+Registers                          Write that one upset could start or repeat
+=================================  ==========================================
+``slot_write``                     a write-back of a word written in the same
+                                   slot, whose drop it decides
+``slot_core_write``                a store again after an APB write to its
+                                   word, as the core finds its slot not had
+``slot_store_read``,               the merged write of a byte or halfword
+``pins_store``, ``fresh_store``,   store, with the store register's bytes
+``side_store``, ``merge_pending``  over the side word
+``side_double``                    a merged write over an uncorrectable word
+``flag_single``                    a core write-back
+``held_stale``                     a core write-back of a word written since
+                                   it was read
+``deferred_valid``                 a queued APB or scrubber write-back after
+                                   a newer write
+``apb_done``                       an APB write after the core's write of the
+                                   next slot
+=================================  ==========================================
+
+The core never writes the program RAM, so its copies keep no store or merge
+registers and no upset can repeat a store or start a merged write there.
+
+The core's EX stage keeps the bits that form its X and Y requests in three
+copies (``u_core/u_copy_a`` to ``u_copy_c``): ``ex_valid``, ``ex_store``,
+``ex_sent``, ``ex_need_x``, ``ex_need_y``, ``ex_asked_x``, ``ex_asked_y`` and
+the registered branch ``redirect_q``. One upset in them could turn a load
+into a store, repeat a store, send it to the other RAM, or let the instruction
+behind a taken branch store. The write request to slot copy k is the core's
+request ANDed with copy k's vote of ``ex_store``. The APB request reaches each
+RAM unit as the dispatch's three copies, and every slot copy votes them.
 
 Any disagreement between the copies of a voted register pulses
 ``err_corrected`` and sets STATUS.TMR_MISMATCH. The comparison is registered,
-the port copies' beside each macro and the control copies' in the control
-block, so the pulse starts two cycles after the edge at which the copies
-disagree. The comparison is masked for two cycles after reset release,
-because the three reset synchronizers may release a cycle apart.
+the port and slot copies' in each RAM unit, the access copies' in the core and
+the control copies' in the control block, so the pulse starts two cycles after
+the edge at which the copies disagree. The comparison is masked for two cycles
+after reset release, because the three reset synchronizers may release a cycle
+apart.
 
 ``core_rst_n`` enters through three synchronizers, one per copy, each placed
 with its copy and resetting only that copy (review finding DR-7). The rest of
@@ -678,9 +723,15 @@ not voted. An upset in them can change that transfer, but cannot start,
 repeat or complete one.
 
 Synthesis keeps the three copies, their voters and their synchronizers apart.
-On the layout the copies stand in interleaved vertical stripes (A, B and C,
-18 um wide with 12 um gaps), with each copy's voters and next-state logic in
-its own stripe (review finding DR-6). The TMR spacing report counts three
+On the layout the control copies stand in interleaved vertical stripes (A, B
+and C, 18 um wide with 12 um gaps), with each copy's voters and next-state
+logic in its own stripe (review finding DR-6). A RAM's slot copies drive the
+port copies of both its macros, so they stand in three blocks 12 um apart in
+the column between the two macros, in the rows next to the pins. The access
+copies stand in the same way in the column on the fetch side of the X RAM,
+between the core's EX logic and the X and Y slot copies. Each set of blocks
+takes as few rows as fit the column, and four at least, which keeps the
+program RAM's blocks clear of the stripes. The TMR spacing report counts three
 copies of every voted bit and of every macro port pin (Macro ports) in the
 routed netlist, and measures every pair of copies and every pair of voters
 at 10 um or more.
@@ -877,8 +928,11 @@ there, and the error flags act a cycle after the check (Pipeline, Error
 stalls and Macro ports, review findings DR-22 to DR-26). The outline is kept.
 The port and capture registers, the word queues and the held and side words
 add about 1,000 flip-flops, and the synthesis of commit 2f107e8 gives
-637,230 um2 of cells, 56.69% of the frozen core, which the floorplan check
-now holds to 56.7 +- 1%.
+637,230 um2 of cells, 56.69% of the frozen core. The voted copies of the APB
+state, of each RAM's write choice and of the EX access state (TMR) add about
+19,000 um2, and the synthesis of run r25 gives 656,250 um2 of cells with the
+tie cells, 57.75% of the frozen core, which the floorplan check now holds to
+57.8 +- 1%.
 
 Power grid
 ----------

@@ -70,3 +70,29 @@ check-upset-apb-bad: $(UPSET_BIN)
 	grep -v '^- ' $(UPSET_DIR)/bad.log
 	grep -qx 'cases failed: $(UPSET_CASES)' $(UPSET_DIR)/bad.log
 	grep -qx 'UPSET APB FAIL' $(UPSET_DIR)/bad.log
+
+# UPSET CHECK OF THE RAM WRITE CHOICE
+# Sets one register of a RAM unit's write choice, the core's store request or the APB request for a moment, as a
+# particle strike does, and fails on any write that the upset makes.
+RAM_UPSET_DIR := build/upset_ram
+
+.PHONY: check-upset-ram check-upset-ram-bad
+check-upset-ram: $(RTL_SOURCES) tb/ram_upset_tb.sv
+	mkdir -p $(RAM_UPSET_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		--timescale 1ns/1ps -DFUNCTIONAL --top-module ram_upset_tb \
+		-Mdir $(RAM_UPSET_DIR)/obj -o Vram_upset_tb \
+		tb/ram_upset_tb.sv $(RTL_SOURCES) $(SIM_LIBRARY) > $(RAM_UPSET_DIR)/build.log 2>&1 \
+		|| { tail -30 $(RAM_UPSET_DIR)/build.log; exit 1; }
+	$(RAM_UPSET_DIR)/obj/Vram_upset_tb > $(RAM_UPSET_DIR)/run.log 2>&1; \
+	grep '^- \|^UPSET\|%Error\|Assertion failed' $(RAM_UPSET_DIR)/run.log; \
+	grep -q '^UPSET PASS' $(RAM_UPSET_DIR)/run.log && ! grep -q 'UPSET FAIL\|%Error\|Assertion failed' $(RAM_UPSET_DIR)/run.log
+
+# Two copies struck at once outvote the third, so every case must write.
+check-upset-ram-bad: check-upset-ram
+	$(RAM_UPSET_DIR)/obj/Vram_upset_tb +copies=2 > $(RAM_UPSET_DIR)/bad.log 2>&1; \
+	grep '^UPSET' $(RAM_UPSET_DIR)/bad.log
+	for name in core_store core_writeback subword_merge apb_request deferred_writeback; do \
+	  grep -q "^UPSET FAIL $$name.*wrote\|^UPSET FAIL $$name.*read" $(RAM_UPSET_DIR)/bad.log || { echo "no failure in $$name"; exit 1; }; \
+	done
+	grep -q '^UPSET FAIL [0-9]* failures in 5 cases' $(RAM_UPSET_DIR)/bad.log

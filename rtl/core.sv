@@ -31,6 +31,8 @@ module core #(
     output logic        agu_ahead,        // a dual MAC in EX, whose step the address of one in ID reads
     output logic        x_port_now,       // the X request is a dual MAC's in EX, at its own pointer
     output logic        y_port_now,
+    input  logic [1:0]  fault_copy,       // voted copy that takes its inverted next value
+    output logic        copy_mismatch,    // the copies of the EX access state disagreed in the last cycle
     input  logic        fault_arm,        // the register file is the fault target
     input  logic [38:0] fault_mask,
     output logic        fault_taken,
@@ -59,7 +61,7 @@ module core #(
     output logic [3:0]  data_wmask,
     output logic        data_flush,
     output logic        x_req,
-    output logic        x_write,
+    output logic [2:0]  x_write,          // one bit per copy
     output logic [8:0]  x_addr,
     output logic        x_own,            // the X request reads the AGU pointer
     output logic        x_may_ask,        // registered: a load or store in EX may ask for X now
@@ -77,7 +79,7 @@ module core #(
     input  logic        x_store_double,   // old word of a sub-word store
     input  logic [8:0]  x_store_addr,
     output logic        y_req,
-    output logic        y_write,
+    output logic [2:0]  y_write,
     output logic [8:0]  y_addr,
     output logic        y_own,
     output logic        y_may_ask,
@@ -244,6 +246,8 @@ module core #(
     logic        y_req_ex;
     logic        x_req_id;
     logic        y_req_id;
+    logic [7:0]  access_state [3];        // the EX access copies, exchanged for their votes
+    logic [2:0]  store_copy;              // each copy's vote of ex_store
     logic        ports_done;
     logic [8:0]  store_pc;
     logic [31:0] ex_data_1;               // register words as read, or values captured during a hold
@@ -513,18 +517,7 @@ module core #(
     end
 
     // ID TO EX
-    // A squashed instruction leaves EX at once, even while EX is held.
     assign id_enters = id_valid & en_id & ~kill_front;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n || kill_ex) begin
-            ex_valid <= 1'b0;
-        end else if (en_ex) begin
-            ex_valid <= id_enters;
-        end else if (ex_squash) begin
-            ex_valid <= 1'b0;
-        end
-    end
 
     assign ex_squash = fetch_single | fetch_double | redirect_q;
     assign ex_real   = ex_valid & ~ex_squash;
@@ -567,7 +560,6 @@ module core #(
         ex_jal             <= id_jal;
         ex_jalr            <= id_jalr;
         ex_load            <= id_load;
-        ex_store           <= id_store;
         ex_csr             <= id_csr;
         ex_csr_writes      <= id_csr_writes;
         ex_csr_index       <= id_csr_index;
@@ -789,11 +781,6 @@ module core #(
     assign redirect = ex_live & taken & target_ok & ~ex_blocked;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || kill_ex) begin
-            redirect_q <= 1'b0;
-        end else begin
-            redirect_q <= redirect;
-        end
         target_q <= branch_target;
     end
 
@@ -817,8 +804,8 @@ module core #(
     assign y_req_id = live & id_valid & id_dmac_early & ~y_req_ex;
     assign x_req    = x_req_ex | x_req_id;
     assign y_req    = y_req_ex | y_req_id;
-    assign x_write  = x_req_ex & ex_store;
-    assign y_write  = y_req_ex & ex_store;
+    assign x_write  = {x_req_ex & store_copy[2], x_req_ex & store_copy[1], x_req_ex & store_copy[0]};
+    assign y_write  = {y_req_ex & store_copy[2], y_req_ex & store_copy[1], y_req_ex & store_copy[0]};
     assign x_cancel = ~ex_asked_x | ex_squash;
     assign y_cancel = ~ex_asked_y | ex_squash;
 
@@ -835,29 +822,119 @@ module core #(
     assign x_port_now = x_req_ex & ex_dmac;
     assign y_port_now = y_req_ex & ex_dmac;
 
+    // Voted access state
+    // The valid, store and request bits of EX, and the branch that squashes it, have three copies, so
+    // no single upset can ask for a write. Each copy's own vote of the store bit qualifies that copy's
+    // write request, and the rest of the core reads copy A.
+    // verilator lint_off PINCONNECTEMPTY
+    access_copy #(
+        .COPY (2'd1)
+    ) u_copy_a (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .fault_copy   (fault_copy),
+        .own_state    (access_state[0]),
+        .peer_state_0 (access_state[1]),
+        .peer_state_1 (access_state[2]),
+        .kill_ex      (kill_ex),
+        .en_ex        (en_ex),
+        .id_load      (id_valid & en_id),
+        .id_enters    (id_enters),
+        .id_store     (id_store),
+        .id_dmac      (id_dmac),
+        .fetch_squash (fetch_single | fetch_double),
+        .redirect     (redirect),
+        .mem_first_go (ex_mem_first & ~ex_blocked),
+        .mem_x_access (mem_x_access),
+        .mem_y_access (mem_y_access),
+        .x_asks       (x_req_ex | (x_req_id & id_enters)),
+        .y_asks       (y_req_ex | (y_req_id & id_enters)),
+        .x_slot       (x_slot),
+        .y_slot       (y_slot),
+        .ex_valid     (ex_valid),
+        .ex_store     (store_copy[0]),
+        .ex_sent      (ex_sent),
+        .ex_need_x    (ex_need_x),
+        .ex_need_y    (ex_need_y),
+        .ex_asked_x   (ex_asked_x),
+        .ex_asked_y   (ex_asked_y),
+        .redirect_q   (redirect_q)
+    );
+
+    access_copy #(
+        .COPY (2'd2)
+    ) u_copy_b (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .fault_copy   (fault_copy),
+        .own_state    (access_state[1]),
+        .peer_state_0 (access_state[0]),
+        .peer_state_1 (access_state[2]),
+        .kill_ex      (kill_ex),
+        .en_ex        (en_ex),
+        .id_load      (id_valid & en_id),
+        .id_enters    (id_enters),
+        .id_store     (id_store),
+        .id_dmac      (id_dmac),
+        .fetch_squash (fetch_single | fetch_double),
+        .redirect     (redirect),
+        .mem_first_go (ex_mem_first & ~ex_blocked),
+        .mem_x_access (mem_x_access),
+        .mem_y_access (mem_y_access),
+        .x_asks       (x_req_ex | (x_req_id & id_enters)),
+        .y_asks       (y_req_ex | (y_req_id & id_enters)),
+        .x_slot       (x_slot),
+        .y_slot       (y_slot),
+        .ex_valid     (),
+        .ex_store     (store_copy[1]),
+        .ex_sent      (),
+        .ex_need_x    (),
+        .ex_need_y    (),
+        .ex_asked_x   (),
+        .ex_asked_y   (),
+        .redirect_q   ()
+    );
+
+    access_copy #(
+        .COPY (2'd3)
+    ) u_copy_c (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .fault_copy   (fault_copy),
+        .own_state    (access_state[2]),
+        .peer_state_0 (access_state[0]),
+        .peer_state_1 (access_state[1]),
+        .kill_ex      (kill_ex),
+        .en_ex        (en_ex),
+        .id_load      (id_valid & en_id),
+        .id_enters    (id_enters),
+        .id_store     (id_store),
+        .id_dmac      (id_dmac),
+        .fetch_squash (fetch_single | fetch_double),
+        .redirect     (redirect),
+        .mem_first_go (ex_mem_first & ~ex_blocked),
+        .mem_x_access (mem_x_access),
+        .mem_y_access (mem_y_access),
+        .x_asks       (x_req_ex | (x_req_id & id_enters)),
+        .y_asks       (y_req_ex | (y_req_id & id_enters)),
+        .x_slot       (x_slot),
+        .y_slot       (y_slot),
+        .ex_valid     (),
+        .ex_store     (store_copy[2]),
+        .ex_sent      (),
+        .ex_need_x    (),
+        .ex_need_y    (),
+        .ex_asked_x   (),
+        .ex_asked_y   (),
+        .redirect_q   ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    assign ex_store = store_copy[0];
+
+    // The comparison is registered like the port copies', so its pulse joins theirs.
     always_ff @(posedge clk) begin
-        if (!rst_n || kill_ex) begin
-            ex_sent    <= 1'b0;
-            ex_need_x  <= 1'b0;
-            ex_need_y  <= 1'b0;
-            ex_asked_x <= 1'b0;
-            ex_asked_y <= 1'b0;
-        end else begin
-            ex_asked_x <= x_req_ex | (x_req_id & id_enters);
-            ex_asked_y <= y_req_ex | (y_req_id & id_enters);
-            if (en_ex) begin
-                ex_sent   <= 1'b0;
-                ex_need_x <= id_enters & id_dmac;
-                ex_need_y <= id_enters & id_dmac;
-            end else if (ex_mem_first && !ex_blocked) begin
-                ex_sent   <= 1'b1;
-                ex_need_x <= mem_x_access;
-                ex_need_y <= mem_y_access;
-            end else begin
-                ex_need_x <= ex_need_x & ~x_got;
-                ex_need_y <= ex_need_y & ~y_got;
-            end
-        end
+        copy_mismatch <= |((access_state[0] ^ access_state[1]) | (access_state[0] ^ access_state[2]));
     end
 
     always_ff @(posedge clk) begin

@@ -88,6 +88,7 @@ module oliveira_dsp #(
     logic        fault_taken;
 
     // core events
+    logic        core_copy_mismatch;
     logic        core_corr_valid;
     logic        core_fault_taken;
     logic        replay_pending;
@@ -102,7 +103,7 @@ module oliveira_dsp #(
     logic [31:0] apb_resp_rdata;
     logic        apb_resp_err;
     logic [2:0]  apb_ram_req;
-    logic [2:0]  ram_req_copies [3];      // APB RAM request before the vote, one per dispatch copy
+    logic [2:0]  apb_ram_req_copies [3];  // index copy, bit RAM
     logic        apb_ram_write;
     logic [8:0]  apb_ram_addr;
     logic [31:0] apb_ram_wdata;
@@ -119,7 +120,7 @@ module oliveira_dsp #(
 
     // RAM core ports, index as above
     logic [2:0]  ram_req;
-    logic [2:0]  ram_write;
+    logic [2:0]  ram_write [3];           // one bit per copy
     logic [8:0]  ram_addr [3];
     logic [2:0]  ram_own;
     logic [2:0]  ram_cancel;
@@ -225,7 +226,7 @@ module oliveira_dsp #(
         .port_pc         (port_pc),
         .port_x          (port_x),
         .port_y          (port_y),
-        .port_mismatch   (|ram_port_mismatch),
+        .port_mismatch   ((|ram_port_mismatch) | core_copy_mismatch),
         .clear_active    (clear_active),
         .clear_addr      (clear_addr),
         .clear_busy      (clear_busy),
@@ -282,7 +283,7 @@ module oliveira_dsp #(
         .resp_rdata     (apb_resp_rdata),
         .resp_err       (apb_resp_err),
         .ram_req        (apb_ram_req),
-        .ram_req_copies (ram_req_copies),
+        .ram_req_copies (apb_ram_req_copies),
         .ram_write      (apb_ram_write),
         .ram_addr       (apb_ram_addr),
         .ram_wdata      (apb_ram_wdata),
@@ -330,6 +331,8 @@ module oliveira_dsp #(
         .agu_ahead       (agu_ahead),
         .x_port_now      (x_port_now),
         .y_port_now      (y_port_now),
+        .fault_copy      (fault_copy),
+        .copy_mismatch   (core_copy_mismatch),
         .fault_arm       (fault_target == 3'd4),
         .fault_mask      (fault_mask),
         .fault_taken     (core_fault_taken),
@@ -446,7 +449,7 @@ module oliveira_dsp #(
     // The program RAM is read-only to the core. Its port copies take the PC copies' next state.
     assign ram_addr[PRAM]   = 9'd0;
     assign ram_own[PRAM]    = 1'b1;
-    assign ram_write[PRAM]  = 1'b0;
+    assign ram_write[PRAM]  = 3'b000;
     assign ram_cancel[PRAM] = 1'b0;
     assign ram_may_ask[PRAM]   = 1'b0;
     assign ram_may_write[PRAM] = 1'b0;
@@ -476,9 +479,10 @@ module oliveira_dsp #(
         // The program RAM flags a dual-MAC encoding of its queued words, which keeps the decode
         // out of the forced-slot path. The core checks the accumulator index.
         ram_unit #(
-            .TAG_MASK  (r == PRAM ? 32'hf9cf_ffff : 32'd0),
-            .TAG_VALUE (r == PRAM ? 32'h0000_000b : 32'd0),
-            .HOLDS     (r == PRAM ? 4 : 3)
+            .TAG_MASK    (r == PRAM ? 32'hf9cf_ffff : 32'd0),
+            .TAG_VALUE   (r == PRAM ? 32'h0000_000b : 32'd0),
+            .HOLDS       (r == PRAM ? 4 : 3),
+            .CORE_WRITES (r != PRAM)
         ) u_ram (
             .clk            (core_clk),
             .rst_n          (rst_sync_n),
@@ -513,7 +517,7 @@ module oliveira_dsp #(
             .fixed_tag      (ram_fixed_tag[r]),
             .store_double   (ram_store_double[r]),
             .store_addr     (ram_store_addr[r]),
-            .apb_req        (apb_ram_req[r]),
+            .apb_req        ({apb_ram_req_copies[2][r], apb_ram_req_copies[1][r], apb_ram_req_copies[0][r]}),
             .apb_write      (apb_ram_write),
             .apb_addr       (apb_ram_addr),
             .apb_wdata      (apb_ram_wdata),

@@ -1,8 +1,9 @@
 // One 512 x 39 protected RAM: slot choice a cycle ahead, registered macro pins, word queue, error flags and write-back.
 module ram_unit #(
-    parameter logic [31:0] TAG_MASK  = 32'd0,   // data bits compared for core_tag
-    parameter logic [31:0] TAG_VALUE = 32'd0,
-    parameter int          HOLDS     = 3        // core words the queue takes besides a side word
+    parameter logic [31:0] TAG_MASK    = 32'd0,   // data bits compared for core_tag
+    parameter logic [31:0] TAG_VALUE   = 32'd0,
+    parameter int          HOLDS       = 3,       // core words the queue takes besides a side word
+    parameter bit          CORE_WRITES = 1'b1     // the core stores to this RAM
 ) (
     input  logic        clk,
     input  logic        rst_n,            // voted core reset, synchronous
@@ -11,7 +12,7 @@ module ram_unit #(
 
     // core request for the slot at the next edge
     input  logic        core_req,
-    input  logic        core_write,
+    input  logic [2:0]  core_write,       // one bit per copy
     input  logic [8:0]  core_addr,
     input  logic        core_own,         // the request reads own_addr, the PC or AGU pointer of each copy
     input  logic [8:0]  own_addr [3],
@@ -45,7 +46,7 @@ module ram_unit #(
     output logic [8:0]  store_addr,
 
     // APB port
-    input  logic        apb_req,          // held until apb_done
+    input  logic [2:0]  apb_req,          // one bit per copy, held until apb_done
     input  logic        apb_write,
     input  logic [8:0]  apb_addr,
     input  logic [31:0] apb_wdata,
@@ -128,7 +129,6 @@ module ram_unit #(
     logic [38:0] head_fixed;
     logic [38:0] held_fixed;
     logic [8:0]  held_addr;
-    logic        held_stale;
 
     // side word: fresh in the capture register, then in the side register
     logic        fresh_apb;
@@ -153,48 +153,37 @@ module ram_unit #(
     logic        store_report;            // cleared by a flush before the check
     logic [31:0] merged_data;
     logic [6:0]  merged_check;
-    logic        merge_pending;
 
     // corrections waiting for an idle cycle
     logic        deferred_valid;
     logic [8:0]  deferred_addr;
     logic [38:0] deferred_word;
     logic        deferred_load;
-    logic        deferred_queue;
 
     // SLOT CHOICE FOR THE NEXT EDGE
     logic        full_word;
     logic        fix_want;
     logic        merge_want;
-    logic        store_hold;
-    logic        blocked;
-    logic        apb_busy;
     logic        apb_wins;
     logic        scrub_busy;
     logic        force_wins;
     logic        core_go;
-    logic        idle;
     logic        deferred_go;
     logic        scrub_go;
     logic        write_next;
-    logic        read_next;
     logic [38:0] word_next;
     logic [8:0]  shared_next;
     logic        own_next;
     logic        fault_apply;
+    logic        macros_mismatch;
 
     // a write to this word at the edge that ends this cycle
     function automatic logic written(input logic [8:0] word);
         return slot_write & (slot_addr == word);
     endfunction
 
-    assign full_word = &core_wmask;
-
-    // The write-back of a core word goes in the slot after its flags, which the held core leaves free.
-    assign fix_want   = flag_single & ~drop & ~held_stale & ~written(held_addr);
-    assign merge_want = (side_store & ~side_double) | merge_pending;
-    assign store_hold = slot_store_read | pins_store | fresh_store;
-    assign blocked    = clear_active | fix_want | merge_want | store_hold;
+    assign full_word  = &core_wmask;
+    assign scrub_busy = slot_scrub_read | pins_scrub | fresh_scrub | side_scrub;
 
     // The core keeps at most HOLDS words queued or in flight, so an APB or scrubber word always finds
     // the capture register free. The fetch counts no word leaving, which keeps ID's stall out of its
@@ -208,25 +197,198 @@ module ram_unit #(
 
     assign core_room = flush | (queued + 3'(pins_core) + 3'(slot_core_read) < 3'(HOLDS));
 
-    assign apb_busy    = slot_apb_read | slot_apb_write | pins_apb | fresh_apb | side_apb | apb_done;
-    assign apb_wins    = apb_req & ~apb_busy & ~blocked;
-    assign scrub_busy  = slot_scrub_read | pins_scrub | fresh_scrub | side_scrub;
-    assign force_wins  = scrub_force & scrub_req & ~scrub_busy & ~blocked & ~apb_wins;
-    assign core_go     = core_req & ~blocked & ~apb_wins & ~force_wins;
-    assign idle        = ~blocked & ~apb_wins & ~force_wins & ~core_req;
-    assign deferred_go = idle & deferred_valid & ~written(deferred_addr) & ~core_may_ask;
-    assign scrub_go    = idle & ~deferred_valid & scrub_req & ~scrub_busy & ~core_may_ask;
+    // Voted copies
+    // Each copy chooses the slot from its own vote and loads the enables of its own port copies, so an
+    // upset in a register that can start or repeat a write is outvoted at the pins. The rest of the unit
+    // follows copy A.
+    logic [11:0] copy_state [3];
+    logic [2:0]  enable_pins;
+    logic [2:0]  write_pins;
+    logic        apb_pending;
+    logic        side_fix_ready;
+    logic        held_match;
+    logic        head_match;
+    logic        side_match;
+    logic        deferred_match;
+    logic        copies_differ;
 
-    assign write_next = clear_active
-                      | fix_want
-                      | merge_want
-                      | (apb_wins & apb_write)
-                      | (core_go & core_write & full_word)
-                      | deferred_go;
-    assign read_next  = (apb_wins & ~apb_write)
-                      | force_wins
-                      | (core_go & ~(core_write & full_word))
-                      | scrub_go;
+    assign apb_pending    = slot_apb_read | slot_apb_write | pins_apb | fresh_apb | side_apb;
+    assign side_fix_ready = (side_apb | side_scrub) & side_single & ~side_stale;
+    assign held_match     = slot_addr == held_addr;
+    assign head_match     = slot_addr == head_addr;
+    assign side_match     = slot_addr == side_addr;
+    assign deferred_match = slot_addr == deferred_addr;
+
+    // verilator lint_off PINCONNECTEMPTY
+    slot_copy #(
+        .COPY        (2'd1),
+        .CORE_WRITES (CORE_WRITES)
+    ) u_copy_a (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .fault_copy      (fault_copy),
+        .own_state       (copy_state[0]),
+        .peer_state_0    (copy_state[1]),
+        .peer_state_1    (copy_state[2]),
+        .clear_active    (clear_active),
+        .drop            (drop),
+        .apb_req         (apb_req),
+        .apb_write       (apb_write),
+        .apb_pending     (apb_pending),
+        .apb_ends        (slot_apb_write | fresh_apb),
+        .scrub_req       (scrub_req),
+        .scrub_force     (scrub_force),
+        .scrub_busy      (scrub_busy),
+        .core_req        (core_req),
+        .core_write      (core_write[0]),
+        .full_word       (full_word),
+        .core_may_ask    (core_may_ask),
+        .pop             (pop),
+        .single_next     (flag_single_next),
+        .head_stale      (head_stale),
+        .side_other_load (fresh_apb | fresh_scrub),
+        .fresh_double    (fresh_double),
+        .side_fix_ready  (side_fix_ready),
+        .head_match      (head_match),
+        .held_match      (held_match),
+        .side_match      (side_match),
+        .deferred_match  (deferred_match),
+        .enable_pin      (enable_pins[0]),
+        .write_pin       (write_pins[0]),
+        .slot_write      (slot_write),
+        .slot_core_write (slot_core_write),
+        .slot_store_read (slot_store_read),
+        .pins_store      (pins_store),
+        .fresh_store     (fresh_store),
+        .side_store      (side_store),
+        .side_double     (side_double),
+        .apb_done        (apb_done),
+        .flag_single     (flag_single),
+        .deferred_valid  (deferred_valid),
+        .fix_want        (fix_want),
+        .merge_want      (merge_want),
+        .apb_wins        (apb_wins),
+        .force_wins      (force_wins),
+        .core_go         (core_go),
+        .deferred_go     (deferred_go),
+        .scrub_go        (scrub_go),
+        .write_next      (write_next),
+        .deferred_load   (deferred_load)
+    );
+
+    // Copies B and C drive their port registers only.
+    slot_copy #(
+        .COPY        (2'd2),
+        .CORE_WRITES (CORE_WRITES)
+    ) u_copy_b (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .fault_copy      (fault_copy),
+        .own_state       (copy_state[1]),
+        .peer_state_0    (copy_state[0]),
+        .peer_state_1    (copy_state[2]),
+        .clear_active    (clear_active),
+        .drop            (drop),
+        .apb_req         (apb_req),
+        .apb_write       (apb_write),
+        .apb_pending     (apb_pending),
+        .apb_ends        (slot_apb_write | fresh_apb),
+        .scrub_req       (scrub_req),
+        .scrub_force     (scrub_force),
+        .scrub_busy      (scrub_busy),
+        .core_req        (core_req),
+        .core_write      (core_write[1]),
+        .full_word       (full_word),
+        .core_may_ask    (core_may_ask),
+        .pop             (pop),
+        .single_next     (flag_single_next),
+        .head_stale      (head_stale),
+        .side_other_load (fresh_apb | fresh_scrub),
+        .fresh_double    (fresh_double),
+        .side_fix_ready  (side_fix_ready),
+        .head_match      (head_match),
+        .held_match      (held_match),
+        .side_match      (side_match),
+        .deferred_match  (deferred_match),
+        .enable_pin      (enable_pins[1]),
+        .write_pin       (write_pins[1]),
+        .slot_write      (),
+        .slot_core_write (),
+        .slot_store_read (),
+        .pins_store      (),
+        .fresh_store     (),
+        .side_store      (),
+        .side_double     (),
+        .apb_done        (),
+        .flag_single     (),
+        .deferred_valid  (),
+        .fix_want        (),
+        .merge_want      (),
+        .apb_wins        (),
+        .force_wins      (),
+        .core_go         (),
+        .deferred_go     (),
+        .scrub_go        (),
+        .write_next      (),
+        .deferred_load   ()
+    );
+
+    slot_copy #(
+        .COPY        (2'd3),
+        .CORE_WRITES (CORE_WRITES)
+    ) u_copy_c (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .fault_copy      (fault_copy),
+        .own_state       (copy_state[2]),
+        .peer_state_0    (copy_state[0]),
+        .peer_state_1    (copy_state[1]),
+        .clear_active    (clear_active),
+        .drop            (drop),
+        .apb_req         (apb_req),
+        .apb_write       (apb_write),
+        .apb_pending     (apb_pending),
+        .apb_ends        (slot_apb_write | fresh_apb),
+        .scrub_req       (scrub_req),
+        .scrub_force     (scrub_force),
+        .scrub_busy      (scrub_busy),
+        .core_req        (core_req),
+        .core_write      (core_write[2]),
+        .full_word       (full_word),
+        .core_may_ask    (core_may_ask),
+        .pop             (pop),
+        .single_next     (flag_single_next),
+        .head_stale      (head_stale),
+        .side_other_load (fresh_apb | fresh_scrub),
+        .fresh_double    (fresh_double),
+        .side_fix_ready  (side_fix_ready),
+        .head_match      (head_match),
+        .held_match      (held_match),
+        .side_match      (side_match),
+        .deferred_match  (deferred_match),
+        .enable_pin      (enable_pins[2]),
+        .write_pin       (write_pins[2]),
+        .slot_write      (),
+        .slot_core_write (),
+        .slot_store_read (),
+        .pins_store      (),
+        .fresh_store     (),
+        .side_store      (),
+        .side_double     (),
+        .apb_done        (),
+        .flag_single     (),
+        .deferred_valid  (),
+        .fix_want        (),
+        .merge_want      (),
+        .apb_wins        (),
+        .force_wins      (),
+        .core_go         (),
+        .deferred_go     (),
+        .scrub_go        (),
+        .write_next      (),
+        .deferred_load   ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
 
     // Codeword by priority
     // Every writer brings its check bits, so no encoder follows the choice.
@@ -284,21 +446,25 @@ module ram_unit #(
         .own_addr    (own_addr),
         .shared_addr (shared_next),
         .own         (own_next),
-        .enable_next ({3{rst_n & (write_next | read_next)}}),
-        .write_next  ({3{rst_n & write_next}}),
+        .enable_next (enable_pins),
+        .write_next  (write_pins),
         .wdata_next  (word_next ^ (fault_apply ? fault_mask : 39'd0)),
         .capture     (capture),
         .rdata       (captured),
-        .mismatch    (port_mismatch)
+        .mismatch    (macros_mismatch)
     );
+
+    // The comparison of the slot copies is registered like the port copies' own.
+    always_ff @(posedge clk) begin
+        copies_differ <= |((copy_state[0] ^ copy_state[1]) | (copy_state[0] ^ copy_state[2]));
+    end
+
+    assign port_mismatch = macros_mismatch | copies_differ;
 
     // SLOT TRACKING
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            slot_write      <= 1'b0;
             slot_core_read  <= 1'b0;
-            slot_core_write <= 1'b0;
-            slot_store_read <= 1'b0;
             slot_apb_read   <= 1'b0;
             slot_apb_write  <= 1'b0;
             slot_scrub_read <= 1'b0;
@@ -306,10 +472,7 @@ module ram_unit #(
             fault_taken     <= 1'b0;
             wr_valid        <= 1'b0;
         end else begin
-            slot_write      <= write_next;
-            slot_core_read  <= core_go & ~core_write;
-            slot_core_write <= core_go & core_write & full_word;
-            slot_store_read <= core_go & core_write & ~full_word;
+            slot_core_read  <= core_go & ~core_write[0];
             slot_apb_read   <= apb_wins & ~apb_write;
             slot_apb_write  <= apb_wins & apb_write;
             slot_scrub_read <= force_wins | scrub_go;
@@ -329,12 +492,10 @@ module ram_unit #(
             pins_core  <= 1'b0;
             pins_apb   <= 1'b0;
             pins_scrub <= 1'b0;
-            pins_store <= 1'b0;
         end else begin
             pins_core  <= slot_core_read & ~core_cancel & ~flush;
             pins_apb   <= slot_apb_read;
             pins_scrub <= slot_scrub_read;
-            pins_store <= slot_store_read;
         end
         pins_addr <= slot_addr;
     end
@@ -447,18 +608,13 @@ module ram_unit #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            flag_single <= 1'b0;
             flag_double <= 1'b0;
         end else begin
-            flag_single <= flag_single_next;
             flag_double <= pop & ~flush & head_double;
         end
         if (pop) begin
-            held_fixed    <= head_fixed;
-            held_addr     <= head_addr;
-            held_stale    <= head_stale | written(head_addr);
-        end else begin
-            held_stale    <= held_stale | written(held_addr);
+            held_fixed <= head_fixed;
+            held_addr  <= head_addr;
         end
     end
 
@@ -487,28 +643,21 @@ module ram_unit #(
         if (!rst_n) begin
             fresh_apb   <= 1'b0;
             fresh_scrub <= 1'b0;
-            fresh_store <= 1'b0;
             side_apb    <= 1'b0;
             side_scrub  <= 1'b0;
-            side_store  <= 1'b0;
-            apb_done    <= 1'b0;
         end else begin
             fresh_apb   <= pins_apb;
             fresh_scrub <= pins_scrub;
-            fresh_store <= pins_store;
             side_apb    <= fresh_apb;
             side_scrub  <= fresh_scrub;
-            side_store  <= fresh_store;
-            apb_done    <= slot_apb_write | fresh_apb;
         end
         if (fresh_apb || fresh_scrub || fresh_store) begin
-            side_fixed    <= fresh_fixed;
-            side_addr     <= c_addr;
-            side_stale    <= c_stale | written(c_addr);
-            side_single   <= fresh_single;
-            side_double   <= fresh_double;
+            side_fixed  <= fresh_fixed;
+            side_addr   <= c_addr;
+            side_stale  <= c_stale | written(c_addr);
+            side_single <= fresh_single;
         end else begin
-            side_stale    <= side_stale | written(side_addr);
+            side_stale  <= side_stale | written(side_addr);
         end
     end
 
@@ -527,7 +676,7 @@ module ram_unit #(
 
     // SUB-WORD STORE
     always_ff @(posedge clk) begin
-        if (core_go && core_write && !full_word) begin
+        if (core_go && core_write[0] && !full_word) begin
             store_data   <= core_wdata;
             store_mask   <= core_wmask;
             store_report <= ~flush;
@@ -547,15 +696,6 @@ module ram_unit #(
         .check (merged_check)
     );
 
-    // A core write-back may take the merged write's slot, which then waits a cycle.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            merge_pending <= 1'b0;
-        end else begin
-            merge_pending <= merge_want & (clear_active | fix_want);
-        end
-    end
-
     assign core_busy    = pins_store | fresh_store | merge_want;
     assign store_double = side_store & side_double & store_report;
     assign store_addr   = side_addr;
@@ -563,18 +703,7 @@ module ram_unit #(
     // DEFERRED WRITE-BACK
     // One correction of an APB or scrubber read waits at a time. A correction that finds the slot
     // taken is dropped, and the scrubber's next pass repairs that word.
-    assign deferred_load  = (side_apb | side_scrub)
-                          & side_single
-                          & ~side_stale
-                          & (~deferred_valid | written(deferred_addr));
-    assign deferred_queue = deferred_load & ~written(side_addr);
-
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            deferred_valid <= 1'b0;
-        end else begin
-            deferred_valid <= deferred_queue | (deferred_valid & ~deferred_go & ~written(deferred_addr));
-        end
         if (deferred_load) begin
             deferred_addr <= side_addr;
             deferred_word <= side_fixed;

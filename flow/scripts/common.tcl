@@ -63,7 +63,9 @@ proc check_constraints {report} {
 # Cells that a repair or the clock tree adds join a copy's placement group when they sit inside the copy, or when
 # their outputs reach that copy alone, as a clock leaf buffer or a hold buffer can. A strike on such a cell upsets
 # its copy only, so it must keep the copies' spacing too. The control and handshake copies have their stripes
-# (groups tmr_a to tmr_c), and each copy of a macro port its block beside the macro (group tmr_<port>_<copy>).
+# (groups tmr_a to tmr_c), each copy of a macro port its block beside the macro (group tmr_<port>_<copy>), each
+# copy of a RAM's slot choice its block between the RAM's two macros (group tmr_<ram>slot_<copy>), and each copy
+# of the core's EX access state its block above the X RAM's (group tmr_core_<copy>).
 # Logic is followed forward to a copy, a register, a macro or a port, and scan data pins are left out, since they
 # matter only while shifting.
 proc tmr_group {inst} {
@@ -74,6 +76,12 @@ proc tmr_group {inst} {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^g_ram\[([0-2])\]\.u_ram/u_macros/u_(data|check)_port/u_copy_([abc])/} $name -> ram macro copy]} {
     return tmr_${ram}${macro}_$copy
+  }
+  if {[regexp {^g_ram\[([0-2])\]\.u_ram/u_copy_([abc])/} $name -> ram copy]} {
+    return tmr_${ram}slot_$copy
+  }
+  if {[regexp {^u_core/u_copy_([abc])/} $name -> copy]} {
+    return tmr_core_$copy
   }
   if {[regexp {(^|/)u_(copy|hs)_([abc])/} $name -> _ _ copy]} {
     return tmr_$copy

@@ -85,15 +85,15 @@ proc port_roles {macro prefix} {
   return [list $roles $address_x]
 }
 
-# Row of the given index away from the pin edge: {y orient}
-proc port_row {macro index} {
+# Row of the given index away from the pin edge, or from the opposite edge: {y orient}
+proc port_row {macro index {side pins}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set box [$macro getBBox]
   set halo [expr {round($::port_halo * $dbu)}]
   set row_height $::row_height
   set core [$block getCoreArea]
-  if {[$macro getOrient] eq "MX"} {
+  if {([$macro getOrient] eq "MX") == ($side eq "pins")} {
     set edge [expr {[$box yMax] + $halo}]
     set first [expr {[$core yMin] + int(ceil(double($edge - [$core yMin]) / $row_height)) * $row_height}]
     set y [expr {$first + $index * $row_height}]
@@ -138,6 +138,51 @@ proc pack_row {items y orient left right} {
   }
 }
 
+# Width of the blocks that hold the given copies at 60% over the given rows, so that repair and hold buffers of a
+# copy find room in its block later
+proc copy_block_width {copies rows} {
+  set block_width 0
+  foreach insts $copies {
+    set width 0
+    foreach inst $insts {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set block_width [expr {max($block_width, int(ceil($width / 0.6 / $rows / 480.0)) * 480)}]
+  }
+  return $block_width
+}
+
+# Packs one copy into a block of the given rows from the given row away from the macro's pins, in name order, and
+# returns the block's box
+proc pack_block {macro insts left width first_row rows {side pins}} {
+  set cells [lsort -command {apply {{a b} {string compare [port_name $a] [port_name $b]}}} $insts]
+  set row 0
+  set items {}
+  set used 0
+  foreach inst $cells {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$used + $cell_width > $width} {
+      lassign [port_row $macro [expr {$first_row + $row}] $side] y orient
+      pack_row $items $y $orient $left [expr {$left + $width}]
+      incr row
+      set items {}
+      set used 0
+    }
+    lappend items [list [expr {$left + $used + $cell_width / 2}] $inst]
+    incr used $cell_width
+  }
+  lassign [port_row $macro [expr {$first_row + $row}] $side] y orient
+  pack_row $items $y $orient $left [expr {$left + $width}]
+
+  if {$row >= $rows} {
+    error "the copy block at row $first_row beside [port_name $macro] is full"
+  }
+  lassign [port_row $macro $first_row $side] first_y
+  lassign [port_row $macro [expr {$first_row + $rows - 1}] $side] last_y
+  return [list $left [expr {min($first_y, $last_y)}] [expr {$left + $width}] \
+    [expr {max($first_y, $last_y) + $::row_height}]]
+}
+
 set port_cells {}
 set port_blocks {}
 foreach macro [$block getInsts] {
@@ -180,49 +225,62 @@ foreach macro [$block getInsts] {
     incr next_row $rows
   }
 
-  # Copy blocks, filled to 60%, so that repair and hold buffers of the copy find room in them later
-  set block_width 0
-  foreach copy {a b c} {
-    set width 0
-    foreach inst [dict get $roles copy_$copy] {
-      incr width [[$inst getMaster] getWidth]
-    }
-    set block_width [expr {max($block_width, int(ceil($width / 0.6 / $port_copy_rows / 480.0)) * 480)}]
-  }
+  # Copy blocks, each the box of its placement group after global placement
+  set block_width [copy_block_width [lmap copy {a b c} {dict get $roles copy_$copy}] $port_copy_rows]
   set gap [expr {int(ceil($port_gap * $dbu / 480.0)) * 480}]
   set start [expr {(($address_x - (3 * $block_width + 2 * $gap) / 2) / 480) * 480}]
   set start [expr {min(max($start, $left), $right - 3 * $block_width - 2 * $gap)}]
+  regexp {^g_ram\[([0-2])\]\.u_ram/u_macros/u_(data|check)$} $name -> ram kind
   foreach copy {a b c} column {0 1 2} {
     set copy_left [expr {$start + $column * ($block_width + $gap)}]
-    set cells [lsort -command {apply {{a b} {string compare [port_name $a] [port_name $b]}}} [dict get $roles copy_$copy]]
-    set row 0
-    set items {}
-    set used 0
-    foreach inst $cells {
-      set width [[$inst getMaster] getWidth]
-      if {$used + $width > $block_width} {
-        lassign [port_row $macro [expr {$next_row + $row}]] y orient
-        pack_row $items $y $orient $copy_left [expr {$copy_left + $block_width}]
-        incr row
-        set items {}
-        set used 0
-      }
-      lappend items [list [expr {$copy_left + $used + $width / 2}] $inst]
-      incr used $width
-    }
-    lassign [port_row $macro [expr {$next_row + $row}]] y orient
-    pack_row $items $y $orient $copy_left [expr {$copy_left + $block_width}]
-
-    # The block's box, for its placement group after global placement
-    lassign [port_row $macro $next_row] first_y
-    lassign [port_row $macro [expr {$next_row + $port_copy_rows - 1}]] last_y
-    regexp {^g_ram\[([0-2])\]\.u_ram/u_macros/u_(data|check)$} $name -> ram kind
-    dict set port_blocks tmr_${ram}${kind}_$copy [list $copy_left [expr {min($first_y, $last_y)}] \
-      [expr {$copy_left + $block_width}] [expr {max($first_y, $last_y) + $row_height}] [dict get $roles copy_$copy]]
+    set box [pack_block $macro [dict get $roles copy_$copy] $copy_left $block_width $next_row $port_copy_rows]
+    dict set port_blocks tmr_${ram}${kind}_$copy [list {*}$box [dict get $roles copy_$copy]]
   }
   set count 0
   foreach inst $port_cells {
     incr count [expr {[string first $prefix [port_name $inst]] == 0}]
   }
   puts [format "%-36s %4d port cells beside the pins" $name $count]
+}
+
+# SLOT AND ACCESS COPIES
+# The three copies of a RAM's slot choice drive the enables of both its macros, so their blocks stand in the
+# column between the two macros, 12 um apart, in the rows next to the pins. The copies of the core's EX access
+# state stand in the same column on the fetch side of the X RAM, between the core and the X and Y slot copies.
+# Each set takes as few rows as fit the column, four at least, which keeps the program RAM's blocks clear of the
+# TMR stripes below them.
+set column_copies {}
+set column_macros {}
+foreach inst [$block getInsts] {
+  set name [port_name $inst]
+  if {[regexp {^g_ram\[([0-2])\]\.u_ram/u_copy_([abc])/} $name -> ram copy]} {
+    dict lappend column_copies ${ram}slot $copy $inst
+  } elseif {[regexp {^u_core/u_copy_([abc])/} $name -> copy]} {
+    dict lappend column_copies core $copy $inst
+  } elseif {[regexp {^g_ram\[([0-2])\]\.u_ram/u_macros/u_(data|check)$} $name -> ram kind]} {
+    dict set column_macros $ram $kind $inst
+  }
+}
+foreach {copy_set ram side} {0slot 0 pins 1slot 1 pins 2slot 2 pins core 1 back} {
+  set members {}
+  foreach {copy inst} [dict get $column_copies $copy_set] {
+    dict lappend members $copy $inst
+  }
+  set data_macro [dict get $column_macros $ram data]
+  set column_left [expr {[[$data_macro getBBox] xMax] + round($port_halo * $dbu)}]
+  set column_right [expr {[[[dict get $column_macros $ram check] getBBox] xMin] - round($port_halo * $dbu)}]
+  set gap [expr {int(ceil($port_gap * $dbu / 480.0)) * 480}]
+  set rows 4
+  while {3 * [copy_block_width [dict values $members] $rows] + 2 * $gap > $column_right - $column_left} {
+    incr rows
+  }
+  set block_width [copy_block_width [dict values $members] $rows]
+  set start [expr {(($column_left + $column_right - 3 * $block_width - 2 * $gap) / 2 / 480) * 480}]
+  foreach copy {a b c} column {0 1 2} {
+    set copy_left [expr {$start + $column * ($block_width + $gap)}]
+    set box [pack_block $data_macro [dict get $members $copy] $copy_left $block_width 0 $rows $side]
+    dict set port_blocks tmr_${copy_set}_$copy [list {*}$box [dict get $members $copy]]
+  }
+  puts [format "%-36s %4d copy cells in %d rows between the macros" tmr_${copy_set}_a-c \
+    [llength [concat {*}[dict values $members]]] $rows]
 }

@@ -51,7 +51,10 @@ foreach inst [$block getInsts] {
 # The band ends a port gap short of the macro port blocks that face it, whose copies would otherwise stand
 # beside cells of another copy in the top stripe rows.
 dict for {name box} $port_blocks {
-  if {![regexp {^tmr_([01])} $name -> index]} continue
+  if {![regexp {^tmr_([01]|core)} $name -> index]} continue
+  if {$index eq "core"} {
+    set index 1
+  }
   set gap [expr {round($port_gap * $dbu)}]
   set edge($index) [expr {$index == 1 ? max($edge(1), [lindex $box 3] + $gap) : min($edge(0), [lindex $box 1] - $gap)}]
 }

@@ -1,0 +1,200 @@
+// One voted copy of a RAM unit's slot choice and of the registers that can start or repeat a macro write.
+
+// Kept as its own module in synthesis, so the three copies and their voters are never merged.
+(* keep_hierarchy *)
+module slot_copy #(
+    parameter logic [1:0] COPY        = 2'd1,  // 1, 2 or 3, as FAULT.COPY names it
+    parameter bit         CORE_WRITES = 1'b1   // the core stores to this RAM
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [1:0]  fault_copy,
+
+    // state exchange between the copies
+    output logic [11:0] own_state,
+    input  logic [11:0] peer_state_0,
+    input  logic [11:0] peer_state_1,
+
+    // requests
+    input  logic        clear_active,
+    input  logic        drop,
+    input  logic [2:0]  apb_req,          // the dispatch's three copies
+    input  logic        apb_write,
+    input  logic        apb_pending,      // an APB access is in the port or its word on the way
+    input  logic        apb_ends,         // apb_done at the next edge
+    input  logic        scrub_req,
+    input  logic        scrub_force,
+    input  logic        scrub_busy,
+    input  logic        core_req,
+    input  logic        core_write,       // this copy's store request
+    input  logic        full_word,
+    input  logic        core_may_ask,
+
+    // words and flags from the shared registers
+    input  logic        pop,
+    input  logic        single_next,
+    input  logic        head_stale,
+    input  logic        side_other_load,  // an APB or scrubber word enters the side register
+    input  logic        fresh_double,
+    input  logic        side_fix_ready,   // the side word is a correction that may be queued
+
+    // slot_addr equals the address of
+    input  logic        head_match,
+    input  logic        held_match,
+    input  logic        side_match,
+    input  logic        deferred_match,
+
+    // this copy's port registers
+    output logic        enable_pin,
+    output logic        write_pin,
+
+    // voted view
+    output logic        slot_write,
+    output logic        slot_core_write,
+    output logic        slot_store_read,
+    output logic        pins_store,
+    output logic        fresh_store,
+    output logic        side_store,
+    output logic        side_double,
+    output logic        apb_done,
+    output logic        flag_single,
+    output logic        deferred_valid,
+
+    // slot choice from the voted view
+    output logic        fix_want,
+    output logic        merge_want,
+    output logic        apb_wins,
+    output logic        force_wins,
+    output logic        core_go,
+    output logic        deferred_go,
+    output logic        scrub_go,
+    output logic        write_next,
+    output logic        deferred_load
+);
+
+    typedef struct packed {
+        logic slot_write;
+        logic slot_core_write;
+        logic slot_store_read;
+        logic pins_store;
+        logic fresh_store;
+        logic side_store;
+        logic side_double;
+        logic merge_pending;
+        logic flag_single;
+        logic held_stale;
+        logic deferred_valid;
+        logic apb_done;
+    } slot_state_t;
+
+    slot_state_t state_q;
+    slot_state_t peer_0;
+    slot_state_t peer_1;
+    slot_state_t vote;
+    slot_state_t next;
+
+    // A RAM that the core never writes keeps no store or merge state, so no upset can repeat a store or
+    // start a merged write.
+    function automatic slot_state_t kept_bits();
+        slot_state_t kept;
+        kept = '1;
+        if (!CORE_WRITES) begin
+            kept.slot_core_write = 1'b0;
+            kept.slot_store_read = 1'b0;
+            kept.pins_store      = 1'b0;
+            kept.fresh_store     = 1'b0;
+            kept.side_store      = 1'b0;
+            kept.merge_pending   = 1'b0;
+        end
+        return kept;
+    endfunction
+
+    localparam slot_state_t KEPT = kept_bits();
+
+    // VOTER
+    assign peer_0 = peer_state_0;
+    assign peer_1 = peer_state_1;
+    assign vote   = (state_q & peer_0) | (state_q & peer_1) | (peer_0 & peer_1);
+
+    // SLOT CHOICE
+    logic apb_asks;
+    logic store_hold;
+    logic blocked;
+    logic idle;
+    logic read_next;
+    logic written_held;
+    logic written_deferred;
+
+    assign apb_asks         = (apb_req[0] & apb_req[1]) | (apb_req[0] & apb_req[2]) | (apb_req[1] & apb_req[2]);
+    assign written_held     = vote.slot_write & held_match;
+    assign written_deferred = vote.slot_write & deferred_match;
+
+    // The write-back of a core word goes in the slot after its flags, which the held core leaves free.
+    assign fix_want    = vote.flag_single & ~drop & ~vote.held_stale & ~written_held;
+    assign merge_want  = (vote.side_store & ~vote.side_double) | vote.merge_pending;
+    assign store_hold  = vote.slot_store_read | vote.pins_store | vote.fresh_store;
+    assign blocked     = clear_active | fix_want | merge_want | store_hold;
+    assign apb_wins    = apb_asks & ~apb_pending & ~vote.apb_done & ~blocked;
+    assign force_wins  = scrub_force & scrub_req & ~scrub_busy & ~blocked & ~apb_wins;
+    assign core_go     = core_req & ~blocked & ~apb_wins & ~force_wins;
+    assign idle        = ~blocked & ~apb_wins & ~force_wins & ~core_req;
+    assign deferred_go = idle & vote.deferred_valid & ~written_deferred & ~core_may_ask;
+    assign scrub_go    = idle & ~vote.deferred_valid & scrub_req & ~scrub_busy & ~core_may_ask;
+
+    assign write_next = clear_active
+                      | fix_want
+                      | merge_want
+                      | (apb_wins & apb_write)
+                      | (core_go & core_write & full_word)
+                      | deferred_go;
+    assign read_next  = (apb_wins & ~apb_write)
+                      | force_wins
+                      | (core_go & ~(core_write & full_word))
+                      | scrub_go;
+
+    assign enable_pin = rst_n & (write_next | read_next);
+    assign write_pin  = rst_n & write_next;
+
+    // NEXT STATE
+    assign deferred_load = side_fix_ready & (~vote.deferred_valid | written_deferred);
+
+    // A core write-back may take the merged write's slot, which then waits a cycle.
+    always_comb begin
+        next.slot_write      = write_next;
+        next.slot_core_write = core_go & core_write & full_word;
+        next.slot_store_read = core_go & core_write & ~full_word;
+        next.pins_store      = vote.slot_store_read;
+        next.fresh_store     = vote.pins_store;
+        next.side_store      = vote.fresh_store;
+        next.side_double     = (side_other_load | vote.fresh_store) ? fresh_double : vote.side_double;
+        next.merge_pending   = merge_want & (clear_active | fix_want);
+        next.flag_single     = single_next;
+        next.held_stale      = pop ? head_stale | (vote.slot_write & head_match) : vote.held_stale | written_held;
+        next.deferred_valid  = (deferred_load & ~(vote.slot_write & side_match))
+                             | (vote.deferred_valid & ~deferred_go & ~written_deferred);
+        next.apb_done        = apb_ends;
+        if (!rst_n) begin
+            next = '0;
+        end
+    end
+
+    // FAULT INJECTION AND REGISTER
+    always_ff @(posedge clk) begin
+        state_q <= ((fault_copy == COPY) ? ~next : next) & KEPT;
+    end
+
+    assign own_state = state_q;
+
+    // VOTED VIEW
+    assign slot_write      = vote.slot_write;
+    assign slot_core_write = vote.slot_core_write;
+    assign slot_store_read = vote.slot_store_read;
+    assign pins_store      = vote.pins_store;
+    assign fresh_store     = vote.fresh_store;
+    assign side_store      = vote.side_store;
+    assign side_double     = vote.side_double;
+    assign apb_done        = vote.apb_done;
+    assign flag_single     = vote.flag_single;
+    assign deferred_valid  = vote.deferred_valid;
+
+endmodule
