@@ -21,6 +21,11 @@ specification's rules without a fault:
 * a restart or an APB reset with a write-back in flight;
 * a forced scrub slot beside a write-back.
 
+DR-32 to DR-37 are cases found by simulation and reading of the changed
+design after run r21, each shown failing before its fix by a test that now
+passes. The fix of a seventh such case, a single register that chose a RAM
+write, extends DR-25.
+
 The table keeps the result.
 
 "Covered by" names the runs that show the case: a bench run (``+test=NAME``),
@@ -395,3 +400,82 @@ is marked open.
        still write a word, and the RAMs are reloaded after a scan test.
      - Not covered by a test. The case needs a shift window on the
        scan-stitched netlist, which the bench does not drive. Open.
+   * - DR-32
+     - ``lw x9, 32(x31)`` of an uncorrectable X word, and ``sw x9, 2012(x30)``
+       right behind it. The store's first EX cycle is the cycle in which the
+       load's registered flags act, and EX is cleared only at its end, so
+       the store's request enters the port registers and Y word 503 takes
+       the raw word with fresh check bits. The same for stores up to two
+       instructions behind, a byte store behind a failed merge, stream
+       accesses, register corrections, and a dual MAC that steps both
+       pointers although it is flushed.
+     - serious
+     - The registered double-bit flags gate everything that EX does in the
+       cycle in which they act (``ex_live``): no request, pointer step,
+       correction or halt. Requests placed earlier still complete
+       (specification, Protection and restart).
+     - the ``younger_request`` test of ``+test=wordpath``, each case run to
+       the restart and to the cause-7 halt. Open until run r25's sign-off.
+   * - DR-33
+     - ``lw x9, 32(x31)`` of an uncorrectable word with ``ecall`` right
+       behind it. The flags act a cycle after the word leaves M2, but the
+       ECALL waited only while M1 or M2 was occupied, and address and target
+       halts did not wait at all. The halt stops the core first, the error
+       then finds RUN at 0, and the restart is lost: STATUS 0x101 instead of
+       the restart and the cause-7 halt of the second run.
+     - serious
+     - Every halting instruction waits in EX while M1 or M2 is occupied, and
+       the halt falls with the flags' gating, so the restart comes first. A
+       branch to a bad target waits even when it is not taken, which keeps
+       the branch compare out of the EX enable (specification, Stalls and
+       bypasses).
+     - the ``younger_halt`` test of ``+test=wordpath`` (ECALL, EBREAK, an
+       illegal word, jumps and branches with zero to two instructions
+       between, misaligned and unmapped accesses, behind a load and behind a
+       dual MAC). Open until run r25's sign-off.
+   * - DR-34
+     - ``beq x0, x0, 8`` followed by ``csrw x_step, x0``, which waits in ID.
+       The program RAM's queue fills meanwhile, and in the redirect cycle the
+       fetch still counts the queued words that the same edge discards, so
+       the target is fetched a cycle late: 5 cycles for a taken branch where
+       the stall table gives 4.
+     - minor
+     - The fetch ignores the counted words in a flush cycle.
+     - the stall-cost cases of ``+test=isa`` (branches, JAL and JALR with a
+       waiting instruction behind them or at the target, and a loop). Open
+       until run r25's sign-off.
+   * - DR-35
+     - ``lbu a0, 6(x31); add a0, t1, t2; add t1, t2, a0``. The third
+       instruction reads the ADD's a0, yet waited for the load's, one cycle
+       more than the stall table gives.
+     - minor
+     - The load-use wait on the load two ahead is dropped when the
+       instruction in EX writes the same register.
+     - the stall-cost cases of ``+test=isa`` (ALU, LUI, ARD and CSR reads
+       as the overwriting instruction; ALU, store and branch readers). Open
+       until run r25's sign-off.
+   * - DR-36
+     - One upset sets the APB bridge's single ``apb_state`` to its wait
+       state while APB is idle: the request rises, the core side repeats the
+       last write, and ``apb_pready`` pulses with ``apb_psel`` low. An upset
+       of ``core_state`` hangs APB until ``core_rst_n``, and one of the
+       dispatch's RAM or CSR request repeats the last access. The request and
+       acknowledge copies were loaded from one next state.
+     - serious
+     - The state on both sides of the handshake and the dispatch state
+       behind it take three voted copies, each with its own synchronizers
+       and reset synchronizers (specification, Clocks and resets).
+     - own check ``check-upset-apb``, which strikes one copy of each such
+       register between two edges; own check ``check-tmr`` on the routed
+       layout. Open until run r25's sign-off.
+   * - DR-37
+     - The hand-off abstract obstructs Metal1 to Metal5 only. About 35 um of
+       every 37.8 um of TopMetal1 is open between the supply straps, so a
+       top-level router may use it over a copy, against the requirements,
+       which leave only TopMetal2 to the top.
+     - serious
+     - The abstract covers TopMetal1 outside the supply straps and one
+       spacing round them, and the pin read-back fails where TopMetal1 is
+       open away from a strap (integration notes, Views).
+     - own checks ``handoff`` and ``handoff-bad`` on run r25's views. Open
+       until that run.
