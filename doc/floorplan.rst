@@ -82,17 +82,30 @@ TMR stripes
 -----------
 
 The three copies of the voted control block, with their voters, next-state
-logic and reset synchronizers, and the three request and acknowledge copies
-of the APB handshake, stand in interleaved vertical stripes: copy A, B and C,
-each stripe about 18 um wide with a 12.24 um gap (a pitch of 63 sites, or
-30.24 um), seven stripes per copy, in a zone of about 623 x 556 um in the
-middle of the fetch band. The stripes are placed first
+logic and reset synchronizers, the three copies of the APB handshake state
+and of the APB dispatch state stand in interleaved vertical stripes: copy A,
+B and C, each stripe about 18 um wide with a 12.24 um gap (a pitch of 63
+sites, or 30.24 um), eight stripes per copy, in a zone of about 714 x 575 um
+in the middle of the fetch band (run r25). The band ends a port gap short of
+the macro port blocks and the EX access copies that face it. The stripes are
+placed first
 and fixed, and the other cells are then placed around them. The three copies
 are packed in one order, taken from the mean position of each cell's three
 twins after a free placement, so the twins of a voted bit lie in neighbouring
 stripes at the same height and the voter nets stay short. Exclusive regions
 keep every other cell out of the stripes. Any two cells of different copies
 are then at least the gap apart (12.96 um in r01, against the 10 um target).
+
+Copy blocks beside the macros
+-----------------------------
+
+The three copies of each macro's address and enable registers stand in three
+blocks beside the macro's pins, 12 um apart. The three copies of each RAM's
+slot choice, which drive the enables of both its macros, stand in three
+blocks in the column between the two macros, next to the pin rows, and the
+three copies of the EX access state stand in the same column on the fetch
+side of the X RAM. Each block is an exclusive region, so the copies keep the
+10 um spacing without the stripes.
 
 Pins
 ----
