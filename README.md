@@ -8,11 +8,12 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r21_units.png" alt="placed cells by unit, run r21" width="420">
+<img src="runs/r26_units.png" alt="placed cells by unit, run r26" width="420">
 
-The picture shows the placed cells of run r21 by unit (`make picture`): the
-six SRAM macros, the three TMR copies in their stripes in the fetch band,
-and the units around them.
+The picture shows the placed cells of the current tree by unit, from run
+r26's global-route database (`scripts/unit_picture.py`): the six SRAM
+macros, the three TMR copies in their stripes in the fetch band, and the
+units around them.
 
 The design is **not signed off**, and release 1.1 is not made. Release 1.0
 (b38ff24, run r14) is still the last hand-off; its record is below. Since
@@ -25,61 +26,71 @@ which every stall, write-back and correction acts a cycle later. A register
 word is corrected in EX during the stall that its error causes. The tap loop
 still runs at 230 M MAC/s.
 
-Run r21 is `make signoff` on a clean checkout of 7fa0676 with an empty build
-folder (runs/r21_word_path_signoff.rst). It routed to a GDS with no DRC or
-antenna violation and stopped at the four-state reset check, whose Icarus
-could not elaborate the top level (fixed in bc52cc5). The rest of the recipe
-and the sign-off command were then run by hand on that build, and the command
-said SIGNOFF FAIL: 25 checks pass; setup misses by 1.273 ns on 307 of 9,892
-endpoints (TNS -57.2 ns, against release 1.0's -1.780 ns and -140.6 ns), 3
-pins are over the slew limit and 2 over the capacitance limit; gatesim and
-rtl fail (below); and the record check failed on release 1.0's figures. Run
-again on the same build with --record, the command said SIGNOFF FAIL on
-gatesim and rtl alone, with slack and electrical open, and runs/signoff.csv
-now holds r21's figures. Every figure in the table is
-from r21 on 7fa0676 unless its row names another run.
+Commits 98b99c8 to aff520d then repaired, each with a test that failed
+before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
+
+- nothing younger than a load or dual MAC acts in the cycle in which its
+  uncorrectable word restarts or halts the core, and every halting
+  instruction waits for the older reads, so the restart is never lost;
+- a taken branch costs 4 cycles also when the instruction behind it waits in
+  ID, and a load's result no longer stalls an instruction whose register a
+  younger instruction wrote;
+- the APB bridge's and dispatch's state, each RAM's write choice and the EX
+  stage's access state have three voted copies, so one upset starts,
+  repeats or completes no access and makes no RAM write
+  (`make check-upset-apb`, `make check-upset-ram`);
+- the abstract obstructs TopMetal1 outside the supply straps, and the pin
+  read-back checks it;
+- the bench ends its scan_en window under both resets and samples the APB
+  outputs just after the edge, and the word queue's registers are written
+  without the if-else reset form that the sign-off RTL comparison could not
+  prove.
+
+The current tree has not been laid out to the end (runs/r25_single_upsets.rst).
+Run r25, `make signoff` on a clean checkout of 8b1f487, placed it within
+0.164 ns and stopped at global route with 677 overflow, mostly long nets
+pushed over the XRAM macros. Run r26 (3f7fe3d, a smaller global-route
+derating, r25's placement) routes globally without overflow but at -4.430 ns
+(TNS -1108 ns), against r21's -1.399 ns: the dual MAC now stands north of
+the XRAM row and the control copies' nets route far longer than estimated.
+Its detailed routing had not ended when this was written, so none of its
+sign-off figures exist. Every figure in the table is from r21 on 7fa0676,
+the last tree that ran to sign-off, unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns | r21, 7fa0676 | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -4.430 ns, TNS -1108 ns | r21, 7fa0676; r26, 3f7fe3d | open |
 | Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
 | apb_clk | 20 ns | met | r21, 7fa0676 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
 | Slew and capacitance | Liberty limits | 3 pins over 2.507 ns slew on one APB dispatch net (2.93 ns); 2 pins over 300 fF (308.8 fF) | r21, 7fa0676 | open |
 | Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | r21 sign-off bench | met |
-| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1) | r21, 7fa0676 | over the first estimate of 31,000, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked | r21, 7fa0676 | met |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router and 0 DRC violations | r21, 7fa0676 | met |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 8b1f487 | met |
+| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 55,656 placed cells at global route, 39,032 logic cells at synthesis | r21, 7fa0676; r25 and r26 | over the first estimate of 31,000, see DR-15 |
+| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 57.75% of it at the current tree's floorplan | r21; r25 | met |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, detailed routing not finished | r21; r26 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
-| TMR spacing | three copies of every voted bit, 10 um apart | 325 voted bits, closest pair 12.00 um on the routed layout | r21, 7fa0676 | met |
+| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: closest pair 12.00 um at placement, no pair under 10 um | r21; merged tree placed in the working build | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
-| Function | bench, coverage, mutants | 12 runs pass; mutants pass with the survivors argued equivalent in runs/r16_ram_word_path.rst | r21, 7fa0676 | met |
-| Gate-level simulation | the bench on both netlists | 22 of 24 pass; the resets run fails on the final netlist, where the scan chains shift the passing-bus stages during its scan_en window, and with one seed on the synthesized netlist (APB outputs not zero during apb_rst_n, cause not found) | r21, 7fa0676 | fail |
-| Netlist against RTL | proved register by register | 778 registers differ and 103 are undecided; 27 RTL registers (wr_addr, a copy of pins_addr that synthesis merged) have no partner; release 1.0 proved every point; cause not found | r21, 7fa0676 | fail |
-| Four-state reset, scan shift, TopMetal2, floorplan | own checks | scan shift, TopMetal2 and floorplan pass; the reset check did not build on 7fa0676 and passes on bc52cc5 | r21; bc52cc5 | met on bc52cc5 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record; record failed before it on r14's figures); slack and electrical open | r21, 7fa0676 | open |
+| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 8b1f487 | met |
+| Gate-level simulation | the bench on both netlists | every run passes from four starts on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not yet run on a routed netlist of the current tree | signoff --only gatesim on 3f7fe3d's tree | met before routing |
+| Netlist against RTL | proved register by register | every point of the synthesized netlist proved, 36 of 15,897 on random cycles; not yet run on a routed netlist of the current tree | signoff --only rtl on 3f7fe3d's tree | met before routing |
+| Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
+| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, each failing with two copies struck | CI on 8b1f487 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record); slack and electrical open | r21, 7fa0676 | open |
 
 Closed: the specification, the reference model, the full-size RTL and its
-bench with coverage and mutants in CI, constraints for both modes, the whole
-flow to GDS with the hand-off views and their read-backs, the integration
-notes, and the sign-off checks above that are met. Open: setup, the slew
-and capacitance limits, the gate-level resets run and the netlist-against-RTL
-proof of the changed design (each a row of signoff/pending, the last two
-added after r21's verdict), and the X and Y wrappers'
-cells across the XRAM row (2,271 at r21's placement; runs/r22_xram_row_crossings.rst).
-
-Commits after 7fa0676 and not yet run end to end: 29bfcb7 makes the ties
-after the synthesis buffers go, so that no tie drives two TMR copies, and
-derives the model read-back tolerance (0.26 ns); bc52cc5 passes the copy
-pointers as whole arrays for Icarus. CI passed on bc52cc5 with an empty HOME
-(777 s). Runs r22 to r24 are scratch trials on 7fa0676's databases: holding
-the X and Y wrappers south of the XRAM row (not kept), shared tie cells (not
-kept, because one tie reset bits of one SEC-DED word), and a placement repair
-on global-route estimates (TNS at global route -196 to -96 ns, not kept yet).
+bench with coverage and mutants in CI, the upset checks, constraints for both
+modes, the whole flow to GDS with the hand-off views and their read-backs,
+the integration notes, and the checks above that are met. Open: setup, the
+slew and capacitance limits (signoff/pending), the layout of the current
+tree to sign-off, and the X and Y wrappers' cells across the XRAM row
+(runs/r22_xram_row_crossings.rst). The integration notes give the figures of
+r14 and r21; the abstract's TopMetal1 obstruction is in the current tree's
+hand-off script and has been read back only on a power-grid database.
 
 ## Release 1.0
 
