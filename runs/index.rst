@@ -33,7 +33,7 @@ r22    7fa0676   placement     -1.146    -22.2      n/a       not run   not run 
 r24    7fa0676   global route  -1.316    -95.7      +0.015    0         not run   n/a      n/a
 r23    7fa0676   global route  -1.827    -65.1      +0.017    0         not run   105,155  n/a
 r25    8b1f487   global route  -1.624    -55.4      +0.030    677       not run   n/a      617,952 (synthesis)
-r26    3f7fe3d   global route  -4.430    -1108.0    +0.012    0         not run   55,656   n/a
+r26    3f7fe3d   global route  -4.430    -1108.0    +0.012    0         72,563    55,656   n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -71,5 +71,6 @@ Run r25 is make signoff in one invocation on a clean checkout of 8b1f487,
 stopped by global-route overflow; its slack figures are the flow's after the
 clock tree. Run r26 is make signoff on a clean checkout of 3f7fe3d with
 r25's build folder copied in, so it started at global route; its row is the
-flow's reading after the repair at global route, and its detailed routing
-had not ended when this table was written (runs/r25_single_upsets.rst).
+flow's reading after the repair at global route. It was stopped in its
+second detailed-routing iteration with 72,563 violations after the first
+(runs/r25_single_upsets.rst).

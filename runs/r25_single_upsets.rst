@@ -108,8 +108,20 @@ north of the XRAM row, with the register file at the west edge, while its
 operands come from the X and Y words in the MAC channel; in r21 it stood in
 the channel. Every net between the MAC and the channel, and between the
 channel and the control copies, then passes the column or runs over a macro.
-The next run should hold the dual MAC and the X and Y wrappers south of the
-XRAM row and find why the control copies' nets route so much longer than
+Counted on r25's placement (cells placed above the XRAM row, which spans
+y = 548.1 to 739.4 um)::
+
+    g_ram[1].u_ram           4846 cells,    180 north of the XRAM row
+    g_ram[2].u_ram           4860 cells,     10 north of the XRAM row
+    u_core                   6501 cells,   2046 north of the XRAM row
+    u_core/u_regfile         6450 cells,   5069 north of the XRAM row
+    u_dual_mac               7813 cells,   3689 north of the XRAM row
+
+So the X and Y wrappers now keep to the channel (make wrapper-sides: 190
+wrapper cells across a macro row, against r21's 2,271), while nearly half of
+the dual MAC and most of fetch, decode and execute outside the register file
+stand south of the fetch band. The next run should hold the dual MAC in the
+channel and find why the control copies' nets route so much longer than
 their estimate, before any change to the copies themselves.
 
 Cells of r26's global-route database by kind: 34,047 logic, 4,942 scan
@@ -120,8 +132,20 @@ final database: 53,267).
 Detailed routing
 ----------------
 
-Detailed routing of r26 started at 13:05 with 45,835 violations at 90% of
-its first iteration after 28 minutes.
+::
+
+    [INFO DRT-0199]   Number of violations = 72563.
+    Total wire length = 4860853 um.
+    Total number of vias = 471432.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 20% with 72563 violations.
+
+The first iteration of detailed routing ended after 32 minutes with 72,563
+violations, and the second showed no fall after seven more minutes. We
+stopped r26 there, 4,136 s after it started at global route: the count was
+not falling, and the setup miss on the global routes already decides the
+next change, so a routed database of this placement would not have been
+used.
 
 Function, gate level and RTL comparison
 ---------------------------------------

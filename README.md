@@ -53,8 +53,8 @@ pushed over the XRAM macros. Run r26 (3f7fe3d, a smaller global-route
 derating, r25's placement) routes globally without overflow but at -4.430 ns
 (TNS -1108 ns), against r21's -1.399 ns: the dual MAC now stands north of
 the XRAM row and the control copies' nets route far longer than estimated.
-Its detailed routing had not ended when this was written, so none of its
-sign-off figures exist. Every figure in the table is from r21 on 7fa0676,
+It was stopped in detailed routing, whose first iteration left 72,563
+violations, so none of its sign-off figures exist. Every figure in the table is from r21 on 7fa0676,
 the last tree that ran to sign-off, unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -68,7 +68,7 @@ the last tree that ran to sign-off, unless its row names another run.
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 8b1f487 | met |
 | Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 55,656 placed cells at global route, 39,032 logic cells at synthesis | r21, 7fa0676; r25 and r26 | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 57.75% of it at the current tree's floorplan | r21; r25 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, detailed routing not finished | r21; r26 | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 72,563 router violations after the first iteration, stopped | r21; r26 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
