@@ -26,7 +26,7 @@ which every stall, write-back and correction acts a cycle later. A register
 word is corrected in EX during the stall that its error causes. The tap loop
 still runs at 230 M MAC/s.
 
-Commits 98b99c8 to aff520d then repaired, each with a test that failed
+Commits 146b300 to aff520d then repaired, each with a test that failed
 before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
 
 - nothing younger than a load or dual MAC acts in the cycle in which its
@@ -54,8 +54,9 @@ derating, r25's placement) routes globally without overflow but at -4.430 ns
 (TNS -1108 ns), against r21's -1.399 ns: the dual MAC now stands north of
 the XRAM row and the control copies' nets route far longer than estimated.
 It was stopped in detailed routing, whose first iteration left 72,563
-violations, so none of its sign-off figures exist. Every figure in the table is from r21 on 7fa0676,
-the last tree that ran to sign-off, unless its row names another run.
+violations, so none of its sign-off figures exist. Every figure in the table
+is from r21 on 7fa0676, the last tree that ran to sign-off, unless its row
+names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -72,7 +73,7 @@ the last tree that ran to sign-off, unless its row names another run.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
-| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: closest pair 12.00 um at placement, no pair under 10 um | r21; merged tree placed in the working build | met on r21 |
+| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: closest pair 12.00 um at placement, no pair under 10 um | r21; 8b1f487's tree placed in a working build | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
 | Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 8b1f487 | met |
 | Gate-level simulation | the bench on both netlists | every run passes from four starts on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not yet run on a routed netlist of the current tree | signoff --only gatesim on 3f7fe3d's tree | met before routing |
