@@ -122,17 +122,20 @@ which change moved the dual MAC: with the voted APB state alone, no dual MAC
 cell and about 1,130 cells of each of the X and Y wrappers stand north of the
 XRAM row; with the voted write choice and EX access state alone, 9 wrapper
 cells and 3,919 dual MAC cells do. The copy blocks at the X and Y RAMs hold
-the wrappers in the channel, and the channel, sized from the unit areas of
-the dual MAC, the passing bus and the wrappers, does not hold all of them at
-the placement density, so the dual MAC spills north.
+the wrappers in the channel, next to their macros, and the dual MAC takes
+the free east half of the fetch band instead. The bands are not over full:
+on r25's placement the fetch band holds 427,124 um2 of cells in 772,784 um2
+(55%), the channel 224,672 um2 in 385,115 um2 (58%) and the column between
+the XRAM macros 44,946 um2 in 83,730 um2 (54%); the trial with the APB
+change alone gives 56%, 55% and 57%.
 
 So the X and Y wrappers now keep to the channel (make wrapper-sides: 190
 wrapper cells across a macro row, against r21's 2,271), while nearly half of
 the dual MAC and most of fetch, decode and execute outside the register file
-stand south of the fetch band. The next run should size the channel for
-the wrappers that now stay in it and hold the dual MAC there, and find why
-the control copies' nets route so much longer than their estimate, before
-any change to the copies themselves.
+stand south of the fetch band. The next run should hold the dual MAC in the
+channel, which has the room, and find why the control copies' nets route so
+much longer than their estimate, before any change to the copies
+themselves.
 
 Cells of r26's global-route database by kind: 34,047 logic, 4,942 scan
 flip-flops, 1,884 clock buffers, 43 clock gates, 307 hold buffers, 7,700
