@@ -749,8 +749,6 @@ class Partition:
                     return None
             elif not CSR_BASE_NUMBER <= number < CSR_BASE_NUMBER + CSR_COUNT:
                 return None
-            elif writes and number - CSR_BASE_NUMBER not in CORE_WRITABLE:
-                raise ModelError("core write to read-only CSR %#x is left open" % number)
             return funct3 < 4, False
         if opcode == 0x0B:
             return (False, False) if self.custom_legal(word) else None
@@ -920,7 +918,8 @@ class Partition:
         index = number - CSR_BASE_NUMBER
         old = self.csr_value(index)
         source = rs1 if funct3 >= 5 else a
-        if writes:
+        # A core write to a CSR that the core may only read is ignored
+        if writes and index in CORE_WRITABLE:
             if funct3 & 3 == 1:
                 new = source
             elif funct3 & 3 == 2:
