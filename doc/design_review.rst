@@ -297,7 +297,9 @@ is marked open.
        sets one copy of a queued write-back, a core write-back flag, a byte
        store's side word, the APB request and the core's store request
        between two edges and finds no write; own check ``check-tmr`` on the
-       routed layout. Open, not yet run.
+       routed layout. Open: not yet run on a routed layout, and the single
+       registers that can still repeat an APB access or replay a fetched
+       store are listed in the record of runs r25 and r26.
    * - DR-26
      - The corrected planned size reads as relaxing the requirements' 31,000
        placed cells.

@@ -178,6 +178,31 @@ proves every register of the synthesized netlist (36 of 15,897 compare
 points rest on random cycles). Neither has run on a routed netlist of this
 tree.
 
+Single registers still able to change a write
+---------------------------------------------
+
+Found by reading the write choice after the change, and not tested:
+
+- the dispatch's ``write_q``: an upset while a read waits turns it into a
+  write of the held data to that word;
+- ``slot_apb_read``, ``slot_apb_write``, ``pins_apb``, ``fresh_apb`` and
+  ``side_apb`` in each RAM unit: an upset to 0 repeats the same APB access in
+  the next slot, and an upset to 1 on ``slot_apb_write`` or ``fresh_apb`` can
+  end a pending APB request early, so an APB write is lost with an OK
+  response;
+- ``fresh_apb`` and ``fresh_scrub`` as the side word's load enable: they can
+  swap a merge's base word, but only while a core write-back delays the
+  merged write;
+- the program RAM queue's ``entry_valid`` and ``head_at`` and the core's
+  ``replay``: an upset can replay an old instruction, a store among them.
+  They drive the queue-to-ID path, the worst of r21, and were left single
+  for that reason;
+- the stale and error bits (``side_stale``, ``side_single``, ``hold_stale``)
+  need a correctable error at the same time to write a wrong word;
+- ``ex_funct3``, the immediate, the operand and bypass registers and the
+  store data and mask registers shape the bytes or data of a store that was
+  asked for, which the plan counts with the address and data bits.
+
 Not run or not checked
 ----------------------
 
