@@ -121,7 +121,7 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on the RTL, the flow through placement (which fails on an unconstrained endpoint, an
+on the RTL, the two upset checks, the flow through placement (which fails on an unconstrained endpoint, an
 SDC name that matches nothing, an illegal macro or an unconnected supply
 pin), the early sign-off on the placed database, and the floorplan, scan and
 TMR spacing checks, each also on a damaged input that it must reject. Other targets:
@@ -130,6 +130,7 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 |---|---|
 | `make sim` | all bench runs in Verilator, directly |
 | `make cases` | regenerates the bench's test cases from the reference model |
+| `make check-upset-apb`, `make check-upset-ram` | strike one copy of the voted APB state, or of a RAM's write choice and the EX access state, between two edges, and fail on any access or write that the upset makes; the `-bad` targets strike two copies and must fail |
 | `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
 | `make final` | the whole flow to the GDS, with a timing report per stage and corner |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, two netlists, SDC per mode and the TMR spacing report in build/flow/handoff, each read back by the tool that uses it |
