@@ -12,8 +12,7 @@ module apb_dispatch (
     output logic        resp_err,
 
     // RAM ports, index 0 PRAM, 1 XRAM, 2 YRAM
-    output logic [2:0]  ram_req,           // held until ram_done
-    output logic [2:0]  ram_req_copies [3], // copies A to C before the vote
+    output logic [2:0]  ram_req_copies [3], // copies A to C, each held until ram_done
     output logic        ram_write,
     output logic [8:0]  ram_addr,
     output logic [31:0] ram_wdata,
@@ -31,6 +30,8 @@ module apb_dispatch (
     input  logic        csr_err,           // combinational: the write is refused
     input  logic        clear_busy         // response waits while the clear runs
 );
+
+    logic [2:0]  ram_req;                 // copy A's vote
 
     // REQUEST REGISTERS
     // The bridge's holding registers are in apb_clk, so the request is taken into core_clk once, at req_valid.

@@ -102,7 +102,6 @@ module oliveira_dsp #(
     logic        apb_resp_valid;
     logic [31:0] apb_resp_rdata;
     logic        apb_resp_err;
-    logic [2:0]  apb_ram_req;
     logic [2:0]  apb_ram_req_copies [3];  // index copy, bit RAM
     logic        apb_ram_write;
     logic [8:0]  apb_ram_addr;
@@ -282,7 +281,6 @@ module oliveira_dsp #(
         .resp_valid     (apb_resp_valid),
         .resp_rdata     (apb_resp_rdata),
         .resp_err       (apb_resp_err),
-        .ram_req        (apb_ram_req),
         .ram_req_copies (apb_ram_req_copies),
         .ram_write      (apb_ram_write),
         .ram_addr       (apb_ram_addr),

@@ -225,7 +225,7 @@ foreach macro [$block getInsts] {
     incr next_row $rows
   }
 
-  # Copy blocks, each the box of its placement group after global placement
+  # Copy blocks, three side by side centred on the address pins, each later the box of its placement group
   set block_width [copy_block_width [lmap copy {a b c} {dict get $roles copy_$copy}] $port_copy_rows]
   set gap [expr {int(ceil($port_gap * $dbu / 480.0)) * 480}]
   set start [expr {(($address_x - (3 * $block_width + 2 * $gap) / 2) / 480) * 480}]
