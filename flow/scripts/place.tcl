@@ -161,13 +161,18 @@ dict for {copy insts} $copies {
 # Blockages keep other cells out of the stripes while the rest is placed, since the stripes become exclusive
 # regions afterwards and a cell left inside one would be pushed far away. The buffers that timing-driven
 # placement tries are dropped, because repair_design builds every fanout tree later.
+# The second placement starts with a density penalty about 600 times the default, so that cells move only as far as the
+# packed stripes push them. At the default, the first iterations follow the wire length alone and drew the dual MAC
+# across the XRAM row towards the stripes and the register file into the MAC channel, while the first placement
+# keeps both in their bands (r25: 3,689 of 7,813 dual MAC cells north of the row).
 set stripe_blockages {}
 dict for {copy stripe_boxes} $boxes {
   foreach box $stripe_boxes {
     lappend stripe_blockages [odb::dbBlockage_create $block {*}$box]
   }
 }
-global_placement -density $density -skip_initial_place -timing_driven -keep_resize_below_overflow 0
+global_placement -density $density -skip_initial_place -timing_driven -keep_resize_below_overflow 0 \
+  -init_density_penalty 0.05
 foreach blockage $stripe_blockages {
   odb::dbBlockage_destroy $blockage
 }
