@@ -9,7 +9,8 @@ set core [$block getCoreArea]
 set site_width 480
 set row_height 3780
 
-# The platform's excluded cells, and the scan twin of sg13g2_dfrbp_2, which is wider than a TMR stripe.
+# The platform's excluded cells. sg13g2_dfrbp_2 and its scan twin stay out as well, so that repair keeps every
+# flip-flop at the size that synthesis and scan stitching gave it.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # TMR STRIPES
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     dict lappend copies $copy$handshake $inst
   }
 }
-set stripe_width [expr {18 * $dbu}]
+set stripe_width [expr {112 * $site_width}]
 set copy_area 0.0
 dict for {copy insts} $copies {
   set area 0.0
@@ -37,8 +38,11 @@ dict for {copy insts} $copies {
 source flow/scripts/macro_ports.tcl
 
 # The stripes fill a zone about as wide as high in the middle of the fetch band, with the cells at 60% of
-# the stripe area. A stripe pitch of 63 sites keeps the gaps at 12 um or more on the site grid.
-set stripe_pitch [expr {63 * $site_width}]
+# the stripe area. A stripe pitch of 138 sites keeps the gaps at 12 um or more on the site grid. Stripes of
+# 112 sites hold a cluster of logic close to its own shape. At 18 um (r25, r26) a copy's AGU step stood in one
+# stripe over 200 um of height, its nets ran along the same few vertical tracks, and the global routes of
+# those nets came out 3 to 4 times their length.
+set stripe_pitch [expr {138 * $site_width}]
 set stripe_area [expr {$copy_area / 0.6}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^g_ram\\?\[([01])\\?\]} [$inst getName] -> index]} {
@@ -108,20 +112,33 @@ proc pack {insts boxes rows row_height sites} {
     lassign [lindex $boxes $stripe] left bottom right top
     set row 0
     set used 0
+    set filling {}
     foreach cell [lsort -integer -index 1 $column] {
-      set inst [lindex $cell 2]
-      set width [[$inst getBBox] getDX]
+      set width [[[lindex $cell 2] getBBox] getDX]
       if {$used >= $row_share || $left + $used + $width > $right} {
+        place_row $filling $left [expr {$bottom + $row * $row_height}]
         incr row
         set used 0
+        set filling {}
       }
       if {$row >= $rows} {
-        error "the stripes of [$inst getName] are full"
+        error "the stripes of [[lindex $cell 2] getName] are full"
       }
-      $inst setLocation [expr {$left + $used}] [expr {$bottom + $row * $row_height}]
-      $inst setPlacementStatus FIRM
+      lappend filling $cell
       incr used $width
     }
+    place_row $filling $left [expr {$bottom + $row * $row_height}]
+  }
+}
+
+# The rows of a stripe are filled in order of y, and each row in order of x, so that a
+# cluster of logic keeps its shape as far as the stripe width allows.
+proc place_row {cells x y} {
+  foreach cell [lsort -integer -index 0 $cells] {
+    set inst [lindex $cell 2]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getBBox] getDX]
   }
 }
 
