@@ -84,17 +84,30 @@ TMR stripes
 The three copies of the voted control block, with their voters, next-state
 logic and reset synchronizers, the three copies of the APB handshake state
 and of the APB dispatch state stand in interleaved vertical stripes: copy A,
-B and C, each stripe about 18 um wide with a 12.24 um gap (a pitch of 63
-sites, or 30.24 um), eight stripes per copy, in a zone of about 714 x 575 um
-in the middle of the fetch band (run r25). The band ends a port gap short of
-the macro port blocks and the EX access copies that face it. The stripes are
-placed first
-and fixed, and the other cells are then placed around them. The three copies
-are packed in one order, taken from the mean position of each cell's three
-twins after a free placement, so the twins of a voted bit lie in neighbouring
-stripes at the same height and the voter nets stay short. Exclusive regions
+B and C, each stripe 53.76 um (112 sites) wide with a 12.48 um gap (a pitch
+of 138 sites, or 66.24 um), three stripes per copy, in a zone of 583.68 x
+491.40 um in the middle of the fetch band (run r28). The band ends a port gap
+short of the macro port blocks and the EX access copies that face it. The
+stripes are placed first and fixed, and the other cells are then placed
+around them. The three copies are packed in one order, taken from the mean
+position of each cell's three twins after a free placement, so the twins of
+a voted bit lie in neighbouring stripes at the same height and the voter nets
+stay short. Within a stripe the rows are filled in order of y and each row in
+order of x, so a cluster of logic keeps roughly its shape. Exclusive regions
 keep every other cell out of the stripes. Any two cells of different copies
-are then at least the gap apart (12.96 um in r01, against the 10 um target).
+are then at least the gap apart.
+
+Until run r26 the stripes were 18 um wide, eight per copy. A cluster such as
+one copy's AGU step then filled a single stripe over 200 um of its height,
+its nets shared that stripe's few vertical tracks, and their global routes
+ran 3 to 4 times their length (runs/r28_wide_stripes.rst). The wider stripe
+costs nothing in spacing, since only the gap sets it, and lengthens the longest
+voter net, between copies A and C, from about 60 um to about 130 um.
+
+The second global placement, which places the other cells around the fixed
+stripes, starts with a high density penalty. At the default the dual MAC
+moved across the XRAM row towards the stripes and the register file into the
+MAC channel, although the first placement keeps both in their bands.
 
 Copy blocks beside the macros
 -----------------------------

@@ -724,7 +724,7 @@ repeat or complete one.
 
 Synthesis keeps the three copies, their voters and their synchronizers apart.
 On the layout the control copies stand in interleaved vertical stripes (A, B
-and C, 18 um wide with 12 um gaps), with each copy's voters and next-state
+and C, 53.76 um wide with 12.48 um gaps), with each copy's voters and next-state
 logic in its own stripe (review finding DR-6). A RAM's slot copies drive the
 port copies of both its macros, so they stand in three blocks 12 um apart in
 the column between the two macros, in the rows next to the pins. The access
