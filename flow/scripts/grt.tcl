@@ -50,10 +50,11 @@ detailed_placement
 puts "[remove_buffer_chains] chained repair buffers removed"
 
 # GLOBAL ROUTE
-# A flat adjustment of 0.3 left a third less overflow here than 0.65 on Metal2 and 0.5 on Metal3. At 0.15 the
-# global routes of r26 had no overflow, but detailed routing started from 72,563 violations, so the routes keep
-# the margin that r21 routed clean with. Without -allow_congestion the stage stops on any overflow that remains.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# A flat adjustment of 0.3 left a third less overflow here than 0.65 on Metal2 and 0.5 on Metal3. The voted
+# copies of the write choice and the EX access state add north-south nets through the central column, which then
+# overflowed at 0.3 (677, mostly routes pushed over the XRAM macros), so 0.15 gives the column its tracks back.
+# Without -allow_congestion the stage stops on any overflow that remains.
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
 
