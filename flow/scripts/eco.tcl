@@ -18,7 +18,8 @@ set reports $::env(FLOW_DIR)/reports
 # with the capacitance scaled as sign-off scales it. The wires are then removed and every net is routed globally,
 # so that the nets that the repair changes get estimates with their detours. A placement estimate had expected
 # -0.4 ns where the routed result was -2.6 ns, and without any estimate they had no wire at all (EST-0027). The
-# fill goes before the SPEF is read, since removing it afterwards stopped the repair (EST-0104).
+# fill goes before the SPEF is read, since removing it afterwards stopped the repair (EST-0104). The layer
+# adjustment is the global-route stage's, at which the design routed without overflow.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_routed.spef
@@ -28,7 +29,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
