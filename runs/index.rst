@@ -35,7 +35,7 @@ r23    7fa0676   global route  -1.827    -65.1      +0.017    0         not run 
 r25    8b1f487   global route  -1.624    -55.4      +0.030    677       not run   n/a      617,952 (synthesis)
 r26    3f7fe3d   global route  -4.430    -1108.0    +0.012    0         72,563    55,656   n/a
 r27    1d21e1f   placement     -0.863    -37.2      n/a       not run   not run   n/a      617,952 (synthesis)
-r28    6500dda   ROW28
+r28    6500dda   global route  -1.836    -112.0     +0.036    0         100       55,401   n/a
 r29    1343415   global route  -3.303    -612.3     -0.060    88        not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 

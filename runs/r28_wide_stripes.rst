@@ -88,10 +88,10 @@ global route, repair round 2   -3.475 / -1024.6    -0.924 / -60.3
 =============================  ==================  ====================
 
 Both global routes are the stage's own at layer adjustment 0.15; trial S was
-stopped after its second repair round. A global
-route of trial S's clock-tree database at adjustment 0.3, with 30 congestion
-iterations and no repair, ended with no overflow, so 1343415 returns the
-stage to r21's 0.3.
+stopped after its second repair round. A global route of trial S's
+clock-tree database at adjustment 0.3, with 30 congestion iterations and no
+repair, ended with no overflow, so 1343415 returned the stage to r21's 0.3.
+Run r29 took that back (below).
 
 Stage figures
 -------------
@@ -102,10 +102,80 @@ Stage (WNS / TNS, ns)          r27, 1d21e1f      r28, 6500dda      r29, 1343415
 placement, last round          -0.863 / -37.2    0.000 / 0.000     as r28
 clock tree, after round 2      stopped           -0.581 / -8.2     as r28
 global route, before repair                      -1.530 / -991.6   -6.003 / -1666.5
-global route, repair round 2                     -1.836 / -112.0
+global route, repair round 1                     -1.763 / -143.1   -3.303 / -612.3
+global route, repair round 2                     -1.836 / -112.0   overflow, 88
 =============================  ================  ================  ================
 
 r27's first repair round after the tree read -3.275 ns (TNS -510.1 ns).
 r28's global routes at adjustment 0.15 have no overflow and 5,077,101 um of
 wire (r26: 5,719,795 um), with Metal2 to Metal5 at 55.6, 53.8, 26.6 and
 22.1% (r26: 60.5, 55.8, 39.9 and 26.8%).
+
+The same netlist placed twice with different stripes gives -0.863 ns (r27)
+and 0.000 ns (r28) at placement, and r25's netlist gives -0.300 and -0.022
+ns in trials H and S. The two netlists have the same 39,032 logic cells; their
+RTL differs in 41fd522 and f379558, which move a module into its own file
+and make the APB dispatch's voted RAM request internal. Placement results of
+this design move by several tenths of a nanosecond between such netlists.
+
+At adjustment 0.3, r29's route after the second repair round overflowed by
+88 in 85 gcells (GRT-0116), at the top of the central column and in the
+middle of the TMR zone, so ca8cd2a returns the stage to 0.15, byte for byte
+as in 6500dda, and 4e248c5 gives the ECO's global routes the same value
+(the ECO stage still had 0.3, which would have stopped r28 there). r28's
+checkout was moved to 4e248c5 while it was in detailed routing; no stage
+before the ECO has an input that differs between the two commits.
+
+Worst paths of r28's global routes
+----------------------------------
+
+Read from its global-route database with the global-route estimate, failing
+endpoints grouped by start and end unit (worst slack in ns, count)::
+
+    program RAM wrapper -> core         -1.857     8
+    control copy C      -> core         -1.830    10
+    program RAM wrapper -> YRAM port    -0.767    64
+    YRAM slot copies    -> dual MAC     -0.707    39
+    core                -> control A    -0.587    17
+    XRAM slot copies    -> control A    -0.513    32
+
+The worst path is r21's class: the program RAM queue's head pointer
+(g_ram[0].u_ram/head_at[3]) chooses the instruction word, whose rs field
+selects one of 32 register words, whose check bits are recomputed and
+compared into u_core/ex_error_1. It is about 40 cells deep with no net over
+171 fF, so it is logic depth, not wire, and no placement will close it. The
+fix is in the RTL: the register word is registered as read, and its syndrome
+and flags are decided in EX.
+
+Detailed routing
+----------------
+
+Violations after each iteration of r28's detailed routing (8 threads)::
+
+    0: 59,351   1: 40,204   2: 38,227   3: 6,285   4: 2,701   5: 1,876
+    6: 1,461    7: 1,086    8: 659      9: 527     10: 248    11: 145
+    12: 121     13: 121     14: 120     15: 109    16: 100
+
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing       35      4      1      0
+    Short               51      7      1      1
+
+The first iteration took 15 minutes (r26's 32), and the count fell below
+r26's first-iteration figure at once. From iteration 12 on it fell by about
+ten an iteration, at about five minutes each.
+The run was stopped in its seventeenth iteration.
+
+Not run or not checked
+----------------------
+
+- The rest of r28: the antenna rounds, the ECO, the final stage with the
+  kit's extraction, the hand-off views and their read-backs (the TopMetal1
+  obstruction among them), the own checks on the routed layout (TMR spacing,
+  scan shift, TopMetal2) and the sign-off command with gatesim and the RTL
+  comparison on the routed netlist. None of the current tree's routed or
+  sign-off figures exists yet.
+- Where the last violations of detailed routing lie: the router writes its
+  report only when it ends.
+- The stripe width was not varied beyond 18 and 53.76 um, and the density
+  penalty only over the four values above.
+- Trials H and S used r25's netlist, not the current one.

@@ -8,10 +8,10 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r26_units.png" alt="placed cells by unit, run r26" width="420">
+<img src="runs/r28_units.png" alt="placed cells by unit, run r28" width="420">
 
 The picture shows the placed cells of the current tree by unit, from run
-r26's global-route database (`scripts/unit_picture.py`): the six SRAM
+r28's global-route database (`scripts/unit_picture.py`): the six SRAM
 macros, the three TMR copies in their stripes in the fetch band, and the
 units around them.
 
@@ -46,30 +46,36 @@ before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
   without the if-else reset form that the sign-off RTL comparison could not
   prove.
 
-The current tree has not been laid out to the end (runs/r25_single_upsets.rst).
-Run r25, `make signoff` on a clean checkout of 8b1f487, placed it within
-0.164 ns and stopped at global route with 677 overflow, mostly long nets
-pushed over the XRAM macros. Run r26 (3f7fe3d, a smaller global-route
-derating, r25's placement) routes globally without overflow but at -4.430 ns
-(TNS -1108 ns), against r21's -1.399 ns: the dual MAC now stands north of
-the XRAM row and the control copies' nets route far longer than estimated.
-It was stopped in detailed routing, whose first iteration left 72,563
-violations, so none of its sign-off figures exist. Every figure in the table
-is from r21 on 7fa0676, the last tree that ran to sign-off, unless its row
-names another run.
+Run r28 (runs/r28_wide_stripes.rst) laid the current tree out as far as
+detailed routing. It is `make signoff` on a clean checkout of 6500dda that
+reused r27's synthesis of the same RTL, moved to 4e248c5 before its ECO
+stage, the only stage that commit changes. Two placement changes got it
+there. The second global
+placement starts at a high density penalty, which keeps the dual MAC in the
+MAC channel (r25 had 3,689 of its 7,813 cells north of the XRAM row), and the
+TMR stripes are 53.76 um wide with each row packed in x order, so a copy's
+clusters are no longer stretched along one narrow stripe (r26 routed those
+nets 3 to 4 times their length). r28 meets timing at placement and reads
+-0.581 ns (TNS -8.2 ns) after the clock tree and -1.836 ns (TNS -112.0 ns)
+at global route, against r26's -4.430 ns (TNS -1108 ns), with no overflow.
+Its detailed routing fell from 59,351 violations after the first iteration
+to 100 after the sixteenth, about ten fewer an iteration at the end, and was
+stopped there, so no routed, extracted or sign-off figure of the current tree
+exists yet. Every figure in the table is from r21 on 7fa0676, the last tree
+that ran to sign-off, unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -4.430 ns, TNS -1108 ns | r21, 7fa0676; r26, 3f7fe3d | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -1.836 ns, TNS -112.0 ns | r21, 7fa0676; r28, 6500dda | open |
 | Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
 | apb_clk | 20 ns | met | r21, 7fa0676 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
 | Slew and capacitance | Liberty limits | 3 pins over 2.507 ns slew on one APB dispatch net (2.93 ns); 2 pins over 300 fF (308.8 fF) | r21, 7fa0676 | open |
 | Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 8b1f487 | met |
-| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 55,656 placed cells at global route, 39,032 logic cells at synthesis | r21, 7fa0676; r25 and r26 | over the first estimate of 31,000, see DR-15 |
+| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 55,401 placed cells at global route, 39,032 logic cells at synthesis | r21, 7fa0676; r28, 6500dda | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 57.75% of it at the current tree's floorplan | r21; r25 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 72,563 router violations after the first iteration, stopped | r21; r26 | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 59,351 router violations after the first iteration and 100 after the sixteenth, stopped | r21; r28, 6500dda | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
@@ -88,8 +94,9 @@ bench with coverage and mutants in CI, the upset checks, constraints for both
 modes, the whole flow to GDS with the hand-off views and their read-backs,
 the integration notes, and the checks above that are met. Open: setup, the
 slew and capacitance limits (signoff/pending), the layout of the current
-tree to sign-off, and the X and Y wrappers' cells across the XRAM row
-(runs/r22_xram_row_crossings.rst). The integration notes give the figures of
+tree to sign-off (detailed routing of r28 and everything after it), and the
+X and Y wrappers' cells across the XRAM row (718 at r28's placement, against
+r21's 2,271; runs/r22_xram_row_crossings.rst). The integration notes give the figures of
 r14 and r21; the abstract's TopMetal1 obstruction is in the current tree's
 hand-off script and has been read back only on a power-grid database.
 
