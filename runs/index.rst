@@ -35,7 +35,7 @@ r23    7fa0676   global route  -1.827    -65.1      +0.017    0         not run 
 r25    8b1f487   global route  -1.624    -55.4      +0.030    677       not run   n/a      617,952 (synthesis)
 r26    3f7fe3d   global route  -4.430    -1108.0    +0.012    0         72,563    55,656   n/a
 r27    1d21e1f   placement     -0.863    -37.2      n/a       not run   not run   n/a      617,952 (synthesis)
-r28    6500dda   global route  -1.836    -112.0     +0.036    0         100       55,401   n/a
+r28    6500dda   global route  -1.836    -112.0     +0.036    0         4         55,401   n/a
 r29    1343415   global route  -3.303    -612.3     -0.060    88        not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
@@ -81,7 +81,9 @@ Run r27 is make signoff in one invocation on a clean checkout of 1d21e1f,
 stopped by hand in the clock-tree stage once scratch trials had shown the
 wider TMR stripes; its row is the placement stage's last round. Run r28 is
 make signoff on a clean checkout of 6500dda with r27's synthesis, floorplan,
-scan and power-grid databases copied in, so it started at placement. Run r29
+scan and power-grid databases copied in, so it started at placement; it was
+stopped in detailed routing after 42 iterations, and its row is the flow's
+reading after the repair at global route. Run r29
 is make signoff on a clean checkout of 1343415 with r28's placement and
 clock tree copied in; its global route stopped on overflow after the second
 repair round, and its row is the first round's reading. The trials behind

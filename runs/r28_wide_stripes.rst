@@ -150,20 +150,25 @@ and flags are decided in EX.
 Detailed routing
 ----------------
 
-Violations after each iteration of r28's detailed routing (8 threads)::
+Violations after iterations of r28's detailed routing (8 threads)::
 
     0: 59,351   1: 40,204   2: 38,227   3: 6,285   4: 2,701   5: 1,876
     6: 1,461    7: 1,086    8: 659      9: 527     10: 248    11: 145
-    12: 121     13: 121     14: 120     15: 109    16: 100
+    12: 121     13: 121     14: 120     15: 109    16: 100    17: 100
+    18: 60      19: 38      21: 14      27: 10     32: 8      35: 4
+    42: 4
 
-    Viol/Layer      Metal2 Metal3 Metal4 Metal5
-    Metal Spacing       35      4      1      0
-    Short               51      7      1      1
+    [INFO DRT-0199]   Number of violations = 4.
+    Viol/Layer      Metal2 Metal3 Metal5
+    Metal Spacing        0      1      0
+    Short                2      0      1
 
 The first iteration took 15 minutes (r26's 32), and the count fell below
-r26's first-iteration figure at once. From iteration 12 on it fell by about
-ten an iteration, at about five minutes each.
-The run was stopped in its seventeenth iteration.
+r26's first-iteration figure at once. From iteration 12 on it fell slowly,
+and it stayed at 4 from iteration 35 to 42, at two to five minutes an
+iteration. The run was stopped in iteration 43, 13,793 s after it started, before the
+router's remaining iterations, the antenna rounds, the ECO's second routing
+and sign-off.
 
 Not run or not checked
 ----------------------

@@ -59,8 +59,8 @@ nets 3 to 4 times their length). r28 meets timing at placement and reads
 -0.581 ns (TNS -8.2 ns) after the clock tree and -1.836 ns (TNS -112.0 ns)
 at global route, against r26's -4.430 ns (TNS -1108 ns), with no overflow.
 Its detailed routing fell from 59,351 violations after the first iteration
-to 100 after the sixteenth, about ten fewer an iteration at the end, and was
-stopped there, so no routed, extracted or sign-off figure of the current tree
+to 4 after the 35th and stayed at 4 through the 42nd, where the run was
+stopped, so no routed, extracted or sign-off figure of the current tree
 exists yet. Every figure in the table is from r21 on 7fa0676, the last tree
 that ran to sign-off, unless its row names another run.
 
@@ -75,7 +75,7 @@ that ran to sign-off, unless its row names another run.
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 8b1f487 | met |
 | Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 55,401 placed cells at global route, 39,032 logic cells at synthesis | r21, 7fa0676; r28, 6500dda | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 57.75% of it at the current tree's floorplan | r21; r25 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 59,351 router violations after the first iteration and 100 after the sixteenth, stopped | r21; r28, 6500dda | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 59,351 router violations after the first iteration and 4 from the 35th to the 42nd, stopped | r21; r28, 6500dda | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
