@@ -112,7 +112,7 @@ that lost a slot requests it again from EX with its own unstepped pointer,
 and a word already read waits in the queue.
 
 Every load and store (X, Y, stream or status) takes two EX cycles. The
-first forms the address and places the request in the port registers, and
+first forms the address and places a RAM request in the port registers, and
 the second is the slot. A load's result reaches an instruction in EX 3
 cycles after the load's second EX cycle.
 
@@ -584,7 +584,9 @@ Protection and restart
   first cycle. The discarded instructions place no new request, and their
   words are discarded when they land. A dual MAC in EX in the cycle in which
   a restart or a cause-7 halt acts steps no pointer, and one that left EX
-  earlier keeps its step.
+  earlier keeps its step. A stream load or store takes or gives its word in
+  its second EX cycle, so one whose second EX cycle is that cycle takes or
+  gives none.
 * A restart discards every instruction in the pipeline, clears the register
   file and every accumulator to zero, and starts fetching at word 0. It
   pulses ``restart_event`` and sets STATUS.RESTARTED. The CSRs (AGU
