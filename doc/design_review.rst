@@ -121,9 +121,9 @@ is marked open.
      - serious
      - The register file is read with the raw rs fields. Since the
        instruction's own correction left the decode path (decode reads the
-       raw word and the register is reloaded at the stall edge), each read
-       word is checked in ID and registered with its flags, and the stall
-       acts in EX.
+       raw word and the register is reloaded at the stall edge), every
+       register word is checked where it is stored, each read takes the
+       word's flags, which are registered for EX, and the stall acts in EX.
      - Sign-off ``slack``, setup at the slow corner. Open: in r14, 439
        endpoints miss, among them 29 register-file word bits and 40 rs-copy
        bits (r13 had 335 and 40 among 910, r07 711 and 40 among 1,883).

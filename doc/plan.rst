@@ -117,9 +117,9 @@ the second is the slot. A load's result reaches an instruction in EX 3
 cycles after the load's second EX cycle.
 
 The register file is read in ID with the raw rs fields of the oldest queued
-program word, in parallel with the instruction check. Each read word is
-checked in ID and registered as read, with its syndrome and error flags, and
-the stall acts in EX. The correction is made in EX during the stall that the
+program word, in parallel with the instruction check. Every stored word is
+checked where it is stored, and each read takes the word as stored with its
+syndrome and error flags, which are registered for EX; the stall acts in EX. The correction is made in EX during the stall that the
 error causes: the held EX captures the corrected word and the write-back
 takes it, so the syndrome decode lies on no ID path. The instruction's own correction never lies on this path
 (review finding DR-8). The register-word stall in EX also cancels the request

@@ -62,8 +62,43 @@ module regfile (
     end
 
     // READ CHECK
-    // The words are checked as they are read, and the flags are registered for EX. The correction
-    // waits for EX, which stalls for it anyway, so the syndrome decode stays off the read path.
+    // Every stored word is checked where it is stored, and the read ports select its data,
+    // syndrome and flags, which are registered for EX. The check thus starts at the storage
+    // flip-flops rather than behind the read multiplexer, and an upset in a word is seen by the
+    // next read of it. The correction waits for EX, which stalls for it anyway, so the syndrome
+    // decode stays off the read path.
+    logic [40:0] entries [32];    // {double, single, syndrome, data} of each word
+
+    assign entries[0] = 41'd0;
+
+    for (genvar i = 1; i < 32; i++) begin : g_check
+        logic [6:0] syndrome;
+        logic       single;
+        logic       double;
+
+        // verilator lint_off PINCONNECTEMPTY
+        secded_check u_check (
+            .word     (words[i]),
+            .single   (single),
+            .double   (double),
+            .error    (),
+            .syndrome (syndrome)
+        );
+        // verilator lint_on PINCONNECTEMPTY
+
+        assign entries[i] = {double, single, syndrome, words[i][31:0]};
+    end
+
+    logic [40:0] read_entry_1;
+    logic [40:0] read_entry_2;
+
+    always_comb begin
+        for (int b = 0; b < 41; b++) begin
+            read_entry_1[b] = entries[read_addr_1[b / 11]][b];
+            read_entry_2[b] = entries[read_addr_2[b / 11]][b];
+        end
+    end
+
     logic [6:0]  stored_syndrome_1;
     logic [6:0]  stored_syndrome_2;
     logic        stored_single_1;
@@ -71,32 +106,8 @@ module regfile (
     logic        stored_double_1;
     logic        stored_double_2;
 
-    logic [38:0] read_word_1;
-    logic [38:0] read_word_2;
-
-    always_comb begin
-        for (int b = 0; b < 39; b++) begin
-            read_word_1[b] = words[read_addr_1[b / 10]][b];
-            read_word_2[b] = words[read_addr_2[b / 10]][b];
-        end
-    end
-
-    // verilator lint_off PINCONNECTEMPTY
-    secded_check u_check_1 (
-        .word     (read_word_1),
-        .single   (stored_single_1),
-        .double   (stored_double_1),
-        .error    (),
-        .syndrome (stored_syndrome_1)
-    );
-
-    secded_check u_check_2 (
-        .word     (read_word_2),
-        .single   (stored_single_2),
-        .double   (stored_double_2),
-        .error    (),
-        .syndrome (stored_syndrome_2)
-    );
+    assign {stored_double_1, stored_single_1, stored_syndrome_1} = read_entry_1[40:32];
+    assign {stored_double_2, stored_single_2, stored_syndrome_2} = read_entry_2[40:32];
 
     // Pass-through of the word written at this edge. The code is linear, so that word has the
     // syndrome of the injected mask alone.
@@ -110,6 +121,7 @@ module regfile (
     logic        through_1;
     logic        through_2;
 
+    // verilator lint_off PINCONNECTEMPTY
     secded_check u_mask_check (
         .word     (fault_mask),
         .single   (mask_single),
@@ -127,11 +139,11 @@ module regfile (
     assign through_2        = write_enable & (write_addr == read_addr_2[0]) & (read_addr_2[0] != 5'd0);
 
     // READ PORTS
-    assign read_data_1     = through_1 ? through_data : read_word_1[31:0];
+    assign read_data_1     = through_1 ? through_data : read_entry_1[31:0];
     assign read_syndrome_1 = through_1 ? through_syndrome : stored_syndrome_1;
     assign read_error_1    = through_1 ? through_error : (stored_single_1 | stored_double_1);
     assign read_double_1   = through_1 ? through_double : stored_double_1;
-    assign read_data_2     = through_2 ? through_data : read_word_2[31:0];
+    assign read_data_2     = through_2 ? through_data : read_entry_2[31:0];
     assign read_syndrome_2 = through_2 ? through_syndrome : stored_syndrome_2;
     assign read_error_2    = through_2 ? through_error : (stored_single_2 | stored_double_2);
     assign read_double_2   = through_2 ? through_double : stored_double_2;
