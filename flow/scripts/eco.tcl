@@ -19,8 +19,7 @@ set reports $::env(FLOW_DIR)/reports
 # so that the nets that the repair changes get estimates with their detours. A placement estimate had expected
 # -0.4 ns where the routed result was -2.6 ns, and without any estimate they had no wire at all (EST-0027). The
 # fill goes before the SPEF is read, since removing it afterwards stopped the repair (EST-0104). The layer
-# adjustment and the precedence of the tenth of the nets with the least slack are the global-route stage's, at which
-# the design routed without overflow.
+# adjustment is the global-route stage's, at which the design routed without overflow.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_routed.spef
@@ -32,7 +31,7 @@ foreach net [$block getNets] {
 }
 set_global_routing_layer_adjustment Metal2-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 30 -critical_nets_percentage 10
+global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 report_slack "global routes before the repair"
 foreach corner {slow fast} {
@@ -74,8 +73,7 @@ report_slack "after the repair, before routing again"
 # ROUTING AGAIN
 # An incremental detailed route of the changed nets stopped on a non-orthogonal wire (DRT-1010), so the design is
 # routed again from fresh global routes.
-global_route -congestion_iterations 30 -critical_nets_percentage 10 \
-  -congestion_report_file $reports/${stage}_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1

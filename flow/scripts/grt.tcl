@@ -53,14 +53,10 @@ puts "[remove_buffer_chains] chained repair buffers removed"
 # A flat adjustment of 0.3 left a third less overflow here than 0.65 on Metal2 and 0.5 on Metal3. The voted
 # copies of the write choice and the EX access state add north-south nets through the central column, which then
 # overflowed at 0.3 (677, mostly routes pushed over the XRAM macros), so 0.15 gives the column its tracks back.
-# Without -allow_congestion the stage stops on any overflow that remains. The tenth of the nets with the least
-# slack take precedence in the congestion iterations: in r28 each full route after a repair round moved the worst
-# path by 0.7 to 0.8 ns from the repair's own estimate (-0.950 to -1.763 ns, then -1.185 to -1.836 ns), as its
-# nets took detours that the repair had not seen.
+# Without -allow_congestion the stage stops on any overflow that remains.
 set_global_routing_layer_adjustment Metal2-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 30 -critical_nets_percentage 10 \
-  -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
 
 # TIMING REPAIR
 # The global routes show the detours around the SRAM rows that the placement estimate misses, so slew, setup and
@@ -84,8 +80,7 @@ foreach round {1 2} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
-  global_route -congestion_iterations 30 -critical_nets_percentage 10 \
-    -congestion_report_file $reports/6_1_grt_congestion.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt
   estimate_parasitics -global_routing
   report_slack "after repair round $round at global route"
 }
