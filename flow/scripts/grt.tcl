@@ -62,17 +62,20 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_
 # The global routes show the detours around the SRAM rows that the placement estimate misses, so slew, setup and
 # hold are repaired again on them. The nets that the repair and legalization change are routed incrementally,
 # which once overflowed where the first route had none (GRT-0116). Every net is therefore routed again after each
-# round, and that route stops the stage on any overflow. It also moved the worst slack by 0.9 ns from the
-# incremental routes, hence a second round on the fresh routes.
+# round, and that route stops the stage on any overflow. A full route also lengthens nets that the last repair
+# did not touch, so each round starts with slew and capacitance: in r30 the second round's route left a
+# sg13g2_a221oi_1 on 198 fF at a 3.85 ns slew (-2.042 ns) and a sg13g2_xnor2_1 on 224 fF across the dual MAC's
+# multiplier (-1.247 ns). With that repair at the start of three rounds, r30's clock-tree database ended at
+# -0.889 ns, TNS -80.3 ns, where two rounds without it ended at -1.941 ns, TNS -171.5 ns.
 estimate_parasitics -global_routing
 report_slack "global route"
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-foreach round {1 2} {
+foreach round {1 2 3} {
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -match_cell_footprint
   repair_timing -hold -hold_margin 0.03 -match_cell_footprint
   puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
