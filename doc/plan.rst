@@ -933,8 +933,10 @@ add about 1,000 flip-flops, and the synthesis of commit 2f107e8 gives
 637,230 um2 of cells, 56.69% of the frozen core. The voted copies of the APB
 state, of each RAM's write choice and of the EX access state (TMR) add about
 19,000 um2, and the synthesis of run r25 gives 656,250 um2 of cells with the
-tie cells, 57.75% of the frozen core, which the floorplan check now holds to
-57.8 +- 1%.
+tie cells, 57.75% of the frozen core. The check of every register-file word
+where it is stored (Pipeline) adds about 40,000 um2, and the floorplan of
+run r30 is at 60.01% of the frozen core, which the floorplan check holds to
+60.0 +- 1%.
 
 Power grid
 ----------
