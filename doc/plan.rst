@@ -26,8 +26,9 @@ Fetch              Voted PC (9-bit word address), program RAM read, word
                    queue
 Decode             Instruction SEC-DED, RV32I, Zicsr and custom-0 decode,
                    register read with the raw rs fields, hazards and stalls
-Register file      31 x 39 flip-flops, two read ports and one write port,
-                   read words registered and checked in EX
+Register file      31 x 39 flip-flops, each word checked where it is
+                   stored, two read ports and one write port, read words
+                   registered with their flags and corrected in EX
 Execute            ALU, shifter, branch resolution, load/store address
 Load/store         X and Y RAM access, byte and halfword alignment, sub-word
                    store merge, stream ports
