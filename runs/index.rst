@@ -37,6 +37,9 @@ r26    3f7fe3d   global route  -4.430    -1108.0    +0.012    0         72,563  
 r27    1d21e1f   placement     -0.863    -37.2      n/a       not run   not run   n/a      617,952 (synthesis)
 r28    6500dda   global route  -1.836    -112.0     +0.036    0         4         55,401   n/a
 r29    1343415   global route  -3.303    -612.3     -0.060    88        not run   n/a      n/a
+r30    8432ebf   global route  -1.941    -171.5     +0.032    0         not run   n/a      658,206 (synthesis)
+r31    none      global route  -2.117    -113.3     +0.032    0         not run   n/a      n/a
+r32    32d52e0   global route  -0.889    -80.3      +0.029    0         307       58,634   n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -88,3 +91,13 @@ is make signoff on a clean checkout of 1343415 with r28's placement and
 clock tree copied in; its global route stopped on overflow after the second
 repair round, and its row is the first round's reading. The trials behind
 r27 and r28 are in runs/r28_wide_stripes.rst.
+Run r30 is make grt on a clean checkout of 8adf46b with an empty build
+folder, moved to 8432ebf before its placement started (its synthesis is
+8adf46b's, whose RTL 8432ebf keeps). Run r31 is make grt with r30's
+databases up to the clock tree and a global-route script that was not
+committed. Run r32 is make signoff on a clean checkout of 32d52e0 with r30's
+databases up to the clock tree copied in, so it started at global route; its
+row is the flow's reading after the repair at global route, and its DRC
+figure is the router's count after its last finished iteration, since it
+was still in detailed routing when these records were written. The trials
+behind r30 to r32 are in runs/r32_register_check.rst.

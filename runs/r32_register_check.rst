@@ -90,7 +90,26 @@ placement:
 - p3, the dual MAC's region alone, removed after global placement: -2.810 ns
   after the first of three setup rounds (r30: -0.924 ns); stopped.
 
-The band balance is therefore still open.
+The band balance is therefore still open. A placement of r32's power-grid
+database stopped after the first (free) global placement already has
+24,699 um2 of the dual MAC in the fetch band and 22,949 um2 of the core in
+the channel (register file 15,702 um2 in the program RAM row), so the shift
+comes from the wire-length placement itself, not from the second placement
+that r28's penalty addressed. North of the XRAM row lie half of the
+multiplier operand registers (1,132 of 2,264 um2 each of mul_x and mul_y),
+637 of 4,529 um2 of the product registers and 22,364 um2 of the MAC's
+combinational cells: one multiplier of the two, whose partial-product
+cells stand at the west edge of the fetch band, 150 to 430 um north of the
+XRAM row, where r28 had the register file. The density target of 0.66 (x1)
+left more of the dual MAC there, so the cause is not the band's capacity
+alone. Read from the first placement's database: a north multiplier's
+operand register mul_x[14] takes its D from a mux just north of the XRAM
+row, whose inputs are the X RAM wrapper's held word register
+held_fixed[14], also north of the row (346, 778 um), an X RAM wrapper
+cell south of it (205, 459 um) and the core's WB-stage dual MAC flags. The
+X RAM wrapper's held word serves both the core's loads (north) and the dual
+MAC (south), so it stands at the row's north edge and draws the operand
+muxes and one multiplier after it. Not yet changed.
 
 Global route
 ------------
@@ -131,3 +150,37 @@ the router's congestion iterations (-critical_nets_percentage 10). Trial ab1
 (r28's clock-tree database with it) and ab2 (r30's without it) reproduced
 r28's and r30's figures to the last digit, so the option changed nothing
 here, and 6302a1f took it out again.
+
+After the global route
+----------------------
+
+r32's global-route database, read alone with the slow libraries, has three
+nets of the APB dispatch over the slew limit: each a sg13g2_nand3_1 near the
+program RAM row driving one load 700 um south, at 225 to 255 fF and 3.06 to
+3.46 ns. The stage's own count before its antenna repair was zero. Trial g1
+(32d52e0's stage script with a count and a slack report after the antenna
+repair, then the slew repair again) read 7 pins over a slew or capacitance
+limit and -0.908 ns, TNS -107.4 ns after the antenna repair, against
+-0.889 ns, TNS -80.3 ns before it; its slew repair then stopped on
+EST-0104 (inconsistent parasitics state), so that order is not usable as it
+stands. The antenna repair's diodes and re-routes therefore undo part of the
+last round, and the electrical check of r32 is expected to list these nets.
+
+Detailed routing started from about 64,000 violations after its first
+iteration in r28 and r32, most of them Metal2 shorts and spacing (r32's
+first iteration at 3 threads in a trial: 31,753 Metal2 shorts and 11,371
+Metal2 spacing violations of 64,432). With the Metal2 adjustment raised from
+0.15 to 0.35 (the others kept) the trial's first iteration left 46,453, of
+them 17,911 Metal2 shorts, with no overflow; Metal2 went from 59% to 66% of
+its reduced capacity and Metal4 from 33% to 41%. The same setting through
+the stage's repair rounds (trial g2) ended at -1.774 ns, TNS -415.8 ns, so
+it is not taken: fewer router violations cost 0.9 ns of setup.
+
+Run r32's detailed routing
+--------------------------
+
+From r32's global-route database at 8 threads, violations after each
+iteration: 64,349, 44,278, 42,872, 9,410, 5,133, 3,298, 2,617, 2,135, 1,659,
+1,361, 750, 636, 401, 341, 307 (r28: 59,351, 40,204, 38,227, 6,285, then 100
+after the 16th). It was still running after its 15th iteration when these
+records were written, and does not continue past them.

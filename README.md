@@ -8,10 +8,10 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r28_units.png" alt="placed cells by unit, run r28" width="420">
+<img src="runs/r32_units.png" alt="placed cells by unit, run r32" width="420">
 
 The picture shows the placed cells of the current tree by unit, from run
-r28's global-route database (`scripts/unit_picture.py`): the six SRAM
+r32's global-route database (`scripts/unit_picture.py`): the six SRAM
 macros, the three TMR copies in their stripes in the fetch band, and the
 units around them.
 
@@ -46,46 +46,51 @@ before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
   without the if-else reset form that the sign-off RTL comparison could not
   prove.
 
-Run r28 (runs/r28_wide_stripes.rst) laid the current tree out as far as
-detailed routing. It is `make signoff` on a clean checkout of 6500dda that
-reused r27's synthesis of the same RTL, moved to 4e248c5 before its ECO
-stage, the only stage that commit changes. Two placement changes got it
-there. The second global
-placement starts at a high density penalty, which keeps the dual MAC in the
-MAC channel (r25 had 3,689 of its 7,813 cells north of the XRAM row), and the
-TMR stripes are 53.76 um wide with each row packed in x order, so a copy's
-clusters are no longer stretched along one narrow stripe (r26 routed those
-nets 3 to 4 times their length). r28 meets timing at placement and reads
--0.581 ns (TNS -8.2 ns) after the clock tree and -1.836 ns (TNS -112.0 ns)
-at global route, against r26's -4.430 ns (TNS -1108 ns), with no overflow.
-Its detailed routing fell from 59,351 violations after the first iteration
-to 4 after the 35th and stayed at 4 through the 42nd, where the run was
-stopped, so no routed, extracted or sign-off figure of the current tree
-exists yet. Every figure in the table is from r21 on 7fa0676, the last tree
-that ran to sign-off, unless its row names another run.
+Run r28 (runs/r28_wide_stripes.rst) laid the tree out as far as detailed
+routing, with the dual MAC held in its channel and wider TMR stripes, at
+-1.836 ns (TNS -112.0 ns) on its global routes. Its worst class, the
+register read from the program RAM's word queue into the register file's
+error flags, was logic depth: the 31:1 read multiplexer, the check-bit
+recompute and the syndrome decode in one cycle. Commit 8adf46b gives every
+register-file word its own check where it is stored, and the read ports
+select its flags and syndrome with the data; the cycle behaviour is
+unchanged, and the register file grows from about 101,000 to 143,000 um2.
+Commit 32d52e0 starts each of three repair rounds at global route with the
+slew and capacitance repair, since every full route lengthened nets that the
+last repair had not seen. Run r32 (runs/r32_register_check.rst) is
+`make signoff` on a clean checkout of 32d52e0 that reused r30's synthesis,
+placement and clock tree of the same inputs: it meets timing at placement,
+reads -0.021 ns after the clock tree and -0.889 ns (TNS -80.3 ns) at global
+route with no overflow, and the register read is no longer among its 400
+worst endpoints. Its detailed routing went from 64,349 violations after the
+first iteration to 307 after the 15th, and was still running when these
+records were written; the run does not continue past them, so no routed,
+extracted or sign-off figure of the current tree exists yet. Every figure in
+the table is from r21 on 7fa0676, the last tree that ran to sign-off, unless
+its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -1.836 ns, TNS -112.0 ns | r21, 7fa0676; r28, 6500dda | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -0.889 ns, TNS -80.3 ns | r21, 7fa0676; r32, 32d52e0 | open |
 | Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
 | apb_clk | 20 ns | met | r21, 7fa0676 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
 | Slew and capacitance | Liberty limits | 3 pins over 2.507 ns slew on one APB dispatch net (2.93 ns); 2 pins over 300 fF (308.8 fF) | r21, 7fa0676 | open |
 | Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 8b1f487 | met |
-| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 55,401 placed cells at global route, 39,032 logic cells at synthesis | r21, 7fa0676; r28, 6500dda | over the first estimate of 31,000, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 57.75% of it at the current tree's floorplan | r21; r25 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 59,351 router violations after the first iteration and 4 from the 35th to the 42nd, stopped | r21; r28, 6500dda | met on r21, open |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
+| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 58,634 placed cells at global route, 41,896 logic cells at synthesis | r21, 7fa0676; r32, 32d52e0 | over the first estimate of 31,000, see DR-15 |
+| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 60.01% of it at the current tree's floorplan | r21; r30, 8adf46b | met |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration and 307 after the 15th, not finished | r21; r32, 32d52e0 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
-| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: closest pair 12.00 um at placement, no pair under 10 um | r21; 8b1f487's tree placed in a working build | met on r21 |
+| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: closest pair 12.00 um at placement, no pair under 10 um | r21; CI on 186429f | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
-| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 8b1f487 | met |
-| Gate-level simulation | the bench on both netlists | every run passes from four starts on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not yet run on a routed netlist of the current tree | signoff --only gatesim on 3f7fe3d's tree | met before routing |
-| Netlist against RTL | proved register by register | every point of the synthesized netlist proved, 36 of 15,897 on random cycles; not yet run on a routed netlist of the current tree | signoff --only rtl on 3f7fe3d's tree | met before routing |
+| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 186429f | met |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not yet run on a routed netlist of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | met before routing |
+| Netlist against RTL | proved register by register | 7 of 7 items pass, 36 of 15,897 compare points on 20,000 random cycles, compared with scan_en and test_mode at 0; not yet run on a routed netlist of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | met before routing |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
-| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, each failing with two copies struck | CI on 8b1f487 | met |
+| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, each failing with two copies struck | CI on 186429f | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record); slack and electrical open | r21, 7fa0676 | open |
 
@@ -94,9 +99,11 @@ bench with coverage and mutants in CI, the upset checks, constraints for both
 modes, the whole flow to GDS with the hand-off views and their read-backs,
 the integration notes, and the checks above that are met. Open: setup, the
 slew and capacitance limits (signoff/pending), the layout of the current
-tree to sign-off (detailed routing of r28 and everything after it), and the
-X and Y wrappers' cells across the XRAM row (718 at r28's placement, against
-r21's 2,271; runs/r22_xram_row_crossings.rst). The integration notes give the figures of
+tree to sign-off (r32's ECO stage and everything after it), the bands of the
+core and the dual MAC (r32 has part of the dual MAC north of the XRAM row and
+part of the core's execute logic south of it), and the X and Y wrappers'
+cells across the XRAM row (826 at r32's placement, against r21's 2,271;
+runs/r22_xram_row_crossings.rst). The integration notes give the figures of
 r14 and r21; the abstract's TopMetal1 obstruction is in the current tree's
 hand-off script and has been read back only on a power-grid database.
 
