@@ -184,3 +184,21 @@ iteration: 64,349, 44,278, 42,872, 9,410, 5,133, 3,298, 2,617, 2,135, 1,659,
 1,361, 750, 636, 401, 341, 307 (r28: 59,351, 40,204, 38,227, 6,285, then 100
 after the 16th). It was still running after its 15th iteration when these
 records were written, and does not continue past them.
+
+Continuing a route and repairing on routed wires
+------------------------------------------------
+
+Two scratch runs on a database cut short after four detailed-routing
+iterations of r32's global routes (9,410 violations, the same count as r32
+at 8 threads after its fourth):
+
+- a second ``detailed_route`` on that database started from its wires: its
+  first iteration took 1 min 34 s at 4 threads and left 9,391 violations,
+  where the first iteration from global routes takes about 15 min at 8
+  threads. A route stage may therefore be cut into bounded steps, each
+  writing its database, and resumed;
+- a repair on the routed wires after a fresh global route of every net, with
+  the wires kept (the ECO stage removes them first), stopped in
+  ``repair_design`` on RSZ-0074 (no tree from the global routes for a
+  two-pin net of the core). An ECO that keeps the wires needs another way to
+  give the changed nets their estimates.
