@@ -202,3 +202,34 @@ at 8 threads after its fourth):
   ``repair_design`` on RSZ-0074 (no tree from the global routes for a
   two-pin net of the core). An ECO that keeps the wires needs another way to
   give the changed nets their estimates.
+
+Excerpts
+--------
+
+r32, global-route stage log (the congestion report is the stage's first
+route; the later routes print none)::
+
+    global route: WNS -3.614 ns, TNS -1079.847 ns, worst hold slack 0.022 ns
+    after repair round 1 at global route: WNS -1.088 ns, TNS -360.862 ns, worst hold slack 0.016 ns
+    after repair round 2 at global route: WNS -2.145 ns, TNS -167.869 ns, worst hold slack 0.032 ns
+    after repair round 3 at global route: WNS -0.889 ns, TNS -80.272 ns, worst hold slack 0.029 ns
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          313117        181603           58.00%             0 /  0 /  0
+    Metal3          380369        207109           54.45%             0 /  0 /  0
+    Metal4          313832         96707           30.81%             0 /  0 /  0
+    Metal5          376875        103793           27.54%             0 /  0 /  0
+    Total          1384193        589212           42.57%             0 /  0 /  0
+
+r32, detailed-routing log, first two iterations::
+
+    [INFO DRT-0199]   Number of violations = 64349.
+    [INFO DRT-0199]   Number of violations = 44278.
+
+The trials' stops, from their logs (wires: the repair on kept routed wires)::
+
+    p1, p4  [ERROR GPL-0301] Utilization inf % exceeds 100%.
+    p2      [ERROR DPL-0017] cannot place instance g_ram\[1\].u_ram/u_macros/u_check_port/u_copy_a/_24_.
+    g1      after the antenna repair: 7 pins over a slew or capacitance limit
+    g1      [ERROR EST-0104] inconsistent parasitics state
+    wires   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_core/_2420_/X' and net
+            'u_core/_0606_' at grid (781200, 860400): found route to 1 pins, expected 2
