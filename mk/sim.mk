@@ -96,3 +96,35 @@ check-upset-ram-bad: check-upset-ram
 	  grep -q "^UPSET FAIL $$name.*wrote\|^UPSET FAIL $$name.*read" $(RAM_UPSET_DIR)/bad.log || { echo "no failure in $$name"; exit 1; }; \
 	done
 	grep -q '^UPSET FAIL [0-9]* failures in 5 cases' $(RAM_UPSET_DIR)/bad.log
+
+# RESIDUAL UPSET CHECK
+# Strikes the registers of the APB dispatch, the X RAM's APB tracking, the program RAM's word queue and the core's
+# replay that are still single. Every case must pass without its strike first, so that a failure comes from the
+# strike. The cases that fail are known misses, so this target stays out of CI.
+RESIDUAL_DIR := build/upset_residual
+RESIDUAL_BIN := $(RESIDUAL_DIR)/obj/Vresidual_upset_tb
+
+.PHONY: check-upset-residual
+
+$(RESIDUAL_BIN): tb/residual_upset_tb.sv design.json $(RTL_SOURCES)
+	mkdir -p $(RESIDUAL_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		--timescale 1ns/1ps -DFUNCTIONAL --top-module residual_upset_tb \
+		-Mdir $(RESIDUAL_DIR)/obj -o Vresidual_upset_tb \
+		tb/residual_upset_tb.sv $(RTL_SOURCES) $(SIM_LIBRARY) > $(RESIDUAL_DIR)/build.log 2>&1 \
+		|| { tail -30 $(RESIDUAL_DIR)/build.log; exit 1; }
+
+check-upset-residual: $(RESIDUAL_BIN)
+	timeout 600 $(RESIDUAL_BIN) +period_ns=$(SIM_PERIOD_NS) +no_strike > $(RESIDUAL_DIR)/unstruck.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL \|%Error\|Assertion failed' $(RESIDUAL_DIR)/unstruck.log | sed 's/^/without its strike: /'; \
+	if [ $$status != 0 ] || ! grep -q '^RESIDUAL UPSET PASS' $(RESIDUAL_DIR)/unstruck.log \
+	  || grep -q '%Error\|Assertion failed' $(RESIDUAL_DIR)/unstruck.log; then \
+	  echo "a case fails without its strike"; exit 1; \
+	fi; \
+	echo "without strikes: $$(grep -c '^PASS ' $(RESIDUAL_DIR)/unstruck.log) cases pass"
+	timeout 600 $(RESIDUAL_BIN) +period_ns=$(SIM_PERIOD_NS) > $(RESIDUAL_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep '^PASS \|^FAIL \|^RESIDUAL\|%Error\|Assertion failed' $(RESIDUAL_DIR)/run.log; \
+	[ $$status = 0 ] && grep -q '^RESIDUAL UPSET PASS' $(RESIDUAL_DIR)/run.log \
+	  && ! grep -q '%Error\|Assertion failed' $(RESIDUAL_DIR)/run.log
