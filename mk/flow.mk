@@ -61,8 +61,8 @@ $(eval $(call inputs,3_pdn.odb,$(FLOW_DIR)/2_2_scan.odb flow/scripts/pdn.tcl))
 $(eval $(call inputs,4_place.odb,$(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/macro_ports.tcl $(COMMON)))
 $(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON)))
 $(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
-$(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/scripts/route.tcl))
-$(eval $(call inputs,6_3_eco.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/eco.tcl $(COMMON)))
+$(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/route_steps flow/scripts/route_step.tcl flow/scripts/route.tcl))
+$(eval $(call inputs,6_3_eco.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON)))
 $(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/final.tcl $(COMMON)))
 $(eval $(call inputs,6_final.gds,$(FLOW_DIR)/6_final.odb))
 $(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(eval $(call inputs,reports/$(stage)_$(corner)_timing.rpt,\
@@ -87,9 +87,48 @@ $(FLOW_DIR)/1_synth.odb:
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
-	STAGE=$* openroad -no_init -threads $(if $(filter 6_2_route 6_3_eco,$*),$(ROUTE_THREADS),$(FLOW_THREADS)) \
+	STAGE=$* openroad -no_init -threads $(FLOW_THREADS) \
 	  -exit flow/scripts/$(lastword $(subst _, ,$*)).tcl > $(FLOW_LOGS)/$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }; \
 	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/$*.log
+
+# DETAILED ROUTING
+# The router runs in steps, each a session of its own that ends at the iteration given in flow/route_steps and
+# writes its database into a folder named by the stage's stamp. A stopped run therefore resumes at the last step
+# it wrote, with the result of a run that went straight through. The steps end early once no violation is left,
+# and route.tcl then repairs antennas.
+$(FLOW_DIR)/6_2_route.odb:
+	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	start=$$(date +%s); \
+	steps=$(FLOW_DIR)/route_steps/$$(cut -c1-16 $(FLOW_STAMPS)/6_2_route.odb); \
+	mkdir -p $$steps; \
+	input=$(FLOW_DIR)/6_1_grt.odb; \
+	step=0; \
+	for last in $$(cat flow/route_steps); do \
+	  step=$$((step + 1)); \
+	  if [ ! -f $$steps/$$step.odb ]; then \
+	    ROUTE_INPUT=$$input ROUTE_OUTPUT=$$steps/$$step.odb ROUTE_LAST_ITERATION=$$last \
+	      openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/route_step.tcl \
+	      > $(FLOW_LOGS)/6_2_route_step$$step.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_route_step$$step.log; exit 1; }; \
+	  fi; \
+	  echo "route step $$step: $$(cat $$steps/$$step.odb.violations) violations"; \
+	  input=$$steps/$$step.odb; \
+	  [ "$$(cat $$steps/$$step.odb.violations)" != 0 ] || break; \
+	done; \
+	ROUTE_INPUT=$$input STAGE=6_2_route openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/route.tcl \
+	  > $(FLOW_LOGS)/6_2_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_route.log; exit 1; }; \
+	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/6_2_route.log
+
+# ECO
+# The routed database is extracted in a session of its own, whose reordered wires are not kept.
+$(FLOW_DIR)/6_3_eco.odb:
+	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	start=$$(date +%s); \
+	EXTRACT_INPUT=$(FLOW_DIR)/6_2_route.odb EXTRACT_OUTPUT=$(FLOW_DIR)/reports/6_3_eco_routed.spef \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/extract.tcl > $(FLOW_LOGS)/6_3_eco_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_3_eco_extract.log; exit 1; }; \
+	STAGE=6_3_eco openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/eco.tcl > $(FLOW_LOGS)/6_3_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_3_eco.log; exit 1; }; \
+	echo "$$(($$(date +%s) - start)) s elapsed" | tee -a $(FLOW_LOGS)/6_3_eco.log
 
 # STAGE TIMING
 # One corner a session, so that no corner's clock latency leaks into the other.

@@ -7,33 +7,18 @@ read_db $input
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-set ::global_routes 1
 source flow/scripts/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
-# EXTRACTION
-# The routed wires are extracted with the kit's rules, as sign-off extracts them, and read back for both corners
-# with the capacitance scaled as sign-off scales it. The wires are then removed and every net is routed globally,
-# so that the nets that the repair changes get estimates with their detours. A placement estimate had expected
-# -0.4 ns where the routed result was -2.6 ns, and without any estimate they had no wire at all (EST-0027). The
-# fill goes before the SPEF is read, since removing it afterwards stopped the repair (EST-0104). The layer
-# adjustment is the global-route stage's, at which the design routed without overflow.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $reports/${stage}_routed.spef
+# PARASITICS
+# The extraction of the routed wires (extract.tcl, with the kit's rules, as sign-off extracts them) is read back
+# for both corners with the capacitance scaled as sign-off scales it. Nets that the repair changes then get
+# placement estimates. The fill goes before the SPEF is read, since removing it afterwards stopped the repair
+# (EST-0104).
 remove_fillers
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_global_routing_layer_adjustment Metal2-Metal5 0.15
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-report_slack "global routes before the repair"
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_corner_spef $corner $reports/${stage}_routed.spef
 }
@@ -45,11 +30,27 @@ set routed_hold [sta::worst_slack_cmd min]
 # Slew, capacitance, setup and hold are repaired on the extracted wires. Only new and resized cells may move while
 # the changes are legalized. The repair chains stay, because removing buffers with the global routes loaded crashed
 # the router (GlobalRouter::removeNet).
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set routed_pins [net_pins $block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -match_cell_footprint
+report_slack "after the slew and capacitance repair"
 puts "[buffer_slew_violations $stage] nets over a slew or capacitance limit buffered"
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
@@ -71,9 +72,22 @@ foreach inst $locked {
 report_slack "after the repair, before routing again"
 
 # ROUTING AGAIN
-# An incremental detailed route of the changed nets stopped on a non-orthogonal wire (DRT-1010), so the design is
-# routed again from fresh global routes.
-global_route -congestion_iterations 30 -congestion_report_file $reports/${stage}_congestion.rpt
+# Only the nets whose pins changed, moved or are new lose their wires. The global router then routes just those,
+# around the kept wires, which leave it little room in the dense rows, so its overflow is allowed here and the
+# detailed router settles it. Routing every net again would repeat the whole route stage.
+set changed 0
+dict for {name terms} [net_pins $block] {
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $terms} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "$changed nets routed again"
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1

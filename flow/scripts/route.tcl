@@ -1,8 +1,5 @@
-read_db $::env(FLOW_DIR)/6_1_grt.odb
+read_db $::env(ROUTE_INPUT)
 set reports $::env(FLOW_DIR)/reports
-
-# DETAILED ROUTE
-detailed_route -output_drc $reports/6_2_route_drc.rpt -verbose 1
 
 # ANTENNAS
 # The router leaves a few long wires over the antenna ratio. Diodes go beside their gates, in place of fill, and
