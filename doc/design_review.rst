@@ -299,7 +299,9 @@ is marked open.
        between two edges and finds no write; own check ``check-tmr`` on the
        routed layout. Open: not yet run on a routed layout, and the single
        registers that can still repeat an APB access or replay a fetched
-       store are listed in the record of runs r25 and r26.
+       store, listed in the record of runs r25 and r26, fail 14 of the 19
+       strikes of own check ``check-upset-residual`` (a list of known
+       misses, outside CI).
    * - DR-26
      - The corrected planned size reads as relaxing the requirements' 31,000
        placed cells.
@@ -417,7 +419,7 @@ is marked open.
        correction or halt. Requests placed earlier still complete
        (specification, Protection and restart).
      - the ``younger_request`` test of ``+test=wordpath``, each case run to
-       the restart and to the cause-7 halt. Open until run r32's sign-off.
+       the restart and to the cause-7 halt. Open until run r33's sign-off.
    * - DR-33
      - ``lw x9, 32(x31)`` of an uncorrectable word with ``ecall`` right
        behind it. The flags act a cycle after the word leaves M2, but the
@@ -434,7 +436,7 @@ is marked open.
      - the ``younger_halt`` test of ``+test=wordpath`` (ECALL, EBREAK, an
        illegal word, jumps and branches with zero to two instructions
        between, misaligned and unmapped accesses, behind a load and behind a
-       dual MAC). Open until run r32's sign-off.
+       dual MAC). Open until run r33's sign-off.
    * - DR-34
      - ``beq x0, x0, 8`` followed by ``csrw x_step, x0``, which waits in ID.
        The program RAM's queue fills meanwhile, and in the redirect cycle the
@@ -445,7 +447,7 @@ is marked open.
      - The fetch ignores the counted words in a flush cycle.
      - the stall-cost cases of ``+test=isa`` (branches, JAL and JALR with a
        waiting instruction behind them or at the target, and a loop). Open
-       until run r32's sign-off.
+       until run r33's sign-off.
    * - DR-35
      - ``lbu a0, 6(x31); add a0, t1, t2; add t1, t2, a0``. The third
        instruction reads the ADD's a0, yet waited for the load's, one cycle
@@ -455,7 +457,7 @@ is marked open.
        instruction in EX writes the same register.
      - the stall-cost cases of ``+test=isa`` (ALU, LUI, ARD and CSR reads
        as the overwriting instruction; ALU, store and branch readers). Open
-       until run r32's sign-off.
+       until run r33's sign-off.
    * - DR-36
      - One upset sets the APB bridge's single ``apb_state`` to its wait
        state while APB is idle: the request rises, the core side repeats the
@@ -469,7 +471,7 @@ is marked open.
        and reset synchronizers (specification, Clocks and resets).
      - own check ``check-upset-apb``, which strikes one copy of each such
        register between two edges; own check ``check-tmr`` on the routed
-       layout. Open until run r32's sign-off.
+       layout. Open until run r33's sign-off.
    * - DR-37
      - The hand-off abstract obstructs Metal1 to Metal5 only. About 35 um of
        every 37.8 um of TopMetal1 is open between the supply straps, so a
@@ -479,5 +481,5 @@ is marked open.
      - The abstract covers TopMetal1 outside the supply straps and one
        spacing round them, and the pin read-back fails where TopMetal1 is
        open away from a strap (integration notes, Views).
-     - own checks ``handoff`` and ``handoff-bad`` on run r32's views. Open
+     - own checks ``handoff`` and ``handoff-bad`` on run r33's views. Open
        until that run.

@@ -63,15 +63,27 @@ placement and clock tree of the same inputs: it meets timing at placement,
 reads -0.021 ns after the clock tree and -0.889 ns (TNS -80.3 ns) at global
 route with no overflow, and the register read is no longer among its 400
 worst endpoints. Its detailed routing went from 64,349 violations after the
-first iteration to 307 after the 15th, and was still running when these
-records were written; the run does not continue past them, so no routed,
-extracted or sign-off figure of the current tree exists yet. Every figure in
-the table is from r21 on 7fa0676, the last tree that ran to sign-off, unless
+first iteration to 307 after the 15th in three hours, and was stopped.
+
+Commit 532a1e2 runs detailed routing in steps, each a session that writes
+its database, so that a stopped run resumes at the last step, and the ECO
+routes again only the nets whose pins it changes. Run r33
+(runs/r33_route_steps.rst) continues r32's global routes at 532a1e2: its
+first step repeats r32's first ten iterations exactly (1,361 violations
+left), and its extraction reads -1.831 ns (TNS -750.9 ns) on the routed
+wires, where the global routes read -0.889 ns, because small gates drive
+long nets that the global-route repair sized for the estimated loads. An
+ECO rehearsal on that database repairs to -0.460 ns on placement estimates
+for the 2,726 nets it changes and routes them again beside the kept wires.
+r33 was still in its second route step when these records were written
+(370 violations after the eleventh iteration of its second step), so no sign-off figure of the current tree exists yet.
+Every figure in the table is from r21 on 7fa0676, the last tree that ran to
+sign-off, unless
 its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -0.889 ns, TNS -80.3 ns | r21, 7fa0676; r32, 32d52e0 | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -0.889 ns, TNS -80.3 ns, and on the routed wires of r33's first route step (flow extraction, before the ECO) -1.831 ns, TNS -750.9 ns | r21, 7fa0676; r32, 32d52e0; r33, 532a1e2 | open |
 | Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
 | apb_clk | 20 ns | met | r21, 7fa0676 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
@@ -80,7 +92,7 @@ its row names another run.
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
 | Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 58,634 placed cells at global route, 41,896 logic cells at synthesis | r21, 7fa0676; r32, 32d52e0 | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 60.01% of it at the current tree's floorplan | r21; r30, 8adf46b | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration and 307 after the 15th, not finished | r21; r32, 32d52e0 | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration, r33 1,361 after its first route step and 370 after the eleventh iteration of its second, not finished | r21; r33, 532a1e2 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
@@ -90,7 +102,7 @@ its row names another run.
 | Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not yet run on a routed netlist of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | met before routing |
 | Netlist against RTL | proved register by register | 7 of 7 items pass, 36 of 15,897 compare points on 20,000 random cycles, compared with scan_en and test_mode at 0; not yet run on a routed netlist of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | met before routing |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
-| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, each failing with two copies struck | CI on 186429f | met |
+| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, each failing with two copies struck; `check-upset-residual` fails 14 of 19 strikes on the single registers that the record of r25 lists (dispatch write_q, the X RAM's APB slot flags, the program RAM queue and the core's replay) | CI on 186429f; b9ae4b5 | met for the voted state; open for the residual registers |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record); slack and electrical open | r21, 7fa0676 | open |
 
@@ -99,7 +111,8 @@ bench with coverage and mutants in CI, the upset checks, constraints for both
 modes, the whole flow to GDS with the hand-off views and their read-backs,
 the integration notes, and the checks above that are met. Open: setup, the
 slew and capacitance limits (signoff/pending), the layout of the current
-tree to sign-off (r32's ECO stage and everything after it), the bands of the
+tree to sign-off (r33's later route steps, its ECO and everything after
+them), the residual single registers (`make check-upset-residual`), the bands of the
 core and the dual MAC (r32 has part of the dual MAC north of the XRAM row and
 part of the core's execute logic south of it), and the X and Y wrappers'
 cells across the XRAM row (826 at r32's placement, against r21's 2,271;
@@ -145,8 +158,9 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make sim` | all bench runs in Verilator, directly |
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make check-upset-apb`, `make check-upset-ram` | strike one copy of the voted APB state, or of a RAM's write choice and the EX access state, between two edges, and fail on any access or write that the upset makes; the `-bad` targets strike two copies and must fail |
+| `make check-upset-residual` | strikes the single registers that can still change a RAM write, each case first run without its strike; 14 of 19 fail, a list of known misses kept out of CI |
 | `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
-| `make final` | the whole flow to the GDS, with a timing report per stage and corner |
+| `make final` | the whole flow to the GDS, with a timing report per stage and corner; a stopped route stage resumes at the last step it wrote |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, two netlists, SDC per mode and the TMR spacing report in build/flow/handoff, each read back by the tool that uses it |
 | `make handoff-bad` | the same read-backs on damaged views, which each must reject |
 | `make checks` | the project's own checks (TMR spacing, scan shift, reset, TopMetal2) |
