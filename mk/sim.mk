@@ -13,18 +13,22 @@ RTL_SOURCES = $(shell python3 -c 'import glob, json; print(" ".join(f for p in j
 SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "@") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_PERIOD_NS := 8.695
 
+# Builds a testbench with the RTL in Verilator; $(1) top module, $(2) build folder, $(3) testbench sources
+define VERILATE
+mkdir -p $(2)
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	--timescale 1ns/1ps -DFUNCTIONAL --top-module $(1) -Mdir $(2)/obj -o V$(1) \
+	$(3) $(RTL_SOURCES) $(SIM_LIBRARY) > $(2)/build.log 2>&1 \
+	|| { tail -30 $(2)/build.log; exit 1; }
+endef
+
 .PHONY: cases sim
 
 cases:
 	python3 model/make_cases.py tests/cases
 
 $(SIM_BIN): $(BENCH_SOURCES) design.json $(RTL_SOURCES)
-	mkdir -p $(SIM_DIR)
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
-		--timescale 1ns/1ps -DFUNCTIONAL --top-module oliveira_dsp_tb \
-		-Mdir $(SIM_DIR)/obj -o Voliveira_dsp_tb \
-		$(BENCH_SOURCES) $(RTL_SOURCES) $(SIM_LIBRARY) > $(SIM_DIR)/build.log 2>&1 \
-		|| { tail -30 $(SIM_DIR)/build.log; exit 1; }
+	$(call VERILATE,oliveira_dsp_tb,$(SIM_DIR),$(BENCH_SOURCES))
 
 sim: $(SIM_BIN)
 	@status=0; \
@@ -48,12 +52,7 @@ UPSET_DIR := build/upset_apb
 UPSET_BIN := $(UPSET_DIR)/obj/Vapb_upset_tb
 
 $(UPSET_BIN): tb/apb_upset_tb.sv design.json $(RTL_SOURCES)
-	mkdir -p $(UPSET_DIR)
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
-		--timescale 1ns/1ps -DFUNCTIONAL --top-module apb_upset_tb \
-		-Mdir $(UPSET_DIR)/obj -o Vapb_upset_tb \
-		tb/apb_upset_tb.sv $(RTL_SOURCES) $(SIM_LIBRARY) > $(UPSET_DIR)/build.log 2>&1 \
-		|| { tail -30 $(UPSET_DIR)/build.log; exit 1; }
+	$(call VERILATE,apb_upset_tb,$(UPSET_DIR),tb/apb_upset_tb.sv)
 
 check-upset-apb: $(UPSET_BIN)
 	timeout 600 $(UPSET_BIN) +period_ns=$(SIM_PERIOD_NS) > $(UPSET_DIR)/run.log 2>&1; \
@@ -78,12 +77,7 @@ RAM_UPSET_DIR := build/upset_ram
 
 .PHONY: check-upset-ram check-upset-ram-bad
 check-upset-ram: $(RTL_SOURCES) tb/ram_upset_tb.sv
-	mkdir -p $(RAM_UPSET_DIR)
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
-		--timescale 1ns/1ps -DFUNCTIONAL --top-module ram_upset_tb \
-		-Mdir $(RAM_UPSET_DIR)/obj -o Vram_upset_tb \
-		tb/ram_upset_tb.sv $(RTL_SOURCES) $(SIM_LIBRARY) > $(RAM_UPSET_DIR)/build.log 2>&1 \
-		|| { tail -30 $(RAM_UPSET_DIR)/build.log; exit 1; }
+	$(call VERILATE,ram_upset_tb,$(RAM_UPSET_DIR),tb/ram_upset_tb.sv)
 	$(RAM_UPSET_DIR)/obj/Vram_upset_tb > $(RAM_UPSET_DIR)/run.log 2>&1; \
 	grep '^- \|^UPSET\|%Error\|Assertion failed' $(RAM_UPSET_DIR)/run.log; \
 	grep -q '^UPSET PASS' $(RAM_UPSET_DIR)/run.log && ! grep -q 'UPSET FAIL\|%Error\|Assertion failed' $(RAM_UPSET_DIR)/run.log
@@ -107,12 +101,7 @@ RESIDUAL_BIN := $(RESIDUAL_DIR)/obj/Vresidual_upset_tb
 .PHONY: check-upset-residual
 
 $(RESIDUAL_BIN): tb/residual_upset_tb.sv design.json $(RTL_SOURCES)
-	mkdir -p $(RESIDUAL_DIR)
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
-		--timescale 1ns/1ps -DFUNCTIONAL --top-module residual_upset_tb \
-		-Mdir $(RESIDUAL_DIR)/obj -o Vresidual_upset_tb \
-		tb/residual_upset_tb.sv $(RTL_SOURCES) $(SIM_LIBRARY) > $(RESIDUAL_DIR)/build.log 2>&1 \
-		|| { tail -30 $(RESIDUAL_DIR)/build.log; exit 1; }
+	$(call VERILATE,residual_upset_tb,$(RESIDUAL_DIR),tb/residual_upset_tb.sv)
 
 check-upset-residual: $(RESIDUAL_BIN)
 	timeout 600 $(RESIDUAL_BIN) +period_ns=$(SIM_PERIOD_NS) +no_strike > $(RESIDUAL_DIR)/unstruck.log 2>&1; \
