@@ -54,6 +54,7 @@ $(FLOW_DIR)/$(1): $(FLOW_STAMPS)/$(1)
 endef
 
 COMMON = flow/scripts/common.tcl flow/scripts/rc.tcl constraints/func.sdc
+ROUTE_STEP_INPUTS = $(FLOW_DIR)/6_1_grt.odb flow/route_steps flow/scripts/route_step.tcl
 $(eval $(call inputs,1_synth.odb,$(wildcard rtl/*.sv) flow/config.mk flow/scripts/synth.tcl constraints/func.sdc))
 $(eval $(call inputs,2_1_floorplan.odb,$(FLOW_DIR)/1_synth.odb flow/scripts/floorplan.tcl))
 $(eval $(call inputs,2_2_scan.odb,$(FLOW_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl))
@@ -61,7 +62,7 @@ $(eval $(call inputs,3_pdn.odb,$(FLOW_DIR)/2_2_scan.odb flow/scripts/pdn.tcl))
 $(eval $(call inputs,4_place.odb,$(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/macro_ports.tcl $(COMMON)))
 $(eval $(call inputs,5_cts.odb,$(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON)))
 $(eval $(call inputs,6_1_grt.odb,$(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl $(COMMON)))
-$(eval $(call inputs,6_2_route.odb,$(FLOW_DIR)/6_1_grt.odb flow/route_steps flow/scripts/route_step.tcl flow/scripts/route.tcl))
+$(eval $(call inputs,6_2_route.odb,$(ROUTE_STEP_INPUTS) flow/scripts/route.tcl))
 $(eval $(call inputs,6_3_eco.odb,$(FLOW_DIR)/6_2_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(COMMON)))
 $(eval $(call inputs,6_final.odb,$(FLOW_DIR)/6_3_eco.odb flow/scripts/final.tcl $(COMMON)))
 $(eval $(call inputs,6_final.gds,$(FLOW_DIR)/6_final.odb))
@@ -93,13 +94,13 @@ $(FLOW_DIR)/%.odb:
 
 # DETAILED ROUTING
 # The router runs in steps, each a session of its own that ends at the iteration given in flow/route_steps and
-# writes its database into a folder named by the stage's stamp. A stopped run therefore resumes at the last step
-# it wrote, with the result of a run that went straight through. The steps end early once no violation is left,
-# and route.tcl then repairs antennas.
+# writes its database into a folder named by the hash of the steps' inputs. A stopped run therefore resumes at the
+# last step it wrote, with the result of a run that went straight through, and a change to route.tcl alone keeps
+# the steps. The steps end early once no violation is left, and route.tcl then repairs antennas.
 $(FLOW_DIR)/6_2_route.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
-	steps=$(FLOW_DIR)/route_steps/$$(cut -c1-16 $(FLOW_STAMPS)/6_2_route.odb); \
+	steps=$(FLOW_DIR)/route_steps/$$({ echo threads $(ROUTE_THREADS); cat $(ROUTE_STEP_INPUTS); } | sha256sum | cut -c1-16); \
 	mkdir -p $$steps; \
 	input=$(FLOW_DIR)/6_1_grt.odb; \
 	step=0; \

@@ -74,7 +74,9 @@ report_slack "after the repair, before routing again"
 # ROUTING AGAIN
 # Only the nets whose pins changed, moved or are new lose their wires. The global router then routes just those,
 # around the kept wires, which leave it little room in the dense rows, so its overflow is allowed here and the
-# detailed router settles it. Routing every net again would repeat the whole route stage.
+# detailed router settles it. Routing every net again would repeat the whole route stage. The kept wires already
+# hold their tracks, so the layers keep their whole capacity: on r33's first route step the overflow was 944 with
+# the global-route stage's adjustment of 0.15 and 339 without it.
 set changed 0
 dict for {name terms} [net_pins $block] {
   if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $terms} continue
@@ -85,7 +87,7 @@ dict for {name terms} [net_pins $block] {
   incr changed
 }
 puts "$changed nets routed again"
-set_global_routing_layer_adjustment Metal2-Metal5 0.15
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -95,7 +97,7 @@ detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 # ANTENNAS
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
