@@ -40,7 +40,7 @@ r29    1343415   global route  -3.303    -612.3     -0.060    88        not run 
 r30    8432ebf   global route  -1.941    -171.5     +0.032    0         not run   n/a      658,206 (synthesis)
 r31    none      global route  -2.117    -113.3     +0.032    0         not run   n/a      n/a
 r32    32d52e0   global route  -0.889    -80.3      +0.029    0         307       58,634   n/a
-r33    532a1e2   routed        -1.831    -750.9     -0.010    0         370       n/a      n/a
+r33    5cd1977   routed        -1.831    -750.9     -0.010    0         54        n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -102,10 +102,10 @@ row is the flow's reading after the repair at global route, and its DRC
 figure is the router's count after its last finished iteration, since it
 was still in detailed routing when these records were written. The trials
 behind r30 to r32 are in runs/r32_register_check.rst.
-Run r33 is make signoff on r32's checkout moved to 532a1e2, with r32's build
-folder, so it started at the route stage; its first route step was run by
-hand with the stage's commands and put into the step folder. Its row is the
-flow's extraction of the first step's database (1,361 router violations
-left, before any ECO), and its DRC figure is the router's count after the
-last iteration finished when these records were written, the eleventh of
-the second step. Its record is runs/r33_route_steps.rst.
+Run r33 is make signoff on r32's checkout moved to 532a1e2 and then to
+5cd1977, with r32's build folder, so it started at the route stage; its
+first route step was run by hand with the stage's commands and put into the
+step folder. Its row is the flow's extraction of the first step's database
+(1,361 router violations left, before any ECO), and its DRC figure is the
+router's count after the second step, the last one finished when these
+records were written. Its record is runs/r33_route_steps.rst.

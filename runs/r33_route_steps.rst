@@ -9,19 +9,20 @@ both stages resumable or incremental:
 - the route stage runs the router in steps (flow/route_steps: the first step
   ends at iteration 9, later ones at 19, 19, 29 and 64), each an openroad
   session that writes its database into a folder named by the stage's
-  stamp, so that make resumes at the last step written;
+  stamp (by the steps' own inputs from 5cd1977), so that make resumes at
+  the last step written;
 - the ECO reads an extraction made in a session of its own, repairs, and
   takes the wires off only the nets whose pins changed, moved or are new.
   The global router routes those around the kept wires, with its overflow
   allowed, and the detailed router settles them.
 
-Run r33 is ``make signoff`` on the checkout of r32, moved to 532a1e2, with
-r32's build folder. make found every stage up to the global route unchanged
-in content and started at the route stage. Its first step had been run by
-hand at 8 threads before the stage held it, with the same three commands
-(read the global-route database, ``detailed_route -droute_end_iter 9``,
-write the database), and was put into the step folder. The scratch runs
-below used 4 threads each beside it.
+Run r33 is ``make signoff`` on the checkout of r32, moved to 532a1e2 and
+later to 5cd1977 (below), with r32's build folder. make found every stage up
+to the global route unchanged in content and started at the route stage. Its
+first step had been run by hand at 8 threads before the stage held it, with
+the same three commands (read the global-route database, ``detailed_route
+-droute_end_iter 9``, write the database), and was put into the step folder.
+The scratch runs below used 4 threads each beside it.
 
 Steps
 -----
@@ -37,11 +38,12 @@ and changed the count by under 20; its fourth took 11 minutes and gave
 6,897, where the uncut run gave 5,133 in its fifth. A resumed step therefore
 costs about four minutes of pin access and light iterations, and its next
 few iterations, with the schedule's early settings, gain less than the uncut
-run's did. In r33's second step the counts after iterations 0 to 10 were
-1,361, 1,361, 1,350, 1,191, 1,120, 1,079, 1,076, 961, 929, 895 and 581,
-about four to nine minutes each from the third on; the uncut r32 had 750
-after its eleventh iteration. The tenth iteration, where the schedule's
-later settings begin, did most.
+run's did. r33's second step, 2 h 14 min at 8 threads, left 1,361, 1,361,
+1,350, 1,191, 1,120, 1,079, 1,076, 961, 929, 895, 581, 370, 310, 276, 265,
+253, 154, 154, 82 and 54 violations after its iterations 0 to 19. The uncut
+r32 had 750 after its eleventh iteration and 307 after its fifteenth, so
+the resumed step caught up from its tenth iteration on, where the
+schedule's later settings begin.
 
 Routed timing
 -------------
@@ -108,7 +110,30 @@ threads:
   after ``repair_design`` and found none after the timing repair;
 - 2,726 nets lost their wires and were routed again; no DRT-1010;
 - detailed-routing violations after each iteration, the first step's 1,361
-  included: 24,486, 5,284, 4,771, 1,301, 842, 561, 533, 444.
+  included: 24,486, 5,284, 4,771, 1,301, 842, 561, 533, 444, then 113 after
+  the 16th and 29 from the 38th to the last, in 1 h 47 min. All 29 are
+  Metal5 shorts, 26 of them of one new net of the dual MAC
+  (``u_dual_mac/_4966_/net36645``) with the supply straps over the XRAM
+  row (x 0 to 300 um, y 500 to 750 um);
+- the first antenna round found 112 nets over the ratio and inserted 168
+  diodes in five repair iterations, each routing globally, and then 4, 5, 8
+  and 16 more. The detailed route behind it stopped on DRT-0352 (input route
+  guides are congested), so the rehearsal wrote no database and has no
+  extracted result.
+
+The repair itself warns that it should run one iteration on detailed routes
+(GRT-0121), so 5cd1977 runs one a round in the route and ECO stages. The
+ECO's global route of the changed nets overflowed by 944 with the
+global-route stage's layer adjustment of 0.15 and by 339 with none (the kept
+wires already hold their tracks), so 5cd1977 routes them at full capacity.
+Neither change has yet run to the end of a stage: the stuck net and the
+antenna round are the first things to read when r33 reaches its ECO.
+
+5cd1977 also names the step folder by the hash of the steps' own inputs, so
+that a change to route.tcl keeps the steps. r33's folder of 532a1e2 was
+linked under the new name (the same global-route database, step list and
+step script), and make, restarted at 5cd1977, found steps 1 and 2 and began
+step 3, 20 minutes after 532a1e2's make had begun it.
 
 On a database cut after four iterations, a first version of the ECO, which
 extracted in the same session, had 13 kept nets into macro pins rejected by
@@ -156,6 +181,7 @@ Not run or not checked
 - r33 past its second route step: the antenna repair, the ECO, the final
   extraction, the GDS, the hand-off views and their read-backs, the own
   checks on the routed layout and the sign-off command.
-- The ECO rehearsal's slack after its detailed route; it was still routing
-  when this record was written.
+- The ECO's slack on routed wires: the rehearsal stopped before its
+  extraction, and its -0.460 ns rests on placement estimates for every net
+  that the repair changed.
 - The routed figures above come from the flow's extraction, not sign-off's.

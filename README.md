@@ -68,18 +68,20 @@ first iteration to 307 after the 15th in three hours, and was stopped.
 Commit 532a1e2 runs detailed routing in steps, each a session that writes
 its database, so that a stopped run resumes at the last step, and the ECO
 routes again only the nets whose pins it changes. Run r33
-(runs/r33_route_steps.rst) continues r32's global routes at 532a1e2: its
-first step repeats r32's first ten iterations exactly (1,361 violations
-left), and its extraction reads -1.831 ns (TNS -750.9 ns) on the routed
-wires, where the global routes read -0.889 ns, because small gates drive
-long nets that the global-route repair sized for the estimated loads. An
-ECO rehearsal on that database repairs to -0.460 ns on placement estimates
-for the 2,726 nets it changes and routes them again beside the kept wires.
-r33 was still in its second route step when these records were written
-(370 violations after the eleventh iteration of its second step), so no sign-off figure of the current tree exists yet.
-Every figure in the table is from r21 on 7fa0676, the last tree that ran to
-sign-off, unless
-its row names another run.
+(runs/r33_route_steps.rst) continues r32's global routes at 532a1e2 and
+5cd1977: its first step repeats r32's first ten iterations exactly (1,361
+violations left), and its extraction reads -1.831 ns (TNS -750.9 ns) on the
+routed wires, where the global routes read -0.889 ns, because small gates
+drive long nets that the global-route repair sized for the estimated loads.
+An ECO rehearsal on that database repaired to -0.460 ns on placement
+estimates for the 2,726 nets it changed and routed them again beside the
+kept wires to 29 violations, but its antenna round then stopped on DRT-0352;
+commit 5cd1977 changes the antenna repair and the ECO's global route for it,
+not yet run to the end. r33's second route step left 54 violations, and its
+third was running when these records were written, so no sign-off figure of
+the current tree exists yet. Every figure in the table is from r21 on
+7fa0676, the last tree that ran to sign-off, unless its row names another
+run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -92,7 +94,7 @@ its row names another run.
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
 | Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 58,634 placed cells at global route, 41,896 logic cells at synthesis | r21, 7fa0676; r32, 32d52e0 | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 60.01% of it at the current tree's floorplan | r21; r30, 8adf46b | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration, r33 1,361 after its first route step and 370 after the eleventh iteration of its second, not finished | r21; r33, 532a1e2 | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration, r33 1,361 after its first route step and 54 after its second, not finished | r21; r33, 5cd1977 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
