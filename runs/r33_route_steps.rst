@@ -128,6 +128,10 @@ global-route stage's layer adjustment of 0.15 and by 339 with none (the kept
 wires already hold their tracks), so 5cd1977 routes them at full capacity.
 Neither change has yet run to the end of a stage: the stuck net and the
 antenna round are the first things to read when r33 reaches its ECO.
+Reading eco.tcl again found that its closing extraction, which judges the
+result against the routed input, had lost its extraction corner when
+532a1e2 moved the first extraction into its own session; the next commit
+defines it again. The rehearsal never reached that line.
 
 5cd1977 also names the step folder by the hash of the steps' own inputs, so
 that a change to route.tcl keeps the steps. r33's folder of 532a1e2 was

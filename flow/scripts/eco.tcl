@@ -28,8 +28,7 @@ set routed_hold [sta::worst_slack_cmd min]
 
 # REPAIR
 # Slew, capacitance, setup and hold are repaired on the extracted wires. Only new and resized cells may move while
-# the changes are legalized. The repair chains stay, because removing buffers with the global routes loaded crashed
-# the router (GlobalRouter::removeNet).
+# the changes are legalized.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -109,10 +108,11 @@ check_supply
 write_db $::env(FLOW_DIR)/$stage.odb
 
 # RESULT
-# Routing every net again moves paths that the repair never touched, and in one run the routed result missed by
+# The repair judges the nets that it changes on placement estimates, and a full route of an earlier ECO missed by
 # 0.5 ns more than its input. A result that is worse in setup, or in hold where the input met it, is dropped and
 # the routed input goes on unchanged. The copy gets the current time, since make would otherwise find it older than
 # its stamp and run the stage again.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $reports/${stage}_result.spef
 foreach corner {slow fast} {
