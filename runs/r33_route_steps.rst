@@ -1,5 +1,5 @@
 Run r33: r32's global routes routed in steps, and an ECO on kept wires
-=====================================================================
+======================================================================
 
 Run r32 reached 307 detailed-routing violations after 15 iterations and three
 hours, and its ECO stage would then have routed every net again. Neither fits
@@ -133,11 +133,24 @@ result against the routed input, had lost its extraction corner when
 532a1e2 moved the first extraction into its own session; the next commit
 defines it again. The rehearsal never reached that line.
 
+The antenna rounds of 5cd1977's route.tcl were tried on r33's second step
+(54 violations), with each detailed route capped at four iterations for the
+trial. The first round found 107 nets over the ratio and inserted 171
+diodes in its one repair iteration; the router went to 2,969 violations and
+back to 110, with no DRT-0352, and 2 nets stayed over the ratio. The second
+round inserted 13 diodes, and its router stood at 756, 312 and 319 when the
+trial was stopped. Uncapped, each round costs the route stage further
+iterations over those diodes.
+
 5cd1977 also names the step folder by the hash of the steps' own inputs, so
 that a change to route.tcl keeps the steps. r33's folder of 532a1e2 was
 linked under the new name (the same global-route database, step list and
 step script), and make, restarted at 5cd1977, found steps 1 and 2 and began
-step 3, 20 minutes after 532a1e2's make had begun it.
+step 3, 20 minutes after 532a1e2's make had begun it. Its iterations 0 to 3
+left the 54 violations as they were, about six minutes each; all but six
+of them lie where the control copies are placed (x 450 to 600 um, y 1,100
+to 1,200 um), whose tile also held the most violations in the report of
+step 1.
 
 On a database cut after four iterations, a first version of the ECO, which
 extracted in the same session, had 13 kept nets into macro pins rejected by
