@@ -96,7 +96,8 @@ $(FLOW_DIR)/%.odb:
 # The router runs in steps, each a session of its own that ends at the iteration given in flow/route_steps and
 # writes its database into a folder named by the hash of the steps' inputs. A stopped run therefore resumes at the
 # last step it wrote, with the result of a run that went straight through, and a change to route.tcl alone keeps
-# the steps. The steps end early once no violation is left, and route.tcl then repairs antennas.
+# the steps. A step counts as written once its violation count is, which route_step.tcl writes after the database.
+# The steps end early once no violation is left, and route.tcl then repairs antennas.
 $(FLOW_DIR)/6_2_route.odb:
 	mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
 	start=$$(date +%s); \
@@ -106,14 +107,15 @@ $(FLOW_DIR)/6_2_route.odb:
 	step=0; \
 	for last in $$(cat flow/route_steps); do \
 	  step=$$((step + 1)); \
-	  if [ ! -f $$steps/$$step.odb ]; then \
+	  if [ ! -f $$steps/$$step.odb.violations ]; then \
 	    ROUTE_INPUT=$$input ROUTE_OUTPUT=$$steps/$$step.odb ROUTE_LAST_ITERATION=$$last \
 	      openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/route_step.tcl \
 	      > $(FLOW_LOGS)/6_2_route_step$$step.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_route_step$$step.log; exit 1; }; \
 	  fi; \
-	  echo "route step $$step: $$(cat $$steps/$$step.odb.violations) violations"; \
+	  violations=$$(cat $$steps/$$step.odb.violations) || exit 1; \
+	  echo "route step $$step: $$violations violations"; \
 	  input=$$steps/$$step.odb; \
-	  [ "$$(cat $$steps/$$step.odb.violations)" != 0 ] || break; \
+	  [ "$$violations" != 0 ] || break; \
 	done; \
 	ROUTE_INPUT=$$input STAGE=6_2_route openroad -no_init -threads $(ROUTE_THREADS) -exit flow/scripts/route.tcl \
 	  > $(FLOW_LOGS)/6_2_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_route.log; exit 1; }; \
