@@ -192,6 +192,44 @@ same module. Not struck: ``fresh_apb`` and ``fresh_scrub`` as the side
 word's load enable, the stale and error bits, the dispatch's address and
 data registers, and the EX stage's operand, bypass and store-data registers.
 
+Excerpts
+--------
+
+Route steps of r33 (route_step.tcl)::
+
+    route step: 1361 violations
+    route step: 54 violations
+
+Scratch ECO on the database cut after four iterations, with the extraction
+in the same session::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(8.16, 194.99) end=(8.64, 212.52), layer Metal3 on net net775
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(8.16, 533.11) end=(9.6, 517.02), layer Metal2 on net net567
+
+ECO rehearsal on the first step (eco.tcl of 532a1e2)::
+
+    routed: WNS -1.831 ns, TNS -750.901 ns, worst hold slack -0.010 ns
+    after the repair, before routing again: WNS -0.460 ns, TNS -29.806 ns, worst hold slack 0.032 ns
+    2726 nets routed again
+    [INFO ANT-0002] Found 112 net violations.
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+    [INFO GRT-0015] Inserted 168 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The ECO's global route of the changed nets, layer adjustment 0.0 and 0.15::
+
+    Total           845164         90298           10.68%             7 /  7 / 339
+    Total           672961        106273           15.79%             7 /  9 / 944
+
+Antenna round of 5cd1977 on the second step::
+
+    [INFO ANT-0002] Found 107 net violations.
+    [INFO GRT-0015] Inserted 171 diodes.
+    [INFO ANT-0002] Found 2 net violations.
+
+Routing moves no cell but fill, so the placed-cell picture of r32
+(runs/r32_units.png) also shows r33; no picture of r33's wires was drawn.
+
 Not run or not checked
 ----------------------
 
