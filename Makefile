@@ -15,7 +15,7 @@ include mk/checks.mk
 # the floorplan and TMR checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
-	$(MAKE) check-upset-apb check-upset-apb-bad check-upset-ram check-upset-ram-bad
+	$(MAKE) check-upset-apb check-upset-apb-bad check-upset-ram check-upset-ram-bad check-upset-residual check-upset-residual-bad
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 	$(MAKE) check-place-bad check-floorplan check-floorplan-bad check-tmr check-tmr-bad

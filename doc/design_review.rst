@@ -286,22 +286,30 @@ is marked open.
        voter at the pin, spaced and counted like every voted bit. The single
        pin voter is the one exception to the voter rule. The enables of copy
        k come from copy k of the RAM's slot choice, whose registers that can
-       start or repeat a write are voted: the core write-back's flag and held
-       stale bit, the queued write-back's valid bit, a store's slot, a byte
-       store's read, side word and merge state, the APB completion and the
-       slot's write bit. The EX stage's valid, store and access bits and the registered
-       branch are voted in the core, and the APB request reaches the slot
-       copies as the dispatch's three copies (specification, TMR).
+       start, repeat or lose an access are voted: the core write-back's flag
+       and held stale bit, the queued write-back's valid bit, a store's slot,
+       a byte store's read, side word and merge state, the APB completion,
+       the slot's write bit, the marks that follow each APB, scrubber and
+       core read from the slot to the side register or the queue, and the
+       word queue's valid and head bits. The EX stage's valid, store and
+       access bits, the registered branch and ID's replay bit are voted in
+       the core. The APB request, direction and word address come from the
+       dispatch's three copies, and each slot copy votes the request and
+       direction (specification, TMR).
      - the ``port_copy_fault`` test of ``+test=wordpath``, which inverts one copy of the port
        registers through FAULT.COPY; own check ``check-upset-ram``, which
        sets one copy of a queued write-back, a core write-back flag, a byte
        store's side word, the APB request and the core's store request
-       between two edges and finds no write; own check ``check-tmr`` on the
-       routed layout. Open: not yet run on a routed layout, and the single
-       registers that can still repeat an APB access or replay a fetched
-       store, listed in the record of runs r25 and r26, fail 14 of the 19
-       strikes of own check ``check-upset-residual`` (a list of known
-       misses, outside CI).
+       between two edges and finds no write; own check
+       ``check-upset-residual``, which strikes one copy of the dispatch's
+       direction and word address, the X RAM's APB marks, the program RAM's
+       queue valid, head and fetched-word bits and the core's replay bit in
+       21 cases and finds no access lost, repeated or wrongly answered, while
+       ``check-upset-residual-bad`` shows 16 of them fail with two copies
+       struck; own check ``check-tmr`` on the routed layout. Open: not yet
+       run on a routed layout. The address registers that travel with each
+       RAM word and the APB bridge's holding and response registers stay
+       single (specification, TMR).
    * - DR-26
      - The corrected planned size reads as relaxing the requirements' 31,000
        placed cells.

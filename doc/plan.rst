@@ -630,10 +630,11 @@ TMR
 
 The voted registers are the PC, the core state (run, halt, restart and clear
 sequencing), every CSR, the scrub pointer, the registers of each RAM's slot
-choice that can start or repeat a macro write, and the EX stage's access
-state. Each has three copies (A, B and C), and each copy has its own voter and
-its own next-state logic, which read the vote of the three copies and the
-shared inputs. A flipped copy is therefore repaired at the next edge. Voted
+choice that can start, repeat or lose a macro write, the valid and head bits
+of each word queue, the EX stage's access state and ID's replay bit. Each has
+three copies (A, B and C), and each copy has its own voter and its own
+next-state logic, which read the vote of the three copies and the shared
+inputs. A flipped copy is therefore repaired at the next edge. Voted
 registers are never clock-gated. Consumers outside the control block read
 copy A's voter.
 
@@ -652,12 +653,12 @@ dropped.
 Each RAM unit chooses its slot in three copies (``g_ram[r].u_ram/u_copy_a`` to
 ``u_copy_c``). Copy k chooses from its own vote and loads A_MEN and A_WEN of
 copy k of both macros' port registers, so an upset in one copy is outvoted at
-the pins. The address and codeword multiplexers, the word queue and the side
-word follow copy A. The copies hold every register from which one upset could
-start a write or repeat one:
+the pins. The address and codeword multiplexers follow copy A. The copies hold
+the control registers from which one upset could start, repeat or lose an
+access, or change its answer:
 
 =================================  ==========================================
-Registers                          Write that one upset could start or repeat
+Registers                          What one upset could do
 =================================  ==========================================
 ``slot_write``                     a write-back of a word written in the same
                                    slot, whose drop it decides
@@ -674,10 +675,26 @@ Registers                          Write that one upset could start or repeat
                                    a newer write
 ``apb_done``                       an APB write after the core's write of the
                                    next slot
+``slot_apb_read``,                 an APB write made twice, or answered OKAY
+``slot_apb_write``, ``pins_apb``,  and never made, and an uncorrectable APB
+``fresh_apb``, ``side_apb``        read answered OKAY
+``slot_scrub_read``,               a scrubber result for a word that was not
+``pins_scrub``, ``fresh_scrub``,   read
+``side_scrub``
+``slot_core_read``,                a core word queued twice, lost or taken
+``pins_core``, ``entry_valid``,    out of order, which in the program RAM
+``head_at``                        runs an instruction (a store among them)
+                                   twice or not at all
 =================================  ==========================================
 
 The core never writes the program RAM, so its copies keep no store or merge
 registers and no upset can repeat a store or start a merged write there.
+
+The address registers that travel with each word (``slot_addr``,
+``pins_addr``, ``c_addr``, ``hold_addr``, ``held_addr``, ``side_addr`` and
+``deferred_addr``) and its data registers are single. An upset in an address
+register can send a core write-back, a merged write or a queued write-back to
+another word, or misjudge whether a word was written since it was read.
 
 The core's EX stage keeps the bits that form its X and Y requests in three
 copies (``u_core/u_copy_a`` to ``u_copy_c``): ``ex_valid``, ``ex_store``,
@@ -685,8 +702,11 @@ copies (``u_core/u_copy_a`` to ``u_copy_c``): ``ex_valid``, ``ex_store``,
 the registered branch ``redirect_q``. One upset in them could turn a load
 into a store, repeat a store, send it to the other RAM, or let the instruction
 behind a taken branch store. The write request to slot copy k is the core's
-request ANDed with copy k's vote of ``ex_store``. The APB request reaches each
-RAM unit as the dispatch's three copies, and every slot copy votes them.
+request ANDed with copy k's vote of ``ex_store``. The same copies hold ID's
+``replay`` bit, which makes ID decode the corrected word of a squashed
+instruction, so one upset cannot run that instruction twice or skip it. The APB
+request and its direction reach each RAM unit as the dispatch's three copies,
+and every slot copy votes them.
 
 Any disagreement between the copies of a voted register pulses
 ``err_corrected`` and sets STATUS.TMR_MISMATCH. The comparison is registered,
@@ -716,14 +736,16 @@ request flip-flop in apb_clk, the core-side state machine, its abandoned flag
 and the acknowledge flip-flop in core_clk, the synchronizers of request and
 acknowledge, and its own synchronizers of ``apb_rst_n`` and of the APB view of
 ``core_rst_n``. Each of the three dispatch copies holds the RAM requests, the
-CSR access, the clear wait and the error answer. The APB outputs and the
-dispatch's consumers read copy A's voters. These copies are outside the
-comparison and FAULT.COPY, so an upset in one of them is repaired without an
-``err_corrected`` pulse. The holding registers, the dispatch's address and
-data registers, the response registers, ``apb_prdata`` and ``apb_pslverr``
-carry the address, direction and data of the one transfer in flight and are
-not voted. An upset in them can change that transfer, but cannot start,
-repeat or complete one.
+CSR access, the clear wait, the error answer, and the direction and word
+address of the access in flight. The APB outputs and the dispatch's consumers
+read copy A's voters. These copies are outside the comparison and FAULT.COPY,
+so an upset in one of them is repaired without an ``err_corrected`` pulse.
+The bridge's holding registers, the dispatch's data register, the response
+registers, ``apb_prdata`` and ``apb_pslverr`` carry the one transfer in
+flight and are not voted. An upset in them can change that transfer. In a
+holding register before the core side takes the request, it can also turn a
+read into a write or move the access to another word, and in ``resp_err_q``
+or ``apb_pslverr`` it can answer an uncorrectable read with OKAY.
 
 Synthesis keeps the three copies, their voters and their synchronizers apart.
 On the layout the control copies stand in interleaved vertical stripes (A, B

@@ -13,10 +13,11 @@ RTL_SOURCES = $(shell python3 -c 'import glob, json; print(" ".join(f for p in j
 SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "@") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_PERIOD_NS := 8.695
 
-# Builds a testbench with the RTL in Verilator; $(1) top module, $(2) build folder, $(3) testbench sources
+# Builds a testbench with the RTL in Verilator; $(1) top module, $(2) build folder, $(3) testbench sources,
+# $(4) further options
 define VERILATE
 mkdir -p $(2)
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 $(4) \
 	--timescale 1ns/1ps -DFUNCTIONAL --top-module $(1) -Mdir $(2)/obj -o V$(1) \
 	$(3) $(RTL_SOURCES) $(SIM_LIBRARY) > $(2)/build.log 2>&1 \
 	|| { tail -30 $(2)/build.log; exit 1; }
@@ -92,16 +93,18 @@ check-upset-ram-bad: check-upset-ram
 	grep -q '^UPSET FAIL [0-9]* failures in 5 cases' $(RAM_UPSET_DIR)/bad.log
 
 # RESIDUAL UPSET CHECK
-# Strikes the registers of the APB dispatch, the X RAM's APB tracking, the program RAM's word queue and the core's
-# replay that are still single. Every case must pass without its strike first, so that a failure comes from the
-# strike. The cases that fail are known misses, so this target stays out of CI.
+# Strikes one copy of the APB dispatch's direction and word, the X RAM's APB tracking, the program RAM's queue valid,
+# head and fetched-word bits and the core's replay bit. Every case must pass without its strike first, so that a
+# failure comes from the strike.
 RESIDUAL_DIR := build/upset_residual
 RESIDUAL_BIN := $(RESIDUAL_DIR)/obj/Vresidual_upset_tb
 
-.PHONY: check-upset-residual
+.PHONY: check-upset-residual check-upset-residual-bad
 
+# Verilator splits the bench's long initial block into several functions and then loses the join of a fork that
+# crosses the split, which the C++ compiler rejects, so this bench is built with the split off.
 $(RESIDUAL_BIN): tb/residual_upset_tb.sv design.json $(RTL_SOURCES)
-	$(call VERILATE,residual_upset_tb,$(RESIDUAL_DIR),tb/residual_upset_tb.sv)
+	$(call VERILATE,residual_upset_tb,$(RESIDUAL_DIR),tb/residual_upset_tb.sv,--output-split-cfuncs 0)
 
 check-upset-residual: $(RESIDUAL_BIN)
 	timeout 600 $(RESIDUAL_BIN) +period_ns=$(SIM_PERIOD_NS) +no_strike > $(RESIDUAL_DIR)/unstruck.log 2>&1; \
@@ -117,3 +120,19 @@ check-upset-residual: $(RESIDUAL_BIN)
 	grep '^PASS \|^FAIL \|^RESIDUAL\|%Error\|Assertion failed' $(RESIDUAL_DIR)/run.log; \
 	[ $$status = 0 ] && grep -q '^RESIDUAL UPSET PASS' $(RESIDUAL_DIR)/run.log \
 	  && ! grep -q '%Error\|Assertion failed' $(RESIDUAL_DIR)/run.log
+
+# Two copies struck at once outvote the third, so every case whose strike harms an access must fail. The other
+# five strike in a direction that does no harm even unvoted, and the three read cases among them must show their
+# repeated macro read.
+RESIDUAL_CASES := write_q_set write_q_clear word_q_flip slot_apb_read_set slot_apb_write_clear slot_apb_write_set \
+  pins_apb_set fresh_apb_set side_apb_clear_error entry_valid_set entry_valid_clear head_at_set head_at_clear \
+  replay_set replay_clear pins_core_set
+
+check-upset-residual-bad: $(RESIDUAL_BIN)
+	timeout 600 $(RESIDUAL_BIN) +period_ns=$(SIM_PERIOD_NS) +copies=2 > $(RESIDUAL_DIR)/bad.log 2>&1; \
+	grep '^PASS \|^FAIL \|^RESIDUAL\|%Error\|Assertion failed' $(RESIDUAL_DIR)/bad.log
+	grep -qx 'RESIDUAL UPSET FAIL $(words $(RESIDUAL_CASES)) of 21 cases: $(RESIDUAL_CASES)' $(RESIDUAL_DIR)/bad.log
+	for name in slot_apb_read_clear pins_apb_clear fresh_apb_clear; do \
+	  grep -q "^PASS $$name: .* after 2 macro reads" $(RESIDUAL_DIR)/bad.log || { echo "no repeated read in $$name"; exit 1; }; \
+	done
+	! grep -q '%Error\|Assertion failed' $(RESIDUAL_DIR)/bad.log

@@ -1,4 +1,5 @@
-// One voted copy of the EX stage's valid, store and access state, from which the X and Y writes are requested.
+// One voted copy of the EX stage's valid, store and access state, from which the X and Y writes are requested,
+// and of ID's replay of a corrected word.
 
 // Kept as its own module in synthesis, so the three copies and their voters are never merged.
 (* keep_hierarchy *)
@@ -10,18 +11,21 @@ module access_copy #(
     input  logic [1:0] fault_copy,
 
     // state exchange between the copies
-    output logic [7:0] own_state,
-    input  logic [7:0] peer_state_0,
-    input  logic [7:0] peer_state_1,
+    output logic [8:0] own_state,
+    input  logic [8:0] peer_state_0,
+    input  logic [8:0] peer_state_1,
 
     // pipeline
+    input  logic       kill_front,
     input  logic       kill_ex,
+    input  logic       en_id,
     input  logic       en_ex,
     input  logic       id_load,           // ID's fields enter the EX registers
     input  logic       id_enters,         // ID moves into EX
     input  logic       id_store,
     input  logic       id_dmac,
     input  logic       fetch_squash,      // the instruction word in EX had an error
+    input  logic       fetch_single_next, // ID is to take the corrected word of the one entering EX
     input  logic       redirect,
 
     // RAM requests
@@ -41,7 +45,8 @@ module access_copy #(
     output logic       ex_need_y,
     output logic       ex_asked_x,
     output logic       ex_asked_y,
-    output logic       redirect_q
+    output logic       redirect_q,
+    output logic       replay
 );
 
     typedef struct packed {
@@ -53,6 +58,7 @@ module access_copy #(
         logic ex_asked_x;
         logic ex_asked_y;
         logic redirect_q;
+        logic replay;
     } access_state_t;
 
     access_state_t state_q;
@@ -95,11 +101,13 @@ module access_copy #(
                 next.ex_need_y = vote.ex_need_y & ~(vote.ex_asked_y & y_slot);
             end
         end
-        if (!rst_n) begin
-            next = '0;
-        end else if (kill_ex) begin
+        if (kill_ex) begin
             next          = '0;
             next.ex_store = store_next;
+        end
+        next.replay = ~kill_front & (fetch_single_next | (vote.replay & ~en_id));
+        if (!rst_n) begin
+            next = '0;
         end
     end
 
@@ -119,5 +127,6 @@ module access_copy #(
     assign ex_asked_x = vote.ex_asked_x;
     assign ex_asked_y = vote.ex_asked_y;
     assign redirect_q = vote.redirect_q;
+    assign replay     = vote.replay;
 
 endmodule

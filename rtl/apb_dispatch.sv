@@ -13,7 +13,7 @@ module apb_dispatch (
 
     // RAM ports, index 0 PRAM, 1 XRAM, 2 YRAM
     output logic [2:0]  ram_req_copies [3], // copies A to C, each held until ram_done
-    output logic        ram_write,
+    output logic [2:0]  ram_write,         // one bit per copy
     output logic [8:0]  ram_addr,
     output logic [31:0] ram_wdata,
     output logic [6:0]  ram_wcheck,
@@ -35,14 +35,13 @@ module apb_dispatch (
 
     // REQUEST REGISTERS
     // The bridge's holding registers are in apb_clk, so the request is taken into core_clk once, at req_valid.
-    logic [8:0]  word_q;
-    logic        write_q;
+    // The word and direction are voted with the dispatch state.
+    logic [8:0]  word_q;                  // copy A's vote
+    logic        write_q;                 // copy A's vote
     logic [31:0] wdata_q;
 
     always_ff @(posedge clk) begin
         if (req_valid) begin
-            word_q  <= req_addr[10:2];
-            write_q <= req_write;
             wdata_q <= req_wdata;
         end
     end
@@ -59,9 +58,9 @@ module apb_dispatch (
     assign csr_hit    = aligned & (req_addr[13:7] == 7'b1100000) & (req_addr[6:2] < 5'd18);
 
     // STATE COPIES
-    logic [5:0] state_a;
-    logic [5:0] state_b;
-    logic [5:0] state_c;
+    logic [15:0] state_a;
+    logic [15:0] state_b;
+    logic [15:0] state_c;
     logic       csr_access;            // CSR access this cycle
     logic       clear_wait;            // CTRL write waits for the clear to end
     logic       error_answer;          // unmapped or misaligned, answered this cycle
@@ -76,6 +75,8 @@ module apb_dispatch (
         .peer_state_0    (state_b),
         .peer_state_1    (state_c),
         .req_valid       (req_valid),
+        .req_write       (req_write),
+        .req_word        (req_addr[10:2]),
         .ram_hit         (ram_hit),
         .csr_hit         (csr_hit),
         .ram_done        (ram_done),
@@ -84,7 +85,9 @@ module apb_dispatch (
         .ram_req_vote    (ram_req),
         .csr_vote        (csr_access),
         .clear_wait_vote (clear_wait),
-        .error_vote      (error_answer)
+        .error_vote      (error_answer),
+        .write_vote      (write_q),
+        .word_vote       (word_q)
     );
 
     // Copies B and C vote for themselves only, so their voted view stays open.
@@ -96,6 +99,8 @@ module apb_dispatch (
         .peer_state_0    (state_a),
         .peer_state_1    (state_c),
         .req_valid       (req_valid),
+        .req_write       (req_write),
+        .req_word        (req_addr[10:2]),
         .ram_hit         (ram_hit),
         .csr_hit         (csr_hit),
         .ram_done        (ram_done),
@@ -104,7 +109,9 @@ module apb_dispatch (
         .ram_req_vote    (),
         .csr_vote        (),
         .clear_wait_vote (),
-        .error_vote      ()
+        .error_vote      (),
+        .write_vote      (),
+        .word_vote       ()
     );
 
     dispatch_copy u_copy_c (
@@ -114,6 +121,8 @@ module apb_dispatch (
         .peer_state_0    (state_a),
         .peer_state_1    (state_b),
         .req_valid       (req_valid),
+        .req_write       (req_write),
+        .req_word        (req_addr[10:2]),
         .ram_hit         (ram_hit),
         .csr_hit         (csr_hit),
         .ram_done        (ram_done),
@@ -122,7 +131,9 @@ module apb_dispatch (
         .ram_req_vote    (),
         .csr_vote        (),
         .clear_wait_vote (),
-        .error_vote      ()
+        .error_vote      (),
+        .write_vote      (),
+        .word_vote       ()
     );
     // verilator lint_on PINCONNECTEMPTY
 
@@ -131,7 +142,7 @@ module apb_dispatch (
     assign ram_req_copies[2] = state_c[2:0];
 
     // RAM PORT
-    assign ram_write = write_q;
+    assign ram_write = {state_c[6], state_b[6], state_a[6]};
     assign ram_addr  = word_q;
     assign ram_wdata = wdata_q;
 

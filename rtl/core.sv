@@ -246,7 +246,7 @@ module core #(
     logic        y_req_ex;
     logic        x_req_id;
     logic        y_req_id;
-    logic [7:0]  access_state [3];        // the EX access copies, exchanged for their votes
+    logic [8:0]  access_state [3];        // the EX access copies, exchanged for their votes
     logic [2:0]  store_copy;              // each copy's vote of ex_store
     logic        ports_done;
     logic [8:0]  store_pc;
@@ -388,15 +388,8 @@ module core #(
 
     // ID WORD
     // After an instruction word with a single-bit error has entered EX, EX drops it and ID
-    // decodes the corrected word in its place. The queued words wait behind it.
-    always_ff @(posedge clk) begin
-        if (!rst_n || kill_front) begin
-            replay <= 1'b0;
-        end else begin
-            replay <= fetch_single_next | (replay & ~en_id);
-        end
-    end
-
+    // decodes the corrected word in its place. The queued words wait behind it. The replay bit
+    // is voted with the EX access state.
     assign id_valid = fetch_valid | replay;
     assign id_word  = replay ? fetch_fixed : fetch_rdata;
     assign id_pc    = replay ? fetch_fixed_addr : fetch_word_addr;
@@ -823,9 +816,9 @@ module core #(
     assign y_port_now = y_req_ex & ex_dmac;
 
     // Voted access state
-    // The valid, store and request bits of EX, and the branch that squashes it, have three copies, so
-    // no single upset can ask for a write. Each copy's own vote of the store bit qualifies that copy's
-    // write request, and the rest of the core reads copy A.
+    // The valid, store and request bits of EX, the branch that squashes it and ID's replay bit have
+    // three copies, so no single upset can ask for a write or issue a store twice. Each copy's own vote
+    // of the store bit qualifies that copy's write request, and the rest of the core reads copy A.
     // verilator lint_off PINCONNECTEMPTY
     access_copy #(
         .COPY (2'd1)
@@ -836,13 +829,16 @@ module core #(
         .own_state    (access_state[0]),
         .peer_state_0 (access_state[1]),
         .peer_state_1 (access_state[2]),
+        .kill_front   (kill_front),
         .kill_ex      (kill_ex),
+        .en_id        (en_id),
         .en_ex        (en_ex),
         .id_load      (id_valid & en_id),
         .id_enters    (id_enters),
         .id_store     (id_store),
         .id_dmac      (id_dmac),
         .fetch_squash (fetch_single | fetch_double),
+        .fetch_single_next (fetch_single_next),
         .redirect     (redirect),
         .mem_first_go (ex_mem_first & ~ex_blocked),
         .mem_x_access (mem_x_access),
@@ -858,7 +854,8 @@ module core #(
         .ex_need_y    (ex_need_y),
         .ex_asked_x   (ex_asked_x),
         .ex_asked_y   (ex_asked_y),
-        .redirect_q   (redirect_q)
+        .redirect_q   (redirect_q),
+        .replay       (replay)
     );
 
     access_copy #(
@@ -870,13 +867,16 @@ module core #(
         .own_state    (access_state[1]),
         .peer_state_0 (access_state[0]),
         .peer_state_1 (access_state[2]),
+        .kill_front   (kill_front),
         .kill_ex      (kill_ex),
+        .en_id        (en_id),
         .en_ex        (en_ex),
         .id_load      (id_valid & en_id),
         .id_enters    (id_enters),
         .id_store     (id_store),
         .id_dmac      (id_dmac),
         .fetch_squash (fetch_single | fetch_double),
+        .fetch_single_next (fetch_single_next),
         .redirect     (redirect),
         .mem_first_go (ex_mem_first & ~ex_blocked),
         .mem_x_access (mem_x_access),
@@ -892,7 +892,8 @@ module core #(
         .ex_need_y    (),
         .ex_asked_x   (),
         .ex_asked_y   (),
-        .redirect_q   ()
+        .redirect_q   (),
+        .replay       ()
     );
 
     access_copy #(
@@ -904,13 +905,16 @@ module core #(
         .own_state    (access_state[2]),
         .peer_state_0 (access_state[0]),
         .peer_state_1 (access_state[1]),
+        .kill_front   (kill_front),
         .kill_ex      (kill_ex),
+        .en_id        (en_id),
         .en_ex        (en_ex),
         .id_load      (id_valid & en_id),
         .id_enters    (id_enters),
         .id_store     (id_store),
         .id_dmac      (id_dmac),
         .fetch_squash (fetch_single | fetch_double),
+        .fetch_single_next (fetch_single_next),
         .redirect     (redirect),
         .mem_first_go (ex_mem_first & ~ex_blocked),
         .mem_x_access (mem_x_access),
@@ -926,7 +930,8 @@ module core #(
         .ex_need_y    (),
         .ex_asked_x   (),
         .ex_asked_y   (),
-        .redirect_q   ()
+        .redirect_q   (),
+        .replay       ()
     );
     // verilator lint_on PINCONNECTEMPTY
 

@@ -103,7 +103,7 @@ module oliveira_dsp #(
     logic [31:0] apb_resp_rdata;
     logic        apb_resp_err;
     logic [2:0]  apb_ram_req_copies [3];  // index copy, bit RAM
-    logic        apb_ram_write;
+    logic [2:0]  apb_ram_write;           // one bit per copy
     logic [8:0]  apb_ram_addr;
     logic [31:0] apb_ram_wdata;
     logic [6:0]  apb_ram_wcheck;

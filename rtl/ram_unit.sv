@@ -47,7 +47,7 @@ module ram_unit #(
 
     // APB port
     input  logic [2:0]  apb_req,          // one bit per copy, held until apb_done
-    input  logic        apb_write,
+    input  logic [2:0]  apb_write,        // one bit per copy
     input  logic [8:0]  apb_addr,
     input  logic [31:0] apb_wdata,
     input  logic [6:0]  apb_wcheck,
@@ -86,7 +86,6 @@ module ram_unit #(
     logic        slot_store_read;
     logic        slot_apb_read;
     logic        slot_apb_write;
-    logic        slot_scrub_read;
     logic        slot_deferred;
 
     // word on the macro outputs
@@ -112,9 +111,7 @@ module ram_unit #(
     logic [8:0]  hold_addr [1:HOLDS];
     logic        hold_stale [1:HOLDS];
     logic [ENTRIES-1:0] entry_valid;
-    logic [ENTRIES-1:0] head_at;          // one-hot, registered
-    logic [ENTRIES-1:0] moved_valid;
-    logic [ENTRIES-1:0] valid_next;
+    logic [ENTRIES-1:0] head_at;          // one-hot
     logic [2:0]  rank [ENTRIES];          // queued words older than this one
     logic [2:0]  queued;
     logic [38:0] head;
@@ -165,11 +162,9 @@ module ram_unit #(
     logic        fix_want;
     logic        merge_want;
     logic        apb_wins;
-    logic        scrub_busy;
     logic        force_wins;
     logic        core_go;
     logic        deferred_go;
-    logic        scrub_go;
     logic        write_next;
     logic [38:0] word_next;
     logic [8:0]  shared_next;
@@ -183,7 +178,6 @@ module ram_unit #(
     endfunction
 
     assign full_word  = &core_wmask;
-    assign scrub_busy = slot_scrub_read | pins_scrub | fresh_scrub | side_scrub;
 
     // The core keeps at most HOLDS words queued or in flight, so an APB or scrubber word always finds
     // the capture register free. The fetch counts no word leaving, which keeps ID's stall out of its
@@ -199,21 +193,20 @@ module ram_unit #(
 
     // Voted copies
     // Each copy chooses the slot from its own vote and loads the enables of its own port copies, so an
-    // upset in a register that can start or repeat a write is outvoted at the pins. The rest of the unit
+    // upset in a register that can start or repeat a write is outvoted at the pins. The copies also
+    // follow each access to the side register and keep the queue's valid bits. The rest of the unit
     // follows copy A.
-    logic [11:0] copy_state [3];
+    logic [32:0] copy_state [3];
+    logic [4:0]  queue_valid;
+    logic [4:0]  queue_head;
     logic [2:0]  enable_pins;
     logic [2:0]  write_pins;
-    logic        apb_pending;
-    logic        side_fix_ready;
     logic        held_match;
     logic        head_match;
     logic        side_match;
     logic        deferred_match;
     logic        copies_differ;
 
-    assign apb_pending    = slot_apb_read | slot_apb_write | pins_apb | fresh_apb | side_apb;
-    assign side_fix_ready = (side_apb | side_scrub) & side_single & ~side_stale;
     assign held_match     = slot_addr == held_addr;
     assign head_match     = slot_addr == head_addr;
     assign side_match     = slot_addr == side_addr;
@@ -222,7 +215,8 @@ module ram_unit #(
     // verilator lint_off PINCONNECTEMPTY
     slot_copy #(
         .COPY        (2'd1),
-        .CORE_WRITES (CORE_WRITES)
+        .CORE_WRITES (CORE_WRITES),
+        .HOLDS       (HOLDS)
     ) u_copy_a (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -234,21 +228,19 @@ module ram_unit #(
         .drop            (drop),
         .apb_req         (apb_req),
         .apb_write       (apb_write),
-        .apb_pending     (apb_pending),
-        .apb_ends        (slot_apb_write | fresh_apb),
         .scrub_req       (scrub_req),
         .scrub_force     (scrub_force),
-        .scrub_busy      (scrub_busy),
         .core_req        (core_req),
         .core_write      (core_write[0]),
         .full_word       (full_word),
         .core_may_ask    (core_may_ask),
-        .pop             (pop),
+        .core_cancel     (core_cancel),
+        .advance         (advance),
+        .flush           (flush),
         .single_next     (flag_single_next),
         .head_stale      (head_stale),
-        .side_other_load (fresh_apb | fresh_scrub),
         .fresh_double    (fresh_double),
-        .side_fix_ready  (side_fix_ready),
+        .side_fixable    (side_single & ~side_stale),
         .head_match      (head_match),
         .held_match      (held_match),
         .side_match      (side_match),
@@ -265,13 +257,24 @@ module ram_unit #(
         .apb_done        (apb_done),
         .flag_single     (flag_single),
         .deferred_valid  (deferred_valid),
+        .slot_core_read  (slot_core_read),
+        .pins_core       (pins_core),
+        .slot_apb_read   (slot_apb_read),
+        .slot_apb_write  (slot_apb_write),
+        .pins_apb        (pins_apb),
+        .fresh_apb       (fresh_apb),
+        .side_apb        (side_apb),
+        .pins_scrub      (pins_scrub),
+        .fresh_scrub     (fresh_scrub),
+        .side_scrub      (side_scrub),
+        .entry_valid     (queue_valid),
+        .head_at         (queue_head),
         .fix_want        (fix_want),
         .merge_want      (merge_want),
         .apb_wins        (apb_wins),
         .force_wins      (force_wins),
         .core_go         (core_go),
         .deferred_go     (deferred_go),
-        .scrub_go        (scrub_go),
         .write_next      (write_next),
         .deferred_load   (deferred_load)
     );
@@ -279,7 +282,8 @@ module ram_unit #(
     // Copies B and C drive their port registers only.
     slot_copy #(
         .COPY        (2'd2),
-        .CORE_WRITES (CORE_WRITES)
+        .CORE_WRITES (CORE_WRITES),
+        .HOLDS       (HOLDS)
     ) u_copy_b (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -291,21 +295,19 @@ module ram_unit #(
         .drop            (drop),
         .apb_req         (apb_req),
         .apb_write       (apb_write),
-        .apb_pending     (apb_pending),
-        .apb_ends        (slot_apb_write | fresh_apb),
         .scrub_req       (scrub_req),
         .scrub_force     (scrub_force),
-        .scrub_busy      (scrub_busy),
         .core_req        (core_req),
         .core_write      (core_write[1]),
         .full_word       (full_word),
         .core_may_ask    (core_may_ask),
-        .pop             (pop),
+        .core_cancel     (core_cancel),
+        .advance         (advance),
+        .flush           (flush),
         .single_next     (flag_single_next),
         .head_stale      (head_stale),
-        .side_other_load (fresh_apb | fresh_scrub),
         .fresh_double    (fresh_double),
-        .side_fix_ready  (side_fix_ready),
+        .side_fixable    (side_single & ~side_stale),
         .head_match      (head_match),
         .held_match      (held_match),
         .side_match      (side_match),
@@ -322,20 +324,32 @@ module ram_unit #(
         .apb_done        (),
         .flag_single     (),
         .deferred_valid  (),
+        .slot_core_read  (),
+        .pins_core       (),
+        .slot_apb_read   (),
+        .slot_apb_write  (),
+        .pins_apb        (),
+        .fresh_apb       (),
+        .side_apb        (),
+        .pins_scrub      (),
+        .fresh_scrub     (),
+        .side_scrub      (),
+        .entry_valid     (),
+        .head_at         (),
         .fix_want        (),
         .merge_want      (),
         .apb_wins        (),
         .force_wins      (),
         .core_go         (),
         .deferred_go     (),
-        .scrub_go        (),
         .write_next      (),
         .deferred_load   ()
     );
 
     slot_copy #(
         .COPY        (2'd3),
-        .CORE_WRITES (CORE_WRITES)
+        .CORE_WRITES (CORE_WRITES),
+        .HOLDS       (HOLDS)
     ) u_copy_c (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -347,21 +361,19 @@ module ram_unit #(
         .drop            (drop),
         .apb_req         (apb_req),
         .apb_write       (apb_write),
-        .apb_pending     (apb_pending),
-        .apb_ends        (slot_apb_write | fresh_apb),
         .scrub_req       (scrub_req),
         .scrub_force     (scrub_force),
-        .scrub_busy      (scrub_busy),
         .core_req        (core_req),
         .core_write      (core_write[2]),
         .full_word       (full_word),
         .core_may_ask    (core_may_ask),
-        .pop             (pop),
+        .core_cancel     (core_cancel),
+        .advance         (advance),
+        .flush           (flush),
         .single_next     (flag_single_next),
         .head_stale      (head_stale),
-        .side_other_load (fresh_apb | fresh_scrub),
         .fresh_double    (fresh_double),
-        .side_fix_ready  (side_fix_ready),
+        .side_fixable    (side_single & ~side_stale),
         .head_match      (head_match),
         .held_match      (held_match),
         .side_match      (side_match),
@@ -378,17 +390,31 @@ module ram_unit #(
         .apb_done        (),
         .flag_single     (),
         .deferred_valid  (),
+        .slot_core_read  (),
+        .pins_core       (),
+        .slot_apb_read   (),
+        .slot_apb_write  (),
+        .pins_apb        (),
+        .fresh_apb       (),
+        .side_apb        (),
+        .pins_scrub      (),
+        .fresh_scrub     (),
+        .side_scrub      (),
+        .entry_valid     (),
+        .head_at         (),
         .fix_want        (),
         .merge_want      (),
         .apb_wins        (),
         .force_wins      (),
         .core_go         (),
         .deferred_go     (),
-        .scrub_go        (),
         .write_next      (),
         .deferred_load   ()
     );
     // verilator lint_on PINCONNECTEMPTY
+
+    assign entry_valid = queue_valid[ENTRIES-1:0];
+    assign head_at     = queue_head[ENTRIES-1:0];
 
     // Codeword by priority
     // Every writer brings its check bits, so no encoder follows the choice.
@@ -464,18 +490,10 @@ module ram_unit #(
     // SLOT TRACKING
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            slot_core_read  <= 1'b0;
-            slot_apb_read   <= 1'b0;
-            slot_apb_write  <= 1'b0;
-            slot_scrub_read <= 1'b0;
             slot_deferred   <= 1'b0;
             fault_taken     <= 1'b0;
             wr_valid        <= 1'b0;
         end else begin
-            slot_core_read  <= core_go & ~core_write[0];
-            slot_apb_read   <= apb_wins & ~apb_write;
-            slot_apb_write  <= apb_wins & apb_write;
-            slot_scrub_read <= force_wins | scrub_go;
             slot_deferred   <= deferred_go;
             fault_taken     <= fault_apply & write_next;
             wr_valid        <= slot_write;
@@ -488,15 +506,6 @@ module ram_unit #(
 
     // WORD ON THE OUTPUTS
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            pins_core  <= 1'b0;
-            pins_apb   <= 1'b0;
-            pins_scrub <= 1'b0;
-        end else begin
-            pins_core  <= slot_core_read & ~core_cancel & ~flush;
-            pins_apb   <= slot_apb_read;
-            pins_scrub <= slot_scrub_read;
-        end
         pins_addr <= slot_addr;
     end
 
@@ -537,37 +546,12 @@ module ram_unit #(
     assign core_tag       = (head[31:0] & TAG_MASK) == TAG_VALUE;
     assign pop            = advance & core_valid;
 
-    // Hold entry of each queued word after a move
+    // Hold entry of each queued word after a move. The valid bits and the head are voted in the slot copies.
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
             rank[e] = '0;
             for (int older = e + 1; older < ENTRIES; older++) begin
                 rank[e] = rank[e] + 3'(entry_valid[older]);
-            end
-        end
-        moved_valid = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            if (entry_valid[e]) begin
-                moved_valid[HOLDS - int'(rank[e])] = 1'b1;
-            end
-        end
-        moved_valid[0] = pins_core;
-        if (capture) begin
-            valid_next = moved_valid;
-            if (pop) begin
-                valid_next[HOLDS] = 1'b0;
-            end
-        end else begin
-            valid_next = entry_valid & ~(head_at & {ENTRIES{pop}});
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        entry_valid <= (!rst_n || flush) ? '0 : valid_next;
-        head_at     <= '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            if (valid_next[e] && rst_n && !flush) begin
-                head_at <= ENTRIES'(1 << e);
             end
         end
     end
@@ -640,17 +624,6 @@ module ram_unit #(
     // verilator lint_on PINCONNECTEMPTY
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            fresh_apb   <= 1'b0;
-            fresh_scrub <= 1'b0;
-            side_apb    <= 1'b0;
-            side_scrub  <= 1'b0;
-        end else begin
-            fresh_apb   <= pins_apb;
-            fresh_scrub <= pins_scrub;
-            side_apb    <= fresh_apb;
-            side_scrub  <= fresh_scrub;
-        end
         if (fresh_apb || fresh_scrub || fresh_store) begin
             side_fixed  <= fresh_fixed;
             side_addr   <= c_addr;

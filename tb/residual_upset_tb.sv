@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Registers that a strike reaches
+// Units whose copies a strike reaches
 `define DISPATCH dut.u_apb_dispatch
 `define X_UNIT dut.g_ram[1].u_ram
 `define P_UNIT dut.g_ram[0].u_ram
@@ -21,11 +21,13 @@
     #1.0; \
   end
 
-// A strike writes the flip-flop's variable between two edges, and the next edge loads the flip-flop as usual. With
-// +no_strike the case runs unchanged apart from the strike.
-`define STRIKE(TARGET, VALUE) \
+// A strike writes the flip-flop's variable in copy A between two edges, and the next edge loads the flip-flop as
+// usual. +copies=2 strikes copy B as well, which outvotes copy C. With +no_strike the case runs unchanged apart from
+// the strike.
+`define STRIKE(UNIT, REGISTER, VALUE) \
   if (strike) begin \
-    TARGET = VALUE; \
+    UNIT.u_copy_a.REGISTER = VALUE; \
+    if (copies > 1) UNIT.u_copy_b.REGISTER = VALUE; \
   end
 
 module residual_upset_tb;
@@ -86,6 +88,7 @@ module residual_upset_tb;
   // CLOCKS, RESETS AND PORTS
   real period_ns = 8.695;
   bit strike = 1'b1;
+  int copies = 1;
 
   logic core_clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -318,7 +321,7 @@ module residual_upset_tb;
       apb_transfer(1'b0, xram(12), '0, data, slverr);
       begin
         `WAIT_FOR(`DISPATCH.ram_req[1] && !`X_UNIT.slot_apb_read && !`X_UNIT.slot_apb_write)
-        `STRIKE(`DISPATCH.write_q, 1'b1)
+        `STRIKE(`DISPATCH, write_q, 1'b1)
       end
     join
     apb_read(xram(12), after);
@@ -339,7 +342,7 @@ module residual_upset_tb;
       apb_transfer(1'b1, xram(18), 32'h1818_1818, data, slverr);
       begin
         `WAIT_FOR(`DISPATCH.ram_req[1] && !`X_UNIT.slot_apb_read && !`X_UNIT.slot_apb_write)
-        `STRIKE(`DISPATCH.write_q, 1'b0)
+        `STRIKE(`DISPATCH, write_q, 1'b0)
       end
     join
     apb_read(xram(18), after);
@@ -348,14 +351,39 @@ module residual_upset_tb;
                        response(data, slverr, 1'b1), after, x_writes[18]));
   endtask
 
+  // An APB write of X word 29 whose word register is changed to 28 while it waits must write word 29 alone.
+  task automatic case_word_q_flip();
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] neighbour;
+    bit slverr;
+    start_case("word_q_flip");
+    apb_write(xram(28), 32'h2828_2828);
+    apb_write(xram(29), 32'h2929_0000);
+    clear_counts();
+    fork
+      apb_transfer(1'b1, xram(29), 32'h2929_2929, data, slverr);
+      begin
+        `WAIT_FOR(`DISPATCH.ram_req[1] && !`X_UNIT.slot_apb_read && !`X_UNIT.slot_apb_write)
+        `STRIKE(`DISPATCH, word_q, 9'd28)
+      end
+    join
+    apb_read(xram(29), after);
+    apb_read(xram(28), neighbour);
+    end_case(slverr || after !== 32'h2929_2929 || neighbour !== 32'h2828_2828
+             || x_writes[29] != 1 || x_writes[28] != 0,
+             $sformatf("write of X word 29 ended %s, X words 29 and 28 then read %h and %h after %0d and %0d writes",
+                       response(data, slverr, 1'b1), after, neighbour, x_writes[29], x_writes[28]));
+  endtask
+
   // X RAM UNIT: APB SLOT, PINS, FRESH AND SIDE REGISTERS
   task automatic strike_apb(input int target, input bit value);
     case (target)
-      SLOT_APB_READ: `STRIKE(`X_UNIT.slot_apb_read, value)
-      SLOT_APB_WRITE: `STRIKE(`X_UNIT.slot_apb_write, value)
-      PINS_APB: `STRIKE(`X_UNIT.pins_apb, value)
-      FRESH_APB: `STRIKE(`X_UNIT.fresh_apb, value)
-      default: `STRIKE(`X_UNIT.side_apb, value)
+      SLOT_APB_READ: `STRIKE(`X_UNIT, state_q.slot_apb_read, value)
+      SLOT_APB_WRITE: `STRIKE(`X_UNIT, state_q.slot_apb_write, value)
+      PINS_APB: `STRIKE(`X_UNIT, state_q.pins_apb, value)
+      FRESH_APB: `STRIKE(`X_UNIT, state_q.fresh_apb, value)
+      default: `STRIKE(`X_UNIT, state_q.side_apb, value)
     endcase
   endtask
 
@@ -438,7 +466,7 @@ module residual_upset_tb;
       apb_transfer(1'b1, xram(15), 32'h1515_1515, data, slverr);
       begin
         `WAIT_FOR(`X_UNIT.slot_apb_write)
-        `STRIKE(`X_UNIT.slot_apb_write, 1'b0)
+        `STRIKE(`X_UNIT, state_q.slot_apb_write, 1'b0)
       end
     join
     apb_transfer(1'b0, xram(15), '0, read_data, read_error);
@@ -461,7 +489,7 @@ module residual_upset_tb;
       apb_transfer(1'b0, xram(17), '0, data, slverr);
       begin
         `WAIT_FOR(`X_UNIT.side_apb)
-        `STRIKE(`X_UNIT.side_apb, 1'b0)
+        `STRIKE(`X_UNIT, state_q.side_apb, 1'b0)
       end
     join
     end_case(!slverr, $sformatf("read of X word 17, which holds a double-bit error, gave %s after %0d macro reads",
@@ -550,7 +578,7 @@ module residual_upset_tb;
       run_program();
       begin
         `WAIT_FOR(`CORE.ex_valid && `CORE.ex_first && `CORE.ex_pc == 9'(SAMPLE_WORD))
-        `STRIKE(`CORE.replay, 1'b1)
+        `STRIKE(`CORE, state_q.replay, 1'b1)
       end
     join
     check_program();
@@ -564,7 +592,7 @@ module residual_upset_tb;
       run_program();
       begin
         `WAIT_FOR(`CORE.replay)
-        `STRIKE(`CORE.replay, 1'b0)
+        `STRIKE(`CORE, state_q.replay, 1'b0)
       end
     join
     check_program();
@@ -581,7 +609,7 @@ module residual_upset_tb;
       begin
         `WAIT_FOR(`CORE.ex_valid && `CORE.ex_first && `CORE.ex_pc == 9'(SAMPLE_WORD) && entry_of(SAMPLE_WORD) != 0)
         entry = entry_of(SAMPLE_WORD);
-        `STRIKE(`P_UNIT.entry_valid[entry], 1'b1)
+        `STRIKE(`P_UNIT, state_q.entry_valid[entry], 1'b1)
       end
     join
     check_program();
@@ -597,7 +625,7 @@ module residual_upset_tb;
       begin
         `WAIT_FOR(`P_UNIT.head_addr == 9'(STORE_WORD) && !`P_UNIT.pop)
         entry = head_entry();
-        `STRIKE(`P_UNIT.entry_valid[entry], 1'b0)
+        `STRIKE(`P_UNIT, state_q.entry_valid[entry], 1'b0)
       end
     join
     check_program();
@@ -615,7 +643,7 @@ module residual_upset_tb;
       begin
         `WAIT_FOR(`P_UNIT.head_addr == 9'(STORE_WORD) && `P_UNIT.pop && entry_of(SAMPLE_WORD) != 0)
         entry = entry_of(SAMPLE_WORD);
-        `STRIKE(`P_UNIT.head_at[entry], 1'b1)
+        `STRIKE(`P_UNIT, state_q.head_at[entry], 1'b1)
       end
     join
     check_program();
@@ -631,7 +659,22 @@ module residual_upset_tb;
       begin
         `WAIT_FOR(`P_UNIT.head_addr == 9'(STORE_WORD) && `P_UNIT.pop)
         entry = head_entry();
-        `STRIKE(`P_UNIT.head_at[entry], 1'b0)
+        `STRIKE(`P_UNIT, state_q.head_at[entry], 1'b0)
+      end
+    join
+    check_program();
+  endtask
+
+  // While the sample store is in its first EX cycle and no fetched word is on the program RAM's outputs, the
+  // register that marks a fetched word there is set. No word may enter the queue.
+  task automatic case_pins_core_set();
+    start_case("pins_core_set");
+    load_program(-1);
+    fork
+      run_program();
+      begin
+        `WAIT_FOR(`CORE.ex_valid && `CORE.ex_first && `CORE.ex_pc == 9'(SAMPLE_WORD) && !`P_UNIT.pins_core)
+        `STRIKE(`P_UNIT, state_q.pins_core, 1'b1)
       end
     join
     check_program();
@@ -640,10 +683,19 @@ module residual_upset_tb;
   // MAIN
   initial begin
     strike = !$test$plusargs("no_strike");
-    $display("%s", strike ? "striking one register in each case" : "running each case without its strike");
+    if (!$value$plusargs("copies=%d", copies)) begin
+      copies = 1;
+    end
+    if (strike) begin
+      $display("striking %0d %s of one register in each case", copies, copies > 1 ? "copies" : "copy");
+    end
+    else begin
+      $display("running each case without its strike");
+    end
 
     case_write_q_set();
     case_write_q_clear();
+    case_word_q_flip();
 
     case_read_kept("slot_apb_read_clear", SLOT_APB_READ, 20, 1'b0);
     case_write_kept("slot_apb_read_set", SLOT_APB_READ, 21);
@@ -663,6 +715,7 @@ module residual_upset_tb;
     case_head_at_clear();
     case_replay_set();
     case_replay_clear();
+    case_pins_core_set();
 
     if (failed_cases == 0) begin
       $display("RESIDUAL UPSET PASS %0d cases", cases);
