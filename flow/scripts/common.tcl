@@ -16,6 +16,12 @@ proc read_libraries {corners} {
   }
 }
 
+# CELLS KEPT OUT OF REPAIR
+# The platform's excluded cells, and sg13g2_dfrbp_2 with its scan twin, so that repair keeps every flip-flop at the
+# size that synthesis and scan stitching gave it. sg13g2_buf_1 stays out as well, because the fanout trees built of
+# it cost 0.5 to 0.9 ns a stage on r33's routed worst paths.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_buf_1}
+
 # PARASITICS
 # Sign-off reads the slow corner with 12% more wire capacitance and the fast corner with 12% less, so an extracted
 # SPEF is read back scaled the same way, and rc.tcl scales the estimates.

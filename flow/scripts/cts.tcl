@@ -3,7 +3,7 @@ read_libraries {slow fast}
 read_db $::env(FLOW_DIR)/4_place.odb
 read_constraints constraints/func.sdc
 source flow/scripts/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_dont_use $dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # SRAM CLOCK PINS

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/scripts/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set ::global_routes 1
 source flow/scripts/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_dont_use $dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
@@ -66,11 +66,12 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_
 # did not touch, so each round starts with slew and capacitance: in r30 the second round's route left a
 # sg13g2_a221oi_1 on 198 fF at a 3.85 ns slew (-2.042 ns) and a sg13g2_xnor2_1 on 224 fF across the dual MAC's
 # multiplier (-1.247 ns). With that repair at the start of three rounds, r30's clock-tree database ended at
-# -0.889 ns, TNS -80.3 ns, where two rounds without it ended at -1.941 ns, TNS -171.5 ns.
+# -0.889 ns, TNS -80.3 ns, where two rounds without it ended at -1.941 ns, TNS -171.5 ns. Slews are repaired to half
+# the limit, as at placement.
 estimate_parasitics -global_routing
 report_slack "global route"
 foreach round {1 2 3} {
-  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  repair_design -slew_margin 50 -cap_margin 10 -match_cell_footprint
   puts "[buffer_slew_violations grt] nets over a slew or capacitance limit buffered"
   global_route -start_incremental
   detailed_placement

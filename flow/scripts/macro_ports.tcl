@@ -138,8 +138,9 @@ proc pack_row {items y orient left right} {
   }
 }
 
-# Width of the blocks that hold the given copies at 60% over the given rows, so that repair and hold buffers of a
-# copy find room in its block later
+# Width of the blocks that hold the given copies at 50% over the given rows, so that repair and hold buffers of a
+# copy find room in its block later. At 60%, the third repair round at global route of a trial without
+# sg13g2_buf_1 could not legalize a flip-flop of the program RAM's check port (DPL-0016).
 proc copy_block_width {copies rows} {
   set block_width 0
   foreach insts $copies {
@@ -147,28 +148,35 @@ proc copy_block_width {copies rows} {
     foreach inst $insts {
       incr width [[$inst getMaster] getWidth]
     }
-    set block_width [expr {max($block_width, int(ceil($width / 0.6 / $rows / 480.0)) * 480)}]
+    set block_width [expr {max($block_width, int(ceil($width / 0.5 / $rows / 480.0)) * 480)}]
   }
   return $block_width
 }
 
 # Packs one copy into a block of the given rows from the given row away from the macro's pins, in name order, and
-# returns the block's box
+# returns the block's box. Every row takes an equal share of the cells, spread over the block's width, so that the
+# free sites lie between the cells and not in empty rows.
 proc pack_block {macro insts left width first_row rows {side pins}} {
   set cells [lsort -command {apply {{a b} {string compare [port_name $a] [port_name $b]}}} $insts]
+  set total 0
+  foreach inst $cells {
+    incr total [[$inst getMaster] getWidth]
+  }
+  set share [expr {max(1, $total / $rows)}]
+  set spread [expr {max(1.0, double($width) / $share)}]
   set row 0
   set items {}
   set used 0
   foreach inst $cells {
     set cell_width [[$inst getMaster] getWidth]
-    if {$used + $cell_width > $width} {
+    if {$used + $cell_width > $width || $used >= $share} {
       lassign [port_row $macro [expr {$first_row + $row}] $side] y orient
       pack_row $items $y $orient $left [expr {$left + $width}]
       incr row
       set items {}
       set used 0
     }
-    lappend items [list [expr {$left + $used + $cell_width / 2}] $inst]
+    lappend items [list [expr {$left + int(($used + $cell_width / 2) * $spread)}] $inst]
     incr used $cell_width
   }
   lassign [port_row $macro [expr {$first_row + $row}] $side] y orient

@@ -9,9 +9,7 @@ set core [$block getCoreArea]
 set site_width 480
 set row_height 3780
 
-# The platform's excluded cells. sg13g2_dfrbp_2 and its scan twin stay out as well, so that repair keeps every
-# flip-flop at the size that synthesis and scan stitching gave it.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_dont_use $dont_use_cells
 
 # TMR STRIPES
 # Each copy, with its voters, next-state logic and reset synchronizer, keeps to its own stripes.
@@ -116,7 +114,7 @@ proc pack {insts boxes rows row_height sites} {
     foreach cell [lsort -integer -index 1 $column] {
       set width [[[lindex $cell 2] getBBox] getDX]
       if {$used >= $row_share || $left + $used + $width > $right} {
-        place_row $filling $left [expr {$bottom + $row * $row_height}]
+        place_row $filling $left $right [expr {$bottom + $row * $row_height}]
         incr row
         set used 0
         set filling {}
@@ -127,18 +125,29 @@ proc pack {insts boxes rows row_height sites} {
       lappend filling $cell
       incr used $width
     }
-    place_row $filling $left [expr {$bottom + $row * $row_height}]
+    place_row $filling $left $right [expr {$bottom + $row * $row_height}]
   }
 }
 
 # The rows of a stripe are filled in order of y, and each row in order of x, so that a
-# cluster of logic keeps its shape as far as the stripe width allows.
-proc place_row {cells x y} {
+# cluster of logic keeps its shape as far as the stripe width allows. The free sites of a row are shared out between
+# its cells. Abutted from the left edge, r32's rows stood at 85 to 98% over the first 60% of each stripe and nearly
+# empty over the last 30%, and r33's last router violations were pin-access shorts in those rows.
+proc place_row {cells left right y} {
+  set used 0
+  foreach cell $cells {
+    incr used [[[lindex $cell 2] getBBox] getDX]
+  }
+  set free [expr {max(0, ($right - $left - $used) / $::site_width)}]
+  set count [llength $cells]
+  set x $left
+  set index 0
   foreach cell [lsort -integer -index 0 $cells] {
     set inst [lindex $cell 2]
-    $inst setLocation $x $y
+    $inst setLocation [expr {$x + $free * $index / $count * $::site_width}] $y
     $inst setPlacementStatus FIRM
     incr x [[$inst getBBox] getDX]
+    incr index
   }
 }
 
@@ -329,8 +338,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports
 # Fanout trees are built by location. Gain-based buffering groups the loads by slack instead, and its trees
-# spanned the die and overflowed global routing.
-repair_design -match_cell_footprint
+# spanned the die and overflowed global routing. Slews are repaired to half the limit, because a single-size gate
+# left on a long net loses most of a nanosecond once the net is routed (a sg13g2_nand4_1 on 94 fF at 1.70 ns took
+# 1.61 ns on r33's worst path).
+repair_design -slew_margin 50 -match_cell_footprint
 join_stripes
 detailed_placement
 
