@@ -141,7 +141,7 @@ module slot_copy #(
     // VOTER
     assign peer_0 = peer_state_0;
     assign peer_1 = peer_state_1;
-    assign vote   = (state_q & peer_0) | (state_q & peer_1) | (peer_0 & peer_1);
+    assign vote   = ((state_q & peer_0) | (state_q & peer_1) | (peer_0 & peer_1)) & KEPT;
 
     // SLOT CHOICE
     logic apb_asks;
@@ -190,13 +190,14 @@ module slot_copy #(
     assign write_pin  = rst_n & write_next;
 
     // WORD QUEUE
-    // The same moves as the queue's data registers: when a word is captured, every queued word moves up
-    // to the hold entry that its rank names, and the word that leaves at that edge only loses its valid bit.
+    // The same moves as the queue's data registers: when a word is captured, the queued words close up
+    // towards the top hold entry, and the word that leaves at that edge only loses its valid bit. The
+    // valid bits are then a count from the top, formed here without an adder.
     logic       capture;
     logic       pop;
     logic [4:0] queue_valid;
     logic [4:0] queue_head;
-    logic [2:0] rank [ENTRIES];
+    logic [5:0] at_least;                 // bit k: k or more entries valid
     logic [4:0] moved_valid;
     logic [4:0] valid_next;
     logic [4:0] head_next;
@@ -207,17 +208,15 @@ module slot_copy #(
     assign pop         = advance & (|queue_valid);
 
     always_comb begin
+        at_least    = 6'd1;
         for (int e = 0; e < ENTRIES; e++) begin
-            rank[e] = '0;
-            for (int older = e + 1; older < ENTRIES; older++) begin
-                rank[e] = rank[e] + 3'(queue_valid[older]);
+            for (int k = ENTRIES; k > 0; k--) begin
+                at_least[k] = at_least[k] | (at_least[k - 1] & queue_valid[e]);
             end
         end
         moved_valid = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            if (queue_valid[e]) begin
-                moved_valid[HOLDS - int'(rank[e])] = 1'b1;
-            end
+        for (int k = 0; k < ENTRIES; k++) begin
+            moved_valid[HOLDS - k] = at_least[k + 1];
         end
         moved_valid[0] = vote.pins_core;
         if (capture) begin
