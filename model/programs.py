@@ -534,6 +534,10 @@ TIMING_SEQUENCES = [
     "lw a0, 0(s0)\naddi a0, s0, 64\nsw t1, 0(a0)",
     "lw a0, 0(s0)\naddi a0, x0, 1\nsw a0, 48(s0)",
     "lw a0, 0(s0)\naddi a0, x0, 1\nbeq a0, x0, NEXT\nNEXT:",
+
+    # A result that is not a load's, read by the instruction after next
+    "addi a0, x0, 1\nnop\nadd a1, a0, a0",
+    "csrr a0, x_step\nnop\nsw a0, 48(s0)",
 ]
 
 
