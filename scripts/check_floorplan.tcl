@@ -28,9 +28,9 @@ foreach inst [$floorplan_block getInsts] {
 set core [$floorplan_block getCoreArea]
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
 # The outline was frozen at 52%. The registers at the macro pins of the RAM word path change, the voted copies
-# of the APB state, the RAM write choice and the EX access state, and the register file's check of every word
-# raise the synthesized area to 60.0% of the same outline (specification, RTL freeze).
-check "utilization at the floorplan" [expr {abs($utilization - 60.0) <= 1.0}] [format "%.2f%%, not 60.0 +- 1%%" $utilization]
+# of the APB state, the RAM access choice and the EX access state, and the register file's check of every word
+# raise the synthesized area to 61.1% of the same outline (specification, RTL freeze).
+check "utilization at the floorplan" [expr {abs($utilization - 61.1) <= 1.0}] [format "%.2f%%, not 61.1 +- 1%%" $utilization]
 set scale [expr {double([$floorplan_block getDefUnits])}]
 check "outline 3:2, long side north-south" [expr {abs([$core dy] / double([$core dx]) - 1.5) < 0.01}] \
   [format "core %.3f x %.3f um" [expr {[$core dx] / $scale}] [expr {[$core dy] / $scale}]]

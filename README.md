@@ -93,7 +93,7 @@ run.
 | Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
 | Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 58,634 placed cells at global route, 41,896 logic cells at synthesis | r21, 7fa0676; r32, 32d52e0 | over the first estimate of 31,000, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 60.01% of it at the current tree's floorplan | r21; r30, 8adf46b | met |
+| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 61.07% of it at the current tree's floorplan | r21; r36, 534cbd3 | met |
 | Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration, r33 1,361 after its first route step and 54 after its second, not finished | r21; r33, 5cd1977 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
