@@ -115,6 +115,8 @@ module ram_unit #(
     logic [2:0]  rank [ENTRIES];          // queued words older than this one
     logic [2:0]  queued;
     logic [38:0] head;
+    logic [4:0]  entry_tag;               // the queued word matches TAG_VALUE in the TAG_MASK bits
+    logic        head_tag;
     logic [8:0]  head_addr;
     logic        head_stale;
     logic        pop;
@@ -529,21 +531,27 @@ module ram_unit #(
         end
     end
 
+    // Each queued word is compared with the tag before the head is selected, so that the compare runs
+    // beside the vote of the head pointer and not behind it.
     always_comb begin
         head       = '0;
         head_addr  = '0;
         head_stale = 1'b0;
+        head_tag   = 1'b0;
+        entry_tag  = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-            head       = head | (entry[e] & {39{head_at[e]}});
-            head_addr  = head_addr | (entry_addr[e] & {9{head_at[e]}});
-            head_stale = head_stale | (entry_stale[e] & head_at[e]);
+            entry_tag[e] = (entry[e][31:0] & TAG_MASK) == TAG_VALUE;
+            head         = head | (entry[e] & {39{head_at[e]}});
+            head_addr    = head_addr | (entry_addr[e] & {9{head_at[e]}});
+            head_stale   = head_stale | (entry_stale[e] & head_at[e]);
+            head_tag     = head_tag | (entry_tag[e] & head_at[e]);
         end
     end
 
     assign core_valid     = |entry_valid;
     assign core_rdata     = head[31:0];
     assign core_word_addr = head_addr;
-    assign core_tag       = (head[31:0] & TAG_MASK) == TAG_VALUE;
+    assign core_tag       = head_tag;
     assign pop            = advance & core_valid;
 
     // Hold entry of each queued word after a move. The valid bits and the head are voted in the slot copies.
