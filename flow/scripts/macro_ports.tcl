@@ -278,6 +278,20 @@ foreach {copy_set ram side} {0slot 0 pins 1slot 1 pins 2slot 2 pins core 1 back}
   set column_left [expr {[[$data_macro getBBox] xMax] + round($port_halo * $dbu)}]
   set column_right [expr {[[[dict get $column_macros $ram check] getBBox] xMin] - round($port_halo * $dbu)}]
   set gap [expr {int(ceil($port_gap * $dbu / 480.0)) * 480}]
+
+  # The column also keeps a port gap from the macros' own copy blocks, which reach into the halo. At 18 to 20
+  # rows (33 bits of state a copy) the slot copies share rows with them, and copy C stood 0.96 um from the check
+  # port's copy A.
+  dict for {port_block box} $port_blocks {
+    if {![regexp "^tmr_${ram}(data|check)_" $port_block]} continue
+    lassign $box block_left - block_right
+    if {$block_right + $gap <= $column_left || $block_left - $gap >= $column_right} continue
+    if {$block_left + $block_right > $column_left + $column_right} {
+      set column_right [expr {$block_left - $gap}]
+    } else {
+      set column_left [expr {$block_right + $gap}]
+    }
+  }
   set rows 4
   while {3 * [copy_block_width [dict values $members] $rows] + 2 * $gap > $column_right - $column_left} {
     incr rows
