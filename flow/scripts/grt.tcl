@@ -53,10 +53,12 @@ puts "[remove_buffer_chains] chained repair buffers removed"
 # A flat adjustment of 0.3 left a third less overflow here than 0.65 on Metal2 and 0.5 on Metal3. The voted
 # copies of the write choice and the EX access state add north-south nets through the central column, which then
 # overflowed at 0.3 (677, mostly routes pushed over the XRAM macros), so 0.15 gives the column its tracks back.
-# Without -allow_congestion the stage stops on any overflow that remains.
+# This first route only gives the repair its wire estimates, and every repair round ends with a full route that
+# stops the stage on any overflow, so a few overflowed tiles are allowed here (r37: 5, in the strip under the XRAM
+# row).
 set_global_routing_layer_adjustment Metal2-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose -allow_congestion
 
 # TIMING REPAIR
 # The global routes show the detours around the SRAM rows that the placement estimate misses, so slew, setup and
