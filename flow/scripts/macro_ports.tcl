@@ -4,7 +4,7 @@
 # capture flops under their A_DOUT pins, and behind them the three copies of the address and enables in blocks
 # 12 um apart, centred on the address pins.
 set port_gap 12.0
-set port_copy_rows 8
+set port_copy_rows 9
 set port_halo 15.0
 
 proc port_name {inst} {
@@ -253,10 +253,7 @@ foreach macro [$block getInsts] {
 
 # SLOT AND ACCESS COPIES
 # The three copies of a RAM's slot choice drive the enables of both its macros, so their blocks stand in the
-# column between the two macros, 12 um apart, in the rows next to the pins. They stand in the order C, B, A from
-# the west, mirrored against the port blocks, whose copy C is nearest the column on the data macro's side and
-# copy A on the check macro's. At 18 to 20 rows the slot copies share rows with those blocks, and the check
-# macro's blocks, pushed west by the core's edge, touch the column. The copies of the core's EX access
+# column between the two macros, 12 um apart, in the rows next to the pins. The copies of the core's EX access
 # state stand in the same column on the fetch side of the X RAM, between the core and the X and Y slot copies.
 # Each set takes as few rows as fit the column, four at least, which keeps the program RAM's blocks clear of the
 # TMR stripes below them.
@@ -281,13 +278,28 @@ foreach {copy_set ram side} {0slot 0 pins 1slot 1 pins 2slot 2 pins core 1 back}
   set column_left [expr {[[$data_macro getBBox] xMax] + round($port_halo * $dbu)}]
   set column_right [expr {[[[dict get $column_macros $ram check] getBBox] xMin] - round($port_halo * $dbu)}]
   set gap [expr {int(ceil($port_gap * $dbu / 480.0)) * 480}]
+
+  # The slot copies take 18 to 20 rows (33 bits of state a copy), so they share rows with the macros' own copy
+  # blocks. In 8 rows the check macro's blocks were wider than the macro and its halo, the core's edge pushed
+  # them into the column, and copy C stood 0.96 um from the check port's copy A. In 9 rows they fit, and a block
+  # that still reaches the column narrows it to a port gap.
+  dict for {port_block box} $port_blocks {
+    if {![regexp "^tmr_${ram}(data|check)_" $port_block]} continue
+    lassign $box block_left - block_right
+    if {$block_right + $gap <= $column_left || $block_left - $gap >= $column_right} continue
+    if {$block_left + $block_right > $column_left + $column_right} {
+      set column_right [expr {$block_left - $gap}]
+    } else {
+      set column_left [expr {$block_right + $gap}]
+    }
+  }
   set rows 4
   while {3 * [copy_block_width [dict values $members] $rows] + 2 * $gap > $column_right - $column_left} {
     incr rows
   }
   set block_width [copy_block_width [dict values $members] $rows]
   set start [expr {(($column_left + $column_right - 3 * $block_width - 2 * $gap) / 2 / 480) * 480}]
-  foreach copy {c b a} column {0 1 2} {
+  foreach copy {a b c} column {0 1 2} {
     set copy_left [expr {$start + $column * ($block_width + $gap)}]
     set box [pack_block $data_macro [dict get $members $copy] $copy_left $block_width 0 $rows $side]
     dict set port_blocks tmr_${copy_set}_$copy [list {*}$box [dict get $members $copy]]
