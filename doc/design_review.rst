@@ -427,7 +427,7 @@ is marked open.
        correction or halt. Requests placed earlier still complete
        (specification, Protection and restart).
      - the ``younger_request`` test of ``+test=wordpath``, each case run to
-       the restart and to the cause-7 halt. Open until run r33's sign-off.
+       the restart and to the cause-7 halt. Open until a routed layout of the current tree is signed off.
    * - DR-33
      - ``lw x9, 32(x31)`` of an uncorrectable word with ``ecall`` right
        behind it. The flags act a cycle after the word leaves M2, but the
@@ -444,7 +444,7 @@ is marked open.
      - the ``younger_halt`` test of ``+test=wordpath`` (ECALL, EBREAK, an
        illegal word, jumps and branches with zero to two instructions
        between, misaligned and unmapped accesses, behind a load and behind a
-       dual MAC). Open until run r33's sign-off.
+       dual MAC). Open until a routed layout of the current tree is signed off.
    * - DR-34
      - ``beq x0, x0, 8`` followed by ``csrw x_step, x0``, which waits in ID.
        The program RAM's queue fills meanwhile, and in the redirect cycle the
@@ -455,7 +455,7 @@ is marked open.
      - The fetch ignores the counted words in a flush cycle.
      - the stall-cost cases of ``+test=isa`` (branches, JAL and JALR with a
        waiting instruction behind them or at the target, and a loop). Open
-       until run r33's sign-off.
+       until a routed layout of the current tree is signed off.
    * - DR-35
      - ``lbu a0, 6(x31); add a0, t1, t2; add t1, t2, a0``. The third
        instruction reads the ADD's a0, yet waited for the load's, one cycle
@@ -464,8 +464,9 @@ is marked open.
      - The load-use wait on the load two ahead is dropped when the
        instruction in EX writes the same register.
      - the stall-cost cases of ``+test=isa`` (ALU, LUI, ARD and CSR reads
-       as the overwriting instruction; ALU, store and branch readers). Open
-       until run r33's sign-off.
+       as the overwriting instruction; ALU, store and branch readers; an
+       ALU and a CSR result read by the instruction after next). Open
+       until a routed layout of the current tree is signed off.
    * - DR-36
      - One upset sets the APB bridge's single ``apb_state`` to its wait
        state while APB is idle: the request rises, the core side repeats the
@@ -479,7 +480,7 @@ is marked open.
        and reset synchronizers (specification, Clocks and resets).
      - own check ``check-upset-apb``, which strikes one copy of each such
        register between two edges; own check ``check-tmr`` on the routed
-       layout. Open until run r33's sign-off.
+       layout. Open until a routed layout of the current tree is signed off.
    * - DR-37
      - The hand-off abstract obstructs Metal1 to Metal5 only. About 35 um of
        every 37.8 um of TopMetal1 is open between the supply straps, so a
@@ -489,5 +490,5 @@ is marked open.
      - The abstract covers TopMetal1 outside the supply straps and one
        spacing round them, and the pin read-back fails where TopMetal1 is
        open away from a strap (integration notes, Views).
-     - own checks ``handoff`` and ``handoff-bad`` on run r33's views. Open
-       until that run.
+     - own checks ``handoff`` and ``handoff-bad`` on the views of a routed
+       layout of the current tree. Open until that run.

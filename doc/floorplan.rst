@@ -113,12 +113,19 @@ Copy blocks beside the macros
 -----------------------------
 
 The three copies of each macro's address and enable registers stand in three
-blocks beside the macro's pins, 12 um apart. The three copies of each RAM's
-slot choice, which drive the enables of both its macros, stand in three
-blocks in the column between the two macros, next to the pin rows, and the
-three copies of the EX access state stand in the same column on the fetch
-side of the X RAM. Each block is an exclusive region, so the copies keep the
-10 um spacing without the stripes.
+blocks beside the macro's pins, 12 um apart, each nine rows tall and half
+filled. The three copies of each RAM's slot choice, which drive the enables
+of both its macros, stand in three blocks in the column between the two
+macros, next to the pin rows, and the three copies of the EX access state
+stand in the same column on the fetch side of the X RAM. Each block is an
+exclusive region, so the copies keep the 10 um spacing without the stripes.
+
+The slot copies hold 33 bits of state each and take 18 to 20 rows, so they
+share rows with the port blocks. The port blocks of each check macro must
+therefore fit within the macro and its halo. In eight rows they were wider,
+the core's east edge pushed them into the column, and slot copy C stood
+0.96 um from port copy A (runs/r38_slot_copies.rst). A port block that still
+reaches the column narrows it to a port gap.
 
 Pins
 ----

@@ -959,8 +959,8 @@ state, of each RAM's write choice and of the EX access state (TMR) add about
 tie cells, 57.75% of the frozen core. The check of every register-file word
 where it is stored (Pipeline) adds about 40,000 um2, and the floorplan of
 run r30 is at 60.01% of the frozen core. Three voted copies of the remaining
-registers that choose a RAM access (TMR) add about 19,000 um2, and the
-floorplan of run r36 is at 61.07% of the frozen core, which the floorplan
+registers that choose a RAM access (TMR) add about 18,500 um2, and the
+floorplan of run r37 is at 61.03% of the frozen core, which the floorplan
 check holds to 61.1 +- 1%.
 
 Power grid

@@ -40,7 +40,14 @@ r29    1343415   global route  -3.303    -612.3     -0.060    88        not run 
 r30    8432ebf   global route  -1.941    -171.5     +0.032    0         not run   n/a      658,206 (synthesis)
 r31    none      global route  -2.117    -113.3     +0.032    0         not run   n/a      n/a
 r32    32d52e0   global route  -0.889    -80.3      +0.029    0         307       58,634   n/a
-r33    5cd1977   routed        -1.831    -750.9     -0.010    0         54        n/a      n/a
+r33    5cd1977   routed        -1.831    -750.9     -0.010    0         10        n/a      n/a
+r34    none      global route  -2.034    -148.3     +0.038    0         not run   n/a      n/a
+r35    4ec6c0b   clock tree    -1.005    -80.7      +0.030    453       not run   n/a      691,386 (synthesis)
+r36    534cbd3   clock tree    -1.326    -256.1     +0.035    0         not run   n/a      677,375 (synthesis)
+r37    dd43f28   clock tree    -0.531    -2.4       +0.031    5         not run   n/a      676,682 (synthesis)
+r38    7092e41   clock tree    -1.341    -20.9      +0.034    33        not run   n/a      n/a
+r39    25863ef   clock tree    -0.288    -14.4      +0.033    4,082     not run   n/a      n/a
+r40    5185b5f   clock tree    -0.479    -6.9       +0.033    28        not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -107,5 +114,15 @@ Run r33 is make signoff on r32's checkout moved to 532a1e2 and then to
 first route step was run by hand with the stage's commands and put into the
 step folder. Its row is the flow's extraction of the first step's database
 (1,361 router violations left, before any ECO), and its DRC figure is the
-router's count after the second step, the last one finished when these
-records were written. Its record is runs/r33_route_steps.rst.
+router's count after the fourth step, the last one finished before the run
+was stopped in its fifth. Its record is runs/r33_route_steps.rst, and the
+later steps are in runs/r38_slot_copies.rst.
+Run r34 is the scratch placement trial p2 on r32's power-grid database with
+r32's RTL, and its row is the second repair round at global route, the last
+one that finished. Runs r35 to r37 are make grt on clean checkouts with
+empty build folders; r38 to r40 are the checkout of r37 moved to the named
+commit, which make restarted at placement. Their rows are the clock-tree
+stage's figures, and the overflow is the first global route's. r35, r37
+and r38 stopped on that overflow, r36 on GRT-0232 in its first repair round
+at global route, and r39 was stopped by hand. Their record is
+runs/r38_slot_copies.rst.

@@ -8,12 +8,12 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r32_units.png" alt="placed cells by unit, run r32" width="420">
+<img src="runs/r40_units.png" alt="placed cells by unit, run r40" width="420">
 
 The picture shows the placed cells of the current tree by unit, from run
-r32's global-route database (`scripts/unit_picture.py`): the six SRAM
-macros, the three TMR copies in their stripes in the fetch band, and the
-units around them.
+r40's placement (`scripts/unit_picture.py`): the six SRAM macros, the three
+TMR copies in their stripes in the fetch band, the RAMs' slot copies in the
+columns between each RAM's two macros, and the units around them.
 
 The design is **not signed off**, and release 1.1 is not made. Release 1.0
 (b38ff24, run r14) is still the last hand-off; its record is below. Since
@@ -39,6 +39,10 @@ before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
   stage's access state have three voted copies, so one upset starts,
   repeats or completes no access and makes no RAM write
   (`make check-upset-apb`, `make check-upset-ram`);
+- the last single registers that could still start, repeat or drop a RAM
+  access have three voted copies too (476d3e3): the dispatch's write state,
+  each RAM unit's APB, core and scrub slot flags, the word queue's valid
+  bits and head pointer, and the core's replay (`make check-upset-residual`);
 - the abstract obstructs TopMetal1 outside the supply straps, and the pin
   read-back checks it;
 - the bench ends its scan_en window under both resets and samples the APB
@@ -46,65 +50,50 @@ before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
   without the if-else reset form that the sign-off RTL comparison could not
   prove.
 
-Run r28 (runs/r28_wide_stripes.rst) laid the tree out as far as detailed
-routing, with the dual MAC held in its channel and wider TMR stripes, at
--1.836 ns (TNS -112.0 ns) on its global routes. Its worst class, the
-register read from the program RAM's word queue into the register file's
-error flags, was logic depth: the 31:1 read multiplexer, the check-bit
-recompute and the syndrome decode in one cycle. Commit 8adf46b gives every
-register-file word its own check where it is stored, and the read ports
-select its flags and syndrome with the data; the cycle behaviour is
-unchanged, and the register file grows from about 101,000 to 143,000 um2.
-Commit 32d52e0 starts each of three repair rounds at global route with the
-slew and capacitance repair, since every full route lengthened nets that the
-last repair had not seen. Run r32 (runs/r32_register_check.rst) is
-`make signoff` on a clean checkout of 32d52e0 that reused r30's synthesis,
-placement and clock tree of the same inputs: it meets timing at placement,
-reads -0.021 ns after the clock tree and -0.889 ns (TNS -80.3 ns) at global
-route with no overflow, and the register read is no longer among its 400
-worst endpoints. Its detailed routing went from 64,349 violations after the
-first iteration to 307 after the 15th in three hours, and was stopped.
+Runs r28 to r33 (runs/r28_wide_stripes.rst, runs/r32_register_check.rst,
+runs/r33_route_steps.rst) laid the tree of 32d52e0 out with the register
+file checked where its words are stored: -0.889 ns (TNS -80.3 ns) on its
+global routes with no overflow, and detailed routing in resumable steps
+down to 10 router violations after the fourth step of r33, which was
+stopped in its fifth. The flow's extraction of r33's first step read
+-1.831 ns on the routed wires.
 
-Commit 532a1e2 runs detailed routing in steps, each a session that writes
-its database, so that a stopped run resumes at the last step, and the ECO
-routes again only the nets whose pins it changes. Run r33
-(runs/r33_route_steps.rst) continues r32's global routes at 532a1e2 and
-5cd1977: its first step repeats r32's first ten iterations exactly (1,361
-violations left), and its extraction reads -1.831 ns (TNS -750.9 ns) on the
-routed wires, where the global routes read -0.889 ns, because small gates
-drive long nets that the global-route repair sized for the estimated loads.
-An ECO rehearsal on that database repaired to -0.460 ns on placement
-estimates for the 2,726 nets it changed and routed them again beside the
-kept wires to 29 violations, but its antenna round then stopped on DRT-0352;
-commit 5cd1977 changes the antenna repair and the ECO's global route for it,
-not yet run to the end. r33's second route step left 54 violations, and its
-third was running when these records were written, so no sign-off figure of
-the current tree exists yet. Every figure in the table is from r21 on
-7fa0676, the last tree that ran to sign-off, unless its row names another
-run.
+The voted access choice (476d3e3) then made each RAM's slot copies hold 33
+bits of state and its word queue's valid bits. Runs r35 to r40
+(runs/r38_slot_copies.rst) lay the current tree out from synthesis to
+global routing. They found and removed 15 kept 32-bit adders in the slot
+copies (534cbd3), a vote ahead of the dual MAC's tag compare on the worst
+path (dd43f28), and a TMR spacing miss where the slot copies now share rows
+with the macro port copy blocks (5185b5f). Run r40 (5185b5f) reads -0.479 ns
+(TNS -6.9 ns) after the clock tree and passes the spacing check, but its
+first global route overflows in 28 tiles at the XRAM row's south corners
+beside the slot copy column. No run of the current tree has finished the
+global-route stage, so it has no routed layout and no sign-off figure.
+Every figure in the table is from r21 on 7fa0676, the last tree that ran to
+sign-off, unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree at global route -0.889 ns, TNS -80.3 ns, and on the routed wires of r33's first route step (flow extraction, before the ECO) -1.831 ns, TNS -750.9 ns | r21, 7fa0676; r32, 32d52e0; r33, 532a1e2 | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree after the clock tree -0.479 ns, TNS -6.9 ns, no global-route figure | r21, 7fa0676; r40, 5185b5f | open |
 | Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
 | apb_clk | 20 ns | met | r21, 7fa0676 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
 | Slew and capacitance | Liberty limits | 3 pins over 2.507 ns slew on one APB dispatch net (2.93 ns); 2 pins over 300 fF (308.8 fF) | r21, 7fa0676 | open |
 | Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
-| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 58,634 placed cells at global route, 41,896 logic cells at synthesis | r21, 7fa0676; r32, 32d52e0 | over the first estimate of 31,000, see DR-15 |
-| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 61.07% of it at the current tree's floorplan | r21; r36, 534cbd3 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: 0 overflow at global route, 64,349 router violations after the first iteration, r33 1,361 after its first route step and 54 after its second, not finished | r21; r33, 5cd1977 | met on r21, open |
+| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 42,783 logic cells at synthesis | r21, 7fa0676; r37, dd43f28 | over the first estimate of 31,000, see DR-15 |
+| Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 61.03% of it at the current tree's floorplan | r21; r37, dd43f28 | met |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: first global route overflow in 28 tiles, not routed | r21; r40, 5185b5f | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
-| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: closest pair 12.00 um at placement, no pair under 10 um | r21; CI on 186429f | met on r21 |
+| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: 448 voted flip-flops, closest pair 12.00 um at placement, no pair under 10 um | r21; CI on 5185b5f | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
-| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 186429f | met |
-| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not yet run on a routed netlist of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | met before routing |
-| Netlist against RTL | proved register by register | 7 of 7 items pass, 36 of 15,897 compare points on 20,000 random cycles, compared with scan_en and test_mode at 0; not yet run on a routed netlist of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | met before routing |
+| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 5185b5f | met |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage of 32d52e0; not run on the netlists of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | open for the current tree |
+| Netlist against RTL | proved register by register | 7 of 7 items pass, 36 of 15,897 compare points on 20,000 random cycles, compared with scan_en and test_mode at 0, on 32d52e0; not run on the netlists of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | open for the current tree |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
-| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, each failing with two copies struck; `check-upset-residual` fails 14 of 19 strikes on the single registers that the record of r25 lists (dispatch write_q, the X RAM's APB slot flags, the program RAM queue and the core's replay) | CI on 186429f; b9ae4b5 | met for the voted state; open for the residual registers |
+| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 21 cases, each failing with two copies struck (16 of the 21 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 5185b5f | met for the voted state |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record); slack and electrical open | r21, 7fa0676 | open |
 
@@ -113,12 +102,11 @@ bench with coverage and mutants in CI, the upset checks, constraints for both
 modes, the whole flow to GDS with the hand-off views and their read-backs,
 the integration notes, and the checks above that are met. Open: setup, the
 slew and capacitance limits (signoff/pending), the layout of the current
-tree to sign-off (r33's later route steps, its ECO and everything after
-them), the residual single registers (`make check-upset-residual`), the bands of the
-core and the dual MAC (r32 has part of the dual MAC north of the XRAM row and
-part of the core's execute logic south of it), and the X and Y wrappers'
-cells across the XRAM row (826 at r32's placement, against r21's 2,271;
-runs/r22_xram_row_crossings.rst). The integration notes give the figures of
+tree to sign-off (the global-route overflow at the XRAM row's corners, then
+the route steps, the ECO and everything after them), the bands of the core,
+the dual MAC and the register file, which move between runs (r40 has part
+of the register file south of the XRAM row), and the X and Y wrappers'
+cells across the XRAM row (runs/r22_xram_row_crossings.rst). The integration notes give the figures of
 r14 and r21; the abstract's TopMetal1 obstruction is in the current tree's
 hand-off script and has been read back only on a power-grid database.
 
@@ -150,7 +138,7 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on the RTL, the two upset checks, the flow through placement (which fails on an unconstrained endpoint, an
+on the RTL, the three upset checks, the flow through placement (which fails on an unconstrained endpoint, an
 SDC name that matches nothing, an illegal macro or an unconnected supply
 pin), the early sign-off on the placed database, and the floorplan, scan and
 TMR spacing checks, each also on a damaged input that it must reject. Other targets:
@@ -160,7 +148,7 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make sim` | all bench runs in Verilator, directly |
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make check-upset-apb`, `make check-upset-ram` | strike one copy of the voted APB state, or of a RAM's write choice and the EX access state, between two edges, and fail on any access or write that the upset makes; the `-bad` targets strike two copies and must fail |
-| `make check-upset-residual` | strikes the single registers that can still change a RAM write, each case first run without its strike; 14 of 19 fail, a list of known misses kept out of CI |
+| `make check-upset-residual` | strikes one copy of the dispatch's write state, the X RAM's slot flags, the program RAM's queue bits and the core's replay in 21 cases, each first run without its strike; the `-bad` target strikes two copies, and exactly 16 named cases must fail |
 | `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
 | `make final` | the whole flow to the GDS, with a timing report per stage and corner; a stopped route stage resumes at the last step it wrote |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, two netlists, SDC per mode and the TMR spacing report in build/flow/handoff, each read back by the tool that uses it |
