@@ -47,7 +47,7 @@ r36    534cbd3   clock tree    -1.326    -256.1     +0.035    0         not run 
 r37    dd43f28   clock tree    -0.531    -2.4       +0.031    5         not run   n/a      676,682 (synthesis)
 r38    7092e41   clock tree    -1.341    -20.9      +0.034    33        not run   n/a      n/a
 r39    25863ef   clock tree    -0.288    -14.4      +0.033    4,082     not run   n/a      n/a
-r40    5185b5f   clock tree    -0.479    -6.9       +0.033    28        not run   n/a      n/a
+r40    5185b5f   global route  -0.479    -6.9       +0.033    199       not run   n/a      n/a
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -122,7 +122,8 @@ r32's RTL, and its row is the second repair round at global route, the last
 one that finished. Runs r35 to r37 are make grt on clean checkouts with
 empty build folders; r38 to r40 are the checkout of r37 moved to the named
 commit, which make restarted at placement. Their rows are the clock-tree
-stage's figures, and the overflow is the first global route's. r35, r37
-and r38 stopped on that overflow, r36 on GRT-0232 in its first repair round
-at global route, and r39 was stopped by hand. Their record is
+stage's figures, and the overflow is the first global route's, except r40's,
+which is the full route of its first repair round. r35, r37 and r38 stopped
+on the first route's overflow, r36 on GRT-0232 and r40 on GRT-0116 in their
+first repair rounds at global route, and r39 was stopped by hand. Their record is
 runs/r38_slot_copies.rst.

@@ -183,6 +183,34 @@ inputs repeat exactly at a fixed thread count, but a small change of the
 copy blocks moves the bands of the dual MAC and the register file, so the
 setup figures after the tree spread from -0.288 to -1.341 ns.
 
+r40's global-route stage
+------------------------
+
+r40 went on from its first route (28 overflowed tiles allowed) into the
+first repair round, from -6.599 ns (TNS -2,219 ns) on the global routes.
+The round's full route then stopped the stage::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [ERROR GRT-0116] Global routing finished with congestion.
+    Error: grt.tcl, 92 GRT-0116
+
+Its congestion report lists 181 tiles (199 overflow), nearly all in the
+strip between the X RAM slot copies and the XRAM row (y 525 to 554 um, x 375
+to 860 um), where the repair's buffers joined the nets that run along the
+row's south edge and turn round its corners. The nets through r40's first
+overflowed tiles include dual MAC nets from y 430 to 850 um at x 940 to
+1,080 um and register-file nets from y 440 to 1,140 um at x 50 to 250 um:
+at r40's placement 1,232 dual MAC cells (13,608 um2) stand north of the
+XRAM row and 1,001 register-file cells (22,660 um2) south of it, so those
+units' own nets cross the row.
+
+r41 was a scratch placement of 5185b5f that mirrored such cells across the
+row after the free global placement. It found none to move (0 dual MAC and 0
+register-file cells on the wrong side), so the split comes from the second,
+timing-driven placement or the repair behind it. A second scratch run, r42,
+mirrors them after the timing-driven placement; it had not reached global
+routing when these records were written.
+
 Function and upset checks
 -------------------------
 
@@ -199,11 +227,16 @@ cases, and its bad mode fails 16 of them with two copies struck.
 
 CI on 5185b5f passed with an empty HOME in 953 s.
 
+``signoff run --only gatesim,rtl`` with ``-D odb=3_pdn.odb`` on r37's
+power-grid database (the RTL of 5185b5f) passed both: gatesim 24 of 24
+items, rtl 6 of 6 items, compared with scan_en and test_mode at 0.
+
 Not run or not checked
 ----------------------
 
 - No run of the current tree has finished the global-route stage, so none
-  has a routed database, an extraction, an ECO or a sign-off run.
+  has a routed database, an extraction, an ECO or a sign-off run. gatesim
+  and the RTL comparison have run on its power-grid netlist only.
 - dd43f28 changes the tag compare without a formal equivalence proof against
   534cbd3; the bench and the mutant check pass on it.
 - The residual single registers that the plan's TMR section lists (the

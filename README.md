@@ -67,8 +67,12 @@ path (dd43f28), and a TMR spacing miss where the slot copies now share rows
 with the macro port copy blocks (5185b5f). Run r40 (5185b5f) reads -0.479 ns
 (TNS -6.9 ns) after the clock tree and passes the spacing check, but its
 first global route overflows in 28 tiles at the XRAM row's south corners
-beside the slot copy column. No run of the current tree has finished the
-global-route stage, so it has no routed layout and no sign-off figure.
+beside the slot copy column, and the full route of its first repair round
+overflows by 199 in the strip between the X RAM slot copies and the XRAM
+row. Part of the dual MAC stands north of the XRAM row and part of the
+register file south of it, and their nets cross the row there. No run of
+the current tree has finished the global-route stage, so it has no routed
+layout and no sign-off figure.
 Every figure in the table is from r21 on 7fa0676, the last tree that ran to
 sign-off, unless its row names another run.
 
@@ -83,15 +87,15 @@ sign-off, unless its row names another run.
 | Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
 | Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 42,783 logic cells at synthesis | r21, 7fa0676; r37, dd43f28 | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 61.03% of it at the current tree's floorplan | r21; r37, dd43f28 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: first global route overflow in 28 tiles, not routed | r21; r40, 5185b5f | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: global route overflow 28 on the first route and 199 after the first repair round, not routed | r21; r40, 5185b5f | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
 | TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: 448 voted flip-flops, closest pair 12.00 um at placement, no pair under 10 um | r21; CI on 5185b5f | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
 | Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 5185b5f | met |
-| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage of 32d52e0; not run on the netlists of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | open for the current tree |
-| Netlist against RTL | proved register by register | 7 of 7 items pass, 36 of 15,897 compare points on 20,000 random cycles, compared with scan_en and test_mode at 0, on 32d52e0; not run on the netlists of the current tree | signoff --only gatesim,rtl on r32's power-grid database (32d52e0) | open for the current tree |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
+| Netlist against RTL | proved register by register | 6 of 6 items pass, compared with scan_en and test_mode at 0; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
 | Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 21 cases, each failing with two copies struck (16 of the 21 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 5185b5f | met for the voted state |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
