@@ -208,8 +208,17 @@ r41 was a scratch placement of 5185b5f that mirrored such cells across the
 row after the free global placement. It found none to move (0 dual MAC and 0
 register-file cells on the wrong side), so the split comes from the second,
 timing-driven placement or the repair behind it. A second scratch run, r42,
-mirrors them after the timing-driven placement; it had not reached global
-routing when these records were written.
+mirrored them after the timing-driven placement: 1,151 dual MAC and 871
+register-file cells, so that placement is where they cross. Its setup after
+the placement repair fell to -4.129 ns (TNS -140.7 ns; r40: -0.356 ns),
+and the tree stage's legalization then stopped::
+
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: cts.tcl, 30 DPL-0036
+
+So the timing-driven placement pulls those cells across the row for their
+timing, and moving them back after it is not a fix; neither change was
+committed.
 
 Function and upset checks
 -------------------------
