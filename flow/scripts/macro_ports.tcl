@@ -282,9 +282,10 @@ foreach {copy_set ram side} {0slot 0 pins 1slot 1 pins 2slot 2 pins core 1 back}
   # The slot copies take 18 to 20 rows (33 bits of state a copy), so they share rows with the macros' own copy
   # blocks. In 8 rows the check macro's blocks were wider than the macro and its halo, the core's edge pushed
   # them into the column, and copy C stood 0.96 um from the check port's copy A. In 9 rows they fit, and a block
-  # that still reaches the column narrows it to a port gap.
+  # that still reaches the column narrows it to a port gap. The access copies stand on the far side of the row
+  # from the port blocks and share no rows with them.
   dict for {port_block box} $port_blocks {
-    if {![regexp "^tmr_${ram}(data|check)_" $port_block]} continue
+    if {$side ne "pins" || ![regexp "^tmr_${ram}(data|check)_" $port_block]} continue
     lassign $box block_left - block_right
     if {$block_right + $gap <= $column_left || $block_left - $gap >= $column_right} continue
     if {$block_left + $block_right > $column_left + $column_right} {

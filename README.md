@@ -110,7 +110,8 @@ tree to sign-off (the global-route overflow at the XRAM row's corners, then
 the route steps, the ECO and everything after them), the bands of the core,
 the dual MAC and the register file, which move between runs (r40 has part
 of the register file south of the XRAM row), and the X and Y wrappers'
-cells across the XRAM row (runs/r22_xram_row_crossings.rst). The integration notes give the figures of
+cells across the XRAM row (runs/r22_xram_row_crossings.rst). The
+integration notes give the figures of
 r14 and r21; the abstract's TopMetal1 obstruction is in the current tree's
 hand-off script and has been read back only on a power-grid database.
 
