@@ -294,22 +294,24 @@ is marked open.
        word queue's valid and head bits. The EX stage's valid, store and
        access bits, the registered branch and ID's replay bit are voted in
        the core. The APB request, direction and word address come from the
-       dispatch's three copies, and each slot copy votes the request and
-       direction (specification, TMR).
+       dispatch's three copies, each of which loads the direction from its
+       own holding copy in the APB bridge, and each slot copy votes the
+       request and direction (specification, TMR).
      - the ``port_copy_fault`` test of ``+test=wordpath``, which inverts one copy of the port
        registers through FAULT.COPY; own check ``check-upset-ram``, which
        sets one copy of a queued write-back, a core write-back flag, a byte
        store's side word, the APB request and the core's store request
        between two edges and finds no write; own check
-       ``check-upset-residual``, which strikes one copy of the dispatch's
-       direction and word address, the X RAM's APB marks, the program RAM's
-       queue valid, head and fetched-word bits and the core's replay bit in
-       21 cases and finds no access lost, repeated or wrongly answered, while
-       ``check-upset-residual-bad`` shows 16 of them fail with two copies
+       ``check-upset-residual``, which strikes one copy of the bridge's
+       holding direction between capture and take, the dispatch's direction
+       and word address, the X RAM's APB marks, the program RAM's queue
+       valid, head and fetched-word bits and the core's replay bit in 22
+       cases and finds no access lost, repeated or wrongly answered, while
+       ``check-upset-residual-bad`` shows 17 of them fail with two copies
        struck; own check ``check-tmr`` on the routed layout. Open: not yet
        run on a routed layout. The address registers that travel with each
-       RAM word and the APB bridge's holding and response registers stay
-       single (specification, TMR).
+       RAM word, the APB bridge's address and data holding registers and its
+       response registers stay single (specification, TMR).
    * - DR-26
      - The corrected planned size reads as relaxing the requirements' 31,000
        placed cells.

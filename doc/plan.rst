@@ -734,18 +734,21 @@ The APB bridge and dispatch vote their state in the same way. Each of the
 three handshake copies holds the APB state machine, ``apb_pready`` and the
 request flip-flop in apb_clk, the core-side state machine, its abandoned flag
 and the acknowledge flip-flop in core_clk, the synchronizers of request and
-acknowledge, and its own synchronizers of ``apb_rst_n`` and of the APB view of
-``core_rst_n``. Each of the three dispatch copies holds the RAM requests, the
-CSR access, the clear wait, the error answer, and the direction and word
-address of the access in flight. The APB outputs and the dispatch's consumers
+acknowledge, its own synchronizers of ``apb_rst_n`` and of the APB view of
+``core_rst_n``, and its own holding copy of ``apb_pwrite``, loaded at capture.
+Each of the three dispatch copies holds the RAM requests, the CSR access, the
+clear wait, the error answer, and the direction and word address of the access
+in flight, and takes the direction from the handshake copy of the same letter. The APB outputs and the dispatch's consumers
 read copy A's voters. These copies are outside the comparison and FAULT.COPY,
 so an upset in one of them is repaired without an ``err_corrected`` pulse.
-The bridge's holding registers, the dispatch's data register, the response
-registers, ``apb_prdata`` and ``apb_pslverr`` carry the one transfer in
-flight and are not voted. An upset in them can change that transfer. In a
-holding register before the core side takes the request, it can also turn a
-read into a write or move the access to another word, and in ``resp_err_q``
-or ``apb_pslverr`` it can answer an uncorrectable read with OKAY.
+The bridge's address and data holding registers, the dispatch's data
+register, the response registers, ``apb_prdata`` and ``apb_pslverr`` carry the
+one transfer in flight and are not voted. An upset in them can change that
+transfer. In an address holding register before the core side takes the
+request, it can also move the access to another word, and in ``resp_err_q``
+or ``apb_pslverr`` it can answer an uncorrectable read with OKAY. The direction
+is never single between ``apb_pwrite`` and a macro write enable, so one upset
+cannot turn a read into a write.
 
 Synthesis keeps the three copies, their voters and their synchronizers apart.
 On the layout the control copies stand in interleaved vertical stripes (A, B

@@ -93,9 +93,9 @@ check-upset-ram-bad: check-upset-ram
 	grep -q '^UPSET FAIL [0-9]* failures in 5 cases' $(RAM_UPSET_DIR)/bad.log
 
 # RESIDUAL UPSET CHECK
-# Strikes one copy of the APB dispatch's direction and word, the X RAM's APB tracking, the program RAM's queue valid,
-# head and fetched-word bits and the core's replay bit. Every case must pass without its strike first, so that a
-# failure comes from the strike.
+# Strikes one copy of the APB bridge's holding direction, the APB dispatch's direction and word, the X RAM's APB
+# tracking, the program RAM's queue valid, head and fetched-word bits and the core's replay bit. Every case must
+# pass without its strike first, so that a failure comes from the strike.
 RESIDUAL_DIR := build/upset_residual
 RESIDUAL_BIN := $(RESIDUAL_DIR)/obj/Vresidual_upset_tb
 
@@ -124,14 +124,14 @@ check-upset-residual: $(RESIDUAL_BIN)
 # Two copies struck at once outvote the third, so every case whose strike harms an access must fail. The other
 # five strike in a direction that does no harm even unvoted, and the three read cases among them must show their
 # repeated macro read.
-RESIDUAL_CASES := write_q_set write_q_clear word_q_flip slot_apb_read_set slot_apb_write_clear slot_apb_write_set \
+RESIDUAL_CASES := hold_write_set write_q_set write_q_clear word_q_flip slot_apb_read_set slot_apb_write_clear slot_apb_write_set \
   pins_apb_set fresh_apb_set side_apb_clear_error entry_valid_set entry_valid_clear head_at_set head_at_clear \
   replay_set replay_clear pins_core_set
 
 check-upset-residual-bad: $(RESIDUAL_BIN)
 	timeout 600 $(RESIDUAL_BIN) +period_ns=$(SIM_PERIOD_NS) +copies=2 > $(RESIDUAL_DIR)/bad.log 2>&1; \
 	grep '^PASS \|^FAIL \|^RESIDUAL\|%Error\|Assertion failed' $(RESIDUAL_DIR)/bad.log
-	grep -qx 'RESIDUAL UPSET FAIL $(words $(RESIDUAL_CASES)) of 21 cases: $(RESIDUAL_CASES)' $(RESIDUAL_DIR)/bad.log
+	grep -qx 'RESIDUAL UPSET FAIL $(words $(RESIDUAL_CASES)) of 22 cases: $(RESIDUAL_CASES)' $(RESIDUAL_DIR)/bad.log
 	for name in slot_apb_read_clear pins_apb_clear fresh_apb_clear; do \
 	  grep -q "^PASS $$name: .* after 2 macro reads" $(RESIDUAL_DIR)/bad.log || { echo "no repeated read in $$name"; exit 1; }; \
 	done

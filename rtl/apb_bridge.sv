@@ -20,7 +20,7 @@ module apb_bridge (
     // core_clk side: one request at a time
     output logic        req_valid,         // one-cycle pulse per transfer
     output logic [13:0] req_addr,          // held until resp_valid
-    output logic        req_write,
+    output logic [2:0]  req_write,         // one per handshake copy, for the dispatch copy of the same letter
     output logic [31:0] req_wdata,
     input  logic        resp_valid,        // one-cycle pulse, ends the transfer
     input  logic [31:0] resp_rdata,
@@ -59,6 +59,8 @@ module apb_bridge (
         .peer_core_0     (core_b),
         .peer_core_1     (core_c),
         .transfer        (transfer),
+        .pwrite          (pwrite),
+        .write_hold      (req_write[0]),
         .pready_vote     (pready),
         .capture         (capture),
         .respond         (respond),
@@ -85,6 +87,8 @@ module apb_bridge (
         .peer_core_0     (core_a),
         .peer_core_1     (core_c),
         .transfer        (transfer),
+        .pwrite          (pwrite),
+        .write_hold      (req_write[1]),
         .pready_vote     (),
         .capture         (),
         .respond         (),
@@ -109,6 +113,8 @@ module apb_bridge (
         .peer_core_0     (core_a),
         .peer_core_1     (core_b),
         .transfer        (transfer),
+        .pwrite          (pwrite),
+        .write_hold      (req_write[2]),
         .pready_vote     (),
         .capture         (),
         .respond         (),
@@ -155,7 +161,6 @@ module apb_bridge (
 
     always_ff @(posedge apb_gclk) begin
         req_addr  <= paddr;
-        req_write <= pwrite;
         req_wdata <= pwdata;
     end
 

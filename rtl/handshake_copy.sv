@@ -21,6 +21,8 @@ module handshake_copy (
 
     // APB side, voted view
     input  logic       transfer,         // a transfer stands on the bus
+    input  logic       pwrite,
+    output logic       write_hold,       // this copy's direction of the captured transfer
     output logic       pready_vote,
     output logic       capture,          // the holding registers load at this edge
     output logic       respond,          // pready rises at this edge
@@ -129,6 +131,15 @@ module handshake_copy (
             apb_state <= apb_state_next;
             pready    <= respond;
             req_q     <= apb_state_next == APB_WAIT_ACK;
+        end
+    end
+
+    // HOLDING DIRECTION
+    // Each copy holds the direction for its own dispatch copy, so that one upset between capture and take cannot
+    // turn a read into a RAM write. Qualified by the request, it takes no reset.
+    always_ff @(posedge apb_clk) begin
+        if (capture) begin
+            write_hold <= pwrite;
         end
     end
 

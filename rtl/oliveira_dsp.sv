@@ -97,7 +97,7 @@ module oliveira_dsp #(
     // APB request in the core domain
     logic        apb_req_valid;
     logic [13:0] apb_req_addr;
-    logic        apb_req_write;
+    logic [2:0]  apb_req_write;
     logic [31:0] apb_req_wdata;
     logic        apb_resp_valid;
     logic [31:0] apb_resp_rdata;

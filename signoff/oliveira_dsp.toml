@@ -56,7 +56,8 @@ reason = "asynchronous assertion, release through one synchronizer per voted cop
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_addr"]
+from = ["u_apb_bridge.u_hs_a.write_hold", "u_apb_bridge.u_hs_b.write_hold", "u_apb_bridge.u_hs_c.write_hold",
+        "u_apb_bridge.req_wdata", "u_apb_bridge.req_addr"]
 reason = "APB holding registers, stable from before the request rises until the acknowledge returns; the core side loads them on the voted synchronized request"
 
 [[crossing]]

@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
 // Units whose copies a strike reaches
+`define BRIDGE dut.u_apb_bridge
 `define DISPATCH dut.u_apb_dispatch
 `define X_UNIT dut.g_ram[1].u_ram
 `define P_UNIT dut.g_ram[0].u_ram
@@ -305,6 +306,33 @@ module residual_upset_tb;
     end
     samples.delete();
   endfunction
+
+  // APB BRIDGE
+  // A read of X word 6 is captured with PWDATA still driven, and one copy of the holding direction is set before
+  // the core side takes the request. The read must not write the bus data into the word.
+  task automatic case_hold_write_set();
+    logic [31:0] data;
+    logic [31:0] after;
+    bit slverr;
+    start_case("hold_write_set");
+    apb_write(xram(6), 32'h0000_AAAA);
+    clear_counts();
+    apb_pwdata = 32'h5555_AAAA;
+    fork
+      apb_transfer(1'b0, xram(6), '0, data, slverr);
+      begin
+        `WAIT_FOR(`BRIDGE.u_hs_a.req_q && !`BRIDGE.u_hs_a.req_vote)
+        if (strike) begin
+          `BRIDGE.u_hs_a.write_hold = 1'b1;
+          if (copies > 1) `BRIDGE.u_hs_b.write_hold = 1'b1;
+        end
+      end
+    join
+    apb_read(xram(6), after);
+    end_case(data !== 32'h0000_AAAA || slverr || after !== 32'h0000_AAAA || x_writes[6] != 0,
+             $sformatf("read of X word 6 gave %s, X word 6 then read %h after %0d writes",
+                       response(data, slverr, 1'b0), after, x_writes[6]));
+  endtask
 
   // APB DISPATCH
   // While a read of X word 12 waits for its slot, the dispatch's direction register is set. The read must not
@@ -693,6 +721,7 @@ module residual_upset_tb;
       $display("running each case without its strike");
     end
 
+    case_hold_write_set();
     case_write_q_set();
     case_write_q_clear();
     case_word_q_flip();

@@ -43,6 +43,10 @@ before (doc/design_review.rst, DR-25 and DR-32 to DR-37):
   access have three voted copies too (476d3e3): the dispatch's write state,
   each RAM unit's APB, core and scrub slot flags, the word queue's valid
   bits and head pointer, and the core's replay (`make check-upset-residual`);
+- the APB bridge holds the direction of a captured transfer in three copies,
+  one in each handshake copy, and each dispatch copy loads its own, so one
+  upset between capture and take cannot turn an APB read into a RAM write
+  (`make check-upset-residual`, case `hold_write_set`);
 - the abstract obstructs TopMetal1 outside the supply straps, and the pin
   read-back checks it;
 - the bench ends its scan_en window under both resets and samples the APB
@@ -97,7 +101,7 @@ sign-off, unless its row names another run.
 | Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
 | Netlist against RTL | proved register by register | 6 of 6 items pass, compared with scan_en and test_mode at 0; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
-| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 21 cases, each failing with two copies struck (16 of the 21 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 5185b5f | met for the voted state |
+| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 22 cases, each failing with two copies struck (17 of the 22 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 5185b5f | met for the voted state |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record); slack and electrical open | r21, 7fa0676 | open |
 
@@ -153,7 +157,7 @@ TMR spacing checks, each also on a damaged input that it must reject. Other targ
 | `make sim` | all bench runs in Verilator, directly |
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make check-upset-apb`, `make check-upset-ram` | strike one copy of the voted APB state, or of a RAM's write choice and the EX access state, between two edges, and fail on any access or write that the upset makes; the `-bad` targets strike two copies and must fail |
-| `make check-upset-residual` | strikes one copy of the dispatch's write state, the X RAM's slot flags, the program RAM's queue bits and the core's replay in 21 cases, each first run without its strike; the `-bad` target strikes two copies, and exactly 16 named cases must fail |
+| `make check-upset-residual` | strikes one copy of the bridge's holding direction, the dispatch's write state, the X RAM's slot flags, the program RAM's queue bits and the core's replay in 22 cases, each first run without its strike; the `-bad` target strikes two copies, and exactly 17 named cases must fail |
 | `make place` | synthesis, floorplan, scan, power grid and placement in build/flow |
 | `make final` | the whole flow to the GDS, with a timing report per stage and corner; a stopped route stage resumes at the last step it wrote |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, two netlists, SDC per mode and the TMR spacing report in build/flow/handoff, each read back by the tool that uses it |
