@@ -82,7 +82,10 @@ for {set stripe 0} {$stripe < 3 * $stripes} {incr stripe} {
 # GLOBAL PLACEMENT
 # The placer reads a region of several boxes as its bounding box, so the copies are first placed freely.
 # They are then drawn into their stripes in the same order and fixed there, and the rest is placed again.
-set density 0.60
+# The target density stands above the average utilization, 0.60 of the free area outside the macros. At 0.60 every
+# bin had to fill to the average, so the cells that the packed stripes displace flowed on across the XRAM row and
+# the nets of the dual MAC and the register file overflowed the routes there (runs/r43_placement_density.rst).
+set density 0.72
 global_placement -density $density
 
 proc pack {insts boxes rows row_height sites} {
