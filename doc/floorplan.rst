@@ -109,12 +109,15 @@ stripes, starts with a high density penalty. At the default the dual MAC
 moved across the XRAM row towards the stripes and the register file into the
 MAC channel, although the first placement keeps both in their bands.
 
-Both placements aim at a density of 0.72, above the average utilization of
+Both placements aim at a density of 0.66, above the average utilization of
 0.60 outside the macros. At a target equal to the average every bin must
 fill to it, and the cells displaced by the stripes then spread across the
-XRAM row. Run r40 placed this way had 1,232 dual MAC cells north of the row
-and 1,096 register-file cells south of it, and its global routes overflowed
-where their nets cross the row. At 0.72 (run r43) there are 88 and 28.
+XRAM row. On the current tree at 0.60, 1,172 dual MAC cells stood north of
+the row and 994 register-file cells south of it, and the first global route
+overflowed by 36 tracks where their nets cross the row. At 0.66 there are 0
+and 22, and that route has no overflow. At 0.72 the cells stand so close that
+the clock tree's buffers pushed some of them up to 490 um away and the
+worst path fell to -2.1 ns (runs/r43_placement_density.rst).
 
 Copy blocks beside the macros
 -----------------------------

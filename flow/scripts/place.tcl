@@ -84,8 +84,9 @@ for {set stripe 0} {$stripe < 3 * $stripes} {incr stripe} {
 # They are then drawn into their stripes in the same order and fixed there, and the rest is placed again.
 # The target density stands above the average utilization, 0.60 of the free area outside the macros. At 0.60 every
 # bin had to fill to the average, so the cells that the packed stripes displace flowed on across the XRAM row and
-# the nets of the dual MAC and the register file overflowed the routes there (runs/r43_placement_density.rst).
-set density 0.72
+# the nets of the dual MAC and the register file overflowed the routes there. At 0.72 the clock tree's buffers found
+# no room and legalization pushed cells up to 490 um (runs/r43_placement_density.rst).
+set density 0.66
 global_placement -density $density
 
 proc pack {insts boxes rows row_height sites} {
