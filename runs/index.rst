@@ -48,6 +48,7 @@ r37    dd43f28   clock tree    -0.531    -2.4       +0.031    5         not run 
 r38    7092e41   clock tree    -1.341    -20.9      +0.034    33        not run   n/a      n/a
 r39    25863ef   clock tree    -0.288    -14.4      +0.033    4,082     not run   n/a      n/a
 r40    5185b5f   global route  -0.479    -6.9       +0.033    199       not run   n/a      n/a
+r43    1613f30   clock tree    -1.519    -7.0       +0.030    15        not run   n/a      676,884 (synthesis)
 =====  ========  ============  ========  =========  ========  ========  ========  =======  ========================
 
 Slack figures of r06 to r09 are sign-off's (extracted, slow setup and fast hold);
@@ -127,3 +128,10 @@ which is the full route of its first repair round. r35, r37 and r38 stopped
 on the first route's overflow, r36 on GRT-0232 and r40 on GRT-0116 in their
 first repair rounds at global route, and r39 was stopped by hand. Their record is
 runs/r38_slot_copies.rst.
+Runs r41 and r42 were scratch placements with no row of their own; they are
+described in that record. Run r43 is make pdn on 71f1c62 with the placement
+and clock tree of its scratch trial at density 0.66 copied in, which repeats
+1613f30's stages exactly at 4 threads. Its row is the clock-tree stage's
+figures, and the overflow is the full route of the first repair round at
+global route, which stopped on GRT-0116. Its record is
+runs/r43_placement_density.rst.

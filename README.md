@@ -8,12 +8,13 @@ macros under a SEC-DED (39,32) code, votes every control register in three
 copies, and passes a neighbour's 136-bit bus through two register stages. The
 payload processor's top places the same layout twice.
 
-<img src="runs/r40_units.png" alt="placed cells by unit, run r40" width="420">
+<img src="runs/r43_units.png" alt="placed cells by unit, run r43" width="420">
 
 The picture shows the placed cells of the current tree by unit, from run
-r40's placement (`scripts/unit_picture.py`): the six SRAM macros, the three
-TMR copies in their stripes in the fetch band, the RAMs' slot copies in the
-columns between each RAM's two macros, and the units around them.
+r43's clock-tree database (`scripts/unit_picture.py`): the six SRAM macros,
+the three TMR copies in their stripes in the fetch band, the RAMs' slot
+copies in the columns between each RAM's two macros, and the units around
+them.
 
 The design is **not signed off**, and release 1.1 is not made. Release 1.0
 (b38ff24, run r14) is still the last hand-off; its record is below. Since
@@ -73,35 +74,46 @@ with the macro port copy blocks (5185b5f). Run r40 (5185b5f) reads -0.479 ns
 first global route overflows in 28 tiles at the XRAM row's south corners
 beside the slot copy column, and the full route of its first repair round
 overflows by 199 in the strip between the X RAM slot copies and the XRAM
-row. Part of the dual MAC stands north of the XRAM row and part of the
-register file south of it, and their nets cross the row there. No run of
-the current tree has finished the global-route stage, so it has no routed
-layout and no sign-off figure.
+row. Part of the dual MAC stood north of the XRAM row and part of the
+register file south of it, and their nets crossed the row there.
+
+Run r43 (runs/r43_placement_density.rst) lays out the tree of 71f1c62, which
+adds the three copies of the APB holding direction. The placement density
+was the average utilization itself (0.60), which spread the cells displaced
+by the TMR stripes across the XRAM row. At 0.66 (1613f30) the dual MAC and
+the register file keep to their bands and the first global route has no
+overflow. The clock tree reads -1.519 ns (TNS -7.0 ns), on a register-file
+check path. The full route of the first repair round at global route then
+overflows by one track in 15 tiles across the south end of the central
+column at the XRAM row, through which about 1,500 nets pass between the MAC
+channel and the fetch band. No run of the current tree has finished the
+global-route stage, so it has no routed layout and no sign-off figure.
+
 Every figure in the table is from r21 on 7fa0676, the last tree that ran to
 sign-off, unless its row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree after the clock tree -0.479 ns, TNS -6.9 ns, no global-route figure | r21, 7fa0676; r40, 5185b5f | open |
+| core_clk setup, slow corner | 8.695 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.273 ns, 307 of 9,892 endpoints, TNS -57.2 ns; current tree after the clock tree -1.519 ns, TNS -7.0 ns, no global-route figure | r21, 7fa0676; r43, 1613f30 | open |
 | Output and input budgets | per port, from the mean clock arrival | all met | r21, 7fa0676 | met |
 | apb_clk | 20 ns | met | r21, 7fa0676 | met |
 | Hold, fast corner | 0.05 ns uncertainty, both modes | +0.021 ns | r21, 7fa0676 | met |
 | Slew and capacitance | Liberty limits | 3 pins over 2.507 ns slew on one APB dispatch net (2.93 ns); 2 pins over 300 fF (308.8 fF) | r21, 7fa0676 | open |
 | Clock slew | sign-off's 150 ps at the typical corner | 87.4 ps worst | r21, 7fa0676 | met |
-| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 186429f | met |
-| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 42,783 logic cells at synthesis | r21, 7fa0676; r37, dd43f28 | over the first estimate of 31,000, see DR-15 |
+| Throughput | 230 M MAC/s on the FIR tap loop | `fir_mmacs` 230.0, kernel 84.6 against 84.6 predicted | CI on 71f1c62 | met |
+| Size | planned from the measured count (doc/plan.rst, Size) | 53,267 placed cells, 37,228 logic cells at synthesis (ACCUMULATORS 1); current tree 42,788 logic cells at synthesis | r21, 7fa0676; r43, 71f1c62 | over the first estimate of 31,000, see DR-15 |
 | Outline | 3:2, long side north-south, 52% start, die 1098.72 x 1644.30 um | core 1091.04 x 1636.74 um, die as locked; 61.03% of it at the current tree's floorplan | r21; r37, dd43f28 | met |
-| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: global route overflow 28 on the first route and 199 after the first repair round, not routed | r21; r40, 5185b5f | met on r21, open |
+| Routing | no overflow, no DRC | r21: 0 overflow, 0 router and 0 DRC violations; current tree: no overflow on the first global route, 15 after the first repair round, not routed | r21; r43, 1613f30 | met on r21, open |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape; routing check passes | r21, 7fa0676 | met |
 | Static IR drop | 2.0% per rail for the partition | 0.49% at the top's TopMetal2 crossings | r21, 7fa0676 | met |
 | Power | measured | 59.9 mW on the workload bench's activity | r21, 7fa0676 | measured |
-| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: 448 voted flip-flops, closest pair 12.00 um at placement, no pair under 10 um | r21; CI on 5185b5f | met on r21 |
+| TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: 449 voted flip-flops, closest pair 12.00 um after the clock tree, no pair under 10 um | r21; r43, 1613f30 | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
-| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 5185b5f | met |
+| Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 71f1c62 | met |
 | Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
 | Netlist against RTL | proved register by register | 6 of 6 items pass, compared with scan_en and test_mode at 0; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
-| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 22 cases, each failing with two copies struck (17 of the 22 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 5185b5f | met for the voted state |
+| Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 22 cases, each failing with two copies struck (17 of the 22 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 71f1c62 | met for the voted state |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on gatesim and rtl (after --record); slack and electrical open | r21, 7fa0676 | open |
 
@@ -110,10 +122,9 @@ bench with coverage and mutants in CI, the upset checks, constraints for both
 modes, the whole flow to GDS with the hand-off views and their read-backs,
 the integration notes, and the checks above that are met. Open: setup, the
 slew and capacitance limits (signoff/pending), the layout of the current
-tree to sign-off (the global-route overflow at the XRAM row's corners, then
-the route steps, the ECO and everything after them), the bands of the core,
-the dual MAC and the register file, which move between runs (r40 has part
-of the register file south of the XRAM row), and the X and Y wrappers'
+tree to sign-off (the global-route overflow at the south end of the central
+column at the XRAM row, then the route steps, the ECO and everything after
+them), and the X and Y wrappers'
 cells across the XRAM row (runs/r22_xram_row_crossings.rst). The
 integration notes give the figures of
 r14 and r21; the abstract's TopMetal1 obstruction is in the current tree's
