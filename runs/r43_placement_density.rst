@@ -112,7 +112,13 @@ On the clock-tree database at 0.66, 427 signal nets have pins both below
 the XRAM row and above it, and 1,067 more connect cells below the row with
 cells inside the row's height, which stand in the central column (the EX
 stage's lower part, the X RAM slot copies and RAM wrapper logic). All of
-them enter the column at its south end on Metal2 and Metal4. The column is
+them enter the column at its south end on Metal2 and Metal4. Counted by the
+unit of the cells on each side, the largest groups of the 1,067 are the
+core's (about 370 nets, its EX logic placed on both sides of the column's
+south end, with 170 more of the load and store unit and 140 of the operand
+selection inside) and the X RAM's macro ports (about 300 nets, from the
+slot copies in the column to the port blocks beside the macro pins, which
+face south). The column is
 437 um wide between the macro edges, which gives about 1,800 vertical
 tracks on the two layers before the power straps and the adjustment take
 their share, so the demand at its south end is as large as the supply. At
@@ -132,4 +138,9 @@ TMR spacing check passes (12.00 um closest, no pair under 10 um, 449 voted
 flip-flops with three copies) and the floorplan check passes (97 checks).
 The picture runs/r43_units.png is drawn from it.
 
-Not run: detailed routing, the ECO, the hand-off and sign-off of this tree.
+``signoff run --only gatesim,rtl`` with ``-D odb=3_pdn.odb`` on r43's
+power-grid database passed both: gatesim 24 of 24 items, rtl 6 of 6 items,
+compared with scan_en and test_mode at 0.
+
+Not run: detailed routing, the ECO, the hand-off and sign-off of this tree,
+and gatesim and the RTL comparison on a routed netlist.

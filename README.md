@@ -110,8 +110,8 @@ sign-off, unless its row names another run.
 | TMR spacing | three copies of every voted bit, 10 um apart | r21: 325 voted bits, 12.00 um on the routed layout; current tree: 449 voted flip-flops, closest pair 12.00 um after the clock tree, no pair under 10 um | r21; r43, 1613f30 | met on r21 |
 | LVS, antennas | clean | clean | r21, 7fa0676 | met |
 | Function | bench, coverage, mutants | 12 runs pass, coverage and mutants pass; 2 of 30 and 4 of 20 mutants survive, five argued equivalent in runs/r16_ram_word_path.rst and one, on the APB response clock gate's test enable, in runs/r25_single_upsets.rst | CI on 71f1c62 | met |
-| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
-| Netlist against RTL | proved register by register | 6 of 6 items pass, compared with scan_en and test_mode at 0; not run on a routed netlist | signoff --only gatesim,rtl on r37's power-grid database (RTL of 5185b5f) | met before routing |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass on the synthesized netlist and on the scan-stitched netlist of the power-grid stage; not run on a routed netlist | signoff --only gatesim,rtl on r43's power-grid database (RTL of 71f1c62) | met before routing |
+| Netlist against RTL | proved register by register | 6 of 6 items pass, compared with scan_en and test_mode at 0; not run on a routed netlist | signoff --only gatesim,rtl on r43's power-grid database (RTL of 71f1c62) | met before routing |
 | Four-state reset, scan shift, TopMetal2, floorplan | own checks | reset check passes on the current tree; scan shift, TopMetal2 and the final floorplan pass on r21 | current tree; r21 | met |
 | Upset checks | one copy struck between two edges makes no access or write | `check-upset-apb` 11 cases, `check-upset-ram` 5 cases, `check-upset-residual` 22 cases, each failing with two copies struck (17 of the 22 residual cases); the registers that the plan's TMR section leaves single have no upset test | CI on 71f1c62 | met for the voted state |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, spacing report | built and read back; Liberty within 0.198 ns of the block at three corners | r21, 7fa0676 | met on r21 |
