@@ -7,9 +7,8 @@ synthesis, floorplan, scan and power grid are make's on that commit. The
 placement, clock tree and global route were tried in scratch checkouts of
 the same commit at 4 threads, each trial changing one setting of the
 placement or the global route, and the kept settings were committed
-(1613f30) with their databases copied
-into the run's build folder, since a stage repeats exactly at a fixed
-thread count.
+(1613f30) with their databases copied into the run's build folder, since a
+stage repeats exactly at a fixed thread count.
 
 Cause
 -----
@@ -26,7 +25,7 @@ Both placements aimed at a density of 0.60. The free area outside the macros
 is 1,262,062 um2 and the cells take 755,517 um2, so 0.60 is the average
 utilization itself: every bin has to fill to it, and the cells that the
 packed stripes push out of the fetch band's middle spread on across the XRAM
-row until the macro rows' far sides take them.
+row.
 
 Placement trials
 ----------------
